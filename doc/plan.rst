@@ -224,7 +224,8 @@ Serialization
 At most one operation of a flow is in flight. The next operation of the same
 flow may issue 2 cycles after an insert and 8 cycles after a pop, when the
 occupancy map is final. Operations of different flows use different words, so
-no bypass is needed between them. The issue queue issues the oldest operation
+no bypass is needed between them. Between an insert and the next operation of
+its flow, each level has a write-to-read bypass (see the hazards below). The issue queue issues the oldest operation
 whose flow is not busy, one every two cycles, and a pop only when head match
 has room for its result. It never issues a pop to an empty heap or an insert
 to a full one.
@@ -238,12 +239,12 @@ others.
 * The context is forwarded from the two stages after its read.
 * Each level follows the port schedule above. No bypass exists between
   operations of different flows.
-* A flow's operations are serialized as above. Note that an insert 2 cycles
-  behind an insert of its own flow reads each level 2 cycles after the one
-  ahead read it. The bank edge that writes a level must come before the edge
-  at which the operation behind reads it, because a read and a write of one
-  word on the same edge return the old word. The RTL's table must show this,
-  or the level needs a write-to-read bypass for the operation behind.
+* A flow's operations are serialized as above.
+* Each level, and the root, has one write-to-read bypass. An operation that
+  issues 2 cycles behind an insert of its own flow reads each level on the
+  same edge at which the insert's write reaches the bank, and a read and a
+  write of one word on the same edge return the old word. The insert's write
+  register then stands in for the bank word.
 * Head match takes roots only from pop results.
 * Every transaction reserves its queue entries before its context read.
 * Configuration accesses, and arrivals of a flow that is pending or flushing,
@@ -405,8 +406,8 @@ Sift compare
 ------------
 
 The sift step reads a sibling pair, then compares, selects and writes back. The
-compare runs from the bank's read data to the write data and next-address
-registers.
+compare runs from the bank's read data, through the level's bypass select, to
+the write data and next-address registers.
 
 ================================================ ========
 Item                                             ps
@@ -417,7 +418,7 @@ setup uncertainty                                -32
 bank access at 110%                              -242
 register setup                                   -25
 ECO 1 margin                                     -80
-left for compare, select and wires               727.6
+left for bypass, compare, select and wires       727.6
 ================================================ ========
 
 The 80 ps margin is kept as setup slack at SS on this path, so that ECO 1,
