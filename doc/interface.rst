@@ -306,7 +306,9 @@ expired flow:
 
 The engine acts on an expired flow within ``2 x FLOWS + 16`` cycles of the
 condition becoming true. A testbench that predicts exactly must allow that
-window and send no descriptor of the flow inside it.
+window and send no descriptor of the flow inside it. Because the age is taken
+modulo 2^16, the condition holds for only ``(2^16 - TIMEOUT) x (PRESCALE + 1)``
+ticks, and an expiry is certain only when that time is longer than the window.
 
 ``age_time`` is a 16-bit count in the top. A tick is one period of ``clk_ref``
 divided by two (12.8 ns), and ``age_time`` adds 1 every ``PRESCALE + 1`` ticks.
