@@ -1,0 +1,934 @@
+"""Writes the testbench's stimulus and expected results from the reference model."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import tre_model as m  # noqa: E402
+
+# STIMULUS OPCODES
+OP_END = 0x00
+OP_DESC = 0x01
+OP_IDLE = 0x02
+OP_SYNC = 0x03
+OP_CREDIT = 0x04
+OP_RESET_CORE = 0x05
+OP_RESET_REF = 0x06
+OP_RESET_BOTH = 0x07
+OP_WAIT_REF = 0x08
+OP_AGE_CHECK = 0x09
+OP_NOTE = 0x0B
+
+# DESCRIPTOR ATTRIBUTES
+ATTR_PROBE = 0x02
+ATTR_MARK_START = 0x04
+ATTR_MARK_END = 0x08
+
+# FIGURE WINDOWS
+FIG_DESCRIPTORS = 0
+FIG_SLICE_INORDER = 1
+FIG_HEAP_OPS = 2
+
+# CREDIT MODES
+CREDIT_AT_ONCE = 0
+CREDIT_WITHHOLD = 1
+CREDIT_SLOW = 2
+
+# NOTES
+NOTE_NO_ABSENT_FLOW = 1
+
+# EXPECTED ENTRY TYPES
+EXP_OUT = 1
+EXP_RELEASE = 2
+
+TICK_CYCLES = 12  # clk_ref/2 in clk_core cycles at the nominal periods
+NO_CHECK = 0xFFFF
+
+
+class Case:
+    """One bench run: a command stream and the expected results, kept in step with the model."""
+
+    def __init__(self, name, flows, seed):
+        self.name = name
+        self.model = m.Engine(flows)
+        self.flows = flows
+        self.rng = random.Random(seed)
+        self.commands = []
+        self.expected = []
+        self.epoch = 0
+        self.next_handle = 1
+        self.next_tag = 1
+        self.cycles = 0
+
+    # RAW COMMANDS
+    def emit(self, opcode, argument=0, attrs=0, payload=0):
+        self.commands.append((opcode, argument & 0xFFFFFFFF, attrs & 0xFF, payload))
+
+    def record(self, events):
+        for event in events:
+            if event.kind == "out":
+                attrs = int(event.from_heap) | (int(event.data_free) << 1)
+                self.expected.append((EXP_OUT, attrs, self.epoch, event.key, event.word))
+            else:
+                self.expected.append((EXP_RELEASE, int(event.from_heap), self.epoch, 0, event.handle))
+
+    def handle(self):
+        value = self.next_handle
+        self.next_handle += 1
+        assert value < (1 << 17), "handles exhausted"
+        return value
+
+    def tag(self):
+        value = self.next_tag
+        self.next_tag += 1
+        assert value < (1 << 16)
+        return value
+
+    # DESCRIPTORS
+    def send(self, word, gap=0, attrs=0):
+        events, queued = self.model.descriptor(word)
+        self.record(events)
+        heap_ops = int(queued) + sum(1 for event in events if event.from_heap)
+        self.emit(OP_DESC, (min(heap_ops, 255) << 24) | gap, attrs, word)
+        self.cycles += gap + 1
+        return events, queued
+
+    def seg(self, slice_index, flow, seq, length, flags=0, gap=0, attrs=0):
+        handle = self.handle()
+        word = m.segment_word(slice_index, flow, seq, length, handle, flags)
+        self.send(word, gap, attrs)
+        return handle
+
+    def write(self, slice_index, flow, address, data, gap=0):
+        word = m.descriptor(m.CONFIG_WRITE, slice_index, flow, data, address, 0, 0)
+        self.send(word, gap)
+
+    def read(self, slice_index, flow, address, gap=0):
+        tag = self.tag()
+        word = m.descriptor(m.CONFIG_READ, slice_index, flow, 0, address, tag, 0)
+        self.send(word, gap)
+        return tag
+
+    def top_write(self, address, data, gap=0):
+        self.write(0, 0, address, data, gap)
+
+    def top_read(self, address, gap=0):
+        return self.read(0, 0, address, gap)
+
+    def bad_kind(self, gap=0):
+        word = m.descriptor(m.RESERVED, self.rng.randrange(8), self.rng.randrange(64), 0, 0, self.handle(), 0)
+        self.send(word, gap)
+
+    def open(self, slice_index, flow, expect, gap=0):
+        self.write(slice_index, flow, m.FLOW_OPEN, expect, gap)
+
+    def close(self, slice_index, flow, gap=0):
+        self.write(slice_index, flow, m.FLOW_CLOSE, 0, gap)
+
+    def expect(self, slice_index, flow):
+        return self.model.slices[slice_index].flows[flow].expect
+
+    def count(self, slice_index, flow):
+        return len(self.model.slices[slice_index].flows[flow].heap)
+
+    def read_counters(self, slice_index):
+        for address in (m.CNT_OLD, m.CNT_FULL, m.CNT_WINDOW, m.CNT_CLOSED):
+            self.read(slice_index, 0, address)
+
+    # EVENTS THAT TAKE TIME
+    def expire(self, slice_index, flow):
+        self.record(self.model.expire(slice_index, flow))
+
+    def idle(self, cycles):
+        self.emit(OP_IDLE, cycles)
+        self.cycles += cycles
+
+    def sync(self, timeout=3000, aging=False):
+        if not aging:
+            for slice_index in range(m.SLICES):
+                waiting = self.model.aging_candidates(slice_index)
+                assert not waiting, f"{self.name}: slice {slice_index} flows {waiting} would age"
+        self.emit(OP_SYNC, timeout)
+        self.epoch += 1
+        self.cycles += 40
+
+    def credit(self, mode, cycles=0, outs=NO_CHECK):
+        self.emit(OP_CREDIT, mode, 0, (outs << 16) | cycles)
+
+    def align(self, parity, offset):
+        return 0x80 | (parity & 1) | ((offset & 0xFF) << 8)
+
+    def reset_core(self, cycles=8, offer=False, align=0):
+        self.emit(OP_RESET_CORE, cycles, int(offer), align)
+        self.model.reset()
+        self.epoch += 1
+        self.cycles += cycles + 120
+
+    def reset_ref(self, cycles=4, block=False, align=0):
+        self.emit(OP_RESET_REF, cycles, int(block) << 1, align)
+        if block:
+            self.cycles += cycles * 6 + 12
+
+    def reset_both(self, core_cycles=8, ref_cycles=4, align=0):
+        self.emit(OP_RESET_BOTH, core_cycles, 0, align | (ref_cycles << 16))
+        self.model.reset()
+        self.epoch += 1
+        self.cycles += max(core_cycles, ref_cycles * 6) + 120
+
+    def wait_ref(self):
+        self.emit(OP_WAIT_REF)
+
+    def age_check(self, first, second, low, high):
+        self.emit(OP_AGE_CHECK, (second << 16) | first, 0, (high << 16) | low)
+
+    def note(self, code):
+        self.emit(OP_NOTE, code)
+
+    # FILES
+    def save(self, folder):
+        self.emit(OP_END)
+        banner = f"// Generated by model/tre_cases.py from the reference model in model/tre_model.py, run {self.name}.\n"
+        with open(os.path.join(folder, f"{self.name}.stim.hex"), "w") as stream:
+            stream.write(banner)
+            for opcode, argument, attrs, payload in self.commands:
+                stream.write(f"{opcode:02x}{argument:08x}{attrs:02x}{payload:020x}\n")
+        with open(os.path.join(folder, f"{self.name}.expect.hex"), "w") as stream:
+            stream.write(banner)
+            for kind, attrs, epoch, key, value in self.expected:
+                stream.write(f"{kind:01x}{attrs:01x}{epoch:04x}{key:04x}00{value:020x}\n")
+            stream.write(f"{0:032x}\n")
+        return len(self.commands), len(self.expected)
+
+
+# TRAFFIC HELPERS
+def open_all(case, slices=range(m.SLICES), skip=()):
+    starts = {}
+    for slice_index in slices:
+        for flow in range(case.flows):
+            if (slice_index, flow) in skip:
+                continue
+            start = case.rng.getrandbits(32)
+            case.open(slice_index, flow, start)
+            starts[(slice_index, flow)] = start
+    return starts
+
+
+def swapped_pair(case, slice_index, flow, length, gap=0, attrs_first=0):
+    start = case.expect(slice_index, flow)
+    case.seg(slice_index, flow, (start + length) & m.MASK32, length, gap=gap, attrs=attrs_first)
+    case.seg(slice_index, flow, start, length)
+
+
+def mixed_segment(case, slice_index, flow, attrs=0):
+    """One descriptor of mostly in-order traffic for a flow that may carry one resident."""
+    part = case.model.slices[slice_index]
+    if flow >= case.flows or not part.flows[flow].open:
+        case.seg(slice_index, flow, case.rng.getrandbits(32), 100, attrs=attrs)
+        return
+    start = case.expect(slice_index, flow)
+    length = case.rng.randrange(64, 1500)
+    heap = part.flows[flow].heap
+    draw = case.rng.random()
+    if heap:
+        # Fill the hole in front of the resident.
+        node = case.model.root(part.flows[flow])
+        case.seg(slice_index, flow, start, (node.seq - start) & m.MASK32, attrs=attrs)
+    elif draw < 0.10:
+        case.seg(slice_index, flow, (start + length) & m.MASK32, length, flags=case.rng.randrange(64), attrs=attrs)
+    elif draw < 0.14:
+        case.seg(slice_index, flow, (start - length - 10) & m.MASK32, length, attrs=attrs)
+    elif draw < 0.18:
+        case.seg(slice_index, flow, (start - 40) & m.MASK32, length, attrs=attrs)
+    elif draw < 0.19:
+        case.seg(slice_index, flow, (start + (1 << 20) + 7) & m.MASK32, length, attrs=attrs)
+    else:
+        case.seg(slice_index, flow, start, length, flags=case.rng.randrange(64), attrs=attrs)
+
+
+# RUNS
+def workload(flows):
+    case = Case("workload", flows, 1)
+    closed = {(slice_index, flows - 1) for slice_index in range(m.SLICES)}
+    open_all(case, skip=closed)
+    case.sync()
+
+    # Latency probes, one at a time, from every slice
+    for slice_index in range(m.SLICES):
+        for flow in (0, flows // 2):
+            case.seg(slice_index, flow, case.expect(slice_index, flow), 256, gap=40, attrs=ATTR_PROBE)
+    case.sync()
+
+    # Spread traffic, the eight slices in turn
+    total = 3200
+    for index in range(total):
+        slice_index = index % m.SLICES
+        attrs = 0
+        if index == 0:
+            attrs = ATTR_MARK_START | (FIG_DESCRIPTORS << 4)
+        if index == total - 1:
+            attrs = ATTR_MARK_END | (FIG_DESCRIPTORS << 4)
+        mixed_segment(case, slice_index, (index // m.SLICES) % flows, attrs)
+    fill_holes(case)
+    case.sync()
+
+    # One slice, in order
+    total = 1600
+    for index in range(total):
+        attrs = 0
+        if index == 0:
+            attrs = ATTR_MARK_START | (FIG_SLICE_INORDER << 4)
+        if index == total - 1:
+            attrs = ATTR_MARK_END | (FIG_SLICE_INORDER << 4)
+        flow = index % (flows - 1)
+        case.seg(6, flow, case.expect(6, flow), case.rng.randrange(64, 1500), attrs=attrs)
+    case.sync()
+
+    # One slice, out of order: three inserts, then the segment that makes them due
+    groups = 240
+    for group in range(groups):
+        flow = group % (flows - 1)
+        start = case.expect(5, flow)
+        lengths = [case.rng.randrange(64, 1500) for _ in range(4)]
+        offsets = [start]
+        for length in lengths:
+            offsets.append((offsets[-1] + length) & m.MASK32)
+        order = case.rng.sample([1, 2, 3], 3)
+        first = ATTR_MARK_START | (FIG_HEAP_OPS << 4) if group == 0 else 0
+        last = ATTR_MARK_END | (FIG_HEAP_OPS << 4) if group == groups - 1 else 0
+        for position, part in enumerate(order):
+            case.seg(5, flow, offsets[part], lengths[part], attrs=first if position == 0 else 0)
+        case.seg(5, flow, offsets[0], lengths[0], attrs=last)
+    case.sync()
+
+    # One flow at line rate with one swap
+    start = case.expect(2, 7)
+    for index in range(320):
+        if index == 160:
+            swapped_pair(case, 2, 7, 200)
+        elif index != 161:
+            case.seg(2, 7, case.expect(2, 7), 200)
+    case.sync()
+
+    for slice_index in range(m.SLICES):
+        case.read_counters(slice_index)
+    case.sync()
+    return case
+
+
+def fill_holes(case):
+    for slice_index, part in enumerate(case.model.slices):
+        for flow, state in enumerate(part.flows):
+            while state.heap:
+                node = case.model.root(state)
+                start = state.expect
+                case.seg(slice_index, flow, start, min((node.seq - start) & m.MASK32, 16000))
+
+
+def heap(flows):
+    case = Case("heap", flows, 2)
+    open_all(case, slices=(0, 1, 2, 3))
+    case.sync()
+
+    # Gap fill drains two residents back to back
+    for slice_index, flow in ((0, 1), (1, 2), (2, 3)):
+        start = case.expect(slice_index, flow)
+        case.seg(slice_index, flow, start + 100, 100)
+        case.seg(slice_index, flow, start + 200, 100)
+        case.seg(slice_index, flow, start, 100)
+    start = case.expect(3, 4)
+    case.seg(3, 4, start + 300, 50)
+    case.seg(3, 4, start + 100, 200)
+    case.seg(3, 4, start, 100)
+    case.sync()
+
+    # Pops of one flow interleaved with inserts of another
+    f, g = 5, 6
+    base_f = case.expect(0, f)
+    for k in range(1, 9):
+        case.seg(0, f, base_f + 100 * k, 100)
+    base_g = case.expect(0, g)
+    case.seg(0, f, base_f, 100)
+    for k in range(8, 0, -1):
+        case.seg(0, g, base_g + 100 * k, 100)
+    case.seg(0, g, base_g, 100)
+    base_f = case.expect(0, f)
+    base_g = case.expect(0, g)
+    for k in range(1, 12, 2):
+        case.seg(0, f, base_f + 100 * k, 100)
+    for k in range(0, 12, 2):
+        case.seg(0, f, base_f + 100 * k, 100)
+        case.seg(0, g, base_g + 100 * (k + 1), 100)
+        case.seg(0, g, base_g + 100 * (k + 2), 100)
+    case.seg(0, g, base_g, 100)
+    case.sync()
+
+    # Tie order, equal keys as left and right siblings with the earlier one on the left
+    flow = 8
+    base = case.expect(1, flow)
+    case.seg(1, flow, base + 100, 100)
+    case.seg(1, flow, base + 300, 100)
+    case.seg(1, flow, base + 300, 200)
+    case.seg(1, flow, base, 100)
+    case.seg(1, flow, base + 200, 100)
+
+    # Tie order, the earlier one as the right sibling
+    flow = 9
+    base = case.expect(1, flow)
+    case.seg(1, flow, base + 100, 100)
+    case.seg(1, flow, base + 500, 100)
+    case.seg(1, flow, base + 300, 100)
+    case.seg(1, flow, base + 300, 200)
+    case.seg(1, flow, base, 100)
+    case.seg(1, flow, base + 200, 100)
+    case.seg(1, flow, base + 400, 100)
+
+    # Tie order, an arrival meets a resident root and a resident on its path
+    flow = 10
+    base = case.expect(1, flow)
+    case.seg(1, flow, base + 300, 100, flags=0x01)
+    case.seg(1, flow, base + 300, 200, flags=0x02)
+    case.seg(1, flow, base, 300)
+    flow = 11
+    base = case.expect(1, flow)
+    case.seg(1, flow, base + 100, 100)
+    case.seg(1, flow, base + 300, 100)
+    case.seg(1, flow, base + 500, 100)
+    case.seg(1, flow, base + 300, 150)
+    case.seg(1, flow, base, 100)
+    case.seg(1, flow, base + 200, 100)
+    case.seg(1, flow, base + 450, 50)
+    case.sync()
+
+    # In-order copy right after the hole fills
+    for flow in (12, 13):
+        base = case.expect(2, flow)
+        case.seg(2, flow, base + 100, 100)
+        case.seg(2, flow, base, 100)
+        case.seg(2, flow, base + 100, 100)
+        case.seg(2, flow, base + 150, 100)
+    case.sync()
+
+    # Every flag survives the heap
+    flow = 14
+    for flags in range(64):
+        base = case.expect(3, flow)
+        case.seg(3, flow, base + 64, 64, flags=flags)
+        case.seg(3, flow, base, 64, flags=63 - flags)
+    case.sync()
+
+    # Full heap, then arrivals while the heads are due
+    flow = 15
+    base = case.expect(2, flow)
+    for k in range(15):
+        case.seg(2, flow, base + 100 + 100 * k, 100)
+    case.seg(2, flow, base + 1700, 100)
+    case.seg(2, flow, base + 1600, 100)
+    case.seg(2, flow, base, 100)
+    case.seg(2, flow, base + 1600, 100)
+    case.seg(2, flow, base + 1800, 100)
+    case.seg(2, flow, base + 1700, 100)
+    case.sync()
+
+    # Partial overlaps inside the heap
+    flow = 16
+    base = case.expect(3, flow)
+    case.seg(3, flow, base + 100, 200)
+    case.seg(3, flow, base + 200, 200)
+    case.seg(3, flow, base + 150, 50)
+    case.seg(3, flow, base + 400, 0)
+    case.seg(3, flow, base + 400, 10)
+    case.seg(3, flow, base, 120)
+    case.sync()
+
+    # Random reordering inside a few flows
+    for round_index in range(6):
+        for flow in range(20, 28):
+            slice_index = flow % 4
+            shuffle_flow(case, slice_index, flow, case.rng.randrange(4, 15))
+        case.sync()
+
+    for slice_index in range(4):
+        case.read_counters(slice_index)
+        for flow in (1, 15, 16):
+            case.read(slice_index, flow, m.FLOW_STATUS)
+            case.read(slice_index, flow, m.FLOW_EXPECT)
+    case.sync()
+    return case
+
+
+def shuffle_flow(case, slice_index, flow, count, duplicates=True):
+    base = case.expect(slice_index, flow)
+    pieces = []
+    position = base
+    for _ in range(count):
+        length = case.rng.randrange(1, 400)
+        pieces.append((position, length))
+        position = (position + length) & m.MASK32
+    order = pieces[:]
+    case.rng.shuffle(order)
+    if duplicates:
+        order += case.rng.sample(pieces, 2)
+    for seq, length in order:
+        try_seg(case, slice_index, flow, seq, length)
+
+
+def try_seg(case, slice_index, flow, seq, length, gap=0, flags=0):
+    """Sends a segment unless its position would leave the heap order free."""
+    snapshot = [(node.seq, node.stamp) for node in case.model.slices[slice_index].flows[flow].heap]
+    keys = {}
+    for seq_old, stamp in snapshot:
+        keys.setdefault(seq_old, []).append(stamp)
+    stamp = case.model.slices[slice_index].flows[flow].stamp_counter
+    if seq in keys and stamp in keys[seq]:
+        return None
+    return case.seg(slice_index, flow, seq, length, flags=flags, gap=gap)
+
+
+def credit(flows):
+    case = Case("credit", flows, 3)
+    open_all(case, slices=(0, 1, 4, 7))
+    case.top_write(m.PRESCALE, 0)
+    case.write(1, 0, m.TIMEOUT, 12)
+    case.sync()
+
+    # Residents that will age in slice 1
+    for flow in (1, 2, 3):
+        base = case.expect(1, flow)
+        case.seg(1, flow, base + 100, 100)
+        case.seg(1, flow, base + 200, 100)
+
+    # Residents that pops will drain while credit is withheld
+    for slice_index in (0, 4, 7):
+        for flow in (1, 2, 3, 4):
+            base = case.expect(slice_index, flow)
+            for k in (3, 1, 2):
+                case.seg(slice_index, flow, base + 100 * k, 100)
+
+    case.credit(CREDIT_WITHHOLD, 900, 16)
+    for slice_index in (0, 4, 7):
+        for flow in (1, 2, 3, 4):
+            base = case.expect(slice_index, flow)
+            case.seg(slice_index, flow, base, 100)
+    for slice_index in (0, 4, 7, 1):
+        case.read(slice_index, 5, m.FLOW_STATUS)
+        case.read(slice_index, 0, m.WINDOW)
+        case.read(slice_index, 0, m.TIMEOUT)
+    case.top_read(m.PRESCALE)
+    for flow in (1, 2, 3):
+        case.expire(1, flow)
+    for index in range(48):
+        slice_index = (0, 4, 7)[index % 3]
+        flow = 8 + index % 16
+        case.seg(slice_index, flow, case.expect(slice_index, flow), 300)
+    case.sync(aging=True)
+    case.write(1, 0, m.TIMEOUT, 0)
+
+    # Slow credit return under mixed traffic
+    case.credit(CREDIT_SLOW, 5)
+    for index in range(160):
+        slice_index = (0, 1, 4, 7)[index % 4]
+        mixed_segment(case, slice_index, 10 + index % 20)
+    fill_holes(case)
+    case.sync(timeout=6000)
+    case.credit(CREDIT_AT_ONCE)
+    for slice_index in (0, 1, 4, 7):
+        case.read_counters(slice_index)
+    case.sync()
+    return case
+
+
+def flows_case(flows):
+    case = Case("flows", flows, 4)
+    open_all(case, slices=(3, 4))
+    case.sync()
+
+    # Reopen and close with residents
+    base = case.expect(4, 12)
+    for k in (3, 1, 2):
+        case.seg(4, 12, base + 100 * k, 100)
+    case.sync()
+    case.open(4, 12, 50000)
+    for k in range(4):
+        case.seg(4, 12, 50000 + 100 * k, 100)
+    case.seg(4, 12, base, 100)
+    base = case.expect(4, 13)
+    case.seg(4, 13, base + 500, 100)
+    case.open(4, 13, 7)
+    case.seg(4, 13, 7, 10)
+    base = case.expect(4, 14)
+    for k in range(1, 8):
+        case.seg(4, 14, base + 100 * k, 100)
+    case.close(4, 14)
+    case.seg(4, 14, base, 100)
+    case.sync()
+    case.read(4, 12, m.FLOW_STATUS)
+    case.read(4, 12, m.FLOW_EXPECT)
+    case.read(4, 14, m.FLOW_STATUS)
+    case.read_counters(4)
+    case.sync()
+
+    # Absent flows
+    if flows < m.MAX_FLOWS:
+        for flow in sorted({flows, 50, 63} - set(range(flows))):
+            case.open(3, flow, 1000)
+            case.seg(3, flow, 1000, 100)
+            case.read(3, flow, m.FLOW_STATUS)
+            case.read(3, flow, m.FLOW_EXPECT)
+            case.close(3, flow)
+        case.read(3, 0, m.CNT_CLOSED)
+    else:
+        case.note(NOTE_NO_ABSENT_FLOW)
+    case.sync()
+
+    # Far ahead, then ordinary traffic
+    flow = 20
+    base = case.expect(3, flow)
+    case.seg(3, flow, base + (1 << 31) - 1, 100)
+    case.seg(3, flow, base + (1 << 31), 100)
+    case.seg(3, flow, base + (1 << 20), 100)
+    case.seg(3, flow, base + (1 << 20) - 100, 300)
+    case.seg(3, flow, base - (1 << 20), 100)
+    for index in range(66):
+        case.seg(3, flow, case.expect(3, flow), 16000)
+    case.sync()
+
+    # Window register
+    flow = 21
+    case.write(3, 0, m.WINDOW, 0x1000)
+    base = case.expect(3, flow)
+    case.seg(3, flow, base + 0xFFF, 10)
+    case.seg(3, flow, base + 0x1000, 10)
+    case.read(3, 0, m.WINDOW)
+    case.write(3, 0, m.WINDOW, 0x1FFFFF)
+    case.read(3, 0, m.WINDOW)
+    case.seg(3, flow, base + 0x100000, 10)
+    case.seg(3, flow, base + 0xFFFFF, 10)
+    case.write(3, 0, m.WINDOW, 0)
+    case.seg(3, flow, base + 1, 10)
+    case.write(3, 0, m.WINDOW, 0x100000)
+    case.close(3, flow)
+    case.read_counters(3)
+    case.sync()
+
+    # Counters clear on write
+    for address in (m.CNT_OLD, m.CNT_FULL, m.CNT_WINDOW, m.CNT_CLOSED):
+        case.write(3, 0, address, 0xFFFFFFFF)
+    case.read_counters(3)
+    case.read(3, 0, m.WATERMARK)
+    case.write(3, 0, m.WATERMARK, 5)
+    case.read(3, 0, m.WATERMARK)
+    case.write(3, 0, m.TIMEOUT, 0xABCD)
+    case.read(3, 0, m.TIMEOUT)
+    case.write(3, 0, m.TIMEOUT, 0)
+    for address in (0x0003, 0x0008, 0x0FFF, 0x1002, 0x1FFF):
+        case.write(4, 1, address, 0x12345678)
+        case.read(4, 1, address)
+    for address in (0x2003, 0x3FFF):
+        case.top_write(address, 0x12345678)
+        case.top_read(address)
+    case.sync()
+
+    # Top registers and reserved kind
+    case.top_write(m.PRESCALE, 0x1234)
+    case.top_read(m.PRESCALE)
+    case.top_write(m.AGE_TIME, 0x55)
+    for _ in range(3):
+        case.bad_kind()
+    case.top_read(m.BAD_KIND)
+    case.top_write(m.BAD_KIND, 1)
+    case.top_read(m.BAD_KIND)
+    case.top_write(m.PRESCALE, 0)
+    case.top_read(m.PRESCALE)
+    case.sync()
+
+    # Wrap of the sequence space and empty segments
+    flow = 22
+    case.open(4, flow, 0xFFFFFF00)
+    case.seg(4, flow, 0xFFFFFF80, 0x100)
+    case.seg(4, flow, 0xFFFFFF00, 0)
+    case.seg(4, flow, 0x00000080, 0)
+    case.seg(4, flow, 0xFFFFFF00, 0x80)
+    case.seg(4, flow, 0x00000080, 0x40)
+    case.seg(4, flow, 0x00000070, 0x40)
+    case.read(4, flow, m.FLOW_EXPECT)
+    case.read_counters(4)
+    case.sync()
+    return case
+
+
+def aging(flows):
+    case = Case("aging", flows, 5)
+    open_all(case, slices=(6, 2))
+    case.top_write(m.PRESCALE, 0)
+    case.write(6, 0, m.TIMEOUT, 10)
+    case.sync()
+
+    # Timebase rate
+    first = case.top_read(m.AGE_TIME)
+    case.idle(240)
+    second = case.top_read(m.AGE_TIME)
+    case.age_check(first, second, 18, 22)
+    case.top_write(m.PRESCALE, 3)
+    first = case.top_read(m.AGE_TIME)
+    case.idle(480)
+    second = case.top_read(m.AGE_TIME)
+    case.age_check(first, second, 8, 12)
+    case.top_write(m.PRESCALE, 0)
+    case.sync()
+
+    # One hole, then two holes in turn
+    base = case.expect(6, 3)
+    case.seg(6, 3, base + 100, 100)
+    case.seg(6, 3, base + 200, 100)
+    for k in range(1, 9):
+        case.seg(6, 8 + k, case.expect(6, 8 + k) + 64, 64, flags=k)
+    case.expire(6, 3)
+    for k in range(1, 9):
+        case.expire(6, 8 + k)
+    case.sync(timeout=2000)
+    base = case.expect(6, 4)
+    case.seg(6, 4, base + 100, 100)
+    case.seg(6, 4, base + 300, 100)
+    case.expire(6, 4)
+    case.sync(timeout=2000, aging=True)
+    case.expire(6, 4)
+    case.sync(timeout=2000)
+
+    # Traffic keeps a flow young
+    base = case.expect(6, 5)
+    case.seg(6, 5, base + 5000, 100)
+    for _ in range(12):
+        case.seg(6, 5, case.expect(6, 5), 100, gap=50)
+    case.expire(6, 5)
+    case.sync(timeout=2000)
+
+    # Aging off
+    base = case.expect(2, 5)
+    case.seg(2, 5, base + 100, 100)
+    case.idle(600)
+    case.read(2, 5, m.FLOW_STATUS)
+    case.sync()
+    case.seg(2, 5, base, 100)
+    base = case.expect(6, 6)
+    case.write(6, 0, m.TIMEOUT, 0)
+    case.seg(6, 6, base + 100, 100)
+    case.idle(600)
+    case.read(6, 6, m.FLOW_STATUS)
+    case.sync()
+    case.seg(6, 6, base, 100)
+    case.sync()
+    case.read_counters(6)
+    case.sync()
+    return case
+
+
+def traffic_burst(case, count, slices=(0, 3, 5, 7)):
+    for index in range(count):
+        slice_index = slices[index % len(slices)]
+        flow = index % 8
+        mixed_segment(case, slice_index, flow)
+
+
+def reopen_burst_flows(case, slices=(0, 3, 5, 7)):
+    for slice_index in slices:
+        for flow in range(8):
+            case.open(slice_index, flow, case.rng.getrandbits(32))
+
+
+def reset_core(flows):
+    case = Case("reset_core", flows, 6)
+
+    # State after reset from a random start
+    for address in (m.TIMEOUT, m.WINDOW, m.WATERMARK, m.CNT_OLD, m.CNT_FULL, m.CNT_WINDOW, m.CNT_CLOSED):
+        case.read(case.rng.randrange(8), 0, address)
+    for address in (m.PRESCALE, m.BAD_KIND):
+        case.top_read(address)
+    for slice_index in range(8):
+        case.read(slice_index, case.rng.randrange(flows), m.FLOW_STATUS)
+        case.seg(slice_index, case.rng.randrange(flows), case.rng.getrandbits(32), 100)
+        case.read(slice_index, 0, m.CNT_CLOSED)
+    case.sync()
+
+    # Exactly sixteen credits
+    reopen_burst_flows(case)
+    case.sync()
+    case.credit(CREDIT_WITHHOLD, 400, 16)
+    for index in range(24):
+        slice_index = (0, 3, 5, 7)[index % 4]
+        case.seg(slice_index, index % 8, case.expect(slice_index, index % 8), 100)
+    case.sync()
+
+    # Reset in the middle of traffic, with an offer held across it
+    case.top_write(m.PRESCALE, 77)
+    case.write(3, 0, m.TIMEOUT, 500)
+    reopen_burst_flows(case)
+    traffic_burst(case, 120)
+    case.reset_core(cycles=8, offer=True)
+    case.seg(3, 2, 1234, 100)
+    for address in (m.PRESCALE,):
+        case.top_read(address)
+    case.read(3, 0, m.TIMEOUT)
+    case.read(3, 0, m.CNT_CLOSED)
+    case.sync()
+
+    # Reset while credit is withheld and words are waiting
+    reopen_burst_flows(case)
+    case.credit(CREDIT_WITHHOLD, 300)
+    traffic_burst(case, 40)
+    case.reset_core(cycles=12)
+    case.credit(CREDIT_AT_ONCE)
+    case.read(0, 0, m.CNT_OLD)
+    case.sync()
+
+    # Minimum length in each phase of the tick crossing, then an access at once
+    for phase in range(12):
+        reopen_burst_flows(case, slices=(phase % 8,))
+        traffic_burst(case, 16, slices=(phase % 8,))
+        case.reset_core(cycles=8, align=case.align(phase // 6, phase % 6))
+        if phase % 2:
+            case.top_read(m.PRESCALE)
+        else:
+            case.seg(phase % 8, 1, 99, 10)
+        case.sync()
+
+    first = case.top_read(m.AGE_TIME)
+    case.idle(240)
+    second = case.top_read(m.AGE_TIME)
+    case.age_check(first, second, 18, 22)
+    reopen_burst_flows(case)
+    traffic_burst(case, 64)
+    fill_holes(case)
+    case.sync()
+    return case
+
+
+def reset_ref(flows):
+    case = Case("reset_ref", flows, 7)
+    reopen_burst_flows(case)
+    case.top_write(m.PRESCALE, 0)
+    case.sync()
+
+    # Reference reset alone in the middle of traffic
+    first = case.top_read(m.AGE_TIME)
+    traffic_burst(case, 60)
+    case.reset_ref(cycles=60)
+    traffic_burst(case, 20)
+    case.idle(30)
+    held_first = case.top_read(m.AGE_TIME)
+    traffic_burst(case, 40)
+    case.idle(100)
+    held_second = case.top_read(m.AGE_TIME)
+    case.age_check(held_first, held_second, 0, 0)
+    case.wait_ref()
+    released = case.top_read(m.AGE_TIME)
+    case.age_check(held_second, released, 0, 1)
+    traffic_burst(case, 60)
+    case.idle(180)
+    later = case.top_read(m.AGE_TIME)
+    case.age_check(released, later, 14, 24)
+    fill_holes(case)
+    case.sync()
+
+    # Minimum length in each phase of the tick crossing
+    for phase in range(12):
+        traffic_burst(case, 12)
+        case.reset_ref(cycles=4, block=True, align=case.align(phase // 6, phase % 6))
+        if phase % 2:
+            case.top_read(m.PRESCALE)
+        else:
+            case.seg(phase % 4 * 2 + 1, 1, 99, 10)
+    first = case.top_read(m.AGE_TIME)
+    case.idle(240)
+    second = case.top_read(m.AGE_TIME)
+    case.age_check(first, second, 18, 22)
+    fill_holes(case)
+    case.sync()
+    return case
+
+
+def reset_both(flows):
+    case = Case("reset_both", flows, 8)
+    reopen_burst_flows(case)
+    case.top_write(m.PRESCALE, 0)
+    case.sync()
+
+    for phase in range(6):
+        traffic_burst(case, 24)
+        case.reset_both(core_cycles=8, ref_cycles=4, align=case.align(phase % 2, phase))
+        case.top_read(m.PRESCALE)
+        reopen_burst_flows(case, slices=(phase,))
+        case.seg(phase, 1, case.expect(phase, 1), 10)
+        case.sync()
+    first = case.top_read(m.AGE_TIME)
+    case.idle(240)
+    second = case.top_read(m.AGE_TIME)
+    case.age_check(first, second, 18, 22)
+
+    # Core reset held across a short reference reset
+    reopen_burst_flows(case)
+    traffic_burst(case, 30)
+    case.reset_both(core_cycles=40, ref_cycles=4)
+    reopen_burst_flows(case)
+    traffic_burst(case, 64)
+    fill_holes(case)
+    case.sync()
+    return case
+
+
+def random_traffic(flows):
+    case = Case("random", flows, 9)
+    slices = (0, 2, 5, 6)
+    open_all(case, slices=slices, skip={(s, f) for s in slices for f in range(16, flows)})
+    case.sync()
+    for round_index in range(8):
+        mode = (CREDIT_AT_ONCE, CREDIT_SLOW, CREDIT_WITHHOLD)[round_index % 3]
+        case.credit(mode, (0, 3, 150)[mode])
+        for index in range(150):
+            slice_index = case.rng.choice(slices)
+            flow = case.rng.randrange(20)
+            draw = case.rng.random()
+            if draw < 0.5:
+                mixed_segment(case, slice_index, flow)
+            elif draw < 0.9 and flow < 16:
+                state = case.model.slices[slice_index].flows[flow]
+                if len(state.heap) < 15:
+                    base = state.expect
+                    try_seg(case, slice_index, flow, (base + case.rng.randrange(1, 3000)) & m.MASK32,
+                            case.rng.randrange(0, 600), gap=case.rng.randrange(3), flags=case.rng.randrange(64))
+            elif draw < 0.93:
+                case.read(slice_index, 16 + flow % 4, m.FLOW_STATUS)
+                case.read(slice_index, 0, m.WINDOW)
+            elif draw < 0.96:
+                case.bad_kind()
+            else:
+                case.seg(slice_index, flow, case.rng.getrandbits(32), case.rng.randrange(2000))
+        case.credit(CREDIT_AT_ONCE)
+        fill_holes(case)
+        case.sync(timeout=6000)
+        for slice_index in slices:
+            case.read_counters(slice_index)
+        case.top_read(m.BAD_KIND)
+        case.sync()
+    return case
+
+
+RUNS = [workload, heap, credit, flows_case, aging, reset_core, reset_ref, reset_both, random_traffic]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--flows", type=int, required=True)
+    parser.add_argument("--out", default="tests/cases")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    for run in RUNS:
+        case = run(arguments.flows)
+        commands, expected = case.save(arguments.out)
+        print(f"{case.name}: {commands} commands, {expected} expected, about {case.cycles} cycles")
+
+
+if __name__ == "__main__":
+    main()
