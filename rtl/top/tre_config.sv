@@ -6,6 +6,7 @@ module tre_config
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   access_valid,
   input  logic [1:0]             access_kind,
   input  logic [8:0]             access_slot,     // slice and flow, echoed in the response
@@ -70,12 +71,13 @@ module tre_config
 
   // The level output is not needed, so it is left open.
   /* verilator lint_off PINCONNECTEMPTY */
-  tre_fifo #(
+  tre_gated_queue #(
     .WIDTH(RECORD_BITS),
     .DEPTH(RESPONSE_DEPTH)
   ) u_responses (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .push     (read),
     .push_data(record_in),
     .pop      (response_pop),

@@ -7,6 +7,7 @@ module tre_dispatch
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 in_valid,
   input  logic [WORD_BITS-1:0] in_data,
   output logic                 in_ready,
@@ -50,12 +51,13 @@ module tre_dispatch
   logic                 skid_not_empty;
   logic [SKID_BITS-1:0] skid_level;
 
-  tre_fifo #(
+  tre_gated_queue #(
     .WIDTH(WORD_BITS),
     .DEPTH(SKID_DEPTH)
   ) u_skid (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .push     (skid_push),
     .push_data(port_word),
     .pop      (skid_pop),

@@ -8,6 +8,7 @@ module tre_north_merge
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
   input  logic [ROWS-1:0]                  row_egress_valid,
   input  logic [ROWS-1:0][WORD_BITS-1:0]   row_egress_word,
   input  logic [ROWS-1:0]                  row_release_valid,
@@ -40,12 +41,13 @@ module tre_north_merge
   for (genvar row = 0; row < ROWS; row++) begin : row_queue
     localparam int DEPTH = (row < ROWS / 2) ? UPPER_DEPTH : LOWER_DEPTH;
 
-    tre_fifo #(
+    tre_gated_queue #(
       .WIDTH(WORD_BITS),
       .DEPTH(DEPTH)
     ) u_egress (
       .clk      (clk),
       .rst_n    (rst_n),
+      .scan_en  (scan_en),
       .push     (row_egress_valid[row]),
       .push_data(row_egress_word[row]),
       .pop      (egress_grant[row]),
@@ -54,12 +56,13 @@ module tre_north_merge
       .level    ()
     );
 
-    tre_fifo #(
+    tre_gated_queue #(
       .WIDTH(HANDLE_BITS),
       .DEPTH(DEPTH)
     ) u_release (
       .clk      (clk),
       .rst_n    (rst_n),
+      .scan_en  (scan_en),
       .push     (row_release_valid[row]),
       .push_data(row_release_handle[row]),
       .pop      (release_grant[row]),

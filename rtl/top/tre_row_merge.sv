@@ -7,6 +7,7 @@ module tre_row_merge
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [1:0]                  slice_egress_valid,     // west, east
   input  logic [1:0][WORD_BITS-1:0]   slice_egress_data,
   input  logic [1:0]                  slice_release_valid,
@@ -38,12 +39,13 @@ module tre_row_merge
   // The level outputs are not needed, so they are left open.
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar side = 0; side < 2; side++) begin : side_queue
-    tre_fifo #(
+    tre_gated_queue #(
       .WIDTH(ENTRY_BITS),
       .DEPTH(SLICE_EGRESS_CREDITS)
     ) u_egress (
       .clk      (clk),
       .rst_n    (rst_n),
+      .scan_en  (scan_en),
       .push     (slice_egress_valid[side]),
       .push_data({slice_egress_data[side][KIND_MSB:KIND_LSB], slice_egress_data[side][FLOW_MSB:0]}),
       .pop      (egress_grant[side]),
@@ -52,12 +54,13 @@ module tre_row_merge
       .level    ()
     );
 
-    tre_fifo #(
+    tre_gated_queue #(
       .WIDTH(HANDLE_BITS),
       .DEPTH(SLICE_RELEASE_CREDITS)
     ) u_release (
       .clk      (clk),
       .rst_n    (rst_n),
+      .scan_en  (scan_en),
       .push     (slice_release_valid[side]),
       .push_data(slice_release_handle[side]),
       .pop      (release_grant[side]),

@@ -57,6 +57,7 @@ module tre_top
   ) u_dispatch (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_data        (in_data),
     .in_ready       (in_ready),
@@ -78,6 +79,7 @@ module tre_top
   ) u_config (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .access_valid  (dispatch_top),
     .access_kind   (dispatch_word[KIND_MSB:KIND_LSB]),
     .access_slot   (dispatch_word[SLICE_MSB:FLOW_LSB]),
@@ -191,6 +193,7 @@ module tre_top
     ) u_row_merge (
       .clk                 (clk_core),
       .rst_n               (row_rst_n[row]),
+      .scan_en             (scan_en),
       .slice_egress_valid  ({slice_egress_valid[EAST], slice_egress_valid[WEST]}),
       .slice_egress_data   ({slice_egress_data[EAST], slice_egress_data[WEST]}),
       .slice_release_valid ({slice_release_valid[EAST], slice_release_valid[WEST]}),
@@ -242,6 +245,7 @@ module tre_top
   ) u_north_merge (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .row_egress_valid  (north_egress_valid),
     .row_egress_word   (north_egress_word),
     .row_release_valid (north_release_valid),
