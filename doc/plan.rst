@@ -223,12 +223,14 @@ Serialization
 
 A flow's operations are serialized. The next operation of the same flow may
 issue 2 cycles after an insert and 8 cycles after a pop, when the occupancy
-map is final, so an operation never overtakes one of its own flow. Operations of different flows use different words, so
-no bypass is needed between them. Between an insert and the next operation of
-its flow, each level has a write-to-read bypass (see the hazards below). The issue queue issues the oldest operation
-whose flow is not busy, one every two cycles, and a pop only when head match
-has room for its result. It never issues a pop to an empty heap or an insert
-to a full one.
+map is final, so an operation never overtakes one of its own flow. Operations
+of different flows use different words, so no bypass is needed between them.
+Between an insert and the next operation of its flow, each level has a
+write-to-read bypass (see the hazards below).
+
+The issue queue issues the oldest operation whose flow is not busy, one every
+two cycles, and a pop only when head match has room for its result. It never
+issues a pop to an empty heap or an insert to a full one.
 
 Hazards allowed
 ===============
