@@ -9,10 +9,10 @@ that went into the design differs from the one first written into the plan, the
 fix column says so.
 
 Coverage names the testbench run (``+test=NAME``), a model or a sign-off check.
-The runs are ``workload``, ``ordering``, ``heap_stress``, ``credits``, ``ties``,
-``flows``, ``window_aging``, ``reset_core``, ``reset_ref`` and ``reset_both``.
-The pipeline model is the cycle-by-cycle Murphi model of the context, head
-match and heap pipeline.
+The runs are ``workload``, ``heap``, ``credit``, ``flows``, ``aging``,
+``random``, ``reset_core``, ``reset_ref`` and ``reset_both``. The pipeline
+model is the cycle-by-cycle Murphi model of the context, head match and heap
+pipeline.
 
 First review
 ============
@@ -36,8 +36,8 @@ First review
        time, and every pop reports the new root with its result, so head
        match never reads level 0 on its own. Per-flow minimum-key registers
        decide whether a head is due.
-     - pipeline model, ``ordering`` (gap fill that drains two residents back
-       to back)
+     - pipeline model, ``heap`` (gap fill that drains two residents back to
+       back)
    * - 2
      - Port collision. A pop of flow F issued at cycle 20 writes level 0 at
        cycle 23, and an insert of flow G issued at 22 writes level 0 word G in
@@ -47,8 +47,8 @@ First review
        even cycles, and each level is read at most once per even cycle.
        Operations of different flows use different words, so no bypass
        between them is needed.
-     - pipeline model, ``heap_stress`` (interleaved pops and inserts on two
-       flows)
+     - pipeline model, ``heap`` (pops of one flow interleaved with inserts of
+       another)
    * - 3
      - One flow at line rate with 200-byte segments and one swap keeps an
        insert queued or in flight at all times, so its due head never pops.
@@ -60,8 +60,8 @@ First review
        next operation issues 2 cycles after an insert and 8 after a pop, and
        the flow's arrivals wait at the head of the input FIFO while a head is
        due (hold-and-retry), so its inserts cannot starve the pop.
-     - ``workload`` (one flow at line rate with one swap), ``heap_stress``
-       (``heap_ops_per_cycle``)
+     - ``workload`` (one flow at line rate with one swap, and
+       ``heap_ops_per_cycle``)
    * - 4
      - Queue overrun. With the egress queue full under output contention, a
        pop commit is not stalled, and its due head has no egress entry. The
@@ -72,8 +72,8 @@ First review
        entry before its context read, counting the reservations of the stages
        behind it, and waits there without them. An expiry needs one egress
        entry, since its root leaves in its own pop commit.
-     - pipeline model, ``credits`` (``out_credit`` withheld while pops,
-       expiries and reads are due)
+     - pipeline model, ``credit`` (``out_credit`` withheld while pops,
+       expiries and reads are due), ``random``
    * - 5
      - Unstable heap. A = 100, R = 300 and B = 500 are resident and N = 300
        arrives as R's sibling. After A pops, the sift-down tie picks a side by
@@ -84,7 +84,8 @@ First review
        most 1 MiB), a 5-bit per-flow stamp and all six flags. The key is the
        sequence, then the stamp. See the second review, case 5, for the
        remaining limit.
-     - ``ties`` (both heap shapes), ECO 1 bench patch
+     - ``heap`` (ties as left and right siblings and on an
+       insert path), ECO 1 bench patch
    * - 6
      - In-order copy overtakes a resident. ``E`` = 1000 and R = [1100, 1200)
        is resident. The hole fills, ``E`` becomes 1100, and a copy of R that
@@ -93,7 +94,7 @@ First review
      - Changed from the plan. A pending bit in the context marks a due head.
        While it is set, every arrival of the flow waits at the head of the
        input FIFO (hold-and-retry) instead of passing through the heap.
-     - ``ordering`` (copy arriving right after the hole fills)
+     - ``heap`` (copy arriving right after the hole fills)
    * - 7
      - No clear after reset. From a random start the context holds open flows
        with counts, head match delivers random handles, and the aging shadow
@@ -116,8 +117,9 @@ First review
      - A configuration write to a flow waits until the flow is idle. A close
        or reopen first pops every node and releases its handle. Flow indices
        at or above ``FLOWS`` are absent.
-     - ``flows`` (reopen with residents; absent flows only if ``FLOWS`` is
-       set below 64, since the bench cannot override it)
+     - ``flows`` (reopen and close with residents). Absent
+       flows are exercised only when ``FLOWS`` is below 64, since the bench
+       cannot override it.
    * - 9
      - Far-ahead segment. A segment 2 GB ahead of ``E`` is queued, aging then
        moves ``E`` to it, and every later real segment is released as old.
@@ -125,7 +127,8 @@ First review
      - A programmable reorder window, at most 1 MiB (changed from the plan's
        4 MiB by case 6 of the second review). Segments beyond it are released
        and counted.
-     - ``window_aging``
+     - ``flows`` (far ahead, then ordinary traffic, and the window
+       register), ``aging``
    * - 10
      - ECO 2 edges. At a watermark of 0 every arrival emits a gap marker to a
        missing head. At 15 the arrival's insert runs before the forced pop and
@@ -220,28 +223,29 @@ was reviewed again in the same way. It gave six cases.
      - Fixed by per-flow serialization, a change of design. A flow's next
        operation issues 2 cycles after an insert and 8 after a pop, once the
        occupancy map is final.
-     - pipeline model, ``heap_stress``
+     - pipeline model, ``heap``, ``random``
    * - 2
      - An in-order segment is discarded when the heap is full and an old head
        awaits its pop.
      - serious
      - Fixed. Arrivals of a flow with a due head wait at the head of the input
        FIFO, so no in-order segment passes through the heap.
-     - pipeline model, ``heap_stress`` (full heap with a due head)
+     - pipeline model, ``heap`` (full heap, then arrivals while the heads are
+       due)
    * - 3
      - A due pop overtakes a queued insert that should rank first.
      - serious
      - Fixed. Pops no longer pass inserts. A pop is queued behind its flow's
        earlier inserts and commits on the true root, and arrivals wait
        meanwhile.
-     - pipeline model, ``ordering``
+     - pipeline model, ``heap``
    * - 4
      - An arrival cannot tell whether the resident head has just become due.
      - serious
      - Fixed by per-flow minimum-key registers, which hold the smallest key
        among resident and queued nodes. The transaction that moves ``E``
        compares it with the new ``E`` and sets the pending bit.
-     - pipeline model, ``ordering``
+     - pipeline model, ``heap``
    * - 5
      - The tie order reverses after 16 inserts, when the arrival stamp wraps.
      - serious
@@ -249,10 +253,12 @@ was reviewed again in the same way. It gave six cases.
        restarts when the heap is empty and saturates at 31. Two nodes with
        the same sequence that both carry stamp 31 are ordered freely, which
        the specification states.
-     - ``ties`` (equal sequences after more than 16 inserts without emptying the heap)
+     - not yet covered. No run places equal sequences after
+       the 16th insert without emptying the heap.
    * - 6
      - Segments that pass through the heap lose their SYN and ACK flags.
      - serious
      - Fixed. The window is at most 1 MiB, the node keeps 22 sequence bits,
        and all six flags are stored.
-     - every run compares the flags of every delivered word
+     - ``heap`` (every flag value through the heap), and every run
+       compares the flags of every delivered word
