@@ -523,8 +523,15 @@ Verification
   CI). One holds the segment, gap and release messages of one flow and checks
   order, bytes delivered once, each handle delivered or released once, and
   deadlock. The other holds the context, head match and heap pipeline cycle by
-  cycle, with the hazards listed above and nothing more. Their results, and
-  what they leave out, are added here once they have run.
+  cycle, with the hazards listed above and nothing more. Each model also
+  has fault variants, each of which breaks one rule and must give a
+  counterexample.
+* The models are cut down to the smallest size at which requests collide. The
+  message model uses a sequence space of 16 values, a window of 3, a heap of
+  2 nodes, two opens and stamps of 0 to 3. The pipeline model uses two flows,
+  a heap of 3 positions (levels 0 and 1 standing for all four), an input FIFO
+  of 2 and queues of 3, and lets an expiry come at any time it is allowed.
+  Levels 2 and 3, the full queue depths and the timing of aging are left out.
 * Our own scripts cover the scan shift through every chain, a four-state reset
   simulation in Icarus, flat timing across the hierarchy, Vt mix, utilization,
   skew and insertion delay, and the floorplan and scan targets in CI.
