@@ -1,5 +1,3 @@
-"""Writes the testbench's stimulus and expected results from the reference model."""
-
 import argparse
 import os
 import random

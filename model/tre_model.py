@@ -1,5 +1,3 @@
-"""Reference model of the reassembly engine as seen at its ports."""
-
 MASK32 = 0xFFFFFFFF
 HALF = 1 << 31
 SLICES = 8

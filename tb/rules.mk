@@ -1,6 +1,5 @@
 # Bench stimulus and expected results, written by the reference model
 CASE_FLOWS = $(shell sed -n 's/^ *parameter int FLOWS *= *\([0-9][0-9]*\).*/\1/p' rtl/slice/tre_slice.sv)
-CASE_RUNS = workload heap credit flows aging reset_core reset_ref reset_both random
 
 .PHONY: cases
 cases:

@@ -246,6 +246,7 @@ module tre_tb;
       if (core_reset_cycles != 0) begin
         core_reset_cycles = 0;
         ready_wait = 0;
+        if (in_ready !== 1'b0) fail("in_ready high in the first cycle after core reset");
       end
       if ($isunknown({in_ready, out_valid, rel_valid})) begin
         fail("unknown value on in_ready, out_valid or rel_valid after reset");
