@@ -42,7 +42,6 @@ NOTE_NO_ABSENT_FLOW = 1
 EXP_OUT = 1
 EXP_RELEASE = 2
 
-TICK_CYCLES = 12  # clk_ref/2 in clk_core cycles at the nominal periods
 NO_CHECK = 0xFFFF
 
 
@@ -128,9 +127,6 @@ class Case:
 
     def expect(self, slice_index, flow):
         return self.model.slices[slice_index].flows[flow].expect
-
-    def count(self, slice_index, flow):
-        return len(self.model.slices[slice_index].flows[flow].heap)
 
     def read_counters(self, slice_index):
         for address in (m.CNT_OLD, m.CNT_FULL, m.CNT_WINDOW, m.CNT_CLOSED):

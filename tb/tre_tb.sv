@@ -115,7 +115,6 @@ module tre_tb;
   logic [7:0] offer_attrs = '0;
   int offer_heap_ops = 0;
   logic offer_open = 1'b0;
-  longint accept_count = 0;
 
   // FIGURE WINDOWS
   logic window_active [3] = '{1'b0, 1'b0, 1'b0};
@@ -272,7 +271,6 @@ module tre_tb;
   function automatic void accept();
     logic [79:0] word = in_data;
     int figure = int'(offer_attrs[6:4]);
-    accept_count++;
     if (!offer_open) fail($sformatf("descriptor taken twice: %s", describe(word)));
     offer_open = 1'b0;
     if (offer_attrs[2]) begin
