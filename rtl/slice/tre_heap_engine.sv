@@ -52,12 +52,12 @@ module tre_heap_engine
   // STAGE REGISTERS
   logic                  stage_valid  [STAGES];
   logic                  stage_pop    [STAGES];
-  logic                  stage_live   [STAGES];
+  logic                  stage_live   [1:STAGES-1];
   logic [FLOW_BITS-1:0]  stage_flow   [STAGES];
   logic [63:0]           stage_node   [STAGES];
   logic [HEAP_NODES-1:0] stage_map    [STAGES];
   logic [3:0]            stage_target [STAGES];
-  logic [3:0]            stage_index  [STAGES];
+  logic [3:0]            stage_index  [1:STAGES-1];
 
   logic                  next_live    [STAGES];
   logic [63:0]           next_node    [STAGES];
@@ -65,8 +65,8 @@ module tre_heap_engine
   logic                  read_left    [STAGES];
   logic                  read_right   [STAGES];
   logic [3:0]            read_pair    [STAGES];
-  logic                  promote_valid [STAGES];
-  logic [63:0]           promote_node [STAGES];
+  logic                  promote_valid [1:STAGES-1];
+  logic [63:0]           promote_node  [1:STAGES-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -349,9 +349,6 @@ module tre_heap_engine
       .promote_node   (promote_node[level])
     );
   end
-
-  assign promote_valid[0] = 1'b0;
-  assign promote_node[0] = '0;
 
   // POP RESULT
   // The removed root rides in the stage node of a pop, and the new root is the word that the
