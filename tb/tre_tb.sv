@@ -662,7 +662,8 @@ module tre_tb;
     if (withhold_left != 0) fail("run ended while credit was withheld");
     report_figures();
     if (errors == 0) begin
-      $display("BENCH PASS %s", test_name);
+      $display("%s: no errors", test_name);
+      $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
     end
