@@ -1,0 +1,98 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 4
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the command line. DFFHQx4 has
+# no scan twin and must never be mapped.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/build/$(1) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+flow_results = build/$(1)/results/asap7/$(1)/base
+flow_logs = build/$(1)/logs/asap7/$(1)/base
+
+# A constraint that matches nothing is only a warning in the timer, so the stage logs are searched for it.
+flow_scan_logs = ! grep -H -E '\[WARNING STA-[0-9]+\] .* line [0-9]+, .* not found' $(call flow_logs,$(1))/$(2)*.log
+
+# SLICE
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-clean
+
+slice-synth:
+	$(call flow_make,tre_slice) synth
+	cp $(call flow_results,tre_slice)/1_synth.odb build/tre_slice/synth.odb
+	cp $(call flow_results,tre_slice)/1_2_yosys.v build/tre_slice/synth.v
+	grep -E 'Chip area|cells$$' build/tre_slice/reports/asap7/tre_slice/base/synth_stat.txt | tail -2
+
+slice-floorplan: slice-synth
+	$(call flow_make,tre_slice) floorplan
+	$(call flow_scan_logs,tre_slice,2_)
+	cp $(call flow_results,tre_slice)/2_floorplan.odb build/tre_slice/floorplan.odb
+
+slice-place: slice-floorplan
+	$(call flow_make,tre_slice) place
+	$(call flow_scan_logs,tre_slice,3_)
+	cp $(call flow_results,tre_slice)/3_place.odb build/tre_slice/placed.odb
+	cp $(call flow_results,tre_slice)/3_place.sdc build/tre_slice/placed.sdc
+
+slice-cts: slice-place
+	$(call flow_make,tre_slice) cts
+	$(call flow_scan_logs,tre_slice,4_)
+	cp $(call flow_results,tre_slice)/4_cts.odb build/tre_slice/cts.odb
+
+slice-route: slice-cts
+	$(call flow_make,tre_slice) route
+	$(call flow_scan_logs,tre_slice,5_)
+	cp $(call flow_results,tre_slice)/5_route.odb build/tre_slice/routed.odb
+
+slice-final: slice-route
+	$(call flow_make,tre_slice) finish
+	$(call flow_scan_logs,tre_slice,6_)
+	cp $(call flow_results,tre_slice)/6_final.odb build/tre_slice/final.odb
+
+slice-clean:
+	rm -rf build/tre_slice
+
+# FLOORPLAN AND SCAN TARGETS
+.PHONY: slice-check-floorplan
+
+slice-check-floorplan: slice-place
+	openroad -python -exit -no_splash scripts/check_floorplan.py -- build/tre_slice/placed.odb flow/tre_slice/config.mk
+
+# TOP
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean
+
+top-synth:
+	$(call flow_make,tre_top) synth
+	cp $(call flow_results,tre_top)/1_synth.odb build/tre_top/synth.odb
+	cp $(call flow_results,tre_top)/1_2_yosys.v build/tre_top/synth.v
+
+top-floorplan: top-synth
+	$(call flow_make,tre_top) floorplan
+	$(call flow_scan_logs,tre_top,2_)
+	cp $(call flow_results,tre_top)/2_floorplan.odb build/tre_top/floorplan.odb
+
+top-place: top-floorplan
+	$(call flow_make,tre_top) place
+	$(call flow_scan_logs,tre_top,3_)
+	cp $(call flow_results,tre_top)/3_place.odb build/tre_top/placed.odb
+
+top-cts: top-place
+	$(call flow_make,tre_top) cts
+	$(call flow_scan_logs,tre_top,4_)
+	cp $(call flow_results,tre_top)/4_cts.odb build/tre_top/cts.odb
+
+top-route: top-cts
+	$(call flow_make,tre_top) route
+	$(call flow_scan_logs,tre_top,5_)
+	cp $(call flow_results,tre_top)/5_route.odb build/tre_top/routed.odb
+
+top-final: top-route
+	$(call flow_make,tre_top) finish
+	$(call flow_scan_logs,tre_top,6_)
+	cp $(call flow_results,tre_top)/6_final.odb build/tre_top/final.odb
+
+top-clean:
+	rm -rf build/tre_top

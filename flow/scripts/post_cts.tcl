@@ -1,0 +1,6 @@
+# Port budgets count from the built tree's mean arrival, so the constraints are read again before repair.
+set ::clock_tree_built 1
+source $::env(TRE_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

@@ -1,0 +1,59 @@
+export DESIGN_NAME = tre_slice
+export DESIGN_NICKNAME = tre_slice
+export PLATFORM = asap7
+
+TRE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export TRE_SCRIPTS = $(TRE_ROOT)/flow/scripts
+
+# LIBRARIES
+# LVT comes first, so flops and clock buffers are LVT. RVT is needed for the clock gate wrapper.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(TRE_SCRIPTS)/parasitics.tcl
+
+# SYNTHESIS
+# Synthesis maps at SS. The stock full and half adder map and the synthesis pass's own ABC run give
+# slow carry chains at this clock, so both are left out and the flow's ABC script maps for delay.
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(TRE_ROOT)/rtl/common/tre_pkg.sv \
+                       $(filter-out %/tre_pkg.sv,$(sort $(wildcard $(TRE_ROOT)/rtl/common/*.sv))) \
+                       $(sort $(wildcard $(TRE_ROOT)/rtl/slice/*.sv))
+export SDC_FILE = $(TRE_ROOT)/constraints/tre_slice.sdc
+export TRE_SDC = $(TRE_ROOT)/constraints/tre_slice.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1066.6
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+# The outline is 74.52 x 183.60 um with a 1.08 um core margin, from 46% utilization of the
+# first synthesis's cell and bank area at an aspect of 1 to 2.5.
+export DIE_AREA = 0 0 74.52 183.60
+export CORE_AREA = 1.08 1.08 73.44 182.52
+export FOOTPRINT_TCL = $(TRE_SCRIPTS)/slice_pins.tcl
+export POST_FLOORPLAN_TCL = $(TRE_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TRE_SCRIPTS)/slice_macros.tcl
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 1.5
+export PDN_TCL = $(TRE_SCRIPTS)/slice_pdn.tcl
+export POST_PDN_TCL = $(TRE_SCRIPTS)/check_supplies.tcl
+export MAX_ROUTING_LAYER = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(TRE_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TRE_SCRIPTS)/check_placement.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TRE_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+export GDS_ALLOW_EMPTY = fake.*
