@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CORES ?= 4
+FLOW_CORES ?= $(or $(NUM_CORES),4)
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line. DFFHQx4 has
 # no scan twin and must never be mapped.
@@ -51,6 +51,7 @@ slice-final: slice-route
 	$(call flow_make,tre_slice) finish
 	$(call flow_scan_logs,tre_slice,6_)
 	cp $(call flow_results,tre_slice)/6_final.odb build/tre_slice/final.odb
+	cp $(call flow_results,tre_slice)/6_final.gds build/tre_slice/final.gds
 
 slice-clean:
 	rm -rf build/tre_slice
@@ -59,7 +60,7 @@ slice-clean:
 .PHONY: slice-check-floorplan
 
 slice-check-floorplan: slice-place
-	openroad -python -exit -no_splash scripts/check_floorplan.py -- build/tre_slice/placed.odb flow/tre_slice/config.mk
+	openroad -python -exit -no_init -no_splash scripts/check_floorplan.py build/tre_slice/placed.odb flow/tre_slice/config.mk
 
 # TOP
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean
@@ -93,6 +94,7 @@ top-final: top-route
 	$(call flow_make,tre_top) finish
 	$(call flow_scan_logs,tre_top,6_)
 	cp $(call flow_results,tre_top)/6_final.odb build/tre_top/final.odb
+	cp $(call flow_results,tre_top)/6_final.gds build/tre_top/final.gds
 
 top-clean:
 	rm -rf build/tre_top
