@@ -4,11 +4,16 @@ source $::env(TRE_SCRIPTS)/flow_checks.tcl
 # North to south, west bank then east bank. Banks are found by master and by the
 # hierarchy that the heap engine and context pipeline give them.
 set rows {
-  {{fakeregfile_64x64  {u_context_bank\.}}            {fakeregfile_64x64  {u_root_bank\.}}}
-  {{fakeregfile_64x64  {g_level\[1\]\..*g_bank\[0\]\.}} {fakeregfile_64x64  {g_level\[1\]\..*g_bank\[1\]\.}}}
-  {{fakeregfile_128x64 {g_level\[2\]\..*g_bank\[0\]\.}} {fakeregfile_128x64 {g_level\[2\]\..*g_bank\[1\]\.}}}
-  {{fakeregfile_128x64 {g_level\[3\]\..*g_bank\[0\]\.}} {fakeregfile_128x64 {g_level\[3\]\..*g_bank\[1\]\.}}}
-  {{fakeregfile_128x64 {g_level\[3\]\..*g_bank\[2\]\.}} {fakeregfile_128x64 {g_level\[3\]\..*g_bank\[3\]\.}}}
+  {{fakeregfile_64x64  {u_context_pipeline\.u_context_bank\.}}
+   {fakeregfile_64x64  {u_heap_engine\.u_root_bank\.}}}
+  {{fakeregfile_64x64  {u_heap_engine\.g_level\[1\]\..*g_bank\[0\]\.}}
+   {fakeregfile_64x64  {u_heap_engine\.g_level\[1\]\..*g_bank\[1\]\.}}}
+  {{fakeregfile_128x64 {u_heap_engine\.g_level\[2\]\..*g_bank\[0\]\.}}
+   {fakeregfile_128x64 {u_heap_engine\.g_level\[2\]\..*g_bank\[1\]\.}}}
+  {{fakeregfile_128x64 {u_heap_engine\.g_level\[3\]\..*g_bank\[0\]\.}}
+   {fakeregfile_128x64 {u_heap_engine\.g_level\[3\]\..*g_bank\[1\]\.}}}
+  {{fakeregfile_128x64 {u_heap_engine\.g_level\[3\]\..*g_bank\[2\]\.}}
+   {fakeregfile_128x64 {u_heap_engine\.g_level\[3\]\..*g_bank\[3\]\.}}}
 }
 
 proc find_bank {master pattern} {

@@ -32,10 +32,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
-# The outline is 74.52 x 183.60 um with a 1.08 um core margin, from 46% utilization of the
-# first synthesis's cell and bank area at an aspect of 1 to 2.5.
-export DIE_AREA = 0 0 74.52 183.60
-export CORE_AREA = 1.08 1.08 73.44 182.52
+# The core is 82.62 x 206.55 um, which puts the first synthesis (7,858 um2 of cells and banks)
+# at 46% with an aspect of 1 to 2.5, on whole sites and rows. The core margin is 1.08 um.
+export DIE_AREA = 0 0 84.78 208.71
+export CORE_AREA = 1.08 1.08 83.70 207.63
 export FOOTPRINT_TCL = $(TRE_SCRIPTS)/slice_pins.tcl
 export POST_FLOORPLAN_TCL = $(TRE_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TRE_SCRIPTS)/slice_macros.tcl

@@ -1,0 +1,96 @@
+source /opt/signoff/sdc.tcl
+
+# Sign-off names the mode. The flow runs with none, which times the functional clocks with scan_en free.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# CLOCKS
+if {$mode eq "shift"} {
+  set core_period 10000.0
+  set ref_period 10000.0
+} else {
+  set core_period 1066.6
+  set ref_period 6400.0
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_ref -period $ref_period [get_ports clk_ref]
+set_clock_uncertainty -setup 32 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODES
+# Scan enable is held at 0 in the functional mode, so shift paths are not timed there.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+# Scan enable is held at 1 in the shift mode, so only the chains and their ports are timed.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The register files have a typical view only, so their delays and checks get 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_*]
+set_timing_derate -cell_check -early 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeregfile_*]
+
+# PORT ENVIRONMENT
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# CLOCK CROSSING
+# The divided clk_ref toggle enters clk_core only through a two-flop synchronizer. The crossing is
+# bounded to one clk_core period without clock latency, and hold is not checked between the two
+# asynchronous clocks. In the shift mode both clocks come from the tester in phase, so the chain
+# through the clk_ref flops keeps its ordinary setup and hold checks there.
+if {$mode ne "shift"} {
+  set_max_delay -from [get_clocks clk_ref] -to [get_clocks clk_core] -ignore_clock_latency $core_period
+  set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_core]
+}
+
+# RESETS
+# Both resets assert asynchronously at their synchronizers and are released through them, so they
+# are bounded to one clk_core period and carry no removal or hold check.
+set_max_delay -from [get_ports {rst_core_n rst_ref_n}] -ignore_clock_latency $core_period
+set_false_path -hold -from [get_ports {rst_core_n rst_ref_n}]
+
+# PORT BUDGETS
+# Budgets count from the mean clock arrival at the top registers.
+set outside [at_mean_arrival clk_core]
+if {$mode eq "shift"} {
+  set descriptor_in [expr {0.4 * $core_period}]
+  set descriptor_out [expr {0.4 * $core_period}]
+  set release_out [expr {0.4 * $core_period}]
+  set scan_budget [expr {0.4 * $core_period}]
+} else {
+  set descriptor_in 430.0
+  set descriptor_out 480.0
+  set release_out 580.0
+  set scan_budget [expr {0.5 * $core_period}]
+}
+
+# descriptor in (classifier)
+set_input_delay {*}$outside -max $descriptor_in [get_ports {in_valid in_data[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {in_valid in_data[*]}]
+set_output_delay {*}$outside -max $descriptor_out [get_ports in_ready]
+set_output_delay {*}$outside -min 0.0 [get_ports in_ready]
+
+# descriptor out (inspection cluster)
+set_output_delay {*}$outside -max $descriptor_out [get_ports {out_valid out_data[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {out_valid out_data[*]}]
+set_input_delay {*}$outside -max $descriptor_in [get_ports out_credit]
+set_input_delay {*}$outside -min 0.0 [get_ports out_credit]
+
+# release (buffer manager)
+set_output_delay {*}$outside -max $release_out [get_ports {rel_valid rel_handle[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {rel_valid rel_handle[*]}]
+
+# scan
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
