@@ -92,9 +92,7 @@ module tre_context_pipeline #(
   localparam int CTX_PENDING = 53;
   localparam int CTX_FLUSH = 54;
 
-  // ---------------------------------------------------------------------------
   // CONTEXT INIT
-  // ---------------------------------------------------------------------------
 
   logic       init_active;
   logic [5:0] init_flow;
@@ -115,9 +113,7 @@ module tre_context_pipeline #(
     end
   end
 
-  // ---------------------------------------------------------------------------
   // SELECT STAGE
-  // ---------------------------------------------------------------------------
 
   logic        p1_valid;
   logic        p1_write;
@@ -211,9 +207,7 @@ module tre_context_pipeline #(
     .write_data   (p2_context_word)
   );
 
-  // ---------------------------------------------------------------------------
   // CHECK STAGE REGISTERS
-  // ---------------------------------------------------------------------------
 
   logic        p1_arrival;
   logic        p1_read;
@@ -273,9 +267,7 @@ module tre_context_pipeline #(
     end
   end
 
-  // ---------------------------------------------------------------------------
   // CHECK STAGE
-  // ---------------------------------------------------------------------------
 
   logic        p1_squash;
   logic        p1_active;
@@ -589,9 +581,7 @@ module tre_context_pipeline #(
     end
   end
 
-  // ---------------------------------------------------------------------------
   // WRITE STAGE REGISTERS
-  // ---------------------------------------------------------------------------
 
   logic        p2_read_slice;
   logic [79:0] p2_egress_word;
@@ -668,9 +658,7 @@ module tre_context_pipeline #(
     end
   end
 
-  // ---------------------------------------------------------------------------
   // WRITE STAGE
-  // ---------------------------------------------------------------------------
 
   assign p2_word = {9'd0, p2_flush, p2_pending, p2_open, p2_age_stamp, p2_count, p2_expect};
   assign p2_context_write = p2_write_valid;
@@ -705,9 +693,7 @@ module tre_context_pipeline #(
     end
   end
 
-  // ---------------------------------------------------------------------------
   // WRITTEN STAGE
-  // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

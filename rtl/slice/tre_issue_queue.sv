@@ -57,19 +57,14 @@ module tre_issue_queue #(
   end
 
   // OLDEST CHOICE
-  // Prefer a flow that is free now. A busy flow is staged only when no other can go,
-  // because it may become free by the slot.
+  // The engine changes flow_busy only at the end of an issue slot, so the value seen in the
+  // cycle before a slot still holds in the slot.
   always_comb begin
     choice_valid = 1'b0;
     choice_index = '0;
     for (int index = DEPTH - 1; index >= 0; index--) begin
-      if (eligible[index]) begin
-        choice_valid = 1'b1;
-        choice_index = 3'(index);
-      end
-    end
-    for (int index = DEPTH - 1; index >= 0; index--) begin
       if (free[index]) begin
+        choice_valid = 1'b1;
         choice_index = 3'(index);
       end
     end
