@@ -18,7 +18,7 @@ flow_logs = build/$(1)/logs/asap7/$(1)/base
 flow_scan_logs = ! grep -H -E '\[WARNING STA-[0-9]+\] .* line [0-9]+, .* not found' $(call flow_logs,$(1))/$(2)*.log
 
 # SLICE
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-clean
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-clean
 
 slice-synth:
 	$(call flow_make,tre_slice) synth
@@ -53,6 +53,15 @@ slice-final: slice-route
 	cp $(call flow_results,tre_slice)/6_final.odb build/tre_slice/final.odb
 	cp $(call flow_results,tre_slice)/6_final.gds build/tre_slice/final.gds
 
+# Timing views are written one corner to a session.
+slice-views: slice-final
+	$(call flow_make,tre_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+		TRE_VIEWS=$(CURDIR)/build/tre_slice/views TRE_VIEW_CORNER=slow
+	$(call flow_make,tre_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+		TRE_VIEWS=$(CURDIR)/build/tre_slice/views TRE_VIEW_CORNER=fast
+	$(call flow_make,tre_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+		TRE_VIEWS=$(CURDIR)/build/tre_slice/views TRE_VIEW_CORNER=typical
+
 slice-clean:
 	rm -rf build/tre_slice
 
@@ -65,7 +74,7 @@ slice-check-floorplan: slice-place
 # TOP
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean
 
-top-synth:
+top-synth: slice-views
 	$(call flow_make,tre_top) synth
 	cp $(call flow_results,tre_top)/1_synth.odb build/tre_top/synth.odb
 	cp $(call flow_results,tre_top)/1_2_yosys.v build/tre_top/synth.v
