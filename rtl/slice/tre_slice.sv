@@ -1,6 +1,6 @@
-// Reassembly slice of 64 flows behind registered ports.
+// Reassembly slice of FLOWS flows behind registered ports.
 module tre_slice #(
-  parameter int FLOWS = 64
+  parameter int FLOWS = 48
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
