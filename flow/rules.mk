@@ -14,8 +14,9 @@ flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 flow_results = build/$(1)/results/asap7/$(1)/base
 flow_logs = build/$(1)/logs/asap7/$(1)/base
 
-# A constraint that matches nothing is only a warning in the timer, so the stage logs are searched for it.
-flow_scan_logs = ! grep -H -E '\[WARNING STA-[0-9]+\] .* line [0-9]+, .* not found' $(call flow_logs,$(1))/$(2)*.log
+# A constraint that matches nothing is only a warning in the timer, so the stage logs are searched
+# for it. Only grep's "no match" passes, so a missing log fails too.
+flow_scan_logs = grep -H -E "\[WARNING STA-[0-9]+\] .*'[^']*' not found\." $(call flow_logs,$(1))/$(2)*.log; test $$? -eq 1
 
 # SLICE
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-clean
