@@ -29,10 +29,11 @@ if {$mode eq "shift"} {
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The register files have a typical view only, so their delays and checks get 10% each way.
+# The register files have a typical view only. Their delays get 10% each way, and their setup and
+# hold requirements grow by 10% in both checks.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_*]
-set_timing_derate -cell_check -early 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeregfile_*]
 set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeregfile_*]
 
 # PORT ENVIRONMENT
