@@ -48,107 +48,197 @@ Top units
 * Input skid and dispatch. ``in_data`` is registered at the pin, its slice is
   decoded, and it is sent while that slice's dispatch credit counter is not 0.
   The counter starts at 0 and gains one for every ``dsp_credit`` pulse, so it
-  holds 10 once the slice has initialised. ``in_ready`` comes from a register.
+  holds 10 once the slice has initialised. A word that cannot be sent waits in
+  a skid buffer of 4 entries. ``in_ready`` comes from a register and is
+  decided one cycle ahead, counting the skid level, the word in the port
+  register and a word that may be on the pins. It stays low after a core reset
+  until every slice has returned all ten credits.
 * Spine down. One broadcast word with a valid per slice runs south, with a
   register stage after the second slice row, so rows 1 and 2 see a descriptor
   one cycle before rows 3 and 4. Each slice has its own register next to its
-  pins.
+  pins. ``age_time`` and the row credits travel the same way.
 * Merges. A row merge beside each slice row joins the west and east slices'
-  egress and release streams. A north merge joins the four row streams and the
-  top's own read responses onto ``out_*`` and ``rel_*``, round-robin, so each
-  slice gets an eighth of the output under full contention. Each hop has a
-  small FIFO with credits back to its source.
-* Configuration decode. Accesses with address bit 13 set are taken at the
-  north (``PRESCALE``, ``AGE_TIME``, ``BAD_KIND``). The others travel with the
-  slice's descriptors, so they keep order with its traffic, and their read
-  responses return through its egress.
+  egress and release streams through queues of 8 per slice stream, which
+  match the slice's 8 egress and 8 release credits. A north merge joins the
+  four row streams and the top's own read responses onto ``out_*`` and
+  ``rel_*``, round-robin, so each slice gets an eighth of the output under full
+  contention. Its row queues hold 4 words for rows 1 and 2 and 6 for rows 3
+  and 4, whose credit loop has two more spine stages. The output holds 16
+  credits.
+* Configuration decode. Accesses with address bit 13 set, and every kind 3
+  descriptor, are taken at the north (``PRESCALE``, ``AGE_TIME``,
+  ``BAD_KIND``). A top read is sent only while the 2-entry response queue has
+  room. The others travel with the slice's descriptors, so they keep order
+  with its traffic, and their read responses return through its egress.
 * Aging timebase. ``clk_ref`` is divided by two in its own domain. The toggle
-  crosses into ``clk_core`` through ``tre_sync``, and its rising edge gives one
-  tick. A prescaler counts ticks and advances the 16-bit ``age_time``, which is
-  broadcast down the spine.
+  crosses into ``clk_core`` through ``tre_sync``, and each rising edge of the
+  synchronized toggle gives one tick. Ticks are held off for 3 cycles after a
+  core reset, because the synchronizer's reset value would otherwise show a
+  false edge. A prescaler counts ticks and advances the 16-bit ``age_time``,
+  which is broadcast down the spine.
 * Resets. ``tre_reset_sync`` in each domain asserts asynchronously and
-  releases on the second edge. The core reset is then pipelined down the spine
-  as a synchronous reset, at most four stages deep. All other registers use a
-  synchronous reset or none, because ASAP7 has no scan flop with an
-  asynchronous reset.
+  releases on the second edge. The core reset then passes a register in the
+  north band, a register after row 2 (rows 3 and 4 only) and a register next
+  to each slice's pins, and the slice registers it once more at its pin. All
+  other registers use a synchronous reset or none, because ASAP7 has no scan
+  flop with an asynchronous reset.
 
 Slice units
 ===========
 
 * Input FIFO of 10 entries. The credit round trip to the dispatch is 8 cycles,
-  so 10 entries leave two of margin.
+  so 10 entries leave two of margin. Entries are issued ahead of their commit,
+  so that a held entry can be issued again.
 * Context pipeline. One transaction per cycle reads the flow's context word
-  and writes it two cycles later.
+  and writes it two edges later.
 * Ingress check, inside the arrival transaction.
 * Heap engine with its issue queue of 8 operations.
-* Head match, which turns each pop result into a pop commit transaction.
-* Aging scanner over a shadow of each flow's age stamp and non-empty bit, in
+* Head match, a 4-entry buffer that turns each pop result into a pop commit
+  transaction.
+* Aging scanner over a shadow of each flow's age stamp and armed bit, in
   registers.
 * Egress queue of 16 entries and release queue of 8, in registers, with
   credits to the row merge (8 each).
 * Configuration registers: ``TIMEOUT``, ``WINDOW`` and the four counters.
 
-The registers that scale with ``FLOWS`` are the occupancy maps (15 bits), the
-minimum keys (23 bits), the stamp counters (5 bits), the aging shadow (17
-bits) and the busy bits, 61 bits per flow in all.
+``FLOWS`` is 48. It was set after the first synthesis (see the cell counts),
+and flows 48 to 63 of a slice are absent. The registers that scale with
+``FLOWS`` are the occupancy maps (15 bits), the minimum keys (23 bits), the
+stamp counters (5 bits) and the aging shadow (17 bits), 60 bits per flow in
+all. The engine's busy decode also scales with it. Every register FIFO and
+queue of the slice has one clock gate per entry.
 
 Slice pipeline
 ==============
 
-The cycle-by-cycle tables of the slice pipeline follow the RTL and are added
-here when it is written. This section fixes what they must hold.
+A descriptor is on the slice pins in cycle 0. Cycle ``n`` runs from edge ``n``
+to edge ``n + 1``.
+
+===== ============== ==============================================================
+Cycle Stage          Work
+===== ============== ==============================================================
+1     input register ``dsp_valid`` and ``dsp_data`` registered, FIFO write at edge 2
+2     select         source chosen, queue entries reserved, operands that do not
+                     depend on ``E`` prepared (``S + L``, ``S - W``, node end),
+                     context bank read address driven, flow-equality hints for
+                     forwarding registered
+3     check          context word chosen, ``E`` loop, decision, hold
+4     write          context bank and per-flow registers written at edge 5,
+                     egress, release and issue pushes, counters, slice register
+                     read data
+5     egress queue   entry present, sent while a credit is held
+6     egress port    ``egr_valid`` and ``egr_data`` from the output register
+===== ============== ==============================================================
 
 Context word
 ------------
 
-The context bank (64x64, word = flow) holds ``E`` (32 bits), the count (4),
-the age stamp (16), the open bit, the pending bit (a due head's pop is
-requested), the flush bit (a close or open is draining the heap) and spare
-bits. The bank has one read and one write port, so arrivals, pop commits,
-expiries and configuration accesses share one transaction per cycle.
+The context bank (64x64, word = flow) holds ``E`` in bits 31:0, the count in
+35:32, the age stamp in 51:36, the open bit (52), the pending bit (53, a due
+head's pop is requested) and the flush bit (54, a close or open is draining
+the heap). The other bits are 0. The bank has one read and one write port, so
+arrivals, pop commits, expiries and configuration accesses share one
+transaction per cycle.
 
-Transactions
-------------
+Select
+------
 
-Priority is pop commit, then expiry, then the head of the input FIFO (an
-arrival or a configuration access). One transaction enters per cycle.
+The source is a pop commit if head match holds one, then an expiry request,
+then the head of the input FIFO. A configuration write in the check stage
+keeps the FIFO out for that cycle, so that the next descriptor's window
+operand sees the new setting.
 
-* Reservations. Before its context read a transaction reserves one egress
-  entry, one release entry and one issue queue entry, counting those already
-  reserved by the stages behind it. Without them it waits at the context read.
-* Forwarding. A flow's context is forwarded from the two stages after the
-  read, so back-to-back arrivals of one flow need no stall. Nothing else is
-  bypassed.
-* Due check. Each flow has a minimum-key register (valid and 22 sequence
-  bits), the smallest key among its resident and queued nodes. An insert
-  decision folds its key in, and a pop commit sets it to the new root that the
-  engine reports. A transaction that moves ``E`` from ``E0`` to ``E1`` finds a
-  head due when the offset of the minimum key from ``E0`` is at most
-  ``E1 - E0``. It then sets the pending bit and queues a pop in the same
-  transaction.
-* Hold-and-retry. While a flow's pending or flush bit is set, every arrival
-  and configuration access of that flow stays at the head of the input FIFO
-  and is taken again later. A configuration write also waits until the flow
-  has nothing queued or in flight. The FIFO head holds the whole slice input
-  meanwhile.
-* Pop commit. It clips and delivers the removed node, or releases it when it is
-  wholly old or the flow is flushing, lowers the count, sets the minimum key to
-  the new root and checks for a due head against the new ``E``. The pending bit
-  stays set only if a head is due again.
-* Expiry. The scanner visits one flow per cycle from the shadow and requests
-  an expiry. The expiry transaction emits the gap marker ``[E, minimum key)``,
-  moves ``E`` to the minimum key, sets the pending bit and queues a pop. It is
-  dropped at its check stage if the flow is pending, flushing, empty or no
-  longer expired.
-* Reset. After the synchronous reset the slice writes every context word
-  closed with count 0, which also clears the shadow, and then pulses
-  ``dsp_credit`` ten times. Clock gates are open while reset is asserted.
+A transaction enters only with its queue entries reserved. Every transaction
+in the check stage counts as one entry of each queue whatever it decides, and
+the write stage counts each push it makes.
+
+============= ================================================== ======== =======================
+Queue         Claimed                                            Limit    Needed by
+============= ================================================== ======== =======================
+egress        level + check stage + write-stage push             below 16 every transaction
+release       level + check stage + write-stage push             below 8  every transaction
+issue         level + pops outstanding + check stage +           below 8  expiry, FIFO head
+              write-stage push
+============= ================================================== ======== =======================
+
+A pop commit needs no issue entry, because the pop that produced it keeps one
+(pops outstanding) until the commit enters. An expiry needs one egress entry,
+since its root leaves in its own pop commit.
+
+Check
+-----
+
+The context word comes from the write stage if the same flow is one
+transaction ahead, else from the word written at the last edge if the same
+flow is two ahead, else from the bank. The second path is needed because the
+bank returns the old word when a read and a write of one word meet on one
+edge. The minimum key and the stamp counter live in registers, which the write
+stage updates at the edge that ends it, so they are forwarded from the write
+stage only.
+
+The ``E`` loop is three parallel 32-bit subtracts (``S - E``, ``S + L - E``,
+``S - W - E``), the 22-bit subtracts for a pop commit and an expiry, their
+compares and one multiplexer. A pop commit or an expiry forms its new ``E``
+from the upper 10 bits of ``E``, plus the borrow of the 22-bit subtract, and
+the 22-bit end or minimum key.
+
+* Arrival. Classified as in the interface note (closed or absent, in order,
+  wholly old, beyond the window, heap full, insert). An insert folds its key
+  into the minimum key and takes its stamp.
+* Due check. A transaction that moves ``E`` finds a head due when the
+  minimum key lies at or before the new ``E``. It then sets the pending bit
+  and queues a pop in the same transaction.
+* Pop commit. It clips and delivers the removed node, or releases it when it
+  is wholly old or the flow is flushing, lowers the count, sets the minimum
+  key to the new root and checks for a due head against the new ``E``. The
+  pending bit stays set only if a head is due again. While flushing, a head
+  is due as long as the count stays above 0.
+* Expiry. The scanner visits one flow per cycle and requests an expiry for an
+  armed flow (open, count not 0, neither pending nor flushing) that is older
+  than ``TIMEOUT``. The check stage tests the same condition again on the
+  forwarded context and drops the request if it no longer holds. An expiry
+  emits the gap marker ``[E, minimum key)``, moves ``E`` there, sets the
+  pending bit and queues a pop.
+* Flow write. ``FLOW_OPEN`` or ``FLOW_CLOSE`` to a flow with a count sets the
+  flush and pending bits and queues a pop on its first pass, and is held until
+  the count is 0 and the pending bit clear. It then applies and clears the
+  flush bit.
+
+Hold and retry
+--------------
+
+The check stage holds, and sends back to the FIFO, these transactions:
+
+* an arrival to an open flow whose pending or flush bit is set,
+* a read of a flow register while the pending or flush bit is set,
+* a ``FLOW_OPEN`` or ``FLOW_CLOSE`` while the pending bit is set or the count
+  is not 0.
+
+On a hold the FIFO's issue pointer returns to the held entry, and the FIFO
+transaction selected behind it is dropped at the check stage. The entry is
+issued again when no pop commit or expiry takes the slot. Its FIFO entry, and
+so its dispatch credit, is freed only when it passes the check.
+
+Write
+-----
+
+The context word and the per-flow registers are written two edges after the
+read. The egress, release and issue pushes, the counter increments and the
+slice register read data are all in this stage. The aging shadow takes the age
+stamp and the armed bit with every context write.
+
+Reset
+-----
+
+The slice registers ``rst_n`` at its pin, so ``dsp_credit``, ``egr_valid`` and
+``rls_valid`` go low two edges after ``rst_n`` falls. After the reset the
+write stage walks all 64 context words, writing each closed with count 0 and
+``E`` 0, which also rewrites the per-flow registers and the aging shadow. The
+FIFO then pulses ``dsp_credit`` ten times. Registers behind clock gates hold
+only data whose valid bit is reset, or are rewritten by this walk.
 
 Heap engine
 ===========
-
-The cycle-by-cycle tables of the heap engine follow the RTL. Positions, banks,
-the port schedule and serialization are fixed as below.
 
 Positions and banks
 -------------------
@@ -161,11 +251,11 @@ Level   Positions   Banks                             Word
 ======= =========== ================================= =====================================
 0       0           one 64x64                         flow
 1       1, 2        left (1) and right (2), 64x64     flow
-2       3 to 6      left and right, 128x64            ``2 x flow + k``, k = 0 for 3/4,
+2       3 to 6      left and right, 128x64            ``{flow, k}``, k = 0 for 3/4,
                                                       k = 1 for 5/6
-3       7 to 14     two left and two right, 128x64    pair ``q = 4 x flow + k``, k = 0 to 3
-                                                      for 7/8 to 13/14, bank A for
-                                                      ``q < 128``, bank B otherwise
+3       7 to 14     two left and two right, 128x64    ``{flow[4:0], k}``, k = 0 to 3 for
+                                                      7/8 to 13/14, bank A or B by
+                                                      ``flow[5]``
 ======= =========== ================================= =====================================
 
 A sibling pair is read in one access, the left from one bank and the right
@@ -179,7 +269,10 @@ A node is 64 bits: sequence bits 21:0 in [63:42], length in [41:28], handle in
 1 MiB, so 22 sequence bits rebuild the full value from ``E``. The key compares
 the sequence over 22 bits (``a`` first when ``(a - b) mod 2^22 >= 2^21``),
 then the stamp as a plain number, smaller first. The compare is one module,
-``tre_heap_compare``, so that ECO 1 changes one line.
+``tre_heap_compare``, so that ECO 1 changes one line. A node wins only when it
+is strictly first, so on an exactly equal key (two nodes with one sequence
+and stamp 31) an insert leaves the stored node in place and a pop promotes the
+right child.
 
 The stamp counter of a flow restarts at 0 when an insert finds the count at 0,
 and adds 1 on every insert, saturating at 31.
@@ -192,45 +285,72 @@ node. The heap may have holes, but the occupied positions always form a
 subtree that contains the root.
 
 * Insert. The target is the lowest-numbered free position whose parent is
-  occupied (position 0 when the heap is empty). It is chosen and marked
-  occupied when the insert issues. The insert runs down the path to the
-  target, keeps the smaller node at each level, carries the larger on, and
-  writes the carried node at the target.
+  occupied (position 0 when the heap is empty). The insert runs down the path
+  to the target, keeps the smaller node at each level, carries the larger on,
+  and writes the carried node at the target.
 * Pop. The root is read and handed on. At each level the hole takes the
   smaller of its occupied children. A hole with no occupied child is freed in
   the map.
 
-Port schedule
--------------
+Every operation looks its flow up in the map in the cycle after it enters and
+keeps a snapshot for its whole run. An insert sets its target in the map at
+that lookup. A pop's freed position is registered near its end and cleared a
+cycle later, and a lookup in that cycle applies the free itself.
 
-Operations enter on even cycles. For an operation entering at cycle ``T``:
+Schedule
+--------
 
-========= ======================================= ==========================================
-Op        Reads                                   Writes
-========= ======================================= ==========================================
-insert    level ``s`` at ``T + 2s``               level ``s`` at ``T + 2s + 1`` (odd)
-pop       level 0 at ``T``, level ``s`` at        promoted child into level ``s - 1`` at
-          ``T + 2s`` (s = 1 to 3)                 ``T + 2s + 2`` (even)
-========= ======================================= ==========================================
+Operations enter in step cycles, every second cycle, with ``issue_slot`` and
+``op_valid`` high. For an operation entering in cycle ``c`` (level ``s`` = 0
+to 3):
 
-Inserts write on odd cycles and pops on even cycles, and every level is read
-at most once per even cycle, so no two operations use one port in one cycle. A
-pop reports the removed node at ``T + 1`` and the new root (valid and node)
-after its level 0 write, at ``T + 4``. Inserts report nothing.
+=============== ==============================================================
+Edge or cycle   Event
+=============== ==============================================================
+edge c+1        operation captured, level 0 read registers loaded
+cycle c+1       map lookup: target, snapshot
+edge c+2        insert's target set in the map
+edge c+2+2s     level ``s`` read (even edges)
+cycle c+2+2s    step ``s``: compare and select
+edge c+3+2s     insert: level ``s`` write held in the level's pending register
+edge c+5+2s     insert: level ``s`` written from the pending register (odd edges)
+edge c+4+2s     pop: promoted child written into level ``s - 1``, s = 1 to 3
+                (level 0 at c+6, level 1 at c+8, level 2 at c+10)
+cycle c+5       ``pop_done`` with ``pop_flow``, ``pop_removed``,
+                ``pop_root_valid`` and ``pop_root``
+edge c+9        pop's freed position registered, cleared in the map at c+10
+=============== ==============================================================
+
+Inserts write on odd edges and pops on even edges, and every level is read at
+most once per even edge, so no two operations use one port in one cycle.
+
+An insert writes one edge later than a read-plus-one schedule would, because
+the compare result cannot reach a bank input register one edge after the
+read. This costs a 64-bit pending register per level.
 
 Serialization
 -------------
 
-A flow's operations are serialized. The next operation of the same flow may
-issue 2 cycles after an insert and 8 cycles after a pop, when the occupancy
-map is final, so an operation never overtakes one of its own flow. Operations
-of different flows use different words, so no bypass is needed between them.
-Between an insert and the next operation of its flow, each level has a
-write-to-read bypass (see the hazards below).
+Operations of one flow never overlap in a way the schedule cannot carry:
 
-The issue queue issues the oldest operation whose flow is not busy, one every
-two cycles, and a pop only when head match has room for its result. It never
-issues a pop to an empty heap or an insert to a full one.
+* After an insert, the next operation of its flow may enter 2 cycles later. It
+  reads each level on the edge at which the insert's write reaches the bank,
+  and the bank would return the old word, so each level (and the root) takes
+  its write register in place of the bank word when the write is enabled and
+  the addresses match. This is the one write-to-read bypass per level.
+* After a pop, the next operation of its flow may enter 8 cycles later, when
+  the map is final. ``flow_busy`` holds the flow in the step cycles at c+2,
+  c+4 and c+6.
+
+Operations of different flows use different words, so no bypass is needed
+between them.
+
+The issue queue holds 8 operations in age order. In the cycle before each step
+cycle it stages the oldest entry whose flow is not busy and has no older entry
+of its own, so a flow's operations issue in order. A pop issues only while
+fewer than 4 pops are outstanding, which is the room in head match. The queue
+never issues a pop to an empty heap or an insert to a full one, because the
+count in the context decides both.
 
 Hazards allowed
 ===============
@@ -238,33 +358,30 @@ Hazards allowed
 These are the stalls and bypasses that the pipeline model holds, and no
 others.
 
-* The context is forwarded from the two stages after its read.
-* Each level follows the port schedule above. No bypass exists between
-  operations of different flows.
-* A flow's operations are serialized as above.
-* Each level, and the root, has one write-to-read bypass. An operation that
-  issues 2 cycles behind an insert of its own flow reads each level on the
-  same edge at which the insert's write reaches the bank, and a read and a
-  write of one word on the same edge return the old word. The insert's write
-  register then stands in for the bank word.
+* The context is forwarded from the write stage and from the word written at
+  the last edge. The minimum key and stamp counter are forwarded from the
+  write stage only.
+* Each level follows the schedule above, with one write-to-read bypass for an
+  operation of the same flow two cycles behind an insert.
+* A flow's next operation waits 2 cycles after an insert and 8 after a pop.
 * Head match takes roots only from pop results.
 * Every transaction reserves its queue entries before its context read.
-* Configuration accesses, and arrivals of a flow that is pending or flushing,
-  wait at the head of the input FIFO and enter again later.
+* Arrivals and flow register reads of a flow that is pending or flushing, and
+  flow writes of a flow with a count or a pending pop, are held and issued
+  again from the input FIFO.
 
 Latency and throughput
 ======================
 
-=================================================================== ======
-Path (rows 3 and 4)                                                 Cycles
-=================================================================== ======
-input skid and dispatch                                             2
-spine down                                                          2
-slice pin to egress register (input register, input FIFO, context   6
-read, check, egress queue, output register)
-row merge, spine up, north merge, output register                   5
-total                                                               15
-=================================================================== ======
+=============================================================== ========= =========
+Path (cycles)                                                   Rows 1, 2 Rows 3, 4
+=============================================================== ========= =========
+input port register and dispatch register                       2         2
+spine down (register after row 2, slice pin register)           1         2
+slice pin to egress port register (slice pipeline)              6         6
+row merge, spine up, north merge, output register               4         5
+total                                                           13        15
+=============================================================== ========= =========
 
 An in-order descriptor leaves within 16 cycles with one to spare. The top
 takes one descriptor per cycle while consecutive descriptors go to slices with
@@ -278,23 +395,26 @@ Floorplan
 Slice
 -----
 
-The outline follows from the cell and macro areas:
+The outline was planned from 24,000 cells (3,480 um2 at 0.145 um2 each) and
+the banks, 4 x 234.1 + 6 x 280.9 = 2,622 um2 (64x64 is 8.36 x 28.0 um, 128x64
+is 8.36 x 33.6 um), which gave a core of about 73 x 182 um at 46%. The first
+synthesis (``FLOWS`` = 64) came to 7,858 um2 with the banks, so the outline
+now in use is taken from it:
 
-* Cells: 24,000 x 0.145 um2 = 3,480 um2.
-* Macros: 4 x 234.1 + 6 x 280.9 = 936.4 + 1,685.4 = 2,622 um2 (64x64 is
-  8.36 x 28.0 um, 128x64 is 8.36 x 33.6 um).
-* Core at 46%: (3,480 + 2,622) / 0.46 = 13,265 um2. At 1:2.5 that is
-  72.8 x 182.1 um.
+* Core at 46%: 7,858 / 0.46 = 17,083 um2. At 1:2.5 that is 82.7 x 206.7 um.
+* On whole sites and rows: 82.62 x 206.55 um (17,065 um2, 46.0%), with a
+  1.08 um margin for a die of 84.78 x 208.71 um.
 
-We take a core of 73 x 182 um (13,286 um2, 45.9%) and an outline of about
-74 x 183 um. The slice is drawn with its pin edge to the west.
+The outline for ``FLOWS`` = 48 is to be filled from the next synthesis. The
+slice is drawn with its pin edge to the west.
 
 * A west zone 28 um wide holds the port registers, the input FIFO, the egress
   and release queues and the configuration registers.
 * East of it the ten banks form a macro alley. The west column is mirrored
   (MY) so that its pins face east, and the east column (R0) faces west across
-  a 26 um channel that holds the context pipeline and the heap levels.
-  Width: 28 + 8.36 + 26 + 8.36 = 70.7 um, leaving 2.3 um at the east edge.
+  a channel that holds the context pipeline and the heap levels. The east
+  column sits on the core's east edge, so the channel takes the rest of the
+  width: 82.62 - 28 - 2 x 8.36 = 37.9 um.
 * Rows from north to south: context and level 0, level 1 left and right,
   level 2 left and right, level 3 bank A left and right, level 3 bank B left
   and right. Each level's compare logic sits between its two banks, and the
@@ -302,24 +422,26 @@ We take a core of 73 x 182 um (13,286 um2, 45.9%) and an outline of about
   within one row and its neighbour.
 * A 12 um band north of the first row and 3 um gaps between rows carry the
   nets between the west zone and the channel. Height: 12 + 28 + 28 + 3 x 33.6
-  + 4 x 3 = 180.8 um.
+  + 4 x 3 = 180.8 um, which leaves about 25.7 um south of the last row.
 
 The slice has 207 pins (dispatch 79, time 16, clock and reset 2, egress 82,
-release 19, scan 9). They sit on M4 along the 182 um west edge, grouped north
-to south as dispatch, time, clock and reset, egress, release and scan. At the
-48 nm M4 pitch the edge has about 3,790 tracks, so the pins need about 5% of
-them and can be spaced about 0.88 um apart.
+release 19, scan 9). They sit on M4 along the 206.55 um west edge, grouped
+north to south as dispatch, time, clock and reset, egress, release and scan.
+At the 48 nm M4 pitch the edge has about 4,300 tracks, so the pins need about
+5% of them and can be spaced about 1 um apart.
 
 Top
 ---
 
-* Width: two slice columns and the spine, 2 x 74 + 36 = 184 um, plus 1 um at
-  each side, 186 um.
+The top is built from the slice outline now in use (84.78 x 208.71 um):
+
+* Width: two slice columns and the spine, 2 x 84.78 + 36 = 205.56 um, plus
+  the 1.08 um core margin at each side, 207.74 um on whole sites.
 * Height: a 24 um north band, four slice rows and three 12 um channels,
-  24 + 4 x 183 + 3 x 12 = 792 um, plus margins, 794 um.
-* Area: 186 x 794 = 147,700 um2. The top's own 16,000 cells (about 2,300 um2)
-  sit in the north band (port registers, dispatch, north merge, configuration,
-  timebase) and in the spine (row merges and spine registers beside each row).
+  24 + 4 x 208.71 + 3 x 12 = 894.84 um, plus margins, 897.21 um on whole rows.
+* Area: 207.74 x 897.21 = 186,400 um2. The top's own cells sit in the north
+  band (port registers, dispatch, north merge, configuration, timebase) and
+  in the spine (row merges and spine registers beside each row).
 * The east column is R0 and the west column MY, so every slice's pin edge
   faces the spine.
 
@@ -327,9 +449,10 @@ The north edge holds 183 pins, west to east: ``in_data[79]`` to
 ``in_data[0]``, ``in_valid``, ``in_ready``, ``clk_core``, ``out_data[79]`` to
 ``out_data[0]``, ``out_valid``, ``out_credit``, ``rel_handle[16]`` to
 ``rel_handle[0]``, ``rel_valid``. Pins on a horizontal edge go on M5, the
-vertical layer next to M4 at the same 48 nm pitch. The 186 um edge has about
-3,870 tracks, so the pins use under 5% and sit about 1 um apart. Spread evenly,
-``clk_core`` lands about 84 um from the west corner, over the spine. The west
+vertical layer next to M4 at the same 48 nm pitch. Inside a 2 um margin at
+each corner the pins are spaced 23 tracks (1.104 um) apart, so ``clk_core``
+lands about 92.5 um from the west corner, over the spine (85.9 to 121.9 um).
+The west
 edge carries ``rst_core_n``, ``rst_ref_n``, ``clk_ref``, ``scan_en``,
 ``scan_in[4:0]`` and ``scan_out[4:0]`` on M4.
 
@@ -360,7 +483,9 @@ Clocking
   divider and its reset synchronizer near the west edge.
 * Clock gates are ICGx1 cells behind ``tre_clock_gate``, with SE on
   ``scan_en``. Queues, level registers and the aging shadow are gated by their
-  write enables. The gates open while reset is asserted.
+  write enables. They are not opened by reset, because every gated register
+  holds data behind a reset valid bit or is rewritten by the context walk
+  after reset.
 * The flow's SDC leaves ``scan_en`` free, so that shift-mode hold is repaired
   on gated registers. Sign-off's modes hold it by case analysis.
 * Scan. Flops are swapped to SDFH by our own odb script after floorplan and
@@ -407,9 +532,12 @@ with a 10% derate, 242 ps). They are estimates until the first placement.
 Sift compare
 ------------
 
-The sift step reads a sibling pair, then compares, selects and writes back. The
-compare runs from the bank's read data, through the level's bypass select, to
-the write data and next-address registers.
+The sift step reads a sibling pair, then compares and selects. The path runs
+from the bank's read data, through the level's bypass select and the compare,
+to the level's pending register, the write register of the level above (a
+pop's promoted child) and the next step's read address and stage registers.
+Because an insert writes from the pending register one edge later, no bank
+input is on this path.
 
 ================================================ ========
 Item                                             ps
@@ -425,6 +553,7 @@ left for bypass, compare, select and wires       727.6
 
 The 80 ps margin is kept as setup slack at SS on this path, so that ECO 1,
 which inverts the stamp term of the compare, fits without new timing work.
+Before placement the sift path shows +284 ps of setup slack at SS.
 
 Context loop
 ------------
@@ -458,6 +587,10 @@ needs 58 ps. Without the early clock the margin is about -31 ps on every
 input, 2 or 3 buffers each. With it the margin is about +9 ps before wire
 delay and skew, so only a few inputs need a buffer. The remaining hold
 buffers are counted in the run records.
+
+The context bank is the exception. Its read address and enable come from the
+select logic in cycle 2 and are sampled at edge 3, so they carry logic delay
+for hold and the select path must meet the bank's 50 ps setup.
 
 Slice ports
 -----------
@@ -513,28 +646,91 @@ Verification
 ============
 
 * A Python reference model (``model/tre_model.py``) follows the reassembly
-  rules of the interface note.
+  rules of the interface note, and ``model/tre_cases.py`` writes the bench's
+  stimulus and expected words into ``tests/cases``.
 * The top testbench (``tb/tre_tb.sv``) is self-checking against the model and
   written from the interface note. Its runs are ``workload`` (mixed traffic at
   one descriptor per cycle, which prints the figures and gives the activity
-  for power), ``ordering``, ``heap_stress``, ``credits``, ``ties``, ``flows``,
-  ``window_aging``, ``reset_core``, ``reset_ref`` and ``reset_both``.
-* Two Murphi models are checked before the slice RTL (``make model``, outside
-  CI). One holds the segment, gap and release messages of one flow and checks
-  order, bytes delivered once, each handle delivered or released once, and
-  deadlock. The other holds the context, head match and heap pipeline cycle by
-  cycle, with the hazards listed above and nothing more. Each model also
-  has fault variants, each of which breaks one rule and must give a
-  counterexample.
-* The models are cut down to the smallest size at which requests collide. The
-  message model uses a sequence space of 16 values, a window of 3, a heap of
-  2 nodes, two opens and stamps of 0 to 3. The pipeline model uses two flows,
-  a heap of 3 positions (levels 0 and 1 standing for all four), an input FIFO
-  of 2 and queues of 3, and lets an expiry come at any time it is allowed.
-  Levels 2 and 3, the full queue depths and the timing of aging are left out.
+  for power), ``heap``, ``credit``, ``flows``, ``aging``, ``random``,
+  ``reset_core``, ``reset_ref`` and ``reset_both``.
 * Our own scripts cover the scan shift through every chain, a four-state reset
   simulation in Icarus, flat timing across the hierarchy, Vt mix, utilization,
   skew and insertion delay, and the floorplan and scan targets in CI.
+
+Murphi models
+-------------
+
+Two Murphi models were checked before the slice RTL (``make model``, outside
+CI, 4 threads). The message model holds the segment, gap and release messages
+of one flow and checks order, bytes delivered once, each handle delivered or
+released once, and deadlock. The pipeline model holds the context, head match
+and heap pipeline cycle by cycle, with the hazards listed above and nothing
+more.
+
+Both are cut down to the smallest size at which requests collide.
+
+========== ====================================================== ============== ======
+Model      Size                                                   States         Time
+========== ====================================================== ============== ======
+message    sequence space of 16, window of 3, heap of 2 nodes,    4,898,300      28 s
+           two opens, stamps 0 to 3
+pipeline   two flows, heap of 3 positions (levels 0 and 1 stand   13,968,664     166 s
+           for all four), input FIFO of 2, queues of 3, stamps
+           0 to 3, an expiry at any time it is allowed
+========== ====================================================== ============== ======
+
+Levels 2 and 3, the full queue depths and the timing of aging are left out.
+
+The models found the following, and the design holds each:
+
+* Per-flow busy never binds in the base, because the pending bit holds a
+  flow's arrivals and the scanner skips its expiries until its pop commits. It
+  is kept as a safety rule.
+* Both context forwarding paths are needed. Without the word written at the
+  last edge, an expiry reads a stale ``E`` and its gap marker misses bytes.
+* The minimum key and the stamp counter must be read and written in the check
+  stage, with the context word.
+* The reservation rule must count the check stage and the write stage, or the
+  egress queue overruns.
+* These never happen: a pop result without the pending bit, a pop result whose
+  head is not due, a pop of an empty heap, an insert into a full heap, and an
+  empty or backward gap marker.
+* A close or open that finds nodes must flush them before it applies, or a
+  closed flow keeps nodes.
+* On an equal key the model's pop promotes the left child. The RTL promotes
+  the right one (see the node and key section). Both are allowed, because
+  equal keys occur only for two stamp-31 nodes with one sequence, whose order
+  is free.
+
+Each model has fault constants (``FAULT_*``), each of which breaks one rule.
+``make model-faults`` sets them one at a time, and all eight give a
+counterexample:
+
+============ ======================= ==========================================
+Model        Fault                   Counterexample
+============ ======================= ==========================================
+message      ``FAULT_NO_HOLD``       in-order arrival overtakes a resident head
+message      ``FAULT_NO_FLUSH``      a closed flow holds a node
+message      ``FAULT_MIN_KEEP``      pop of an empty heap
+pipeline     ``FAULT_NO_HOLD``       equal sequence numbers leave out of
+                                     arrival order
+pipeline     ``FAULT_ONE_FORWARD``   gap marker does not cover the next
+                                     missing bytes
+pipeline     ``FAULT_EVERY_CYCLE``   two writes on one bank port in a cycle
+pipeline     ``FAULT_POP_WRITE_ODD`` two writes on one bank port in a cycle
+pipeline     ``FAULT_NO_RESERVE``    egress queue overrun
+============ ======================= ==========================================
+
+Status
+------
+
+At ``FLOWS`` = 48 the nine bench runs pass on the RTL, with
+``descriptors_per_cycle`` 1.000, ``slice_inorder_per_cycle`` 1.000,
+``heap_ops_per_cycle`` 0.508 and ``inorder_latency_cycles`` 15. At its last
+run, before ``FLOWS`` was lowered, the mutant check caught 80% of the slice's
+mutants against the 85% it requires, so the slice bench needs better tests.
+It caught 86.7% of the top's. Coverage, the
+gate-level runs, equivalence and every physical check have not been run.
 
 RTL freeze
 ==========
@@ -545,14 +741,22 @@ coverage is run on every landing.
 Cell counts
 ===========
 
-To be filled from the first synthesis. ``FLOWS`` is then set within 48 to 64
-to come nearest 24,000 cells per slice. The placed count, with hold and clock
-buffers, is the one reported against 208,000.
+The first synthesis was run with ``FLOWS`` = 64. The flow's own synthesis maps
+with ABC for delay at SS. A quick mapping without the flow's delay script was
+also run on both levels, with the slice as a black box in the top.
 
-========================== ============= ============= =============
-Level                      Synthesis     Placed        Estimate
-========================== ============= ============= =============
-slice                      not yet run   not yet run   24,000
-top                        not yet run   not yet run   16,000
-engine                     not yet run   not yet run   208,000
-========================== ============= ============= =============
+=================================== ===== ========== ============================
+Run                                 FLOWS Cells      Area
+=================================== ===== ========== ============================
+slice, flow synthesis               64    36,543     7,858 um2 (2,622 um2 banks)
+slice, quick mapping                64    28,418
+top without slices, quick mapping         21,892
+slice, flow synthesis               48    to be      to be filled from the next
+                                          filled     synthesis
+=================================== ===== ========== ============================
+
+The slice came out about 50% above the planned 24,000 cells, and the top
+about 37% above 16,000. The requirements allow ``FLOWS`` from 48 to 64, and
+48 comes nearest the plan, so ``FLOWS`` was set to 48. The placed count, with
+hold and clock buffers, is the one reported against 208,000. No placed count
+is recorded yet.
