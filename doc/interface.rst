@@ -6,8 +6,8 @@ The engine puts the TCP segment descriptors of one 400G port back into
 sequence order. It holds 8 x ``FLOWS`` flows in eight identical slices, under a
 top (``tre_top``) that dispatches each descriptor to its slice by flow slot,
 merges the slices' outputs and releases, decodes in-band configuration and keeps
-the aging timebase. ``FLOWS`` is a parameter of ``tre_slice``. It is 64 at
-present and may be set between 48 and 64 after the first synthesis.
+the aging timebase. ``FLOWS`` is a parameter of ``tre_slice`` and is 48, so
+the engine holds 384 flows. Flow indices 48 to 63 of every slice are absent.
 
 This note gives what is seen at the ports and registers. A reference model built
 from it, together with the engine, must produce the same words at the ports,
@@ -272,6 +272,9 @@ not empty and ``(E - root.S) mod 2^32 < 2^31`` (the root is at or before
 * otherwise release the root's handle and add 1 to ``CNT_OLD``.
 
 Due heads are popped before any later descriptor of the flow is examined.
+A node is therefore either due, and popped before the next arrival of its flow
+is examined, or resident, which means queued and not yet due. An arrival never
+meets a due node.
 
 Root order and the tie limit
 ----------------------------
@@ -500,8 +503,11 @@ The slice's handshakes:
   times, once for each input FIFO entry.
 * The slice starts with 8 egress credits and 8 release credits and raises
   ``egr_valid`` or ``rls_valid`` only while it holds one of the matching kind.
-* While ``rst_n`` is low, ``dsp_credit``, ``egr_valid`` and ``rls_valid`` are
-  low and the credit inputs are ignored.
+* The slice registers ``rst_n`` at its pin. ``dsp_credit``, ``egr_valid``
+  and ``rls_valid`` are low from the second edge after ``rst_n`` falls until
+  the slice sends again after the reset. A credit pulse on ``egr_credit`` or
+  ``rls_credit`` is ignored while ``rst_n`` is low and in the first cycle after
+  it rises.
 
 Revisions
 =========
@@ -511,9 +517,11 @@ Two revisions of the slice follow the base. The ports stay the same.
 ECO 1
     The tie order is reversed. For two nodes with the same sequence, the one
     with the larger stamp (the later arrival) ranks first. Nodes that both
-    carry stamp 31 are still ordered freely. An arrival that finds a due head
-    of its flow still waits for that head, so the reversal applies only
-    between nodes in the heap.
+    carry stamp 31 are still ordered freely. The requirement's "resident node"
+    is read as a resident node in the sense of the reassembly rules (queued
+    and not yet due). An arrival that finds a due head of its flow still waits
+    until that head is popped, so the reversal applies only between nodes in
+    the heap.
 
 ECO 2
     ``WATERMARK`` becomes a 4-bit register, read and write, reset 0. In
