@@ -43,12 +43,12 @@ First review
        cycle 23, and an insert of flow G issued at 22 writes level 0 word G in
        the same cycle. Level 0 has one write port.
      - serious
-     - Fixed port schedule per level. Inserts write on odd cycles and pops on
-       even cycles, and each level is read at most once per even cycle.
-       Operations of different flows use different words, so no bypass
-       between them is needed.
-     - pipeline model, ``heap`` (pops of one flow interleaved with inserts of
-       another)
+     - Fixed port schedule per level. Inserts write on odd edges, from a
+       pending register one edge after the step, and pops on even edges, and
+       each level is read at most once per even edge. Operations of different
+       flows use different words, so no bypass between them is needed.
+     - pipeline model (``FAULT_EVERY_CYCLE``, ``FAULT_POP_WRITE_ODD``),
+       ``heap`` (pops of one flow interleaved with inserts of another)
    * - 3
      - One flow at line rate with 200-byte segments and one swap keeps an
        insert queued or in flight at all times, so its due head never pops.
@@ -68,11 +68,13 @@ First review
        segment is lost and its handle leaks. Gap markers, read responses and
        wholly old heads meet the same fault.
      - serious
-     - Every transaction reserves one egress, one release and one issue-queue
-       entry before its context read, counting the reservations of the stages
-       behind it, and waits there without them. An expiry needs one egress
-       entry, since its root leaves in its own pop commit.
-     - pipeline model, ``credit`` (``out_credit`` withheld while pops,
+     - Every transaction reserves one egress and one release entry before its
+       context read, and expiries and FIFO transactions also one issue-queue
+       entry, counting the reservations of the stages behind it. Without them
+       it waits there. An expiry needs one egress entry, since its root leaves
+       in its own pop commit. A pop commit needs no issue-queue entry, because
+       its pop holds one until the commit enters.
+     - pipeline model (``FAULT_NO_RESERVE``), ``credit`` (``out_credit`` withheld while pops,
        expiries and reads are due), ``random``
    * - 5
      - Unstable heap. A = 100, R = 300 and B = 500 are resident and N = 300
@@ -94,7 +96,8 @@ First review
      - Changed from the plan. A pending bit in the context marks a due head.
        While it is set, every arrival of the flow waits at the head of the
        input FIFO (hold-and-retry) instead of passing through the heap.
-     - ``heap`` (copy arriving right after the hole fills)
+     - message model (``FAULT_NO_HOLD``), ``heap`` (copy arriving right after
+       the hole fills)
    * - 7
      - No clear after reset. From a random start the context holds open flows
        with counts, head match delivers random handles, and the aging shadow
@@ -117,9 +120,8 @@ First review
      - A configuration write to a flow waits until the flow is idle. A close
        or reopen first pops every node and releases its handle. Flow indices
        at or above ``FLOWS`` are absent.
-     - ``flows`` (reopen and close with residents). Absent
-       flows are exercised only when ``FLOWS`` is below 64, since the bench
-       cannot override it.
+     - message model (``FAULT_NO_FLUSH``), ``flows`` (reopen and close with
+       residents, and flows 48, 50 and 63 at ``FLOWS`` = 48)
    * - 9
      - Far-ahead segment. A segment 2 GB ahead of ``E`` is queued, aging then
        moves ``E`` to it, and every later real segment is released as old.
@@ -163,9 +165,11 @@ First review
      - serious
      - Cells are counted at the first synthesis and ``FLOWS`` is set within
        48 to 64. The occupancy maps, minimum keys, stamp counters and aging
-       shadow scale with it. The placed count with hold and clock buffers is
-       the one reported.
-     - first synthesis and placement counts in the run records
+       shadow scale with it. The first synthesis gave 36,543 cells at 64
+       flows, so ``FLOWS`` is 48. The placed count with hold and clock buffers
+       is the one reported.
+     - first synthesis (done at 64 flows), synthesis at 48 flows and
+       placement counts (not yet run)
    * - 14
      - Slice port hold. A top spine register drives a slice input register
        with no logic. At FF the margin is about 1 ps at zero skew and -29 ps
@@ -245,7 +249,7 @@ was reviewed again in the same way. It gave six cases.
      - Fixed by per-flow minimum-key registers, which hold the smallest key
        among resident and queued nodes. The transaction that moves ``E``
        compares it with the new ``E`` and sets the pending bit.
-     - pipeline model, ``heap``
+     - message model (``FAULT_MIN_KEEP``), pipeline model, ``heap``
    * - 5
      - The tie order reverses after 16 inserts, when the arrival stamp wraps.
      - serious
