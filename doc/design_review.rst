@@ -10,9 +10,11 @@ fix column says so.
 
 Coverage names the testbench run (``+test=NAME``), a model or a sign-off check.
 The runs are ``workload``, ``heap``, ``credit``, ``flows``, ``aging``,
-``random``, ``reset_core``, ``reset_ref`` and ``reset_both``. The pipeline
-model is the cycle-by-cycle Murphi model of the context, head match and heap
-pipeline.
+``random``, ``reset_core``, ``reset_ref`` and ``reset_both``. The message
+model is the Murphi model of one flow's segment, gap and release messages, and
+the pipeline model is the cycle-by-cycle Murphi model of the context, head
+match and heap pipeline. A name in parentheses after a model is the fault
+variant whose counterexample shows the failing case.
 
 First review
 ============

@@ -2,8 +2,8 @@
 Corbridge-TRE integration notes
 ===============================
 
-The engine is a hard macro of about 186 x 794 um that reorders the TCP segment
-descriptors of one 400G port. The stream processor carries two, one per port.
+The engine is a hard macro of 207.74 x 897.21 um that reorders the TCP segment
+descriptors of one 400G port. Its eight slices hold 48 flows each, 384 in all. The stream processor carries two, one per port.
 It sits between the classifier, the inspection cluster and the buffer manager,
 and its port and register behaviour is given in the interface note
 (Corbridge-TRE port interface). These notes cover what chip integration needs
@@ -95,7 +95,7 @@ From  To      Pins
 183   183     ``rel_valid``
 ===== ======= ===================================
 
-The pins are on M5, about 1 um apart. ``clk_core`` lands about 84 um from the
+The pins are on M5, 1.104 um apart. ``clk_core`` lands about 92.5 um from the
 west corner, over the engine's spine. The west edge pins are on M4.
 
 Clocks
@@ -138,12 +138,22 @@ the free list is rebuilt at the same time. ``in_ready`` stays low for up to 100
 ``clk_core`` cycles after the release while the slices clear their flow
 contexts.
 
+Inside the engine the core reset passes the synchronizer, a register in the
+north band, a register after the second slice row and the registers at each
+slice's pins, so the outputs fall by the second ``clk_core`` edge after
+``rst_core_n`` falls and every slice is held for at least the minimum time.
+
 ``rst_ref_n`` alone only stops the aging time while it is held.
 
 Credits and flow control
 ========================
 
 * Descriptor in: valid/ready. ``in_ready`` comes from a register.
+* Flow slots. The classifier should use flow indices 0 to 47 within each
+  slice. A segment to flow 48 to 63 is released and counted in
+  ``CNT_CLOSED``.
+* Latency. An in-order segment leaves 15 cycles after its transfer for slices
+  in rows 3 and 4, and 13 for rows 1 and 2, with no contention.
 * Descriptor out: credits. The engine holds 16 credits after reset, and the
   inspection cluster's input buffer must hold at least 16 words. A credit
   returned within 8 cycles of its word keeps the output at one word per cycle.
@@ -193,6 +203,7 @@ SDC              ``func`` and ``shift`` modes           not yet delivered
 ================ ====================================== ===========================
 
 All views are built by the Makefile from a clean checkout. None is delivered
-yet, since the design has not reached its first synthesis. The engine is not
+yet. The slice has been through its first synthesis, at 64 flows, and no level
+has been routed. The engine is not
 signed off until one sign-off run passes at every level, and the README states
 its standing.
