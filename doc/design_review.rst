@@ -108,7 +108,9 @@ First review
      - serious
      - After reset each slice writes every context word closed with count 0,
        which also rewrites the aging shadow, before it returns its dispatch
-       credits. Clock gates open during reset. The core reset is shared with
+       credits. Changed from the plan: clock gates do not open during reset,
+       because every gated register holds only data behind a reset valid bit
+       or is rewritten by that walk. The core reset is shared with
        the inspection cluster's input buffer and the buffer manager's free
        list.
      - ``reset_core``, ``reset_ref``, ``reset_both``, gate-level runs from
