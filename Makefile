@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 -include model/rules.mk
 -include tb/rules.mk

@@ -75,12 +75,13 @@ slice-check-floorplan: slice-place
 # TOP
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean
 
-top-synth: slice-views
+top-synth:
+	mkdir -p build/tre_top
 	$(call flow_make,tre_top) synth
 	cp $(call flow_results,tre_top)/1_synth.odb build/tre_top/synth.odb
 	cp $(call flow_results,tre_top)/1_2_yosys.v build/tre_top/synth.v
 
-top-floorplan: top-synth
+top-floorplan: slice-views top-synth
 	$(call flow_make,tre_top) floorplan
 	$(call flow_scan_logs,tre_top,2_)
 	cp $(call flow_results,tre_top)/2_floorplan.odb build/tre_top/floorplan.odb

@@ -27,3 +27,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Port budgets of the slice: half the period each side of the pin, and a minimum input delay equal to
+# the spine register's clock-to-output at FF.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.024, 0.5333]
+output_ns = [0.0, 0.5333]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

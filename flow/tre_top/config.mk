@@ -7,20 +7,21 @@ export TRE_SCRIPTS = $(TRE_ROOT)/flow/scripts
 TRE_SLICE_VIEWS = $(TRE_ROOT)/build/tre_slice/views
 
 # LIBRARIES
-# The slice is a hardened block. Its timing views are written one corner to a session.
+# The slice is a hardened block. Its timing views are written one corner to a session. Synthesis
+# keeps it as a black box and needs none of them, so the top can be synthesized before the slice is routed.
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
-                         $(TRE_SLICE_VIEWS)/tre_slice.lef
+                         $(wildcard $(TRE_SLICE_VIEWS)/tre_slice.lef)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
-                         $(TRE_SLICE_VIEWS)/tre_slice_typical.lib
+                         $(wildcard $(TRE_SLICE_VIEWS)/tre_slice_typical.lib)
 export ADDITIONAL_GDS = $(TRE_ROOT)/build/tre_slice/final.gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
-                        $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TRE_SLICE_VIEWS)/tre_slice_slow.lib
+                        $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(wildcard $(TRE_SLICE_VIEWS)/tre_slice_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
-                        $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TRE_SLICE_VIEWS)/tre_slice_fast.lib
+                        $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(wildcard $(TRE_SLICE_VIEWS)/tre_slice_fast.lib)
 export LAYER_PARASITICS_FILE = $(TRE_SCRIPTS)/parasitics.tcl
 
 # SYNTHESIS
