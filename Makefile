@@ -22,4 +22,24 @@ check-function:
 	$(SIGNOFF) run signoff/tre_slice.toml --only lock,design,bench --out build/signoff/function_slice
 	$(SIGNOFF) run signoff/tre_top.toml --only lock,design,bench --out build/signoff/function_top
 
+check-mutants-slice:
+	$(SIGNOFF) run signoff/tre_slice.toml --only mutants --out build/signoff/mutants_slice -j 3
+
+check-mutants-top:
+	$(SIGNOFF) run signoff/tre_top.toml --only mutants --out build/signoff/mutants_top -j 3
+
+# EARLY SIGN-OFF
+check-early-slice: slice-place
+	$(SIGNOFF) run signoff/tre_slice.toml --early build/tre_slice/placed.odb --out build/signoff/early_slice
+
+check-early-top: top-synth
+	$(SIGNOFF) run signoff/tre_top.toml --early build/tre_top/synth.v --out build/signoff/early_top
+
+check-physical: slice-check-floorplan check-early-slice check-early-top
+
+# CI
+# The mutants of both levels run beside the slice flow, which keeps the landing check near 30 minutes.
 ci: check-function
+	$(MAKE) -j 3 check-mutants-slice check-mutants-top check-physical
+
+.PHONY: check-mutants-slice check-mutants-top check-early-slice check-early-top check-physical

@@ -33,10 +33,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
-# The core is 82.62 x 206.55 um, which puts the first synthesis (7,858 um2 of cells and banks)
-# at 46% with an aspect of 1 to 2.5, on whole sites and rows. The core margin is 1.08 um.
-export DIE_AREA = 0 0 84.78 208.71
-export CORE_AREA = 1.08 1.08 83.70 207.63
+# The core is 80.136 x 200.07 um, which puts the synthesis at 48 flows (7,379 um2 of cells and
+# banks) at 46% with an aspect of 1 to 2.5, on whole sites and rows. The core margin is 1.08 um.
+export DIE_AREA = 0 0 82.296 202.23
+export CORE_AREA = 1.08 1.08 81.216 201.15
 export FOOTPRINT_TCL = $(TRE_SCRIPTS)/slice_pins.tcl
 export POST_FLOORPLAN_TCL = $(TRE_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TRE_SCRIPTS)/slice_macros.tcl

@@ -5,6 +5,7 @@ package tre_pkg;
   localparam int SLICES = 8;
   localparam int FLOW_BITS = 6;
   localparam int MAX_FLOWS = 64;
+  localparam int FLOWS = 48;  // flows per slice, 48 to 64
   localparam int WORD_BITS = 80;
   localparam int DSP_BITS = 77;
   localparam int HANDLE_BITS = 17;

@@ -1,7 +1,5 @@
 // Reassembly slice of FLOWS flows behind registered ports.
-module tre_slice #(
-  parameter int FLOWS = 48
-) (
+module tre_slice (
   input  logic        clk_core,
   input  logic        rst_n,
   input  logic        dsp_valid,
