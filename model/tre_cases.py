@@ -19,8 +19,10 @@ OP_RESET_BOTH = 0x07
 OP_WAIT_REF = 0x08
 OP_AGE_CHECK = 0x09
 OP_NOTE = 0x0B
+OP_HOLD = 0x0C
 
 # DESCRIPTOR ATTRIBUTES
+ATTR_MARK_CYCLE = 0x01
 ATTR_PROBE = 0x02
 ATTR_MARK_START = 0x04
 ATTR_MARK_END = 0x08
@@ -43,6 +45,9 @@ EXP_OUT = 1
 EXP_RELEASE = 2
 
 NO_CHECK = 0xFFFF
+
+# One age_time step at PRESCALE 0 (two clk_ref periods) in clk_core cycles, rounded up
+AGE_TICK_CYCLES = 13
 
 
 class Case:
@@ -178,6 +183,10 @@ class Case:
     def age_check(self, first, second, low, high):
         self.emit(OP_AGE_CHECK, (second << 16) | first, 0, (high << 16) | low)
 
+    def hold(self, cycles):
+        """Waits until the given number of cycles has passed since the last marked transfer."""
+        self.emit(OP_HOLD, cycles)
+
     def note(self, code):
         self.emit(OP_NOTE, code)
 
@@ -268,7 +277,9 @@ def workload(flows):
     fill_holes(case)
     case.sync()
 
-    # One slice, in order
+    # One slice, in order, with aging on
+    # No flow holds a node here, so no expiry may happen, and the scan must take no slot.
+    case.write(6, 0, m.TIMEOUT, 1)
     total = 1600
     for index in range(total):
         attrs = 0
@@ -278,13 +289,14 @@ def workload(flows):
             attrs = ATTR_MARK_END | (FIG_SLICE_INORDER << 4)
         flow = index % (flows - 1)
         case.seg(6, flow, case.expect(6, flow), case.rng.randrange(64, 1500), attrs=attrs)
+    case.write(6, 0, m.TIMEOUT, 0)
     case.sync()
 
     # One slice, out of order: three inserts, then the segment that makes them due
     groups = 240
     for group in range(groups):
         flow = group % (flows - 1)
-        start = case.expect(5, flow)
+        start = case.expect(6, flow)
         lengths = [case.rng.randrange(64, 1500) for _ in range(4)]
         offsets = [start]
         for length in lengths:
@@ -293,8 +305,8 @@ def workload(flows):
         first = ATTR_MARK_START | (FIG_HEAP_OPS << 4) if group == 0 else 0
         last = ATTR_MARK_END | (FIG_HEAP_OPS << 4) if group == groups - 1 else 0
         for position, part in enumerate(order):
-            case.seg(5, flow, offsets[part], lengths[part], attrs=first if position == 0 else 0)
-        case.seg(5, flow, offsets[0], lengths[0], attrs=last)
+            case.seg(6, flow, offsets[part], lengths[part], attrs=first if position == 0 else 0)
+        case.seg(6, flow, offsets[0], lengths[0], attrs=last)
     case.sync()
 
     # One flow at line rate with one swap
@@ -323,134 +335,252 @@ def fill_holes(case):
 
 def heap(flows):
     case = Case("heap", flows, 2)
-    open_all(case, slices=(0, 1, 2, 3))
+    open_all(case, slices=(0, 1, 2, 3, 6, 7))
     case.sync()
+    heap_scenarios(case, (0, 1, 2, 3))
+    heap_scenarios(case, (6, 6, 6, 6))
+    heap_scenarios(case, (7, 7, 7, 7))
+    for slice_index in (2, 6, 7):
+        deep_heaps(case, slice_index)
+        spaced_ties(case, slice_index)
+        flush_counts(case, slice_index)
+    sustained_heap(case, 6)
+    sustained_heap(case, 2)
+    stored_stamps(case, 6)
+    insert_burst(case, 6)
+    return case
+
+
+def heap_scenarios(case, place):
+    """Every heap scenario once, scenario slice k placed on slice place[k]."""
 
     # Gap fill drains two residents back to back
-    for slice_index, flow in ((0, 1), (1, 2), (2, 3)):
+    for slice_index, flow in ((place[0], 1), (place[1], 2), (place[2], 3)):
         start = case.expect(slice_index, flow)
         case.seg(slice_index, flow, start + 100, 100)
         case.seg(slice_index, flow, start + 200, 100)
         case.seg(slice_index, flow, start, 100)
-    start = case.expect(3, 4)
-    case.seg(3, 4, start + 300, 50)
-    case.seg(3, 4, start + 100, 200)
-    case.seg(3, 4, start, 100)
+    start = case.expect(place[3], 4)
+    case.seg(place[3], 4, start + 300, 50)
+    case.seg(place[3], 4, start + 100, 200)
+    case.seg(place[3], 4, start, 100)
     case.sync()
 
     # Pops of one flow interleaved with inserts of another
     f, g = 5, 6
-    base_f = case.expect(0, f)
+    base_f = case.expect(place[0], f)
     for k in range(1, 9):
-        case.seg(0, f, base_f + 100 * k, 100)
-    base_g = case.expect(0, g)
-    case.seg(0, f, base_f, 100)
+        case.seg(place[0], f, base_f + 100 * k, 100)
+    base_g = case.expect(place[0], g)
+    case.seg(place[0], f, base_f, 100)
     for k in range(8, 0, -1):
-        case.seg(0, g, base_g + 100 * k, 100)
-    case.seg(0, g, base_g, 100)
-    base_f = case.expect(0, f)
-    base_g = case.expect(0, g)
+        case.seg(place[0], g, base_g + 100 * k, 100)
+    case.seg(place[0], g, base_g, 100)
+    base_f = case.expect(place[0], f)
+    base_g = case.expect(place[0], g)
     for k in range(1, 12, 2):
-        case.seg(0, f, base_f + 100 * k, 100)
+        case.seg(place[0], f, base_f + 100 * k, 100)
     for k in range(0, 12, 2):
-        case.seg(0, f, base_f + 100 * k, 100)
-        case.seg(0, g, base_g + 100 * (k + 1), 100)
-        case.seg(0, g, base_g + 100 * (k + 2), 100)
-    case.seg(0, g, base_g, 100)
+        case.seg(place[0], f, base_f + 100 * k, 100)
+        case.seg(place[0], g, base_g + 100 * (k + 1), 100)
+        case.seg(place[0], g, base_g + 100 * (k + 2), 100)
+    case.seg(place[0], g, base_g, 100)
     case.sync()
 
     # Tie order, equal keys as left and right siblings with the earlier one on the left
     flow = 8
-    base = case.expect(1, flow)
-    case.seg(1, flow, base + 100, 100)
-    case.seg(1, flow, base + 300, 100)
-    case.seg(1, flow, base + 300, 200)
-    case.seg(1, flow, base, 100)
-    case.seg(1, flow, base + 200, 100)
+    base = case.expect(place[1], flow)
+    case.seg(place[1], flow, base + 100, 100)
+    case.seg(place[1], flow, base + 300, 100)
+    case.seg(place[1], flow, base + 300, 200)
+    case.seg(place[1], flow, base, 100)
+    case.seg(place[1], flow, base + 200, 100)
 
     # Tie order, the earlier one as the right sibling
     flow = 9
-    base = case.expect(1, flow)
-    case.seg(1, flow, base + 100, 100)
-    case.seg(1, flow, base + 500, 100)
-    case.seg(1, flow, base + 300, 100)
-    case.seg(1, flow, base + 300, 200)
-    case.seg(1, flow, base, 100)
-    case.seg(1, flow, base + 200, 100)
-    case.seg(1, flow, base + 400, 100)
+    base = case.expect(place[1], flow)
+    case.seg(place[1], flow, base + 100, 100)
+    case.seg(place[1], flow, base + 500, 100)
+    case.seg(place[1], flow, base + 300, 100)
+    case.seg(place[1], flow, base + 300, 200)
+    case.seg(place[1], flow, base, 100)
+    case.seg(place[1], flow, base + 200, 100)
+    case.seg(place[1], flow, base + 400, 100)
 
     # Tie order, an arrival meets a resident root and a resident on its path
     flow = 10
-    base = case.expect(1, flow)
-    case.seg(1, flow, base + 300, 100, flags=0x01)
-    case.seg(1, flow, base + 300, 200, flags=0x02)
-    case.seg(1, flow, base, 300)
+    base = case.expect(place[1], flow)
+    case.seg(place[1], flow, base + 300, 100, flags=0x01)
+    case.seg(place[1], flow, base + 300, 200, flags=0x02)
+    case.seg(place[1], flow, base, 300)
     flow = 11
-    base = case.expect(1, flow)
-    case.seg(1, flow, base + 100, 100)
-    case.seg(1, flow, base + 300, 100)
-    case.seg(1, flow, base + 500, 100)
-    case.seg(1, flow, base + 300, 150)
-    case.seg(1, flow, base, 100)
-    case.seg(1, flow, base + 200, 100)
-    case.seg(1, flow, base + 450, 50)
+    base = case.expect(place[1], flow)
+    case.seg(place[1], flow, base + 100, 100)
+    case.seg(place[1], flow, base + 300, 100)
+    case.seg(place[1], flow, base + 500, 100)
+    case.seg(place[1], flow, base + 300, 150)
+    case.seg(place[1], flow, base, 100)
+    case.seg(place[1], flow, base + 200, 100)
+    case.seg(place[1], flow, base + 450, 50)
     case.sync()
 
     # In-order copy right after the hole fills
     for flow in (12, 13):
-        base = case.expect(2, flow)
-        case.seg(2, flow, base + 100, 100)
-        case.seg(2, flow, base, 100)
-        case.seg(2, flow, base + 100, 100)
-        case.seg(2, flow, base + 150, 100)
+        base = case.expect(place[2], flow)
+        case.seg(place[2], flow, base + 100, 100)
+        case.seg(place[2], flow, base, 100)
+        case.seg(place[2], flow, base + 100, 100)
+        case.seg(place[2], flow, base + 150, 100)
     case.sync()
 
     # Every flag survives the heap
     flow = 14
     for flags in range(64):
-        base = case.expect(3, flow)
-        case.seg(3, flow, base + 64, 64, flags=flags)
-        case.seg(3, flow, base, 64, flags=63 - flags)
+        base = case.expect(place[3], flow)
+        case.seg(place[3], flow, base + 64, 64, flags=flags)
+        case.seg(place[3], flow, base, 64, flags=63 - flags)
     case.sync()
 
     # Full heap, then arrivals while the heads are due
     flow = 15
-    base = case.expect(2, flow)
+    base = case.expect(place[2], flow)
     for k in range(15):
-        case.seg(2, flow, base + 100 + 100 * k, 100)
-    case.seg(2, flow, base + 1700, 100)
-    case.seg(2, flow, base + 1600, 100)
-    case.seg(2, flow, base, 100)
-    case.seg(2, flow, base + 1600, 100)
-    case.seg(2, flow, base + 1800, 100)
-    case.seg(2, flow, base + 1700, 100)
+        case.seg(place[2], flow, base + 100 + 100 * k, 100)
+    case.seg(place[2], flow, base + 1700, 100)
+    case.seg(place[2], flow, base + 1600, 100)
+    case.seg(place[2], flow, base, 100)
+    case.seg(place[2], flow, base + 1600, 100)
+    case.seg(place[2], flow, base + 1800, 100)
+    case.seg(place[2], flow, base + 1700, 100)
     case.sync()
 
     # Partial overlaps inside the heap
     flow = 16
-    base = case.expect(3, flow)
-    case.seg(3, flow, base + 100, 200)
-    case.seg(3, flow, base + 200, 200)
-    case.seg(3, flow, base + 150, 50)
-    case.seg(3, flow, base + 400, 0)
-    case.seg(3, flow, base + 400, 10)
-    case.seg(3, flow, base, 120)
+    base = case.expect(place[3], flow)
+    case.seg(place[3], flow, base + 100, 200)
+    case.seg(place[3], flow, base + 200, 200)
+    case.seg(place[3], flow, base + 150, 50)
+    case.seg(place[3], flow, base + 400, 0)
+    case.seg(place[3], flow, base + 400, 10)
+    case.seg(place[3], flow, base, 120)
     case.sync()
 
     # Random reordering inside a few flows
     for round_index in range(6):
         for flow in range(20, 28):
-            slice_index = flow % 4
+            slice_index = place[flow % 4]
             shuffle_flow(case, slice_index, flow, case.rng.randrange(4, 15))
         case.sync()
 
-    for slice_index in range(4):
+    for slice_index in sorted(set(place)):
         case.read_counters(slice_index)
         for flow in (1, 15, 16):
             case.read(slice_index, flow, m.FLOW_STATUS)
             case.read(slice_index, flow, m.FLOW_EXPECT)
     case.sync()
-    return case
+
+
+def deep_heaps(case, slice_index):
+    """Full heaps on the flows whose level-3 pairs sit in the upper bank half, then a count check."""
+    for flow in (32, 40, case.flows - 1):
+        base = case.expect(slice_index, flow)
+        offsets = [100 * k for k in range(1, 16)]
+        case.rng.shuffle(offsets)
+        for offset in offsets:
+            case.seg(slice_index, flow, base + offset, 100)
+        case.seg(slice_index, flow, base + 1600, 100)
+        case.write(slice_index, 0, m.TIMEOUT, 0)
+        case.write(slice_index, 0, m.WINDOW, m.WINDOW_LIMIT)
+        case.write(slice_index, 0, m.CNT_OLD, 0)
+        case.read(slice_index, 0, m.CNT_FULL)
+        case.read(slice_index, flow, m.FLOW_STATUS)
+        case.seg(slice_index, flow, base, 100)
+    case.sync()
+
+
+def spaced_ties(case, slice_index):
+    """Equal keys whose stamps come from the stored counter as well as from forwarding."""
+    flow = 28
+    base = case.expect(slice_index, flow)
+    case.seg(slice_index, flow, base + 100, 100)
+    case.seg(slice_index, flow, base + 300, 100, gap=8)
+    case.seg(slice_index, flow, base + 300, 200, gap=8)
+    case.seg(slice_index, flow, base, 100, gap=8)
+    case.seg(slice_index, flow, base + 200, 100)
+
+    # Stamps 7 to 10, the first pair back to back and the second spaced
+    flow = 29
+    base = case.expect(slice_index, flow)
+    for k in range(1, 8):
+        case.seg(slice_index, flow, base + 100 * k, 100)
+    case.seg(slice_index, flow, base + 800, 50)
+    case.seg(slice_index, flow, base + 800, 150)
+    case.seg(slice_index, flow, base + 950, 50, gap=8)
+    case.seg(slice_index, flow, base + 950, 150, gap=8)
+    case.seg(slice_index, flow, base, 100, gap=8)
+    case.sync()
+
+
+def stored_stamps(case, slice_index, inserts=10):
+    """Equal keys in every flow, sent in turn across the flows so that each stamp comes from the stored counter.
+
+    The lengths grow with arrival order, so any swap of two ties shows as a wrong clip or a release.
+    """
+    flow_list = list(range(case.flows))
+    bases = {flow: case.expect(slice_index, flow) for flow in flow_list}
+    for k in range(1, inserts + 1):
+        for flow in flow_list:
+            case.seg(slice_index, flow, bases[flow] + 100, 10 * k)
+    for flow in flow_list:
+        case.seg(slice_index, flow, bases[flow], 100)
+    case.sync()
+
+
+def insert_burst(case, slice_index, rounds=5):
+    """Inserts only, one per cycle over sixteen flows, so that the issue queue stays full."""
+    flow_list = list(range(16, 32))
+    bases = {flow: case.expect(slice_index, flow) for flow in flow_list}
+    for k in range(rounds, 0, -1):
+        for flow in flow_list:
+            case.seg(slice_index, flow, bases[flow] + 100 * k, 100)
+    for flow in flow_list:
+        case.seg(slice_index, flow, bases[flow], 100)
+    case.sync()
+
+
+def flush_counts(case, slice_index):
+    """Close and reopen with two, three, four and fifteen residents."""
+    for flow, count in ((30, 2), (31, 3), (33, 4), (34, 15)):
+        base = case.expect(slice_index, flow)
+        for k in range(count, 0, -1):
+            case.seg(slice_index, flow, base + 100 * k, 100)
+        if count == 4:
+            case.close(slice_index, flow)
+            case.seg(slice_index, flow, base, 100)
+        case.open(slice_index, flow, base + 7000)
+        case.seg(slice_index, flow, base + 7000, 100)
+        case.read(slice_index, flow, m.FLOW_STATUS)
+        case.read(slice_index, flow, m.FLOW_EXPECT)
+    case.sync()
+
+
+def sustained_heap(case, slice_index, groups=64):
+    heap_groups(case, slice_index, groups)
+    case.sync()
+
+
+def heap_groups(case, slice_index, groups):
+    """Three inserts and the segment that makes them due, on flows 16 to 31."""
+    for group in range(groups):
+        flow = 16 + case.rng.randrange(16)
+        start = case.expect(slice_index, flow)
+        lengths = [case.rng.randrange(64, 1500) for _ in range(4)]
+        offsets = [start]
+        for length in lengths:
+            offsets.append((offsets[-1] + length) & m.MASK32)
+        for part in case.rng.sample([1, 2, 3], 3):
+            case.seg(slice_index, flow, offsets[part], lengths[part])
+        case.seg(slice_index, flow, offsets[0], lengths[0])
 
 
 def shuffle_flow(case, slice_index, flow, count, duplicates=True):
@@ -716,7 +846,54 @@ def aging(flows):
     case.sync()
     case.read_counters(6)
     case.sync()
+
+    # Expiries due while heap traffic fills the slice
+    for slice_index in (6, 1):
+        for flow in range(16, flows):
+            if not case.model.slices[slice_index].flows[flow].open:
+                case.open(slice_index, flow, case.rng.getrandbits(32))
+        expiry_deadline(case, slice_index)
+
+    # A long timeout across a change of age_time bit 8
+    # The residents wait about 300 ticks, longer than a bit-8 period of 256 ticks and well
+    # under the timeout of 512, so no expiry may happen however the stamps fall.
+    flow = 40
+    for slice_index in range(m.SLICES):
+        case.write(slice_index, 0, m.TIMEOUT, 512)
+        if not case.model.slices[slice_index].flows[flow].open:
+            case.open(slice_index, flow, case.rng.getrandbits(32))
+        base = case.expect(slice_index, flow)
+        case.seg(slice_index, flow, base + 100, 100)
+    case.idle(AGE_TICK_CYCLES * 300)
+    for slice_index in range(m.SLICES):
+        case.seg(slice_index, flow, case.expect(slice_index, flow), 100)
+        case.write(slice_index, 0, m.TIMEOUT, 0)
+    case.sync()
     return case
+
+
+def expiry_deadline(case, slice_index, timeout=16):
+    """Sends each waiting flow's hole fill only after its expiry deadline, under heap traffic.
+
+    The deadline is the timeout, one tick of stamp uncertainty and the scanner's 2 x FLOWS + 16
+    cycles, so the expiry must have been taken before the fill arrives.
+    """
+    deadline = (timeout + 1) * AGE_TICK_CYCLES + 2 * case.flows + 16 + 24
+    waiting = list(range(32, case.flows))
+    case.write(slice_index, 0, m.TIMEOUT, timeout)
+    bases = {}
+    for index, flow in enumerate(waiting):
+        bases[flow] = case.expect(slice_index, flow)
+        attrs = ATTR_MARK_CYCLE if index == len(waiting) - 1 else 0
+        case.seg(slice_index, flow, bases[flow] + 100, 100, attrs=attrs)
+    heap_groups(case, slice_index, deadline // 12 + 2)
+    case.hold(deadline)
+    for flow in waiting:
+        case.expire(slice_index, flow)
+        case.seg(slice_index, flow, bases[flow], 100)
+        heap_groups(case, slice_index, 1)
+    case.write(slice_index, 0, m.TIMEOUT, 0)
+    case.sync(aging=True)
 
 
 def traffic_burst(case, count, slices=(0, 3, 5, 7)):

@@ -14,6 +14,7 @@ module tre_tb;
   localparam logic [7:0] OP_WAIT_REF = 8'h08;
   localparam logic [7:0] OP_AGE_CHECK = 8'h09;
   localparam logic [7:0] OP_NOTE = 8'h0B;
+  localparam logic [7:0] OP_HOLD = 8'h0C;
 
   // LIMITS
   localparam int STIMULUS_DEPTH = 16384;
@@ -26,6 +27,7 @@ module tre_tb;
   localparam int WATCHDOG_CYCLES = 200000;
   localparam int RESET_ACT_CYCLES = 3;
   localparam int MAX_ERRORS = 8;
+  localparam int LATENCY_BOUND = 16;
   localparam real REF_PERIOD_NS = 6.4;
 
   // CLOCKS AND RESETS
@@ -115,6 +117,7 @@ module tre_tb;
   logic [7:0] offer_attrs = '0;
   int offer_heap_ops = 0;
   logic offer_open = 1'b0;
+  longint marked_cycle = 0;
 
   // FIGURE WINDOWS
   logic window_active [3] = '{1'b0, 1'b0, 1'b0};
@@ -273,6 +276,7 @@ module tre_tb;
     int figure = int'(offer_attrs[6:4]);
     if (!offer_open) fail($sformatf("descriptor taken twice: %s", describe(word)));
     offer_open = 1'b0;
+    if (offer_attrs[0]) marked_cycle = cycle;
     if (offer_attrs[2]) begin
       window_active[figure] = 1'b1;
       window_start[figure] = cycle;
@@ -584,6 +588,10 @@ module tre_tb;
           step();
         end
         OP_AGE_CHECK: age_check(argument, payload[31:0]);
+        OP_HOLD: begin
+          in_valid = 1'b0;
+          while (cycle < marked_cycle + longint'(argument)) step();
+        end
         OP_NOTE: begin
           if (argument == 1) $display("NOTE absent-flow case skipped: FLOWS is 64, so no flow index is absent");
         end
@@ -606,15 +614,25 @@ module tre_tb;
   // FIGURES
   task automatic report_figures();
     string names [3] = '{"descriptors_per_cycle", "slice_inorder_per_cycle", "heap_ops_per_cycle"};
+    real bounds [3] = '{1.0, 1.0, 0.5};
     real rate;
     for (int index = 0; index < 3; index++) begin
+      if (window_active[index]) fail($sformatf("figure window %s never closed", names[index]));
       if (window_done[index]) begin
         rate = real'(index == 2 ? window_ops[index] : window_accepts[index]);
         rate = rate / real'(window_end[index] - window_start[index] + 1);
         $display("FIGURE %s %0.3f", names[index], rate);
+        if (rate < bounds[index]) fail($sformatf("%s is %0.3f, below its bound of %0.1f", names[index], rate, bounds[index]));
+      end else if (test_name == "workload") begin
+        fail($sformatf("workload run measured no %s", names[index]));
       end
     end
-    if (probes_seen != 0) $display("FIGURE inorder_latency_cycles %0d", latency_max);
+    if (probes_seen != 0) begin
+      $display("FIGURE inorder_latency_cycles %0d", latency_max);
+      if (latency_max > LATENCY_BOUND) fail($sformatf("inorder_latency_cycles is %0d, above its bound of %0d", latency_max, LATENCY_BOUND));
+    end else if (test_name == "workload") begin
+      fail("workload run measured no inorder_latency_cycles");
+    end
     $display("FIGURE cycles %0d", cycle);
     $display("NOTE longest wait for in_ready after core reset: %0d cycles", ready_wait_max);
   endtask
