@@ -75,10 +75,11 @@ slice-check-floorplan: slice-place
 # TOP
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean
 
+# The top's netlist is made without the slice's abstract, so that the top can be judged early. The
+# synthesis database, which needs the abstract, is made by the floorplan step.
 top-synth:
 	mkdir -p build/tre_top
-	$(call flow_make,tre_top) synth
-	cp $(call flow_results,tre_top)/1_synth.odb build/tre_top/synth.odb
+	$(call flow_make,tre_top) $(CURDIR)/$(call flow_results,tre_top)/1_2_yosys.v
 	cp $(call flow_results,tre_top)/1_2_yosys.v build/tre_top/synth.v
 
 top-floorplan: slice-views top-synth
