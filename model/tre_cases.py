@@ -335,18 +335,19 @@ def fill_holes(case):
 
 def heap(flows):
     case = Case("heap", flows, 2)
-    open_all(case, slices=(0, 1, 2, 3, 6, 7))
+    open_all(case, slices=(0, 1, 2, 3, 5, 6, 7))
     case.sync()
     heap_scenarios(case, (0, 1, 2, 3))
     heap_scenarios(case, (6, 6, 6, 6))
     heap_scenarios(case, (7, 7, 7, 7))
-    for slice_index in (2, 6, 7):
+    for slice_index in (0, 1, 2, 3, 5, 6, 7):
         deep_heaps(case, slice_index)
         spaced_ties(case, slice_index)
         flush_counts(case, slice_index)
     sustained_heap(case, 6)
     sustained_heap(case, 2)
     stored_stamps(case, 6)
+    stored_stamps(case, 2)
     insert_burst(case, 6)
     return case
 
@@ -854,6 +855,19 @@ def aging(flows):
                 case.open(slice_index, flow, case.rng.getrandbits(32))
         expiry_deadline(case, slice_index)
 
+    # One expiry in every slice
+    flow = 41
+    for slice_index in range(m.SLICES):
+        case.write(slice_index, 0, m.TIMEOUT, 10)
+        if not case.model.slices[slice_index].flows[flow].open:
+            case.open(slice_index, flow, case.rng.getrandbits(32))
+        case.seg(slice_index, flow, case.expect(slice_index, flow) + 100, 100)
+    case.idle(AGE_TICK_CYCLES * 12 + 2 * flows + 16)
+    for slice_index in range(m.SLICES):
+        case.expire(slice_index, flow)
+        case.write(slice_index, 0, m.TIMEOUT, 0)
+    case.sync(timeout=2000)
+
     # A long timeout across a change of age_time bit 8
     # The residents wait about 300 ticks, longer than a bit-8 period of 256 ticks and well
     # under the timeout of 512, so no expiry may happen however the stamps fall.
@@ -918,6 +932,7 @@ def reset_core(flows):
     for address in (m.PRESCALE, m.BAD_KIND):
         case.top_read(address)
     for slice_index in range(8):
+        case.read_counters(slice_index)
         case.read(slice_index, case.rng.randrange(flows), m.FLOW_STATUS)
         case.seg(slice_index, case.rng.randrange(flows), case.rng.getrandbits(32), 100)
         case.read(slice_index, 0, m.CNT_CLOSED)
