@@ -86,7 +86,18 @@ set_input_delay {*}$outside -max $input_max [get_ports rls_credit]
 set_input_delay {*}$outside -min $input_min [get_ports rls_credit]
 
 # scan
-set_input_delay {*}$outside -max $input_max [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min $input_min [get_ports {scan_en scan_in[*]}]
+# The flow runs with scan_en free so that shift paths get hold repair. Its setup at the functional
+# period is not a real path, because scan_en only moves in the shift mode, which sign-off times at
+# 10 ns. The flow therefore sees it arrive at the clock edge and does not size the clock-gate
+# enables for it.
+if {$mode eq "flow"} {
+  set scan_enable_max 0.0
+} else {
+  set scan_enable_max $input_max
+}
+set_input_delay {*}$outside -max $scan_enable_max [get_ports scan_en]
+set_input_delay {*}$outside -min $input_min [get_ports scan_en]
+set_input_delay {*}$outside -max $input_max [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $input_min [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $output_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $output_min [get_ports {scan_out[*]}]

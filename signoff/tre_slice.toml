@@ -39,7 +39,7 @@ output_ns = [0.0, 0.5333]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 40.0]
+input_pct = [0.24, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
