@@ -1,0 +1,14 @@
+Runs
+====
+
+One row per run that reached a stage. Setup figures are at SS with 5% OCV, hold at FF; records
+of the runs that decided something are beside this file.
+
+=============== ========= ================= ======== ========= ========= ========= ====== ============ ==========
+run             commit    stage reached     WNS ps   TNS ps    hold ps   overflow  DRC    area um2     record
+=============== ========= ================= ======== ========= ========= ========= ====== ============ ==========
+slice64         919a956   global placement  -19.6    -385      --        --        --     7,858 synth  slice_place_64
+top_synth       e178368   synthesis         --       --        --        --        --     4,718 synth  top_synth
+slice48         e48918c   global placement  -21.7    -270      --        --        --     7,379 synth  slice_cts_48
+slice48         694880d   clock tree        -10.9    -29.7     repaired  --        --     +6.6%        slice_cts_48
+=============== ========= ================= ======== ========= ========= ========= ====== ============ ==========

@@ -1,0 +1,44 @@
+# SETTINGS
+set database $::env(TRE_DATABASE)
+set margin_ps 80.0
+set platform $::env(FLOW_HOME)/platforms/asap7
+set ::env(PLATFORM_DIR) $platform
+
+# LIBRARIES AT SS
+foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_*.lib*]] {
+  read_liberty $library
+}
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_db $database
+
+# CONSTRAINTS AND PARASITICS
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+source constraints/tre_slice.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+source flow/scripts/parasitics.tcl
+estimate_parasitics -placement
+
+# SIFT COMPARE
+# Every path that starts at a heap bank's read data and ends in a heap register is a sift step.
+set banks [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*" *u_heap_engine*]
+if {[llength $banks] != 9} {
+  puts "SIFT MARGIN FAIL: found [llength $banks] heap banks, expected 9"
+  exit 1
+}
+set worst [sta::worst_slack_cmd max]
+set paths [find_timing_paths -from $banks -path_delay max -group_path_count 1]
+if {[llength $paths] == 0} {
+  puts "SIFT MARGIN FAIL: no timed path from the heap banks"
+  exit 1
+}
+set slack_ps [expr {[get_property [lindex $paths 0] slack]}]
+report_checks -from $banks -path_delay max -format full -digits 1
+puts [format "sift compare slack %.1f ps, worst slack of the slice %.1f ps, margin required %.1f ps" $slack_ps $worst $margin_ps]
+if {$slack_ps < $margin_ps} {
+  puts "SIFT MARGIN FAIL"
+  exit 1
+}
+puts "SIFT MARGIN PASS"
