@@ -405,8 +405,14 @@ now in use is taken from it:
 * On whole sites and rows: 82.62 x 206.55 um (17,065 um2, 46.0%), with a
   1.08 um margin for a die of 84.78 x 208.71 um.
 
-The outline for ``FLOWS`` = 48 is to be filled from the next synthesis. The
-slice is drawn with its pin edge to the west.
+At ``FLOWS`` = 48 the synthesis came to 7,379 um2, and the outline now in use is
+taken from it:
+
+* Core at 46%: 7,379 / 0.46 = 16,041 um2. At 1:2.5 that is 80.1 x 200.3 um.
+* On whole sites and rows: 80.136 x 200.07 um (16,033 um2, 46.0%), with a
+  1.08 um margin for a die of 82.296 x 202.23 um.
+
+The slice is drawn with its pin edge to the west.
 
 * A west zone 28 um wide holds the port registers, the input FIFO, the egress
   and release queues and the configuration registers.
@@ -414,7 +420,7 @@ slice is drawn with its pin edge to the west.
   (MY) so that its pins face east, and the east column (R0) faces west across
   a channel that holds the context pipeline and the heap levels. The east
   column sits on the core's east edge, so the channel takes the rest of the
-  width: 82.62 - 28 - 2 x 8.36 = 37.9 um.
+  width: 80.136 - 28 - 2 x 8.36 = 35.4 um.
 * Rows from north to south: context and level 0, level 1 left and right,
   level 2 left and right, level 3 bank A left and right, level 3 bank B left
   and right. Each level's compare logic sits between its two banks, and the
@@ -751,12 +757,16 @@ Run                                 FLOWS Cells      Area
 slice, flow synthesis               64    36,543     7,858 um2 (2,622 um2 banks)
 slice, quick mapping                64    28,418
 top without slices, quick mapping         21,892
-slice, flow synthesis               48    to be      to be filled from the next
-                                          filled     synthesis
+slice, flow synthesis               48    33,832     7,379 um2 (2,622 um2 banks)
+top without slices, flow synthesis        31,518     4,718 um2
+slice, placed                       48    34,467     50.5% of the core
+slice, after clock tree and hold    48    about      7,830 hold buffers, most on
+                                          42,300     scan-chain SI pins
 =================================== ===== ========== ============================
 
-The slice came out about 50% above the planned 24,000 cells, and the top
-about 37% above 16,000. The requirements allow ``FLOWS`` from 48 to 64, and
+The slice came out about 50% above the planned 24,000 cells at 64 flows and
+41% above at 48, and the top (by the flow's synthesis) nearly twice its 16,000. The requirements allow ``FLOWS`` from 48 to 64, and
 48 comes nearest the plan, so ``FLOWS`` was set to 48. The placed count, with
-hold and clock buffers, is the one reported against 208,000. No placed count
-is recorded yet.
+hold and clock buffers, is the one reported against 208,000. With the slice after its clock tree
+and the top after synthesis, the engine stands at about 8 x 42,300 + 31,518 =
+370,000 cells, which stays open.
