@@ -52,9 +52,12 @@ export POST_GLOBAL_PLACE_TCL = $(TRE_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TRE_SCRIPTS)/check_placement.tcl
 
 # CLOCK TREE
+# A BUFx12 tree halves the register skew at FF against the stock BUFx24 one.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TRE_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+export TRE_BANK_CLOCK_LEAD = 40
 
 # FINISH
 export GDS_ALLOW_EMPTY = fake.*

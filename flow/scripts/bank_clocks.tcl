@@ -1,0 +1,219 @@
+set block [ord::get_db_block]
+set lead_ps $::env(TRE_BANK_CLOCK_LEAD)
+set tolerance_ps 20.0
+set reach_um 30.0
+set dbu [$block getDbUnitsPerMicron]
+
+proc pin_arrival {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc register_mean_arrival {block} {
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    if {![string match {*DFF*} [$master getName]] && ![string match {SDF*} [$master getName]]} continue
+    set total [expr {$total + [pin_arrival [$inst findITerm CLK]]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+proc bank_pins {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![string match fakeregfile_* [[$inst getMaster] getName]]} continue
+    lappend pins [$inst findITerm rclk] [$inst findITerm wclk]
+  }
+  return $pins
+}
+
+proc iterm_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+estimate_parasitics -placement
+
+# BANK GATES
+# The tree builder balances each bank's clock gate as an ordinary sink, so the bank pin ends up
+# later than the registers by the gate's own delay. The gates are moved onto earlier tree nets.
+set gates {}
+foreach bank_pin [bank_pins $block] {
+  set driver [iterm_driver [$bank_pin getNet]]
+  if {$driver eq "" || ![string match ICGx1_* [[[$driver getInst] getMaster] getName]]} {
+    error "bank clock pin [[$bank_pin getInst] getName]/[[$bank_pin getMTerm] getName] is not driven by a clock gate"
+  }
+  dict set gates [$driver getInst] $bank_pin
+}
+set bank_count [expr {[llength [bank_pins $block]] / 2}]
+if {$bank_count != 10 || [dict size $gates] != 20} {
+  error "found $bank_count banks and [dict size $gates] bank clock gates, expected 10 and 20"
+}
+
+# UNGATED TREE
+# Only nets reached from the clock port through buffers are candidates, so that no bank gate ends
+# up behind another gate.
+set root [[$block findBTerm clk_core] getNet]
+set tree_nets [list $root]
+set index 0
+while {$index < [llength $tree_nets]} {
+  set net [lindex $tree_nets $index]
+  incr index
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![string match BUFx* [$master getName]]} continue
+    set output [[$iterm getInst] findITerm Y]
+    if {[$output getNet] ne "NULL"} {
+      lappend tree_nets [$output getNet]
+    }
+  }
+}
+
+# Tap points are the tree's buffer pins, with their arrival read before any gate moves.
+set taps {}
+foreach net $tree_nets {
+  foreach iterm [$net getITerms] {
+    if {![string match BUFx* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend taps [list $net $x $y [pin_arrival $iterm]]
+  }
+}
+
+# DRIVE BUFFERS
+# A bank clock pin is 25 fF, which an ICGx1 drives with about 290 ps of slew at SS. Each gate
+# gets a buffer of its own between it and the bank pin.
+set driver_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set drivers 0
+foreach bank_pin [bank_pins $block] {
+  set gated_net [$bank_pin getNet]
+  lassign [[iterm_driver $gated_net] getAvgXY] found x y
+  set name "bank_clock_driver_$drivers"
+  set driver [odb::dbInst_create $block $driver_master $name]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  $bank_pin disconnect
+  $bank_pin connect $net
+  [$driver findITerm Y] connect $net
+  [$driver findITerm A] connect $gated_net
+  incr drivers
+}
+estimate_parasitics -placement
+
+# TAP BUFFERS
+# Each bank's two gates get a buffer of their own beside them, so that the tap net carries one
+# short stub instead of the gates' wires. The tap is picked twice, the second time with the
+# buffer's and gates' delays as measured after the first pick.
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set target_ps [expr {[register_mean_arrival $block] - $lead_ps}]
+set taps_per_net 2
+set moved_nets {}
+set buffers {}
+foreach bank_pin [bank_pins $block] {
+  set bank [$bank_pin getInst]
+  set driver [[iterm_driver [$bank_pin getNet]] getInst]
+  set gate [[iterm_driver [[$driver findITerm A] getNet]] getInst]
+  set clock_pin [$gate findITerm CLK]
+  if {![dict exists $buffers $bank]} {
+    set old_net [$clock_pin getNet]
+    set delay [expr {[pin_arrival $bank_pin] - [pin_arrival $clock_pin]}]
+    lassign [$clock_pin getAvgXY] found x y
+    set name "bank_clock_buffer_[dict size $buffers]"
+    set buffer [odb::dbInst_create $block $tap_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $old_net
+    dict set buffers $bank [list $buffer $net $delay]
+  }
+  lassign [dict get $buffers $bank] buffer net
+  lappend moved_nets [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $net
+}
+
+proc tap_choice {taps usage buffer delay target_ps reach_um dbu taps_per_net} {
+  lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
+  set best ""
+  foreach tap $taps {
+    lassign $tap net x y arrival
+    if {[dict exists $usage $net] && [dict get $usage $net] >= $taps_per_net} continue
+    set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+    if {$distance > $reach_um} continue
+    set error_ps [expr {abs($arrival + $delay - $target_ps)}]
+    if {$best eq "" || $error_ps < [lindex $best 1]} {
+      set best [list $net $error_ps]
+    }
+  }
+  return $best
+}
+
+foreach pass {estimate measured} {
+  set usage {}
+  dict for {bank entry} $buffers {
+    lassign $entry buffer net delay
+    set input [$buffer findITerm A]
+    if {$pass eq "measured"} {
+      set delay 0.0
+      foreach pin_name {rclk wclk} {
+        set delay [expr {max($delay, [pin_arrival [$bank findITerm $pin_name]] - [pin_arrival $input])}]
+      }
+    } else {
+      set delay [expr {$delay + 25.0}]
+    }
+    set best [tap_choice $taps $usage $buffer $delay $target_ps $reach_um $dbu $taps_per_net]
+    if {$best eq ""} {
+      error "no tree net within $reach_um um of [$buffer getName]"
+    }
+    dict incr usage [lindex $best 0]
+    lappend moved_nets [$input getNet]
+    $input disconnect
+    $input connect [lindex $best 0]
+  }
+  estimate_parasitics -placement
+}
+
+# UNUSED BRANCHES
+# Buffers that fed only bank gates are left without loads and are removed up to the trunk.
+set removed 0
+while {[llength $moved_nets] > 0} {
+  set net [lindex $moved_nets 0]
+  set moved_nets [lrange $moved_nets 1 end]
+  if {[lsearch -exact $tree_nets $net] < 0 || $net eq $root} continue
+  if {[llength [$net getITerms]] != 1} continue
+  if {[iterm_driver $net] eq ""} continue
+  set buffer [[iterm_driver $net] getInst]
+  set upstream [[$buffer findITerm A] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  lappend moved_nets $upstream
+  incr removed
+}
+
+# RESULT
+estimate_parasitics -placement
+set mean_ps [register_mean_arrival $block]
+set offsets {}
+foreach bank_pin [bank_pins $block] {
+  lappend offsets [expr {$mean_ps - [pin_arrival $bank_pin]}]
+}
+set earliest [tcl::mathfunc::max {*}$offsets]
+set latest [tcl::mathfunc::min {*}$offsets]
+puts [format "Bank clocks: register mean %.1f ps, banks %.1f to %.1f ps ahead, %d tree buffers removed" \
+  $mean_ps $latest $earliest $removed]
+if {abs($earliest - $lead_ps) > $tolerance_ps || abs($latest - $lead_ps) > $tolerance_ps} {
+  error [format "bank clocks are %.1f to %.1f ps ahead, outside %.1f ps of the %.1f ps lead" \
+    $latest $earliest $tolerance_ps $lead_ps]
+}
