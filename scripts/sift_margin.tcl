@@ -28,7 +28,7 @@ if {[llength $banks] != 9} {
   puts "SIFT MARGIN FAIL: found [llength $banks] heap banks, expected 9"
   exit 1
 }
-set worst [sta::worst_slack_cmd max]
+set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
 set paths [find_timing_paths -from $banks -path_delay max -group_path_count 1]
 if {[llength $paths] == 0} {
   puts "SIFT MARGIN FAIL: no timed path from the heap banks"

@@ -44,7 +44,7 @@ set core_south [expr {[$core yMin] / double($micron)}]
 
 set west_zone 28.0
 set north_band 12.0
-set row_gap 3.0
+set south_band 6.0
 set bank_width 8.36
 
 # The east column sits on the core's east edge and the channel takes what is left.
@@ -55,6 +55,20 @@ if {$channel < 20.0} {
   utl::error FLW 911 "channel between the bank columns is [format %.2f $channel] um"
 }
 puts [format "macro alley: west column at %.3f um, east column at %.3f um, channel %.2f um" $west_column $east_column $channel]
+
+# ROW GAPS
+# The banks block M1 to M4, so every net between the west zone and the channel crosses the west
+# column in the gaps between rows, on M4 and what M2 the rails leave. The height that the banks
+# leave is shared out between the gaps, with the north band and a south band kept.
+set bank_height 0.0
+foreach row $rows {
+  set bank_height [expr {$bank_height + [[[find_bank {*}[lindex $row 0]] getMaster] getHeight] / double($micron)}]
+}
+set row_gap [expr {($core_north - $core_south - $north_band - $south_band - $bank_height) / ([llength $rows] - 1)}]
+if {$row_gap < 3.0} {
+  utl::error FLW 913 "gaps between bank rows are [format %.2f $row_gap] um"
+}
+puts [format "bank rows: %.2f um of banks, gaps of %.2f um" $bank_height $row_gap]
 
 # PLACEMENT
 # The banks have every pin on their west edge, so the west column is mirrored to face the channel.
