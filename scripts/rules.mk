@@ -1,0 +1,88 @@
+OWN_WORK ?= build/own
+OPENROAD ?= openroad -exit -no_init -no_splash -threads 4
+OPENROAD_PYTHON ?= openroad -python -exit -no_init -no_splash
+
+slice_signoff = build/signoff/tre_slice
+top_signoff = build/signoff/tre_top
+
+# OWN CHECKS
+# Each check prints its own verdict line. The time-out wrapper turns a hung tool into a failure with a
+# verdict of its own, so a check never ends silently.
+run_check = timeout $(2) $(3) || { status=$$?; [ $$status -ne 124 ] || echo "$(1) FAIL (time-out after $(2) s)"; exit 1; }
+
+OWN_CHECKS = own-scan-shift-slice own-scan-shift-top own-reset-xcheck own-vt-mix-slice own-vt-mix-top \
+	own-utilization own-clock-insertion-slice own-clock-insertion-top own-flat-timing
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+own-scan-shift-slice:
+	$(call run_check,SCAN SHIFT,1800,$(PYTHON) scripts/scan_shift.py build/tre_slice/final.odb \
+		--top tre_slice --work $(OWN_WORK)/scan_shift_slice)
+
+# The top's chains 0 to 3 run through all eight slices, about 16,000 flops, so this run is long.
+own-scan-shift-top:
+	$(call run_check,SCAN SHIFT,10800,$(PYTHON) scripts/scan_shift.py build/tre_top/final.odb \
+		build/tre_slice/final.odb --top tre_top --work $(OWN_WORK)/scan_shift_top --timeout 10000)
+
+own-reset-xcheck:
+	$(call run_check,RESET X,600,$(PYTHON) scripts/reset_xcheck.py --work $(OWN_WORK)/reset_xcheck)
+
+own-vt-mix-slice:
+	$(call run_check,VT MIX,900,$(PYTHON) scripts/vt_mix.py build/tre_slice/final.odb)
+
+own-vt-mix-top:
+	$(call run_check,VT MIX,900,$(PYTHON) scripts/vt_mix.py build/tre_top/final.odb)
+
+own-utilization:
+	$(call run_check,UTILIZATION,900,$(OPENROAD_PYTHON) scripts/utilization.py build/tre_slice/synth.odb \
+		build/tre_slice/floorplan.odb build/tre_slice/placed.odb build/tre_slice/cts.odb build/tre_slice/final.odb)
+
+own-clock-insertion-slice:
+	$(call run_check,CLOCK INSERTION,1800,env CLOCK_DB=build/tre_slice/final.odb \
+		CLOCK_SDC=constraints/tre_slice.sdc CLOCK_SPEF=$(slice_signoff)/parasitics/SS.spef \
+		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/clock_insertion.tcl)
+
+own-clock-insertion-top:
+	$(call run_check,CLOCK INSERTION,3600,env CLOCK_DB=build/tre_top/final.odb \
+		CLOCK_SDC=constraints/tre_top.sdc CLOCK_SPEF=$(top_signoff)/parasitics/SS.spef \
+		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/clock_insertion.tcl)
+
+own-flat-timing:
+	$(call run_check,FLAT TIMING,7200,$(PYTHON) scripts/flat_timing.py --top $(top_signoff) \
+		--block $(slice_signoff) --work $(OWN_WORK)/flat_timing)
+
+# Every check runs even when one before it fails, and the failures are listed at the end.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# FULL SIGN-OFF
+# Both levels' build folders are removed first, since the flow skips stages whose results exist. Every
+# level is then rebuilt in one make run, so that the slice flow runs once for both of its users.
+.PHONY: signoff-build signoff-slice signoff-top
+
+signoff-build:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-clean top-clean
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-final slice-views top-final
+
+signoff-slice:
+	$(SIGNOFF) run signoff/tre_slice.toml
+
+signoff-top:
+	$(SIGNOFF) run signoff/tre_top.toml
+
+# A failed build still lets sign-off and the own checks run on what exists, so that the whole picture
+# is printed. Each of them then fails on its missing files.
+signoff:
+	@failed=""; \
+	for step in signoff-build signoff-slice signoff-top $(OWN_CHECKS); do \
+		echo "=== $$step"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step || failed="$$failed $$step"; \
+	done; \
+	echo "=== summary"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed"
