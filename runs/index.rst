@@ -11,4 +11,5 @@ slice64         919a956   global placement  -19.6    -385      --        --     
 top_synth       e178368   synthesis         --       --        --        --        --     4,718 synth  top_synth
 slice48         e48918c   global placement  -21.7    -270      --        --        --     7,379 synth  slice_cts_48
 slice48         694880d   clock tree        -10.9    -29.7     repaired  --        --     +6.6%        slice_cts_48
+slice48         694880d   global route      --       --        --        11,785    --     --           slice_route_48
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========
