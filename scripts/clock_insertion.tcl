@@ -1,6 +1,3 @@
-# Usage: CLOCK_DB=X.odb CLOCK_SDC=Y.sdc [CLOCK_SPEF=Z.spef] openroad -exit scripts/clock_insertion.tcl
-# Clock arrivals are taken at SS in the functional mode, without derates, at the register clock pins,
-# the port registers and the macros' clock pins.
 set verdict "CLOCK INSERTION"
 set max_leaf_sinks 100
 
@@ -89,6 +86,8 @@ if {[catch {
   set ::env(SIGNOFF_MODE) func
   read_sdc $::env(CLOCK_SDC)
   set_propagated_clock [all_clocks]
+
+  # Insertion delay is reported without the sign-off derates, as the tree was planned.
   unset_timing_derate
   if {![info exists ::env(CLOCK_SPEF)]} {
     estimate_parasitics -placement

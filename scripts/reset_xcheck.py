@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Run the top's RTL in four-state Icarus from an unknown start and watch the control outputs after reset."""
-
 import argparse
 import glob
 import json

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Shift a pattern through every scan chain of a stitched netlist and check it at the far end."""
-
 import argparse
 import os
 import random
@@ -54,7 +52,6 @@ def split_statements(tokens):
 
 
 def parse_bits(tokens, widths):
-    """Expand a connection expression into a list of bit names, most significant first."""
     bits = []
     position = 0
 
@@ -191,7 +188,6 @@ def build_loads(module):
 
 
 def trace_module(modules, name, cache):
-    """Return {chain index: (flops, inversions)} for a module's scan_in[i] to scan_out[i] paths."""
     if name in cache:
         return cache[name]
     module = modules[name]
@@ -257,11 +253,10 @@ def trace_module(modules, name, cache):
 
 
 # CELL MODELS
+# The kit's models exist for RVT only and give flops no delay. Each model file is renamed for the
+# other flavours, and every flop output gets 10 ps so that a flop behind a deeper clock branch does not
+# take its neighbour's new value in the same time step.
 def write_cell_models(folder):
-    """The kit's models are written for one Vt flavour and give flops no delay.
-
-    Each model file is renamed for the other flavours, and every flop output gets 10 ps so that a flop
-    behind a deeper clock branch does not take its neighbour's new value in the same time step."""
     sources = sorted(CELL_MODELS.glob("asap7sc7p5t_*_RVT_*.v")) + [CELL_MODELS / "empty.v"]
     if len(sources) < 6:
         raise CheckError(f"cell models not found in {CELL_MODELS}")

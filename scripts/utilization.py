@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Report standard-cell utilization of a placed database and hold the slice to its starting utilization.
-
-Run under OpenROAD's Python:
-    openroad -python -exit -no_init -no_splash scripts/utilization.py SYNTH.odb FLOORPLAN.odb [LATER.odb ...]
-"""
-
 import sys
 from pathlib import Path
 
@@ -51,6 +45,7 @@ def areas(block):
     return totals
 
 
+# Run under OpenROAD's Python (openroad -python).
 def main():
     if len(sys.argv) < 3:
         fail("usage: utilization.py SYNTH.odb FLOORPLAN.odb [LATER.odb ...]")

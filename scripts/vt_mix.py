@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Count the standard cells of a netlist or database by threshold flavour and bound the SLVT share."""
-
 import re
 import subprocess
 import sys
