@@ -28,7 +28,8 @@ def run_session(args, corner, mode):
         code = 1
     log.write_text(output)
     passed = code == 0 and re.search(rf"^{VERDICT} {mode} {corner} PASS$", output, re.M) is not None
-    lines = [line for line in output.splitlines() if line.startswith(("FAIL ", "setup WNS"))]
+    lines = [line for line in output.splitlines() if line.startswith(("FAIL ", "setup WNS"))
+             or (mode == "func" and "mean clock arrival" in line)]
     return mode, corner, passed, lines, log
 
 
@@ -49,7 +50,8 @@ def main():
 
     failed = 0
     for mode, corner, passed, lines, log in results:
-        print(f"{mode:6} {corner:3} {'pass' if passed else 'FAIL'}  " + "  ".join(lines or [f"no result, see {log}"]))
+        print(f"{mode:6} {corner:3} {'pass' if passed else 'FAIL'}")
+        print("\n".join(f"  {line}" for line in lines or [f"no result, see {log}"]))
         failed += not passed
     if failed:
         print(f"{VERDICT} FAIL")

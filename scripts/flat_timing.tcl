@@ -1,6 +1,18 @@
 suppress_msg 1212
 
 set verdict "FLAT TIMING"
+
+proc mean_arrival {pins} {
+  if {![llength $pins]} {
+    error "no register clock pins found"
+  }
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
 if {[catch {
   set verdict "FLAT TIMING $::env(SIGNOFF_MODE) $::env(FLAT_CORNER)"
   set top_dir $::env(FLAT_TOP_DIR)
@@ -44,6 +56,24 @@ if {[catch {
   puts [format "setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $setup $setup_total $hold $hold_total]
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end
+
+  # clock arrivals at the level crossing
+  set top_registers [concat [get_cells -filter "ref_name=~SDF*"] [get_cells -filter "ref_name=~DFF*"]]
+  set top_mean [mean_arrival [get_pins -of_objects $top_registers -filter "is_clock"]]
+  puts [format "top registers: mean clock arrival %.1f ps" $top_mean]
+  # Instance names hold brackets, so the slices' registers are sorted by name rather than found by pattern.
+  foreach cell [concat [get_cells -hierarchical -filter "ref_name=~SDF*"] [get_cells -hierarchical -filter "ref_name=~DFF*"]] {
+    set name [get_full_name $cell]
+    set slash [string first / $name]
+    if {$slash > 0} {
+      dict lappend slice_registers [string range $name 0 [expr {$slash - 1}]] $cell
+    }
+  }
+  foreach slice $slices {
+    set name [get_full_name $slice]
+    set slice_mean [mean_arrival [get_pins -of_objects [dict get $slice_registers $name] -filter "is_clock"]]
+    puts [format "%s registers: mean clock arrival %.1f ps, %+.1f ps from the top's" $name $slice_mean [expr {$slice_mean - $top_mean}]]
+  }
   if {$setup < 0.0 || $hold < 0.0} {
     error [format "negative slack across the hierarchy (setup %.1f ps, hold %.1f ps)" $setup $hold]
   }
