@@ -30,8 +30,9 @@ own-reset-xcheck:
 own-vt-mix-slice:
 	$(call run_check,VT MIX,900,$(PYTHON) scripts/vt_mix.py build/tre_slice/final.odb)
 
+# The engine's share counts the top's own cells and eight copies of the slice.
 own-vt-mix-top:
-	$(call run_check,VT MIX,900,$(PYTHON) scripts/vt_mix.py build/tre_top/final.odb)
+	$(call run_check,VT MIX,900,$(PYTHON) scripts/vt_mix.py build/tre_top/final.odb 'build/tre_slice/final.odb*8')
 
 own-utilization:
 	$(call run_check,UTILIZATION,900,$(OPENROAD_PYTHON) scripts/utilization.py build/tre_slice/synth.odb \

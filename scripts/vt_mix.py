@@ -45,28 +45,31 @@ def masters_from_database(path):
     return masters
 
 
+# A block placed several times is named as PATH*COPIES, so that the share is that of the whole engine.
 def main():
-    if len(sys.argv) != 2:
-        fail("usage: vt_mix.py NETLIST.v|DATABASE.odb")
-    path = sys.argv[1]
-    if not Path(path).is_file():
-        fail(f"{path} not found")
-    masters = masters_from_database(path) if path.endswith(".odb") else masters_from_netlist(path)
-
+    if len(sys.argv) < 2:
+        fail("usage: vt_mix.py NETLIST.v|DATABASE.odb[*COPIES] ...")
     counts = Counter()
-    for master in masters:
-        match = re.fullmatch(r"(\w+)_ASAP7_75t_([A-Z]+)", master)
-        if not match:
-            continue
-        if match.group(1).startswith(PHYSICAL_ONLY):
-            continue
-        flavour = FLAVOURS.get(match.group(2))
-        if flavour is None:
-            fail(f"{master} has no known threshold flavour")
-        counts[flavour] += 1
+    for argument in sys.argv[1:]:
+        path, _, copies = argument.partition("*")
+        if not Path(path).is_file():
+            fail(f"{path} not found")
+        masters = masters_from_database(path) if path.endswith(".odb") else masters_from_netlist(path)
+        found = 0
+        for master in masters:
+            match = re.fullmatch(r"(\w+)_ASAP7_75t_([A-Z]+)", master)
+            if not match:
+                continue
+            if match.group(1).startswith(PHYSICAL_ONLY):
+                continue
+            flavour = FLAVOURS.get(match.group(2))
+            if flavour is None:
+                fail(f"{master} has no known threshold flavour")
+            counts[flavour] += int(copies or 1)
+            found += 1
+        if found == 0:
+            fail(f"no standard cells found in {path}")
     total = sum(counts.values())
-    if total == 0:
-        fail(f"no standard cells found in {path}")
 
     print(f"{'flavour':8} {'cells':>8} {'share':>7}")
     for flavour in ("LVT", "RVT", "SLVT"):
