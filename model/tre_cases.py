@@ -349,6 +349,12 @@ def heap(flows):
     stored_stamps(case, 6)
     stored_stamps(case, 2)
     insert_burst(case, 6)
+    for flow in (35, 36, 37, 38, 39):
+        if not case.model.slices[4].flows[flow].open:
+            case.open(4, flow, case.rng.getrandbits(32))
+    late_ties(case)
+    stale_root(case)
+    near_roots(case)
     return case
 
 
@@ -535,6 +541,78 @@ def stored_stamps(case, slice_index, inserts=10):
     for flow in flow_list:
         case.seg(slice_index, flow, bases[flow], 100)
     case.sync()
+
+
+def late_ties(case, flow=35, rounds=17):
+    """Equal keys with stamps above 16, the earlier one carried down from the root onto the later one at level 1.
+
+    A far resident keeps each heap from emptying while single inserts and their hole fills raise the stamp counter.
+    """
+    slices = range(m.SLICES)
+    for slice_index in slices:
+        case.seg(slice_index, flow, case.expect(slice_index, flow) + 40000, 100)
+    for _ in range(rounds):
+        for slice_index in slices:
+            start = case.expect(slice_index, flow)
+            case.seg(slice_index, flow, start + 100, 100)
+            case.seg(slice_index, flow, start, 100)
+    starts = {slice_index: case.expect(slice_index, flow) for slice_index in slices}
+    for offset, length in ((1000, 100), (1000, 200), (2000, 100), (3000, 100), (500, 100), (0, 500)):
+        for slice_index in slices:
+            case.seg(slice_index, flow, starts[slice_index] + offset, length)
+    case.idle(8)
+    for slice_index in slices:
+        case.seg(slice_index, flow, starts[slice_index] + 600, 400)
+    for slice_index in slices:
+        drain_flow(case, slice_index, flow)
+    case.sync()
+
+
+def stale_root(case, flow=36):
+    """Two inserts of one flow in consecutive issue slots below a resident root, then no heap operation for a while.
+
+    The later insert ends at level 1, and the root bank must keep the first one.
+    """
+    bases = {}
+    for slice_index in range(m.SLICES):
+        bases[slice_index] = case.expect(slice_index, flow)
+        case.seg(slice_index, flow, bases[slice_index] + 1000, 100)
+    case.idle(24)
+    for slice_index in range(m.SLICES):
+        case.seg(slice_index, flow, bases[slice_index] + 100, 100)
+        case.seg(slice_index, flow, bases[slice_index] + 200, 100)
+    case.idle(24)
+    for slice_index in range(m.SLICES):
+        case.seg(slice_index, flow, bases[slice_index], 100)
+    for slice_index in range(m.SLICES):
+        drain_flow(case, slice_index, flow)
+    case.sync()
+
+
+def near_roots(case):
+    """A popped head leaves a new root 1, 32 or 64 bytes past its end, with bit 6 of the root's sequence set."""
+    for slice_index in range(m.SLICES):
+        for flow, distance in ((37, 1), (38, 32), (39, 64)):
+            start = case.expect(slice_index, flow)
+            length = 100 + (0x40 - distance - start - 200) % 128
+            head_end = start + 100 + length
+            assert (head_end + distance) & 0x40
+            case.seg(slice_index, flow, start + 100, length)
+            case.seg(slice_index, flow, head_end + distance, 50)
+            case.seg(slice_index, flow, start, 100)
+    case.idle(40)
+    for slice_index in range(m.SLICES):
+        for flow in (37, 38, 39):
+            drain_flow(case, slice_index, flow)
+    case.sync()
+
+
+def drain_flow(case, slice_index, flow):
+    state = case.model.slices[slice_index].flows[flow]
+    while state.heap:
+        node = case.model.root(state)
+        start = state.expect
+        case.seg(slice_index, flow, start, min((node.seq - start) & m.MASK32, 16000))
 
 
 def insert_burst(case, slice_index, rounds=5):
@@ -868,6 +946,8 @@ def aging(flows):
         case.write(slice_index, 0, m.TIMEOUT, 0)
     case.sync(timeout=2000)
 
+    every_flow_expires(case)
+
     # A long timeout across a change of age_time bit 8
     # The residents wait about 300 ticks, longer than a bit-8 period of 256 ticks and well
     # under the timeout of 512, so no expiry may happen however the stamps fall.
@@ -884,6 +964,31 @@ def aging(flows):
         case.write(slice_index, 0, m.TIMEOUT, 0)
     case.sync()
     return case
+
+
+def every_flow_expires(case, timeout=10, deep_flow=42, deep_count=8):
+    """Every flow of every slice ages out, one flow with eight residents and the rest with one.
+
+    Each flow waits behind its own hole, so its expiry must come although no later traffic reaches it.
+    """
+    for slice_index in range(m.SLICES):
+        assert not case.model.aging_candidates(slice_index)
+        case.write(slice_index, 0, m.TIMEOUT, timeout)
+        for flow in range(case.flows):
+            state = case.model.slices[slice_index].flows[flow]
+            assert not state.heap
+            if not state.open:
+                case.open(slice_index, flow, case.rng.getrandbits(32))
+            base = case.expect(slice_index, flow)
+            count = deep_count if flow == deep_flow else 1
+            for k in range(count, 0, -1):
+                case.seg(slice_index, flow, base + 100 * k, 100)
+    case.idle(AGE_TICK_CYCLES * (timeout + 2) + 2 * case.flows + 16 + 24)
+    for slice_index in range(m.SLICES):
+        for flow in range(case.flows):
+            case.expire(slice_index, flow)
+        case.write(slice_index, 0, m.TIMEOUT, 0)
+    case.sync(timeout=4000)
 
 
 def expiry_deadline(case, slice_index, timeout=16):
