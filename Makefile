@@ -8,6 +8,7 @@ NUM_CORES ?= 8
 -include model/rules.mk
 -include tb/rules.mk
 -include flow/rules.mk
+-include scripts/rules.mk
 
 .PHONY: help ci check-function check-early signoff clean
 
