@@ -36,11 +36,17 @@ check-early-slice: slice-place
 check-early-top: top-synth
 	$(SIGNOFF) run signoff/tre_top.toml --early build/tre_top/synth.v --out build/signoff/early_top
 
-check-physical: slice-check-floorplan check-early-slice check-early-top
+check-utilization-placed: slice-place
+	$(OPENROAD_PYTHON) scripts/utilization.py build/tre_slice/synth.odb build/tre_slice/floorplan.odb build/tre_slice/placed.odb
+
+check-vt-placed: slice-place
+	$(PYTHON) scripts/vt_mix.py build/tre_slice/placed.odb
+
+check-physical: slice-check-floorplan check-utilization-placed check-vt-placed check-early-slice check-early-top
 
 # CI
 # The mutants of both levels run beside the slice flow, which keeps the landing check near 30 minutes.
-ci: check-function
+ci: check-function own-reset-xcheck
 	$(MAKE) -j 3 check-mutants-slice check-mutants-top check-physical
 
-.PHONY: check-mutants-slice check-mutants-top check-early-slice check-early-top check-physical
+.PHONY: check-mutants-slice check-mutants-top check-early-slice check-early-top check-physical check-utilization-placed check-vt-placed
