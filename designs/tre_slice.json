@@ -2,7 +2,7 @@
   "top": "tre_slice",
   "files": [
     "rtl/common/tre_pkg.sv",
-    "rtl/common/tre_fifo.sv",
+    "rtl/common/tre_gated_fifo.sv",
     "rtl/common/tre_clock_gate.sv",
     "rtl/common/tre_sync.sv",
     "rtl/common/tre_reset_sync.sv",

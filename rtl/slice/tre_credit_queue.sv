@@ -35,6 +35,7 @@ module tre_credit_queue #(
     .push_data(push_data),
     .pop      (send),
     .head_data(head_data),
+    .not_empty(),
     .level    (level)
   );
 

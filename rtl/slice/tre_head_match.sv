@@ -94,6 +94,7 @@ module tre_head_match #(
     .push_data(push_record),
     .pop      (commit_take),
     .head_data(head_record),
+    .not_empty(),
     .level    (level)
   );
 

@@ -71,7 +71,7 @@ module tre_config
 
   // The level output is not needed, so it is left open.
   /* verilator lint_off PINCONNECTEMPTY */
-  tre_gated_queue #(
+  tre_gated_fifo #(
     .WIDTH(RECORD_BITS),
     .DEPTH(RESPONSE_DEPTH)
   ) u_responses (

@@ -51,7 +51,7 @@ module tre_dispatch
   logic                 skid_not_empty;
   logic [SKID_BITS-1:0] skid_level;
 
-  tre_gated_queue #(
+  tre_gated_fifo #(
     .WIDTH(WORD_BITS),
     .DEPTH(SKID_DEPTH)
   ) u_skid (

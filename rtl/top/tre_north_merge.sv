@@ -41,7 +41,7 @@ module tre_north_merge
   for (genvar row = 0; row < ROWS; row++) begin : row_queue
     localparam int DEPTH = (row < ROWS / 2) ? UPPER_DEPTH : LOWER_DEPTH;
 
-    tre_gated_queue #(
+    tre_gated_fifo #(
       .WIDTH(WORD_BITS),
       .DEPTH(DEPTH)
     ) u_egress (
@@ -56,7 +56,7 @@ module tre_north_merge
       .level    ()
     );
 
-    tre_gated_queue #(
+    tre_gated_fifo #(
       .WIDTH(HANDLE_BITS),
       .DEPTH(DEPTH)
     ) u_release (

@@ -39,7 +39,7 @@ module tre_row_merge
   // The level outputs are not needed, so they are left open.
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar side = 0; side < 2; side++) begin : side_queue
-    tre_gated_queue #(
+    tre_gated_fifo #(
       .WIDTH(ENTRY_BITS),
       .DEPTH(SLICE_EGRESS_CREDITS)
     ) u_egress (
@@ -54,7 +54,7 @@ module tre_row_merge
       .level    ()
     );
 
-    tre_gated_queue #(
+    tre_gated_fifo #(
       .WIDTH(HANDLE_BITS),
       .DEPTH(SLICE_RELEASE_CREDITS)
     ) u_release (

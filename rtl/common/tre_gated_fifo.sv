@@ -10,6 +10,7 @@ module tre_gated_fifo #(
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
   output logic [WIDTH-1:0]           head_data,
+  output logic                       not_empty,
   output logic [$clog2(DEPTH+1)-1:0] level
 );
 
@@ -21,6 +22,7 @@ module tre_gated_fifo #(
   logic [WIDTH-1:0]        entries [DEPTH];
 
   assign head_data = entries[read_pointer];
+  assign not_empty = (level != '0);
 
   // POINTERS AND LEVEL
   always_ff @(posedge clk) begin
