@@ -12,4 +12,7 @@ top_synth       e178368   synthesis         --       --        --        --     
 slice48         e48918c   global placement  -21.7    -270      --        --        --     7,379 synth  slice_cts_48
 slice48         694880d   clock tree        -10.9    -29.7     repaired  --        --     +6.6%        slice_cts_48
 slice48         694880d   global route      --       --        --        11,785    --     --           slice_route_48
+slice48b        9803d43   global placement  -15.1    -267      --        --        --     --           slice_route_48b
+slice48b        9803d43   clock tree        +0.04    0         repaired  --        --     +6.2%        slice_route_48b
+slice48b        9803d43   global route      --       --        --        1,023     --     --           slice_route_48b
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========

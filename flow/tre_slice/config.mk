@@ -59,5 +59,8 @@ export POST_CTS_TCL = $(TRE_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export TRE_BANK_CLOCK_LEAD = 40
 
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(TRE_SCRIPTS)/pre_global_route.tcl
+
 # FINISH
 export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,48 @@
+Slice with wider row gaps and early bank clocks
+===============================================
+
+The slice of commit 9803d43 was run from synthesis (``make slice-final``, eight threads) with the
+row gaps shared out to 6.3 um and the banks' clock gates hung on the register tree ahead of the
+leaves (``flow/scripts/bank_clocks.tcl``).
+
+Placement and clock tree
+------------------------
+
+====================================== ================ =================
+figure (SS unless stated)              slice48          slice48b
+====================================== ================ =================
+setup WNS / TNS, global placement      -21.7 / -270 ps  -15.1 / -267 ps
+setup WNS / TNS after the tree         -10.9 / -29.7 ps +0.04 / 0 ps
+hold buffers (FF, 10 ps margin)        7,830            7,223
+register insertion, mean               about 320 ps     374 ps
+bank clock pins against registers      54 ps late       42.3 ps ahead
+sift compare slack                     +2.0 ps          +14.5 ps
+====================================== ================ =================
+
+The bank clocks now lead as the plan asks, and setup is met after the tree. The sift compare
+keeps only 14.5 ps of the 80 ps that the tie-rule change needs, so the compare itself must get
+shorter in the RTL. Insertion stays well above the plan's 250 ps, because the gated branches pass
+an RVT clock gate.
+
+Global route
+------------
+
+The wider gaps took the overflow from 1,551 gcells to 14. What was left sat in the corner north of
+the context bank's pin edge (x = 36 to 37 um, y = 188 to 192 um), where per-flow clock nets with
+the tree's double-width rule met the nets from the north band. In the second round of extra
+iterations the router stopped::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [ERROR GRT-0183] Net net15139: heap underflow during 3D maze routing.
+
+============================ =============== ================
+overflow                     iteration 5     iteration 25
+============================ =============== ================
+gcells with overflow         41              14
+total overflow               1,558           1,023
+============================ =============== ================
+
+The same error has been seen to go away once the tree's non-default rules are taken off, and the
+rule also costs tracks in the congested corner, so ``flow/scripts/pre_global_route.tcl`` now
+takes it off every net (224 nets) before global routing. Routing was started again from this
+run's clock-tree database.

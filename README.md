@@ -8,7 +8,7 @@ markers where data never came and freed buffer handles on a 17-bit release bus. 
 
 ![Placed slice](doc/images/tre_slice_placed.png)
 
-The picture is the slice after global placement (run `slice48`, commit e48918c): banks in grey
+The picture is the slice after placement (run `slice48b`, commit 9803d43): banks in grey
 with their pin edge in red, scan flops blue, logic orange, buffers green, clock gates magenta,
 ports on the west edge.
 
@@ -16,37 +16,45 @@ ports on the west edge.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clk_core at SS, OCV 5% | 1066.6 ps, WNS >= 0 | WNS -21.6 ps, TNS -418 ps at global placement, ideal clock | `slice48`, e48918c |
-| hold at FF | met | not yet measured (clock tree not built) | |
-| descriptors per cycle | >= 1.0 | 1.000 | bench `workload`, e48918c |
-| in-order latency | <= 16 cycles | 15 | bench `workload`, e48918c |
-| one slice, in-order per cycle | >= 1.0 | 1.000 | bench `workload`, e48918c |
-| one slice, heap operations per cycle | >= 0.5 | 0.508 | bench `workload`, e48918c |
-| cells per slice | about 24,000 | 33,832 after synthesis at 48 flows | `slice48`, e48918c |
+| clk_core at SS, OCV 5% | 1066.6 ps, WNS >= 0 | WNS +0.04 ps after the clock tree (estimated wires); not yet routed | `slice48b`, 9803d43 |
+| hold at FF | met | repaired after the tree with 7,223 buffers (estimated wires); not yet routed | `slice48b`, 9803d43 |
+| sift compare margin for the tie-rule change | 80 ps | 14.5 ps | `slice48b`, 9803d43 |
+| bank clocks ahead of register leaves | about 40 ps | 42.3 ps | `slice48b`, 9803d43 |
+| slice clock insertion | about 250 ps | 374 ps | `slice48b`, 9803d43 |
+| descriptors per cycle | >= 1.0 | 1.000 | bench `workload`, 6acb9a0 |
+| in-order latency | <= 16 cycles | 15 | bench `workload`, 6acb9a0 |
+| one slice, in-order per cycle | >= 1.0 | 1.000 | bench `workload`, 6acb9a0 |
+| one slice, heap operations per cycle | >= 0.5 | 0.508 | bench `workload`, 6acb9a0 |
+| mutants caught | 85% of 30, 70% of 20 control | slice 90% and 75%, top 90% and 95% | `m2_slice_1`, `m2_top_1`, 6acb9a0 |
+| cells per slice | about 24,000 | 33,832 after synthesis at 48 flows, about 41,700 after the tree | `slice48b`, 9803d43 |
 | cells in the top | about 16,000 | 31,518 after synthesis | `top_synth`, e178368 |
 | cells and macros in all | about 208,000 and 80 | 302,174 after synthesis, 80 banks | |
-| slice starting utilization | 46% | 46.0% at synthesis, 50.5% placed | `slice48`, e48918c |
-| SLVT share | at most 32% | 17.7% of slice cells at synthesis | `slice48`, e48918c |
-| slice routing layers | M1 to M5 | M5 at most (floorplan check) | `slice48`, e48918c |
+| slice starting utilization | 46% | 46.0% at synthesis, 50.4% placed | `slice48b`, 9803d43 |
+| SLVT share | at most 32% | 17.7% at synthesis, 10.8% after the tree (slice) | `slice48`, 694880d |
+| slice routing layers | M1 to M5 | M5 at most (floorplan check) | `slice48b`, 9803d43 |
 | static IR drop | 0.6% slice, 2.4% top | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
 ## Status
 
 Closed: the specification and review table, both Murphi models, the reference model and the
-self-checking testbench (nine runs, all passing), the RTL of both levels at full size, constraints
+self-checking testbench (nine runs, all passing, with the mutation check met at both levels), the RTL of both levels at full size, constraints
 for both modes, and the slice flow through placement with its floorplan, pin, grid and scan hooks.
 
 Open:
 
-- Timing at 937.5 MHz is 21.6 ps short at placement, in the context check stage and the heap
-  engine's map lookup.
-- Cell counts are well over the requirements' estimates at both levels (see doc/plan.rst, cell
+- The slice has not finished routing. Its global route overflowed where nets cross the west bank
+  column; wider row gaps cured most of it, and the last run stopped on a router error in the
+  remaining hot spot (runs/slice_route_48b.rst).
+- The sift compare keeps 14.5 ps of the 80 ps that the tie-rule change needs, and the slice's
+  clock insertion is 374 ps against about 250.
+- Cell counts are well over the requirements' estimates at both levels (doc/plan.rst, cell
   counts). The locked `cells` limits of both levels are twice the requirements' figures, which
   signoff/pending lists.
-- Clock tree, routing, GDS, hand-off views, the top's floorplan and every layout, power and deck
-  check have not been run. The design is not signed off.
+- The top's floorplan, every later stage of both levels, the hand-off views, flat timing and every
+  layout, power and deck check have not been run. The design is not signed off.
 - The RTL is not frozen, so coverage is not yet part of the landing check.
+- signoff/pending lists each open item with its figure.
 
 ## Building and testing
 
