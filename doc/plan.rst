@@ -426,14 +426,18 @@ The slice is drawn with its pin edge to the west.
   and right. Each level's compare logic sits between its two banks, and the
   levels follow one another southward, so every read, compare and write stays
   within one row and its neighbour.
-* A 12 um band north of the first row and 3 um gaps between rows carry the
-  nets between the west zone and the channel. Height: 12 + 28 + 28 + 3 x 33.6
-  + 4 x 3 = 180.8 um, which leaves about 25.7 um south of the last row.
+* The banks block M1 to M4, so every net between the west zone and the
+  channel crosses the west column in the 12 um band north of the first row,
+  in a 6 um band south of the last row, or in the gaps between rows. The
+  banks take 28 + 28 + 3 x 33.6 = 156.8 um of the 200.07 um core, and the
+  rest is shared out: (200.07 - 12 - 6 - 156.8) / 4 = 6.3 um a gap, about
+  130 M4 tracks. Gaps of 3 um overflowed in global routing
+  (runs/slice_route_48.rst).
 
 The slice has 207 pins (dispatch 79, time 16, clock and reset 2, egress 82,
-release 19, scan 9). They sit on M4 along the 206.55 um west edge, grouped
+release 19, scan 9). They sit on M4 along the 200.07 um west edge, grouped
 north to south as dispatch, time, clock and reset, egress, release and scan.
-At the 48 nm M4 pitch the edge has about 4,300 tracks, so the pins need about
+At the 48 nm M4 pitch the edge has about 4,200 tracks, so the pins need about
 5% of them and can be spaced about 1 um apart.
 
 Top
