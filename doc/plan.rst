@@ -443,7 +443,9 @@ At the 48 nm M4 pitch the edge has about 4,200 tracks, so the pins need about
 Top
 ---
 
-The top is built from the slice outline now in use (84.78 x 208.71 um):
+The top was derived from the 64-flow slice outline (84.78 x 208.71 um), as below, and its
+configuration still uses it. It is derived again from the 48-flow outline (82.296 x 202.23 um)
+before the top's floorplan is first run:
 
 * Width: two slice columns and the spine, 2 x 84.78 + 36 = 205.56 um, plus
   the 1.08 um core margin at each side, 207.74 um on whole sites.
