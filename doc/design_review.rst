@@ -261,8 +261,9 @@ was reviewed again in the same way. It gave six cases.
        restarts when the heap is empty and saturates at 31. Two nodes with
        the same sequence that both carry stamp 31 are ordered freely, which
        the specification states.
-     - not yet covered. No run places equal sequences after
-       the 16th insert without emptying the heap.
+     - ``heap`` (equal sequence numbers with stamps 18 and 19, after 17
+       inserts with the heap never empty). The stamp-31 residue is not
+       exercised, because its order is free.
    * - 6
      - Segments that pass through the heap lose their SYN and ACK flags.
      - serious
