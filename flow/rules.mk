@@ -5,7 +5,9 @@ FLOW_CORES ?= $(or $(NUM_CORES),4)
 # no scan twin and must never be mapped.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own makefile copies stage results in rules that a parallel make runs out of order, so
+# it runs on one job even when the landing check starts this file under make -j.
+flow_make = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) \
 	NUM_CORES=$(FLOW_CORES) \
