@@ -15,4 +15,5 @@ slice48         694880d   global route      --       --        --        11,785 
 slice48b        9803d43   global placement  -15.1    -267      --        --        --     --           slice_route_48b
 slice48b        9803d43   clock tree        +0.04    0         repaired  --        --     +6.2%        slice_route_48b
 slice48b        9803d43   global route      --       --        --        1,023     --     --           slice_route_48b
+slice48b        cf9acfa   global route      +0.115   0         repaired  0         --     +0.7%        slice_route_48b
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========

@@ -46,3 +46,24 @@ The same error has been seen to go away once the tree's non-default rules are ta
 rule also costs tracks in the congested corner, so ``flow/scripts/pre_global_route.tcl`` now
 takes it off every net (224 nets) before global routing. Routing was started again from this
 run's clock-tree database.
+
+Second global route
+-------------------
+
+With the rule taken off 224 nets, global routing from the same clock tree finished with no
+overflow on any layer, and repair at global route met setup again::
+
+    [INFO GRT-0096] Final congestion report:
+    Total          1528387        507681           33.22%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 371312 um
+
+================================== =====================
+figure (SS, global-route wires)    value
+================================== =====================
+overflow                           0
+setup WNS / TNS after repair       +0.115 ps / 0 ps
+hold buffers added at this stage   687
+layer usage M2 / M3 / M4 / M5      41% / 54% / 17% / 15%
+================================== =====================
+
+Detailed routing was started from this database.
