@@ -16,8 +16,8 @@ ports on the west edge.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clk_core at SS, OCV 5% | 1066.6 ps, WNS >= 0 | WNS +0.04 ps after the clock tree (estimated wires); not yet routed | `slice48b`, 9803d43 |
-| hold at FF | met | repaired after the tree with 7,223 buffers (estimated wires); not yet routed | `slice48b`, 9803d43 |
+| clk_core at SS, OCV 5% | 1066.6 ps, WNS >= 0 | WNS +0.115 ps at global route (estimated from global-route wires); not detail-routed | `slice48b`, cf9acfa |
+| hold at FF | met | repaired with 7,223 buffers after the tree and 687 at global route; not detail-routed | `slice48b`, cf9acfa |
 | sift compare margin for the tie-rule change | 80 ps | 14.5 ps | `slice48b`, 9803d43 |
 | bank clocks ahead of register leaves | about 40 ps | 42.3 ps | `slice48b`, 9803d43 |
 | slice clock insertion | about 250 ps | 374 ps | `slice48b`, 9803d43 |
@@ -43,9 +43,10 @@ for both modes, and the slice flow through placement with its floorplan, pin, gr
 
 Open:
 
-- The slice has not finished routing. Its global route overflowed where nets cross the west bank
-  column; wider row gaps cured most of it, and the last run stopped on a router error in the
-  remaining hot spot (runs/slice_route_48b.rst).
+- The slice has not finished routing. Its first global route overflowed where nets cross the west
+  bank column; wider row gaps and taking the tree's non-default rules off brought it to no
+  overflow with setup met at SS (WNS +0.115 ps, run `slice48b`, commit cf9acfa). Detailed
+  routing has not completed (runs/slice_route_48b.rst).
 - The sift compare keeps 14.5 ps of the 80 ps that the tie-rule change needs, and the slice's
   clock insertion is 374 ps against about 250.
 - Cell counts are well over the requirements' estimates at both levels (doc/plan.rst, cell
