@@ -67,3 +67,18 @@ layer usage M2 / M3 / M4 / M5      41% / 54% / 17% / 15%
 ================================== =====================
 
 Detailed routing was started from this database.
+
+Detailed routing, first pass
+----------------------------
+
+The first pass of detailed routing took 21 minutes at six threads and left 13,383 violations,
+most of them on M2 (end-of-line keep-out, shorts and rechecks), which the router's later passes
+work on::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Short                0   1234     55    421     20     62      2      4
+    eolKeepOut           0   4221      0    551      0    196      0      0
+    [INFO DRT-0199]   Number of violations = 13383.
+
+The later passes were still running when this record was written, so their result, the final
+wire count, DRC, LVS and sign-off of the routed slice are not known from this run.

@@ -66,7 +66,7 @@ The test command, run by CI on every landing:
 It runs `signoff run --only lock,design,bench` and the mutation check at both levels, the slice
 flow through global placement with its stage gates, the floorplan and scan check
 (`scripts/check_floorplan.py`), and `signoff run --early` on the placed slice and on the top's
-netlist. It takes about 40 minutes on 15 cores.
+netlist. It took 31 minutes on 15 cores, beside a routing run, at commit c3d773c.
 
 Other targets: `make model` (Murphi models, outside CI), `make cases` (bench inputs from the
 reference model), `make slice-final` and `make top-final` (the flows), `make signoff` (every level
