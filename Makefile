@@ -23,6 +23,12 @@ check-function:
 	$(SIGNOFF) run signoff/tre_slice.toml --only lock,design,bench --out build/signoff/function_slice
 	$(SIGNOFF) run signoff/tre_top.toml --only lock,design,bench --out build/signoff/function_top
 
+check-coverage-slice:
+	$(SIGNOFF) run signoff/tre_slice.toml --only coverage --out build/signoff/coverage_slice
+
+check-coverage-top:
+	$(SIGNOFF) run signoff/tre_top.toml --only coverage --out build/signoff/coverage_top
+
 check-mutants-slice:
 	$(SIGNOFF) run signoff/tre_slice.toml --only mutants --out build/signoff/mutants_slice -j 3
 
@@ -45,8 +51,9 @@ check-vt-placed: slice-place
 check-physical: slice-check-floorplan check-utilization-placed check-vt-placed check-early-slice check-early-top
 
 # CI
-# The mutants of both levels run beside the slice flow, which keeps the landing check near 30 minutes.
+# Coverage and the mutants of both levels run beside the slice flow, which keeps the landing check
+# near 30 minutes.
 ci: check-function own-reset-xcheck
-	$(MAKE) -j 3 check-mutants-slice check-mutants-top check-physical
+	$(MAKE) -j 5 check-coverage-slice check-coverage-top check-mutants-slice check-mutants-top check-physical
 
-.PHONY: check-mutants-slice check-mutants-top check-early-slice check-early-top check-physical check-utilization-placed check-vt-placed
+.PHONY: check-coverage-slice check-coverage-top check-mutants-slice check-mutants-top check-early-slice check-early-top check-physical check-utilization-placed check-vt-placed

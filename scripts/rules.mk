@@ -87,3 +87,11 @@ signoff:
 	echo "=== summary"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
+
+# IR FEED POINTS
+# The slice's sign-off IR run is fed where the top's M8 straps cross its M5 straps. The list is
+# generated from the slice's floorplan and committed, so it is made again when the grid changes.
+.PHONY: slice-power-sources
+
+slice-power-sources: slice-floorplan
+	$(OPENROAD_PYTHON) scripts/power_sources.py build/tre_slice/floorplan.odb signoff/tre_slice.power.toml

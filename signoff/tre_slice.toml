@@ -1,4 +1,4 @@
-include = "signoff/tre_slice.limits.toml"
+include = ["signoff/tre_slice.limits.toml", "signoff/tre_slice.power.toml"]
 design = "designs/tre_slice.json"
 
 [files]
