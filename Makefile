@@ -19,8 +19,12 @@ help:
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
 
 # FUNCTION
-check-function:
+check-function: check-function-slice check-function-top
+
+check-function-slice:
 	$(SIGNOFF) run signoff/tre_slice.toml --only lock,design,bench --out build/signoff/function_slice
+
+check-function-top:
 	$(SIGNOFF) run signoff/tre_top.toml --only lock,design,bench --out build/signoff/function_top
 
 check-coverage-slice:
@@ -51,9 +55,9 @@ check-vt-placed: slice-place
 check-physical: slice-check-floorplan check-utilization-placed check-vt-placed check-early-slice check-early-top
 
 # CI
-# Coverage and the mutants of both levels run beside the slice flow, which keeps the landing check
-# near 30 minutes.
-ci: check-function own-reset-xcheck
-	$(MAKE) -j 5 check-coverage-slice check-coverage-top check-mutants-slice check-mutants-top check-physical
+# Every check runs beside the slice flow, which is the longest part of the landing check.
+ci:
+	$(MAKE) -j 8 check-function-slice check-function-top own-reset-xcheck check-coverage-slice \
+		check-coverage-top check-mutants-slice check-mutants-top check-physical
 
-.PHONY: check-coverage-slice check-coverage-top check-mutants-slice check-mutants-top check-early-slice check-early-top check-physical check-utilization-placed check-vt-placed
+.PHONY: check-function-slice check-function-top check-coverage-slice check-coverage-top check-mutants-slice check-mutants-top check-early-slice check-early-top check-physical check-utilization-placed check-vt-placed

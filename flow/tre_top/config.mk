@@ -4,7 +4,8 @@ export PLATFORM = asap7
 
 TRE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
 export TRE_SCRIPTS = $(TRE_ROOT)/flow/scripts
-TRE_SLICE_VIEWS = $(TRE_ROOT)/build/tre_slice/views
+TRE_SLICE_VIEWS ?= $(TRE_ROOT)/build/tre_slice/views
+TRE_SLICE_GDS ?= $(TRE_ROOT)/build/tre_slice/final.gds
 
 # LIBRARIES
 # The slice is a hardened block. Its timing views are written one corner to a session. Synthesis
@@ -16,7 +17,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                          $(wildcard $(TRE_SLICE_VIEWS)/tre_slice_typical.lib)
-export ADDITIONAL_GDS = $(TRE_ROOT)/build/tre_slice/final.gds
+export ADDITIONAL_GDS = $(TRE_SLICE_GDS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(wildcard $(TRE_SLICE_VIEWS)/tre_slice_slow.lib)
@@ -40,9 +41,9 @@ export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
 # Two columns of four slices either side of a 36 um spine, under a 24 um north band, with 12 um
-# channels between the slice rows. The slice outline is 84.78 x 208.71 um.
-export DIE_AREA = 0 0 207.738 897.21
-export CORE_AREA = 1.08 1.08 206.658 896.13
+# channels between the slice rows. The slice outline is 82.296 x 202.23 um.
+export DIE_AREA = 0 0 202.77 871.29
+export CORE_AREA = 1.08 1.08 201.69 870.21
 export FOOTPRINT_TCL = $(TRE_SCRIPTS)/top_pins.tcl
 export POST_FLOORPLAN_TCL = $(TRE_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TRE_SCRIPTS)/top_macros.tcl
