@@ -268,8 +268,10 @@ A node is 64 bits: sequence bits 21:0 in [63:42], length in [41:28], handle in
 [27:11], flags in [10:5] and the stamp in [4:0]. The reorder window is at most
 1 MiB, so 22 sequence bits rebuild the full value from ``E``. The key compares
 the sequence over 22 bits (``a`` first when ``(a - b) mod 2^22 >= 2^21``),
-then the stamp as a plain number, smaller first. The compare is one module,
-``tre_heap_compare``, so that ECO 1 changes one line. A node wins only when it
+then the stamp as a plain number, smaller first. The sequence term is the
+exclusive or of the two top bits and of a tree compare of the lower 21 bits,
+which equals the top bit of the difference without a carry chain. The compare
+is one module, ``tre_heap_compare``, so that ECO 1 changes one line. A node wins only when it
 is strictly first, so on an exactly equal key (two nodes with one sequence
 and stamp 31) an insert leaves the stored node in place and a pop promotes the
 right child.

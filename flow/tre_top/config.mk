@@ -55,13 +55,14 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(TRE_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TRE_SCRIPTS)/top_scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TRE_SCRIPTS)/check_placement.tcl
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TRE_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(TRE_SCRIPTS)/top_post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # FINISH
+export PRE_FINAL_REPORT_TCL = $(TRE_SCRIPTS)/top_final_report.tcl
 export GDS_ALLOW_EMPTY = fake.*
