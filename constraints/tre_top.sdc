@@ -53,6 +53,15 @@ if {$mode ne "shift"} {
   set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_core]
 }
 
+# The only path from clk_core into clk_ref is the end of scan chain 4, where the chain reaches the
+# clk_ref divider. The flow times it at the functional periods, whose edges come within 0.4 ps of
+# each other, so there it is bounded like the crossing the other way. Sign-off's shift mode times
+# it with both clocks at 10 ns, where the late core tree launches against the short clk_ref tree.
+if {$mode eq "flow"} {
+  set_max_delay -from [get_clocks clk_core] -to [get_clocks clk_ref] -ignore_clock_latency $core_period
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ref]
+}
+
 # RESETS
 # Both resets assert asynchronously at their synchronizers and are released through them, so they
 # are bounded to one clk_core period and carry no removal or hold check.
@@ -95,3 +104,11 @@ set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# The slice's own scan enable tree takes over half a functional period, so in the flow, which times
+# scan at that period only to repair shift hold, the enable gets two cycles into the slices. Hold
+# stays at the launch edge. Sign-off's shift mode times it at 10 ns.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 2 -to [get_pins slices*/scan_en]
+  set_multicycle_path -hold 1 -to [get_pins slices*/scan_en]
+}

@@ -445,30 +445,36 @@ At the 48 nm M4 pitch the edge has about 4,200 tracks, so the pins need about
 Top
 ---
 
-The top was derived from the 64-flow slice outline (84.78 x 208.71 um), as below, and its
-configuration still uses it. It is derived again from the 48-flow outline (82.296 x 202.23 um)
-before the top's floorplan is first run:
+The top is derived from the slice outline of 82.296 x 202.23 um:
 
-* Width: two slice columns and the spine, 2 x 84.78 + 36 = 205.56 um, plus
-  the 1.08 um core margin at each side, 207.74 um on whole sites.
+* Width: two slice columns and the spine, 2 x 82.296 + 36 = 200.592 um,
+  rounded up to 3,715 sites (200.61 um, so the spine is 36.018 um), plus the
+  1.08 um core margin at each side, a die 202.77 um wide.
 * Height: a 24 um north band, four slice rows and three 12 um channels,
-  24 + 4 x 208.71 + 3 x 12 = 894.84 um, plus margins, 897.21 um on whole rows.
-* Area: 207.74 x 897.21 = 186,400 um2. The top's own cells sit in the north
-  band (port registers, dispatch, north merge, configuration, timebase) and
-  in the spine (row merges and spine registers beside each row).
+  24 + 4 x 202.23 + 3 x 12 = 868.92 um, rounded up to 3,219 rows
+  (869.13 um), plus margins, a die 871.29 um high.
+* Area: 202.77 x 871.29 = 176,670 um2. The top's own cells sit in the north
+  band (port registers, dispatch, north merge, configuration, timebase), in
+  the spine (row merges and spine registers beside each row) and in the
+  channels.
 * The east column is R0 and the west column MY, so every slice's pin edge
-  faces the spine.
+  faces the spine. Slices 0 to 3 form the west column and 4 to 7 the east
+  column, north to south, which is how the row merges pair them.
+* The slices are stacked down from the north band. Placing a slice moves it
+  by up to half an M4 pitch (24 nm) to put its pins on tracks, so the
+  channels are asked as 11.952 um and come out between 11.946 and 11.994 um. The
+  rounding leaves about 0.2 um under the last row.
 
 The north edge holds 183 pins, west to east: ``in_data[79]`` to
 ``in_data[0]``, ``in_valid``, ``in_ready``, ``clk_core``, ``out_data[79]`` to
 ``out_data[0]``, ``out_valid``, ``out_credit``, ``rel_handle[16]`` to
 ``rel_handle[0]``, ``rel_valid``. Pins on a horizontal edge go on M5, the
 vertical layer next to M4 at the same 48 nm pitch. Inside a 2 um margin at
-each corner the pins are spaced 23 tracks (1.104 um) apart, so ``clk_core``
-lands about 92.5 um from the west corner, over the spine (85.9 to 121.9 um).
-The west
-edge carries ``rst_core_n``, ``rst_ref_n``, ``clk_ref``, ``scan_en``,
-``scan_in[4:0]`` and ``scan_out[4:0]`` on M4.
+each corner the pins are spaced 22 tracks (1.056 um) apart, so ``clk_core``
+lands 88.6 um from the west corner, over the spine (83.4 to 119.4 um). The
+west edge carries ``rst_core_n``, ``rst_ref_n``, ``clk_ref``, ``scan_en``,
+``scan_in[4:0]`` and ``scan_out[4:0]`` on M4, 1 um apart from 2 um below the
+north corner, so they all sit beside the north band.
 
 The spine's wiring is the down bus (about 100 wires) and four row streams of
 about 100 wires each on the way up, about 520 north-south wires at its north

@@ -6,7 +6,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Cell rails reach M5 straps in the north band and the spine. M8 crosses everything every 10 um and
-# M9 carries the bumps' supply. The M8 to M9 cuts are spread to the deck's spacing.
+# M9 carries the bumps' supply. The cuts of the M5 to M8 stacks and of M8 to M9 are spread to the
+# deck's spacing, since pdngen's own arrays put V6 cuts 34 nm apart against 45.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -15,10 +16,10 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 2
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICE GRID
 # M8 lands on every slice M5 strap that it crosses, through stacked vias.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells tre_slice -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid slices -layers {M5 M8}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
