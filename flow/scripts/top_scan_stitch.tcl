@@ -1,0 +1,145 @@
+# SCAN CHAIN 4
+# Chains 0 to 3 pass through the eight slices in the netlist. Chain 4 takes the top's own flops,
+# stitched by location after global placement: down the west half of the north band and spine in
+# strips of ten rows, then back up the east half, so that it starts and ends near the west edge.
+# The kit's SDFH has only QN, so the chain inverts at each flop.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set chain 4
+set strip [expr {10 * 0.270 * $micron}]
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+
+proc is_buffer {inst} {
+  return [string match BUFx* [[$inst getMaster] getName]]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Port buffers from buffer_ports stand between a scan port and its chain, so both ends look through them.
+proc chain_source {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  while {[llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![is_buffer $inst]} {
+      break
+    }
+    set net [[output_iterm $inst] getNet]
+  }
+  return $net
+}
+
+proc chain_sink {port_name} {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  set net [$bterm getNet]
+  set load $bterm
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set load [input_iterm [$driver getInst]]
+    set net [$load getNet]
+  }
+  return $load
+}
+
+proc serpentine {flops direction} {
+  global strip
+  set strips {}
+  foreach flop $flops {
+    dict lappend strips [expr {int([lindex $flop 2] / $strip)}] $flop
+  }
+  set order {}
+  set eastward 1
+  foreach key [lsort -integer $direction [dict keys $strips]] {
+    if {$eastward} {
+      lappend order {*}[lsort -integer -increasing -index 1 [dict get $strips $key]]
+    } else {
+      lappend order {*}[lsort -integer -decreasing -index 1 [dict get $strips $key]]
+    }
+    set eastward [expr {!$eastward}]
+  }
+  return $order
+}
+
+# FLOPS BY CLOCK
+# The reference clock's flops go last. The chain then crosses from clk_core into clk_ref only,
+# where the late core tree launches against the short reference tree and shift hold is met.
+set reference {}
+foreach cell [all_registers -clock clk_ref -cells] {
+  lappend reference [[sta::sta_to_db_inst $cell] getName]
+}
+
+set west {}
+set east {}
+set last {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set flop [list $inst $x $y]
+  if {[$inst getName] in $reference} {
+    lappend last $flop
+  } elseif {$x < $middle} {
+    lappend west $flop
+  } else {
+    lappend east $flop
+  }
+}
+if {![llength $west] || ![llength $east]} {
+  utl::error FLW 941 "scan chain $chain has flops on one side of the spine only"
+}
+set order [concat [serpentine $west -decreasing] [serpentine $east -increasing] $last]
+
+# STITCH
+set previous [chain_source scan_in\[$chain\]]
+foreach flop $order {
+  set inst [lindex $flop 0]
+  [$inst findITerm SI] connect $previous
+  set output [$inst findITerm QN]
+  set previous [$output getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getId]"]
+    $output connect $previous
+  }
+}
+
+# The RTL ties scan_out[4] low. The tie is cut off and removed once nothing else uses it.
+set load [chain_sink scan_out\[$chain\]]
+set tie_net [$load getNet]
+$load disconnect
+$load connect $previous
+if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+  set drivers [$tie_net getITerms]
+  if {[llength $drivers] == 1} {
+    set tie [[lindex $drivers 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
+puts "scan chain $chain: [llength $order] flops, [llength $last] on clk_ref at its end"
