@@ -65,8 +65,7 @@ proc chain_sink {port_name} {
   return $load
 }
 
-proc serpentine {flops direction} {
-  global strip
+proc serpentine {flops direction strip} {
   set strips {}
   foreach flop $flops {
     dict lappend strips [expr {int([lindex $flop 2] / $strip)}] $flop
@@ -112,7 +111,7 @@ foreach inst [$block getInsts] {
 if {![llength $west] || ![llength $east]} {
   utl::error FLW 941 "scan chain $chain has flops on one side of the spine only"
 }
-set order [concat [serpentine $west -decreasing] [serpentine $east -increasing] $last]
+set order [concat [serpentine $west -decreasing $strip] [serpentine $east -increasing $strip] $last]
 
 # STITCH
 set previous [chain_source scan_in\[$chain\]]
