@@ -746,17 +746,32 @@ Status
 
 At ``FLOWS`` = 48 the nine bench runs pass on the RTL, with
 ``descriptors_per_cycle`` 1.000, ``slice_inorder_per_cycle`` 1.000,
-``heap_ops_per_cycle`` 0.508 and ``inorder_latency_cycles`` 15. At its last
-run, before ``FLOWS`` was lowered, the mutant check caught 80% of the slice's
-mutants against the 85% it requires, so the slice bench needs better tests.
-It caught 86.7% of the top's. Coverage, the
-gate-level runs, equivalence and every physical check have not been run.
+``heap_ops_per_cycle`` 0.508 and ``inorder_latency_cycles`` 15. The mutant
+check catches 90% and 75% of the slice's draws and 90% and 95% of the top's.
+Together the runs reach 100% of the RTL's lines and 99.7% of its branches
+(397 of 398). The branch not taken is the stamp counter's saturation at 31,
+which needs more than 31 inserts into one flow's heap without it emptying.
 
 RTL freeze
 ==========
 
-Not yet declared. At freeze the limits join the sign-off configuration and
-coverage is run on every landing.
+The RTL is frozen at commit 9b827b5, the last change being the tree form of
+the key compare. Later RTL changes need a reason from a report, a review or a
+failing test. Coverage and the mutant check run on every landing.
+
+The outlines at freeze:
+
+========= ====================== ============ ===============================
+Level     Die (um)               Area (um2)   Basis
+========= ====================== ============ ===============================
+tre_slice 82.296 x 202.23        16,643       46.2% of the core at synthesis
+                                              (7,405 um2 with the banks)
+tre_top   202.77 x 871.29        176,670      eight slices, spine, north band
+========= ====================== ============ ===============================
+
+The sift compare's 80 ps margin is not met at freeze (22 ps after the tree).
+The next step is in the flow, not the RTL: mapping each heap level as a module
+of its own gave 33 ps more at placement (``flow/scripts/slice_synth.tcl``).
 
 Cell counts
 ===========
