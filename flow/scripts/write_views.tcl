@@ -3,9 +3,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # One corner to a session, because with several corners loaded every view takes the slow
 # clock-to-output. The constraints are read without a driving cell, whose delay the view writer
 # would add to every arc.
-set corner $::env(TRE_VIEW_CORNER)
+set view_corner $::env(TRE_VIEW_CORNER)
 set ::env(TRE_TIMING_VIEW) 1
-set ::env(CORNERS) $corner
+set ::env(CORNERS) $view_corner
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -24,7 +24,7 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(TRE_VIEWS)
-write_timing_model -scene $corner $::env(TRE_VIEWS)/$::env(DESIGN_NAME)_$corner.lib
-if {$corner eq "slow"} {
+write_timing_model -scene $view_corner $::env(TRE_VIEWS)/$::env(DESIGN_NAME)_$view_corner.lib
+if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(TRE_VIEWS)/$::env(DESIGN_NAME).lef
 }
