@@ -105,10 +105,16 @@ set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
-# The slice's own scan enable tree takes over half a functional period, so in the flow, which times
-# scan at that period only to repair shift hold, the enable gets two cycles into the slices. Hold
-# stays at the launch edge. Sign-off's shift mode times it at 10 ns.
+# The flow times scan at the functional period only so that shift hold gets repaired. There the
+# enable's tree over the whole die, with the slices' own trees behind it, and the wire from slice 7
+# back to scan_out take more than their half period, so they get two cycles for setup and keep hold
+# at the launch edge. Sign-off's shift mode times them at 10 ns.
 if {$mode eq "flow"} {
-  set_multicycle_path -setup 2 -to [get_pins slices*/scan_en]
-  set_multicycle_path -hold 1 -to [get_pins slices*/scan_en]
+  set_multicycle_path -setup 2 -from [get_ports scan_en]
+  set_multicycle_path -hold 1 -from [get_ports scan_en]
+  set_multicycle_path -setup 2 -to [get_ports {scan_out[*]}]
+  set_multicycle_path -hold 1 -to [get_ports {scan_out[*]}]
+  # The enable also reaches the clk_ref divider, where the bound on the crossing from clk_core
+  # would count the port's delay from the core tree's mean arrival. Its setup is left to shift mode.
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk_ref]
 }

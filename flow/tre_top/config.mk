@@ -59,6 +59,7 @@ export POST_GLOBAL_PLACE_TCL = $(TRE_SCRIPTS)/top_scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TRE_SCRIPTS)/check_placement.tcl
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(TRE_SCRIPTS)/top_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TRE_SCRIPTS)/top_post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
