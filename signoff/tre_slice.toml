@@ -46,3 +46,8 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[allow]]
+what = "constant_output"
+names = ["egr_data[75]", "egr_data[76]", "egr_data[77]"]
+reason = "the output word's slice field is zero at the slice and filled in by the top's row merge"
