@@ -80,5 +80,42 @@ work on::
     eolKeepOut           0   4221      0    551      0    196      0      0
     [INFO DRT-0199]   Number of violations = 13383.
 
-The later passes were still running when this record was written, so their result, the final
-wire count, DRC, LVS and sign-off of the routed slice are not known from this run.
+Detailed routing, finished
+--------------------------
+
+Routing was taken up again from the same global route, as a rehearsal only: its netlist came from
+the RTL before the slice and the top shared one gated FIFO, so no commit rebuilds it. The router
+reached zero violations in 26 passes (13,383, 1,532, 820, 19, then one to three until the last)
+and took 66 minutes at six threads::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+
+The flow's final report, with extracted parasitics, and a whole sign-off run on this database
+(outside the repository's configuration, with the same checks and limits) gave:
+
+==================================== ==============================
+figure                               value
+==================================== ==============================
+setup WNS / TNS, func, SS            -19.4 ps / -230 ps, 33 endpoints
+hold WNS, FF                         +4.7 ps
+routing, DRC (38 windows), LVS       pass
+IR drop, antenna, grid, placement    pass
+power on the workload                34.5 mW
+==================================== ==============================
+
+The sign-off run also failed these, each of which now has a fix in the flow:
+
+- electrical: four scan ports (``scan_in[0]``, ``scan_out[1]`` to ``scan_out[3]``) meet a flop
+  with no buffer, because chains are stitched after the ports are buffered, and one scan input
+  pin has 332 ps of slew against 320.
+- clocks: 12 register clock pins see 91 ps of slew at TT against 60. The worst leaf net is a
+  ``BUFx12`` driving 13 flops of one flow over 17 fF of wire.
+- structure: the three slice-field bits of the output word are constant by design and were not
+  listed.
+- rtl: expected, since the netlist is older than the RTL.
+
+The routed-repair stage (``flow/scripts/slice_repair.tcl``) now runs on the routed database
+ahead of the finishing steps. On this database it added four scan port buffers, split 13 clock
+leaves slower than 55 ps at SS, and repaired 51 setup endpoints by resizing and 404 hold
+endpoints under a 10 ps margin.
