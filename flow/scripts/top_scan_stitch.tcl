@@ -2,7 +2,9 @@
 # Chains 0 to 3 pass through the eight slices in the netlist. Chain 4 takes the top's own flops,
 # stitched by location after global placement: down the west half of the north band and spine in
 # strips of ten rows, then back up the east half, so that it starts and ends near the west edge.
-# The kit's SDFH has only QN, so the chain inverts at each flop.
+# The flops behind one clock gate are stitched as one run, because the tree builder balances the
+# gated branches against each other only coarsely and a chain that hops between them needed a
+# hold buffer on most scan inputs. The kit's SDFH has only QN, so the chain inverts at each flop.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set chain 4
@@ -26,6 +28,15 @@ proc output_iterm {inst} {
 proc input_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_iterm_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
       return $iterm
     }
   }
@@ -65,18 +76,21 @@ proc chain_sink {port_name} {
   return $load
 }
 
-proc serpentine {flops direction strip} {
+proc serpentine {units direction strip} {
   set strips {}
-  foreach flop $flops {
-    dict lappend strips [expr {int([lindex $flop 2] / $strip)}] $flop
+  foreach unit $units {
+    dict lappend strips [expr {int([lindex $unit 2] / $strip)}] $unit
   }
   set order {}
   set eastward 1
   foreach key [lsort -integer $direction [dict keys $strips]] {
     if {$eastward} {
-      lappend order {*}[lsort -integer -increasing -index 1 [dict get $strips $key]]
+      set units [lsort -integer -increasing -index 1 [dict get $strips $key]]
     } else {
-      lappend order {*}[lsort -integer -decreasing -index 1 [dict get $strips $key]]
+      set units [lsort -integer -decreasing -index 1 [dict get $strips $key]]
+    }
+    foreach unit $units {
+      lappend order {*}[lindex $unit 0]
     }
     set eastward [expr {!$eastward}]
   }
@@ -85,27 +99,55 @@ proc serpentine {flops direction strip} {
 
 # FLOPS BY CLOCK
 # The reference clock's flops go last. The chain then crosses from clk_core into clk_ref only,
-# where the late core tree launches against the short reference tree and shift hold is met.
+# where the late core tree launches against the short clk_ref tree and shift hold is met.
 set reference {}
 foreach cell [all_registers -clock clk_ref -cells] {
   lappend reference [[sta::sta_to_db_inst $cell] getName]
 }
 
-set west {}
-set east {}
+# A flop on clk_core itself is a unit of its own. The flops behind one clock gate form one unit at
+# their centre, walked in order of y and then x.
+set gated {}
+set singles {}
 set last {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   lassign [$inst getLocation] x y
-  set flop [list $inst $x $y]
+  set clock_driver [output_iterm_of [[$inst findITerm CLK] getNet]]
   if {[$inst getName] in $reference} {
-    lappend last $flop
-  } elseif {$x < $middle} {
-    lappend west $flop
+    lappend last $inst
+  } elseif {$clock_driver ne "NULL" && [string match ICG* [[[$clock_driver getInst] getMaster] getName]]} {
+    set clock_net [$clock_driver getNet]
+    dict lappend gated [$clock_net getName] [list $inst $x $y]
   } else {
-    lappend east $flop
+    lappend singles [list [list $inst] $x $y]
+  }
+}
+
+set units $singles
+dict for {net flops} $gated {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    incr sum_x [lindex $flop 1]
+    incr sum_y [lindex $flop 2]
+  }
+  set members {}
+  foreach flop [lsort -integer -index 2 [lsort -integer -index 1 $flops]] {
+    lappend members [lindex $flop 0]
+  }
+  lappend units [list $members [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+}
+
+set west {}
+set east {}
+foreach unit $units {
+  if {[lindex $unit 1] < $middle} {
+    lappend west $unit
+  } else {
+    lappend east $unit
   }
 }
 if {![llength $west] || ![llength $east]} {
@@ -115,8 +157,7 @@ set order [concat [serpentine $west -decreasing $strip] [serpentine $east -incre
 
 # STITCH
 set previous [chain_source scan_in\[$chain\]]
-foreach flop $order {
-  set inst [lindex $flop 0]
+foreach inst $order {
   [$inst findITerm SI] connect $previous
   set output [$inst findITerm QN]
   set previous [$output getNet]
@@ -141,4 +182,4 @@ if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     }
   }
 }
-puts "scan chain $chain: [llength $order] flops, [llength $last] on clk_ref at its end"
+puts "scan chain $chain: [llength $order] flops in [llength $units] runs, [llength $last] on clk_ref at its end"
