@@ -10,10 +10,16 @@ top_signoff = build/signoff/tre_top
 # verdict of its own, so a check never ends silently.
 run_check = timeout $(2) $(3) || { status=$$?; [ $$status -ne 124 ] || echo "$(1) FAIL (time-out after $(2) s)"; exit 1; }
 
-OWN_CHECKS = own-scan-shift-slice own-scan-shift-top own-reset-xcheck own-vt-mix-slice own-vt-mix-top \
+OWN_CHECKS = own-sift-margin own-scan-shift-slice own-scan-shift-top own-reset-xcheck own-vt-mix-slice own-vt-mix-top \
 	own-utilization own-clock-insertion-slice own-clock-insertion-top own-flat-timing
 
 .PHONY: own-checks $(OWN_CHECKS)
+
+# The sift compare keeps the setup margin that the tie-rule change needs, timed on the final slice
+# with sign-off's extracted parasitics.
+own-sift-margin:
+	$(call run_check,SIFT MARGIN,1200,env TRE_DATABASE=build/tre_slice/final.odb \
+		TRE_SPEF=$(slice_signoff)/parasitics/SS.spef FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/sift_margin.tcl)
 
 own-scan-shift-slice:
 	$(call run_check,SCAN SHIFT,1800,$(PYTHON) scripts/scan_shift.py build/tre_slice/final.odb \

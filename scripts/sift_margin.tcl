@@ -19,7 +19,11 @@ source constraints/tre_slice.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source flow/scripts/parasitics.tcl
-estimate_parasitics -placement
+if {[info exists ::env(TRE_SPEF)]} {
+  read_spef $::env(TRE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # SIFT COMPARE
 # Every path that starts at a heap bank's read data and ends in a heap register is a sift step.
