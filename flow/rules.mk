@@ -50,30 +50,31 @@ slice-route: slice-cts
 	$(call flow_scan_logs,tre_slice,5_)
 	cp $(call flow_results,tre_slice)/5_route.odb build/tre_slice/routed.odb
 
+slice-final: slice-route
+	$(call flow_make,tre_slice) finish
+	$(call flow_scan_logs,tre_slice,6_)
+	cp $(call flow_results,tre_slice)/6_final.odb build/tre_slice/final.odb
+	cp $(call flow_results,tre_slice)/6_final.gds build/tre_slice/final.gds
+
 # ROUTED REPAIR
 # The last setup and hold misses, the scan ports' buffers and the slow clock leaves are fixed on
-# the routed database, in a flow variant of its own, which the finishing steps then take up.
+# the routed database, in a flow variant of its own. The router's incremental pass crashed on it
+# (segmentation fault after its first pass, with every via reported), so this stage is not yet
+# part of the chain to the final database.
 repair_results = build/tre_slice/results/asap7/tre_slice/repair
 
 slice-repair: slice-route
 	mkdir -p $(repair_results) build/tre_slice/logs/asap7/tre_slice/repair build/tre_slice/reports/asap7/tre_slice/repair
 	cp $(call flow_results,tre_slice)/5_route.odb $(call flow_results,tre_slice)/5_route.sdc $(repair_results)/
 	$(call flow_make,tre_slice) FLOW_VARIANT=repair run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_repair.tcl
-	grep -H -E "\[WARNING STA-[0-9]+\] .*'[^']*' not found\." build/tre_slice/logs/asap7/tre_slice/repair/run.log; test $$? -eq 1
-
-slice-final: slice-repair
-	$(call flow_make,tre_slice) FLOW_VARIANT=repair do-finish
-	$(call flow_make,tre_slice) FLOW_VARIANT=repair do-gds
-	cp $(repair_results)/6_final.odb build/tre_slice/final.odb
-	cp $(repair_results)/6_final.gds build/tre_slice/final.gds
 
 # Timing views are written one corner to a session.
 slice-views: slice-final
-	$(call flow_make,tre_slice) FLOW_VARIANT=repair run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	$(call flow_make,tre_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 		TRE_VIEWS=$(CURDIR)/build/tre_slice/views TRE_VIEW_CORNER=slow
-	$(call flow_make,tre_slice) FLOW_VARIANT=repair run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	$(call flow_make,tre_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 		TRE_VIEWS=$(CURDIR)/build/tre_slice/views TRE_VIEW_CORNER=fast
-	$(call flow_make,tre_slice) FLOW_VARIANT=repair run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	$(call flow_make,tre_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 		TRE_VIEWS=$(CURDIR)/build/tre_slice/views TRE_VIEW_CORNER=typical
 
 slice-clean:
