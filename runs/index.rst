@@ -16,4 +16,10 @@ slice48b        9803d43   global placement  -15.1    -267      --        --     
 slice48b        9803d43   clock tree        +0.04    0         repaired  --        --     +6.2%        slice_route_48b
 slice48b        9803d43   global route      --       --        --        1,023     --     --           slice_route_48b
 slice48b        cf9acfa   global route      +0.115   0         repaired  0         --     +0.7%        slice_route_48b
+slice48b        cf9acfa   detailed route    -19.4    -230      +4.7      0         0      6,379        slice_route_48b
+slice48c        9b827b5   global placement  --       --        --        --        --     7,405 synth  slice_route_48c
+slice48c        9b827b5   clock tree        -24.8    --        repaired  --        --     --           slice_route_48c
+slice48c        9b827b5   global route      -27.6    -640.7    repaired  0         --     --           slice_route_48c
+slice48c        9b827b5   detailed route    -33.0    -757      --        0         0      --           slice_route_48c
+slice48d        210936d   clock tree        stopped  --        --        --        --     7,491 synth  slice_route_48c
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========
