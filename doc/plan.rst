@@ -476,6 +476,15 @@ west edge carries ``rst_core_n``, ``rst_ref_n``, ``clk_ref``, ``scan_en``,
 ``scan_in[4:0]`` and ``scan_out[4:0]`` on M4, 1 um apart from 2 um below the
 north corner, so they all sit beside the north band.
 
+The slices' clock pins are left off the top's tree and get a trunk of their
+own in the middle of the spine: a buffer beside the ``clk_core`` pin, a split
+point between rows 1 and 2, one between rows 0 and 1 and one between rows 2
+and 3, and a tap between the two slice pins of each row, so that every slice
+sits behind the same buffers. Whichever of the trunk and the top's tree is
+early is then delayed at its root until the top's registers arrive within
+10 ps of the slice pins plus the slice's insertion, taken as the middle of
+the slow view's ``min_clock_tree_path`` and ``max_clock_tree_path``.
+
 The spine's wiring is the down bus (about 100 wires) and four row streams of
 about 100 wires each on the way up, about 520 north-south wires at its north
 end. Across 36 um the vertical layers M3, M5 and M7 offer about 1,000, 750
