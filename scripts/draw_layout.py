@@ -65,7 +65,10 @@ def paint(box, colour, outline=None):
 
 
 # CELLS
+# Fillers and taps are left white, so that a routed block shows its logic as placement does.
 for instance in block.getInsts():
+    if instance.getMaster().getName().startswith(("FILLER", "TAPCELL", "DECAP")):
+        continue
     if not instance.getMaster().isBlock():
         paint(instance.getBBox(), COLOURS[kind_of(instance.getMaster().getName())])
 
