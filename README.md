@@ -6,55 +6,74 @@ eight identical hardened slices, and leave in sequence order on an 80-bit credit
 markers where data never came and freed buffer handles on a 17-bit release bus. Each slice keeps
 48 flows, each with a 15-node min-heap in nine two-port banks and its context in a tenth.
 
-![Placed slice](doc/images/tre_slice_placed.png)
+![Routed slice](doc/images/tre_slice_routed.png)
 
-The picture is the slice after placement (run `slice48b`, commit 9803d43): banks in grey
-with their pin edge in red, scan flops blue, logic orange, buffers green, clock gates magenta,
-ports on the west edge.
+The picture is the routed slice (run `slice48c`, commit 9b827b5): banks in grey with their pin
+edge in red, scan flops blue, logic orange, buffers green, clock gates magenta, ports on the west
+edge. Fillers and taps are left white.
 
 ## Targets and results
 
+Slice figures come from run `slice48c` (RTL and flow at commit 9b827b5) and the sign-off run on
+it (`signoff run signoff/tre_slice.toml`, configuration at commit 5c28b0e), unless a row says
+otherwise. The top's layout is being built and is not yet signed off.
+
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clk_core at SS, OCV 5% | 1066.6 ps, WNS >= 0 | WNS +0.115 ps at global route (estimated from global-route wires); not detail-routed | `slice48b`, cf9acfa |
-| hold at FF | met | repaired with 7,223 buffers after the tree and 687 at global route; not detail-routed | `slice48b`, cf9acfa |
-| sift compare margin for the tie-rule change | 80 ps | 14.5 ps | `slice48b`, 9803d43 |
+| slice setup at SS, OCV 5% | WNS >= 0 | -33.0 ps, 52 endpoints, TNS -757 ps (func); shift +5.75 ns | `slice48c`, 9b827b5 |
+| slice setup at TT and FF | WNS >= 0 | +203 ps and +323 ps | `slice48c`, 9b827b5 |
+| slice hold | >= 0 in each mode and corner | FF +2.9 ps, TT +8.7 ps, SS -3.2 ps on one scan input, both modes | `slice48c`, 9b827b5 |
+| sift compare margin for the tie-rule change | 80 ps | 22.0 ps after the tree | `slice48c`, 9b827b5 |
 | bank clocks ahead of register leaves | about 40 ps | 42.3 ps | `slice48b`, 9803d43 |
 | slice clock insertion | about 250 ps | 374 ps | `slice48b`, 9803d43 |
-| descriptors per cycle | >= 1.0 | 1.000 | bench `workload`, 6acb9a0 |
-| in-order latency | <= 16 cycles | 15 | bench `workload`, 6acb9a0 |
-| one slice, in-order per cycle | >= 1.0 | 1.000 | bench `workload`, 6acb9a0 |
-| one slice, heap operations per cycle | >= 0.5 | 0.508 | bench `workload`, 6acb9a0 |
-| mutants caught | 85% of 30, 70% of 20 control | slice 90% and 75%, top 90% and 95% | `m2_slice_1`, `m2_top_1`, 6acb9a0 |
-| cells per slice | about 24,000 | 33,832 after synthesis at 48 flows, about 41,700 after the tree | `slice48b`, 9803d43 |
+| clock slew at registers | 60 ps at TT | 90 ps on 12 of 8,148 pins | `slice48c`, 9b827b5 |
+| slice routing | clean, M1 to M5 | 0 router violations, no open or short, nothing above M5 | `slice48c`, 9b827b5 |
+| slice DRC and LVS | clean | DRC 0 on 38 sampled windows, LVS by connectivity trace: 0 opens, 0 shorts | `slice48c`, 9b827b5 |
+| slice static IR drop | 0.6% | 0.57% VDD, 0.56% VSS, fed at the top's M8 landing points | `slice48c`, 9b827b5 |
+| slice power on the workload | | 34.5 mW at TT | `slice48c`, 9b827b5 |
+| descriptors per cycle | >= 1.0 | 1.000 | bench `workload`, 9b827b5 |
+| in-order latency | <= 16 cycles | 15 | bench `workload`, 9b827b5 |
+| one slice, in-order per cycle | >= 1.0 | 1.000 | bench `workload`, 9b827b5 |
+| one slice, heap operations per cycle | >= 0.5 | 0.508 | bench `workload`, 9b827b5 |
+| gate-level bench | passes | all nine runs on the synthesized and final slice netlists, from three random starts and all ones | `slice48c`, 9b827b5 |
+| coverage | 90% of lines and branches | 100% and 99.7% (slice 100% and 99.7%) | 9b827b5 |
+| mutants caught | 85% of 30, 70% of 20 control | slice 90% and 75%, top 90% and 95% | 9b827b5 |
+| cells per slice | about 24,000 | 34,295 after synthesis, 45,285 routed | `slice48c`, 9b827b5 |
 | cells in the top | about 16,000 | 31,518 after synthesis | `top_synth`, e178368 |
-| cells and macros in all | about 208,000 and 80 | 302,174 after synthesis, 80 banks | |
-| slice starting utilization | 46% | 46.0% at synthesis, 50.4% placed | `slice48b`, 9803d43 |
-| SLVT share | at most 32% | 17.7% at synthesis, 10.8% after the tree (slice) | `slice48`, 694880d |
-| slice routing layers | M1 to M5 | M5 at most (floorplan check) | `slice48b`, 9803d43 |
-| static IR drop | 0.6% slice, 2.4% top | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| cells and macros in all | about 208,000 and 80 | about 394,000 with routed slices and the top's synthesis, 80 banks | |
+| slice starting utilization | 46% | 46.5% at synthesis, 57.0% after the tree with banks | `slice48c`, 9b827b5 |
+| SLVT share | at most 32% | 10.2% of the routed slice | `slice48c`, 9b827b5 |
+| scan chains | shift clean | slice: 4 chains of 2,037 flops shift clean on the final netlist | `slice48c`, 9b827b5 |
+| top layout, timing and sign-off | | not finished | |
 
 ## Status
 
-Closed: the specification and review table, both Murphi models, the reference model and the
-self-checking testbench (nine runs, all passing, with the mutation check met at both levels), the RTL of both levels at full size, constraints
-for both modes, and the slice flow through placement with its floorplan, pin, grid and scan hooks.
+Closed:
+
+- The specification, the review table, both Murphi models, the reference model and the
+  self-checking testbench (nine runs) with coverage and the mutation check at both levels.
+- The RTL of both levels at full size, frozen at commit 9b827b5 (doc/plan.rst, RTL freeze).
+  Outlines at freeze: slice 82.296 x 202.23 um (16,643 um2), top 202.77 x 871.29 um
+  (176,670 um2).
+- Constraints for both modes, and the slice flow through GDS and its timing views, one corner a
+  session, from committed scripts (`make slice-views`).
+- One whole sign-off run of the slice, with each miss in signoff/pending.
 
 Open:
 
-- The slice has not finished routing. Its first global route overflowed where nets cross the west
-  bank column; wider row gaps and taking the tree's non-default rules off brought it to no
-  overflow with setup met at SS (WNS +0.115 ps, run `slice48b`, commit cf9acfa). Detailed
-  routing has not completed (runs/slice_route_48b.rst).
-- The sift compare keeps 14.5 ps of the 80 ps that the tie-rule change needs, and the slice's
-  clock insertion is 374 ps against about 250.
-- Cell counts are well over the requirements' estimates at both levels (doc/plan.rst, cell
-  counts). The locked `cells` limits of both levels are twice the requirements' figures, which
-  signoff/pending lists.
-- The top's floorplan, every later stage of both levels, the hand-off views, flat timing and every
-  layout, power and deck check have not been run. The design is not signed off.
-- The RTL is not frozen, so coverage is not yet part of the landing check.
+- The slice misses setup at SS by 33 ps on 52 endpoints and hold at SS by 3.2 ps on one scan
+  input, with slew misses on data pins, clock leaves and unbuffered scan ports. The stage that
+  repaired these on the routed database crashed in the router, so the fixes for ports and clock
+  leaves now run after the tree and have not yet been routed (runs/slice_route_48c.rst).
+- The sign-off `rtl` check does not match 100 registers of the RTL to the netlist, most likely
+  because synthesis merges registers that hold equal values. The cause is not yet confirmed.
+- The sift compare keeps 22 ps of the 80 ps that the tie-rule change needs. Mapping each heap
+  level as a module of its own (`flow/scripts/slice_synth.tcl`) gave 33 ps more at placement and
+  is not yet in the configuration.
+- Cell counts are well over the requirements' estimates at both levels. The locked `cells` limits
+  of both levels are twice the requirements' figures, which signoff/pending lists.
+- The top's layout, flat timing, the top's scan shift and the top's sign-off are not finished.
+  The design is not signed off.
 - signoff/pending lists each open item with its figure.
 
 ## Building and testing
@@ -63,13 +82,15 @@ The test command, run by CI on every landing:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` and the mutation check at both levels, the slice
-flow through global placement with its stage gates, the floorplan and scan check
-(`scripts/check_floorplan.py`), and `signoff run --early` on the placed slice and on the top's
-netlist. It took 31 minutes on 15 cores, beside a routing run, at commit c3d773c.
+It runs `signoff run --only lock,design,bench`, coverage and the mutation check at both levels,
+the four-state reset check, the slice flow through global placement with its stage gates, the
+floorplan and scan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed
+slice and on the top's netlist, all in one parallel make. It took 31 minutes on 15 cores, beside
+a routing run, at commit c3d773c, when the checks ran in two groups.
 
 Other targets: `make model` (Murphi models, outside CI), `make cases` (bench inputs from the
-reference model), `make slice-final` and `make top-final` (the flows), `make signoff` (every level
+reference model), `make slice-final`, `make slice-views` and `make top-final` (the flows), `make own-checks`
+(the own scripts on the final databases), `make signoff` (every level
 from a clean checkout, then sign-off).
 
 Tools: the sign-off command `signoff` (only its SIGNOFF PASS counts as signed off),
