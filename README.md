@@ -23,9 +23,9 @@ otherwise. The top's layout is being built and is not yet signed off.
 | slice setup at SS, OCV 5% | WNS >= 0 | -33.0 ps, 52 endpoints, TNS -757 ps (func); shift +5.75 ns | `slice48c`, 9b827b5 |
 | slice setup at TT and FF | WNS >= 0 | +203 ps and +323 ps | `slice48c`, 9b827b5 |
 | slice hold | >= 0 in each mode and corner | FF +2.9 ps, TT +8.7 ps, SS -3.2 ps on one scan input, both modes | `slice48c`, 9b827b5 |
-| sift compare margin for the tie-rule change | 80 ps | 22.0 ps after the tree | `slice48c`, 9b827b5 |
-| bank clocks ahead of register leaves | about 40 ps | 42.3 ps | `slice48b`, 9803d43 |
-| slice clock insertion | about 250 ps | 374 ps | `slice48b`, 9803d43 |
+| sift compare margin for the tie-rule change | 80 ps | 30.6 ps after routing (22.0 ps after the tree) | `slice48c`, 9b827b5 |
+| bank clocks ahead of register leaves | about 40 ps | 42.5 ps | `slice48c`, 9b827b5 |
+| slice clock insertion | about 250 ps | 383 ps mean at the registers, spread 79 ps | `slice48c`, 9b827b5 |
 | clock slew at registers | 60 ps at TT | 90 ps on 12 of 8,148 pins | `slice48c`, 9b827b5 |
 | slice routing | clean, M1 to M5 | 0 router violations, no open or short, nothing above M5 | `slice48c`, 9b827b5 |
 | slice DRC and LVS | clean | DRC 0 on 38 sampled windows, LVS by connectivity trace: 0 opens, 0 shorts | `slice48c`, 9b827b5 |
@@ -67,7 +67,7 @@ Open:
   leaves now run after the tree and have not yet been routed (runs/slice_route_48c.rst).
 - The sign-off `rtl` check does not match 100 registers of the RTL to the netlist, most likely
   because synthesis merges registers that hold equal values. The cause is not yet confirmed.
-- The sift compare keeps 22 ps of the 80 ps that the tie-rule change needs. Mapping each heap
+- The sift compare keeps 30.6 ps of the 80 ps that the tie-rule change needs. Mapping each heap
   level as a module of its own (`flow/scripts/slice_synth.tcl`) gave 33 ps more at placement and
   is not yet in the configuration.
 - Cell counts are well over the requirements' estimates at both levels. The locked `cells` limits
