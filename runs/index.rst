@@ -22,4 +22,7 @@ slice48c        9b827b5   clock tree        -24.8    --        repaired  --     
 slice48c        9b827b5   global route      -27.6    -640.7    repaired  0         --     --           slice_route_48c
 slice48c        9b827b5   detailed route    -33.0    -757      --        0         0      --           slice_route_48c
 slice48d        210936d   clock tree        stopped  --        --        --        --     7,491 synth  slice_route_48c
+top_r1          ebb98aa   placement         -662     -2341130  --        --        --     5,808        top_route_1
+top_r2          25c76a8   global route      +5.3     0         +10.0     0         --     6,641        top_route_1
+top_1           aa0a2c3   global route      +3.7     0         +9.6      0         --     6,627        top_route_1
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========
