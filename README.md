@@ -65,8 +65,9 @@ Open:
   input, with slew misses on data pins, clock leaves and unbuffered scan ports. The stage that
   repaired these on the routed database crashed in the router, so the fixes for ports and clock
   leaves now run after the tree and have not yet been routed (runs/slice_route_48c.rst).
-- The sign-off `rtl` check does not match 100 registers of the RTL to the netlist, most likely
-  because synthesis merges registers that hold equal values. The cause is not yet confirmed.
+- The sign-off `rtl` check does not match 100 registers of the RTL to the netlist, although
+  registers of those names stand in the synthesized netlist. Several of them hold the same value
+  as another register in the RTL. The cause is not yet found.
 - The sift compare keeps 30.6 ps of the 80 ps that the tie-rule change needs. Mapping each heap
   level as a module of its own (`flow/scripts/slice_synth.tcl`) gave 33 ps more at placement and
   is not yet in the configuration.
