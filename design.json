@@ -55,7 +55,8 @@
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_ref",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=random"
+      "+test=random",
+      "+test=wide"
     ]
   },
   "spec": "doc/interface.rst",

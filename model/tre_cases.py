@@ -358,6 +358,12 @@ def heap(flows):
     return case
 
 
+def wide(flows):
+    case = Case("wide", flows, 10)
+    wide_heaps(case)
+    return case
+
+
 def heap_scenarios(case, place):
     """Every heap scenario once, scenario slice k placed on slice place[k]."""
 
@@ -688,6 +694,89 @@ def try_seg(case, slice_index, flow, seq, length, gap=0, flags=0):
     if seq in keys and stamp in keys[seq]:
         return None
     return case.seg(slice_index, flow, seq, length, flags=flags, gap=gap)
+
+
+# WIDE HEAPS
+WIDE_FLOWS = (41, 42, 43, 44, 45, 46)
+WIDE_ORIGINS = (1 << 16, 1 << 17, 1 << 18, 1 << 19, 1 << 20, 1 << 21, 1 << 22, 0)
+WIDE_MARGIN = 6000
+
+
+def wide_heaps(case, rounds=2):
+    """Heaps spread over the whole reorder window, with nodes clustered around 64 KiB boundaries.
+
+    A pair across a boundary differs in bits 16 and up one way and in the low bits the other way, and the
+    origins put clusters on the 2^22 wrap of the node sequence and on the 32-bit wrap.
+    """
+    for slice_index in range(m.SLICES):
+        case.write(slice_index, 0, m.TIMEOUT, 0)
+        case.write(slice_index, 0, m.WINDOW, m.WINDOW_LIMIT)
+    for round_index in range(rounds):
+        streams = []
+        for slice_index in range(m.SLICES):
+            origins = list(WIDE_ORIGINS)
+            case.rng.shuffle(origins)
+            for position, flow in enumerate(WIDE_FLOWS):
+                origin = wide_origin(case, origins[(position + round_index * len(WIDE_FLOWS)) % len(origins)])
+                streams.append(wide_flow(case, slice_index, flow, origin))
+        while streams:
+            for stream in list(streams):
+                if next(stream, None) is None:
+                    streams.remove(stream)
+        case.sync(timeout=20000)
+
+
+def wide_origin(case, boundary):
+    """A 32-bit sequence on an odd multiple of the boundary, or on a random multiple of 2^22 when it is 2^22."""
+    if boundary == 0:
+        return 0
+    if boundary == 1 << 22:
+        return (case.rng.randrange(1, 1 << 10) << 22) & m.MASK32
+    return (case.rng.getrandbits(32) | boundary) & ~(boundary - 1) & m.MASK32
+
+
+def wide_flow(case, slice_index, flow, origin):
+    """One flow's traffic, yielded a descriptor at a time so that the flows and slices can be interleaved."""
+    state = case.model.slices[slice_index].flows[flow]
+    case.open(slice_index, flow, (origin - case.rng.randrange(1000, WIDE_MARGIN)) & m.MASK32)
+    yield True
+
+    # First fill, three clusters across the window
+    anchors = [0, case.rng.randrange(1, 8), case.rng.randrange(8, 16)]
+    positions = []
+    for anchor in anchors:
+        for _ in range(5):
+            positions.append((origin + (anchor << 16) + case.rng.randrange(-WIDE_MARGIN, WIDE_MARGIN)) & m.MASK32)
+    case.rng.shuffle(positions)
+    for seq in positions:
+        if wide_insert(case, slice_index, flow, seq):
+            yield True
+
+    # Drain, with inserts into the holes left by the pops
+    extra = 12
+    while state.heap:
+        if extra and len(state.heap) < m.HEAP_NODES and case.rng.random() < 0.3:
+            extra -= 1
+            anchor = ((state.expect - origin) & m.MASK32) >> 16
+            anchor += case.rng.randrange(1, 16)
+            seq = (origin + (anchor << 16) + case.rng.randrange(-WIDE_MARGIN, WIDE_MARGIN)) & m.MASK32
+            if wide_insert(case, slice_index, flow, seq):
+                yield True
+                continue
+        node = case.model.root(state)
+        start = state.expect
+        case.seg(slice_index, flow, start, min((node.seq - start) & m.MASK32, 16000))
+        yield True
+
+
+def wide_insert(case, slice_index, flow, seq):
+    """Inserts a short node at seq if it is ahead within the window and no resident shares its sequence."""
+    state = case.model.slices[slice_index].flows[flow]
+    ahead = (seq - state.expect) & m.MASK32
+    if ahead == 0 or ahead >= m.WINDOW_LIMIT - 1000 or any(node.seq == seq for node in state.heap):
+        return False
+    case.seg(slice_index, flow, seq, case.rng.randrange(1, 600), flags=case.rng.randrange(64))
+    return True
 
 
 def credit(flows):
@@ -1206,7 +1295,7 @@ def random_traffic(flows):
     return case
 
 
-RUNS = [workload, heap, credit, flows_case, aging, reset_core, reset_ref, reset_both, random_traffic]
+RUNS = [workload, heap, credit, flows_case, aging, reset_core, reset_ref, reset_both, random_traffic, wide]
 
 
 def main():
