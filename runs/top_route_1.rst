@@ -133,8 +133,20 @@ At global route the report shows no setup, hold, slew or capacitance violation. 
 placement parasitics on that database, the worst hold at the slice crossings is +18.8 ps into the
 slices (``egr_credit`` of slice 2) and +9.9 ps out of them (a release entry of row 2's merge).
 
+Detailed routing of ``top_1`` started from that database at six threads. Its first pass was much
+slower than the slice's and grew past 21 GB::
+
+    Completing 60% with 7119 violations.
+    elapsed time = 00:19:17, memory = 21379.04 (MB).
+
+It had not finished when this record was written, so the top has no routed database, DRC count or
+GDS yet. The next run starts from ``5_1_grt.odb`` of ``build/tre_top``.
+
 Not run or not checked
 ----------------------
+
+* Detailed routing, fill, the final report with its IR analysis and the GDS merge with the slice
+  GDS have not completed for any run.
 
 * Sign-off was not run on the top, nor the deck's DRC and LVS, IR drop, or flat timing across the
   hierarchy. The V6 spacing fix is judged from the via names only.
@@ -142,3 +154,5 @@ Not run or not checked
   typical-only model makes the slice views estimates.
 * The top's register tree is about 790 ps deep at SS and spreads over about 200 ps, because of the
   gated branches. That spread costs hold buffers and OCV margin.
+* The top holds 36,685 placed cells besides taps and slices at global route, over the 32,000 of
+  its locked limit and the 16,000 that the requirements estimate.
