@@ -116,7 +116,7 @@ foreach iterm [$port_net getITerms] {
   }
 }
 if {[llength $register_root] != 1} {
-  utl::error FLW 962 "clk_core drives [llength $register_root] tree roots besides the slice trunk, expected 1"
+  utl::error FLW 964 "clk_core drives [llength $register_root] tree roots besides the slice trunk, expected 1"
 }
 set register_root [lindex $register_root 0]
 set slice_root $root
