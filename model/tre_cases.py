@@ -1052,7 +1052,37 @@ def aging(flows):
         case.seg(slice_index, flow, case.expect(slice_index, flow), 100)
         case.write(slice_index, 0, m.TIMEOUT, 0)
     case.sync()
+
+    # Expiry held back by a full egress queue
+    for slice_index in range(m.SLICES):
+        stalled_expiry(case, slice_index)
     return case
+
+
+def stalled_expiry(case, slice_index, timeout=16, traffic=60):
+    """One flow ages while output credit is withheld, so the scanner's request for it waits for the egress queue.
+
+    The next flow holds no node. The hole fill is offered after the expiry deadline while credit is still
+    withheld, so the expiry must go to the waiting flow itself once the queue drains.
+    """
+    deadline = (timeout + 1) * AGE_TICK_CYCLES + 2 * case.flows + 16 + 24
+    flow = 32 + 2 * slice_index
+    assert not case.model.slices[slice_index].flows[flow + 1].heap
+    case.write(slice_index, 0, m.TIMEOUT, timeout)
+    case.sync()
+
+    case.credit(CREDIT_WITHHOLD, deadline + 200)
+    base = case.expect(slice_index, flow)
+    case.seg(slice_index, flow, base + 100, 100, attrs=ATTR_MARK_CYCLE)
+    for index in range(traffic):
+        other = index % 16
+        case.seg(slice_index, other, case.expect(slice_index, other), 100)
+    case.hold(deadline)
+    case.expire(slice_index, flow)
+    case.seg(slice_index, flow, base, 100)
+    case.credit(CREDIT_AT_ONCE)
+    case.write(slice_index, 0, m.TIMEOUT, 0)
+    case.sync(aging=True)
 
 
 def every_flow_expires(case, timeout=10, deep_flow=42, deep_count=8):
