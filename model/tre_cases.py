@@ -355,6 +355,7 @@ def heap(flows):
     late_ties(case)
     stale_root(case)
     near_roots(case)
+    close_heaps(case)
     return case
 
 
@@ -694,6 +695,52 @@ def try_seg(case, slice_index, flow, seq, length, gap=0, flags=0):
     if seq in keys and stamp in keys[seq]:
         return None
     return case.seg(slice_index, flow, seq, length, flags=flags, gap=gap)
+
+
+def close_heaps(case, rounds=3):
+    """Full heaps of one-byte nodes packed into a span of 2^k bytes, k drawn from 2 to 16 for each flow.
+
+    Siblings at every level then differ only below bit k, in every pattern of their upper and lower bits.
+    """
+    for round_index in range(rounds):
+        streams = []
+        for slice_index in range(m.SLICES):
+            for flow in WIDE_FLOWS:
+                streams.append(close_flow(case, slice_index, flow, case.rng.randrange(2, 17)))
+        while streams:
+            for stream in list(streams):
+                if next(stream, None) is None:
+                    streams.remove(stream)
+        case.sync()
+
+
+def close_flow(case, slice_index, flow, span_bits):
+    state = case.model.slices[slice_index].flows[flow]
+    assert not state.heap
+    if not state.open or case.rng.random() < 0.5:
+        case.open(slice_index, flow, case.rng.getrandbits(32))
+        yield True
+    base = state.expect
+    span = 1 << span_bits
+    offsets = case.rng.sample(range(1, span), min(m.HEAP_NODES, span - 1))
+    for offset in offsets:
+        case.seg(slice_index, flow, base + offset, 1, flags=case.rng.randrange(64))
+        yield True
+
+    # Drain, with inserts into the holes left by the pops
+    extra = 8
+    while state.heap:
+        if extra and len(state.heap) < m.HEAP_NODES and case.rng.random() < 0.3:
+            extra -= 1
+            seq = (state.expect + case.rng.randrange(1, span)) & m.MASK32
+            if all(node.seq != seq for node in state.heap):
+                case.seg(slice_index, flow, seq, 1, flags=case.rng.randrange(64))
+                yield True
+                continue
+        node = case.model.root(state)
+        start = state.expect
+        case.seg(slice_index, flow, start, min((node.seq - start) & m.MASK32, 16000))
+        yield True
 
 
 # WIDE HEAPS
