@@ -136,8 +136,8 @@ slices (``egr_credit`` of slice 2) and +9.9 ps out of them (a release entry of r
 Detailed routing of ``top_1`` started from that database at six threads. Its first pass was much
 slower than the slice's and grew past 21 GB::
 
-    Completing 60% with 7119 violations.
-    elapsed time = 00:19:17, memory = 21379.04 (MB).
+    Completing 80% with 9647 violations.
+    elapsed time = 00:35:58, memory = 22162.94 (MB).
 
 It had not finished when this record was written, so the top has no routed database, DRC count or
 GDS yet. The next run starts from ``5_1_grt.odb`` of ``build/tre_top``.
