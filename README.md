@@ -16,7 +16,8 @@ edge. Fillers and taps are left white.
 
 Slice figures come from run `slice48c` (RTL and flow at commit 9b827b5) and the sign-off run on
 it (`signoff run signoff/tre_slice.toml`, configuration at commit 5c28b0e), unless a row says
-otherwise. The top's layout is being built and is not yet signed off.
+otherwise. The top has reached global route on the slice views of `slice48c` (run `top_1`,
+runs/top_route_1.rst) and is not yet routed or signed off.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -44,7 +45,10 @@ otherwise. The top's layout is being built and is not yet signed off.
 | slice starting utilization | 46% | 46.5% at synthesis, 57.0% after the tree with banks | `slice48c`, 9b827b5 |
 | SLVT share | at most 32% | 10.2% of the routed slice | `slice48c`, 9b827b5 |
 | scan chains | shift clean | slice: 4 chains of 2,037 flops shift clean on the final netlist | `slice48c`, 9b827b5 |
-| top layout, timing and sign-off | | not finished | |
+| top setup and hold at global route | WNS >= 0, hold >= 0 | +3.7 ps at SS, hold +9.6 ps at FF, no overflow, M6 and M7 under 0.4% used | `top_1`, aa0a2c3 |
+| top channels between slices | at most 12 um | 11.946 to 11.994 um | `top_1`, aa0a2c3 |
+| cells in the top, placed | about 16,000 | 36,685 besides taps and slices | `top_1`, aa0a2c3 |
+| top detailed route, GDS and sign-off | clean, signed off | not finished: detailed route needs over 20 GB and was in its first pass at 80% after 36 minutes | `top_1`, aa0a2c3 |
 
 ## Status
 
@@ -73,8 +77,9 @@ Open:
   is not yet in the configuration.
 - Cell counts are well over the requirements' estimates at both levels. The locked `cells` limits
   of both levels are twice the requirements' figures, which signoff/pending lists.
-- The top's layout, flat timing, the top's scan shift and the top's sign-off are not finished.
-  The design is not signed off.
+- The top reaches global route with setup and hold met on the slice views, but its detailed
+  route needs over 20 GB and had not finished its first pass, so the top has no GDS, flat timing,
+  scan shift run or sign-off yet. The design is not signed off.
 - signoff/pending lists each open item with its figure.
 
 ## Building and testing
