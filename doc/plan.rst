@@ -753,10 +753,10 @@ pipeline     ``FAULT_NO_RESERVE``    egress queue overrun
 Status
 ------
 
-At ``FLOWS`` = 48 the nine bench runs pass on the RTL, with
+At ``FLOWS`` = 48 the ten bench runs pass on the RTL, with
 ``descriptors_per_cycle`` 1.000, ``slice_inorder_per_cycle`` 1.000,
 ``heap_ops_per_cycle`` 0.508 and ``inorder_latency_cycles`` 15. The mutant
-check catches 90% and 75% of the slice's draws and 90% and 95% of the top's.
+check catches 90% and 85% of the slice's draws and 93.3% and 95% of the top's.
 Together the runs reach 100% of the RTL's lines and 99.7% of its branches
 (397 of 398). The branch not taken is the stamp counter's saturation at 31,
 which needs more than 31 inserts into one flow's heap without it emptying.

@@ -36,9 +36,9 @@ runs/top_route_1.rst) and is not yet routed or signed off.
 | in-order latency | <= 16 cycles | 15 | bench `workload`, 9b827b5 |
 | one slice, in-order per cycle | >= 1.0 | 1.000 | bench `workload`, 9b827b5 |
 | one slice, heap operations per cycle | >= 0.5 | 0.508 | bench `workload`, 9b827b5 |
-| gate-level bench | passes | all nine runs on the synthesized and final slice netlists, from three random starts and all ones | `slice48c`, 9b827b5 |
+| gate-level bench | passes | all nine runs of that commit on the synthesized and final slice netlists, from three random starts and all ones | `slice48c`, 9b827b5 |
 | coverage | 90% of lines and branches | 100% and 99.7% (slice 100% and 99.7%) | 9b827b5 |
-| mutants caught | 85% of 30, 70% of 20 control | slice 90% and 75%, top 90% and 95% | 9b827b5 |
+| mutants caught | 85% of 30, 70% of 20 control | slice 90% and 85%, top 93.3% and 95% | landing check, ce987d2 |
 | cells per slice | about 24,000 | 34,295 after synthesis, 45,285 routed | `slice48c`, 9b827b5 |
 | cells in the top | about 16,000 | 31,518 after synthesis | `top_synth`, e178368 |
 | cells and macros in all | about 208,000 and 80 | about 394,000 with routed slices and the top's synthesis, 80 banks | |
@@ -55,7 +55,7 @@ runs/top_route_1.rst) and is not yet routed or signed off.
 Closed:
 
 - The specification, the review table, both Murphi models, the reference model and the
-  self-checking testbench (nine runs) with coverage and the mutation check at both levels.
+  self-checking testbench (ten runs) with coverage and the mutation check at both levels.
 - The RTL of both levels at full size, frozen at commit 9b827b5 (doc/plan.rst, RTL freeze).
   Outlines at freeze: slice 82.296 x 202.23 um (16,643 um2), top 202.77 x 871.29 um
   (176,670 um2).
@@ -91,8 +91,8 @@ The test command, run by CI on every landing:
 It runs `signoff run --only lock,design,bench`, coverage and the mutation check at both levels,
 the four-state reset check, the slice flow through global placement with its stage gates, the
 floorplan and scan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed
-slice and on the top's netlist, all in one parallel make. It took 31 minutes on 15 cores, beside
-a routing run, at commit c3d773c, when the checks ran in two groups.
+slice and on the top's netlist, all in one parallel make. On a clean clone at commit ce987d2 it
+took 20 minutes on 15 cores, beside the top's detailed route.
 
 Other targets: `make model` (Murphi models, outside CI), `make cases` (bench inputs from the
 reference model), `make slice-final`, `make slice-views` and `make top-final` (the flows), `make own-checks`
