@@ -15,7 +15,7 @@ edge. Fillers and taps are left white.
 ## Targets and results
 
 Slice figures come from run `slice48c` (RTL and flow at commit 9b827b5) and the sign-off run on
-it (`signoff run signoff/tre_slice.toml`, configuration at commit 5c28b0e), unless a row says
+it (`signoff run signoff/tre_slice.toml`, configuration as of commit 791da4b), unless a row says
 otherwise. The top has reached global route on the slice views of `slice48c` (run `top_1`,
 runs/top_route_1.rst) and is not yet routed or signed off.
 
