@@ -160,7 +160,9 @@ proc tap_choice {taps usage buffer delay target_ps reach_um dbu taps_per_net} {
   return $best
 }
 
-foreach pass {estimate measured} {
+# A second measured pass takes in the arrivals that the first one's moves changed (run slice48d
+# ended 1.1 ps outside the tolerance after one).
+foreach pass {estimate measured measured} {
   set usage {}
   dict for {bank entry} $buffers {
     lassign $entry buffer net delay

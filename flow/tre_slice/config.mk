@@ -31,6 +31,9 @@ export TRE_SDC = $(TRE_ROOT)/constraints/tre_slice.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1066.6
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# Each heap level and the root compare are mapped as modules of their own, so that the mapper sees
+# the sift step as the critical path (runs/slice_route_48c.rst: 156 to 322 ps at synthesis).
+export SYNTH_SCRIPT = $(TRE_SCRIPTS)/slice_synth.tcl
 
 # FLOORPLAN
 # The core is 80.136 x 200.07 um, which puts the synthesis at 48 flows (7,379 um2 of cells and
@@ -57,6 +60,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TRE_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Routing took 5 ps of setup and left 36 pins over the slew limit, on nets that repair at global
+# route had judged from estimates (run slice48c). Repair therefore aims past both limits.
+export SETUP_SLACK_MARGIN = 15
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 export TRE_BANK_CLOCK_LEAD = 40
 
 # ROUTING
