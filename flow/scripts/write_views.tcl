@@ -25,6 +25,62 @@ set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(TRE_VIEWS)
 write_timing_model -scene $view_corner $::env(TRE_VIEWS)/$::env(DESIGN_NAME)_$view_corner.lib
+# STRAP OPENINGS IN THE ABSTRACT
+# The abstract covers each occupied layer with one obstruction, the M5 supply straps included. The
+# top's grid lands its vias on those straps, so each via's M5 pad overlapped the obstruction, and
+# the top's router treated every one as a short it had to work round. The M5 obstruction is
+# therefore cut open over each strap, one M5 spacing wide on either side.
+proc open_strap_obstructions {lef_path spacing_um} {
+  set file [open $lef_path]
+  set text [read $file]
+  close $file
+  # Strap intervals in x, from the supply pins' M5 shapes.
+  set intervals {}
+  foreach pin {VDD VSS} {
+    if {![regexp "PIN $pin\n(.*?)END $pin\n" $text -> body]} {
+      error "abstract $lef_path has no pin $pin"
+    }
+    foreach {-> x0 x1} [regexp -all -inline {RECT +([-0-9.]+) +[-0-9.]+ +([-0-9.]+) +[-0-9.]+ ;} $body] {
+      lappend intervals [list [expr {$x0 - $spacing_um}] [expr {$x1 + $spacing_um}]]
+    }
+  }
+  if {[llength $intervals] == 0} {
+    error "abstract $lef_path has no supply straps"
+  }
+  set merged {}
+  foreach interval [lsort -real -index 0 $intervals] {
+    lassign $interval x0 x1
+    if {[llength $merged] > 0 && $x0 <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
+    } else {
+      lappend merged [list $x0 $x1]
+    }
+  }
+  set pattern {(\n  OBS\n(?:.*\n)*?    LAYER M5 ;\n) +RECT +([-0-9.]+) +([-0-9.]+) +([-0-9.]+) +([-0-9.]+) ;\n}
+  if {![regexp $pattern $text whole head left bottom right top]} {
+    error "abstract $lef_path has no single M5 obstruction to open"
+  }
+  set rects ""
+  set x $left
+  foreach interval $merged {
+    lassign $interval x0 x1
+    if {$x0 > $x} {
+      append rects [format "     RECT  %.3f %s %.3f %s ;\n" $x $bottom [expr {min($x0, $right)}] $top]
+    }
+    set x [expr {max($x, $x1)}]
+  }
+  if {$x < $right} {
+    append rects [format "     RECT  %.3f %s %.3f %s ;\n" $x $bottom $right $top]
+  }
+  set text [string map [list $whole "$head$rects"] $text]
+  set file [open $lef_path w]
+  puts -nonewline $file $text
+  close $file
+  puts "Abstract: M5 obstruction opened over [llength $merged] strap groups"
+}
+
 if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(TRE_VIEWS)/$::env(DESIGN_NAME).lef
+  set lef $::env(TRE_VIEWS)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  open_strap_obstructions $lef 0.072
 }
