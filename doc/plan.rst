@@ -782,6 +782,17 @@ The sift compare's 80 ps margin is not met at freeze (22 ps after the tree).
 The next step is in the flow, not the RTL: mapping each heap level as a module
 of its own gave 33 ps more at placement (``flow/scripts/slice_synth.tcl``).
 
+Changes after freeze
+--------------------
+
+* The heap's occupancy map is a packed array (``rtl/slice/tre_heap_map.sv``).
+  As an unpacked array the flow's synthesis turned it into a memory and cut it
+  into six words of 120 bits, so that registers such as ``occupancy[1][0]``
+  held other bits than the RTL's registers of the same names. Sign-off's RTL
+  comparison then found those registers different and could match nothing
+  downstream of them (run slice48c, 889 next states). The logic is unchanged,
+  and the bench passes on it.
+
 Cell counts
 ===========
 

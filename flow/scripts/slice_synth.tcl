@@ -9,3 +9,13 @@ foreach level {1 2 3} {
 set ::env(SYNTH_KEEP_MODULES) $sift_modules
 
 source $::env(SCRIPTS_DIR)/synth.tcl
+
+# FLAT NETLIST
+# Once mapped, the kept modules are flattened again, so that every register keeps the same
+# dotted name as in a flat synthesis and in the RTL.
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean -purge
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v

@@ -16,7 +16,10 @@ module tre_heap_map
   input  logic [3:0]            free_index
 );
 
-  logic [HEAP_NODES-1:0] occupancy [FLOWS];
+  // A packed array: synthesis keeps one register a map bit under the same name as the RTL does.
+  // As an unpacked array it became a memory whose words were recut (six words of 120 bits), and
+  // the register names then meant other bits than in the RTL.
+  logic [FLOWS-1:0][HEAP_NODES-1:0] occupancy;
   logic [HEAP_NODES-1:0] selected;
   logic [HEAP_NODES-1:0] free_mask;
   logic [HEAP_NODES-1:0] current;
