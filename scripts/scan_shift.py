@@ -11,6 +11,8 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELL_MODELS = FLOW_HOME / "platforms/asap7/verilog/stdcell"
 MACRO_MODELS = ["sim/fakeregfile_64x64.sv", "sim/fakeregfile_128x64.sv"]
 SHIFT_PERIOD_NS = 10
+FUNCTIONAL_PERIOD_NS = 1.0666
+PROTOCOL_SPACING_NS = 2 * FUNCTIONAL_PERIOD_NS
 WALKING_ONE = [0] * 15 + [1] + [0] * 16
 RANDOM_BITS = 64
 VERDICT = "SCAN SHIFT"
@@ -274,29 +276,87 @@ def write_cell_models(folder):
 
 
 # TESTBENCH
-def write_bench(path, top, clocks, chains, seed):
+# The flow gives scan_en and scan_out two functional cycles for setup, so the bench asserts that spacing
+# against the functional period even though it shifts at 10 ns. The enable changes a quarter period
+# after an edge to keep clear of the clock-gate latches, which open on the falling edge.
+def write_bench(path, top, clocks, chains, seed, broken=None):
     generator = random.Random(seed)
     pattern = WALKING_ONE + [generator.randint(0, 1) for _ in range(RANDOM_BITS)]
     longest = max(flops for flops, _ in chains.values())
     cycles = longest + len(pattern) + 4
     width = max(chains) + 1
+
+    # event times
+    functional_edge = SHIFT_PERIOD_NS / 2
+    first_shift_edge = functional_edge + SHIFT_PERIOD_NS
+    last_shift_edge = first_shift_edge + (cycles - 1) * SHIFT_PERIOD_NS
+    enable_rise = functional_edge + SHIFT_PERIOD_NS / 4
+    enable_fall = last_shift_edge + SHIFT_PERIOD_NS / 4
+    strobe_delay = SHIFT_PERIOD_NS * 0.9
+    finish = last_shift_edge + SHIFT_PERIOD_NS * 1.5
+    if broken == "enable":
+        enable_rise = first_shift_edge - FUNCTIONAL_PERIOD_NS
+    if broken == "strobe":
+        strobe_delay = FUNCTIONAL_PERIOD_NS
+    first_strobe = functional_edge + strobe_delay
+    after_loop = first_strobe + cycles * SHIFT_PERIOD_NS
+
     lines = [
         "`timescale 1ns/10ps",
         "module scan_shift_bench;",
+        f"  localparam real SPACING = {PROTOCOL_SPACING_NS};  // ns, two functional periods",
         "  reg clk_core = 1'b0;",
+        "  reg scan_en = 1'b0;",
         f"  reg [{width - 1}:0] scan_in = '0;",
         f"  wire [{width - 1}:0] scan_out;",
         f"  reg [{len(pattern) - 1}:0] pattern = {len(pattern)}'b{''.join(str(bit) for bit in reversed(pattern))};",
         "  integer cycle;",
         "  integer errors = 0;",
+        "  integer protocol_errors = 0;",
+        "  integer edges = 0;",
+        "  integer enable_changes = 0;",
+        "  integer strobes = 0;",
+        "  real last_edge = -1.0e6;",
+        "  real last_enable_change = -1.0e6;",
         "",
-        f"  {top} dut ({''.join(f'.{clock}(clk_core), ' for clock in clocks)}.scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out));",
+        f"  {top} dut ({''.join(f'.{clock}(clk_core), ' for clock in clocks)}.scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out));",
         "",
         f"  always #{SHIFT_PERIOD_NS / 2} clk_core = ~clk_core;",
         "",
+        "  // PROTOCOL CHECKS",
+        "  always @(posedge clk_core) begin",
+        "    if ($realtime - last_enable_change < SPACING) begin",
+        "      protocol_errors = protocol_errors + 1;",
+        "      if (protocol_errors < 10) $display(\"PROTOCOL clk_core edge at %0.3f ns comes %0.3f ns after scan_en changed, less than %0.3f ns\", $realtime, $realtime - last_enable_change, SPACING);",
+        "    end",
+        "    last_edge = $realtime;",
+        "    edges = edges + 1;",
+        "  end",
+        "",
+        "  always @(scan_en) begin",
+        "    if ($realtime - last_edge < SPACING) begin",
+        "      protocol_errors = protocol_errors + 1;",
+        "      if (protocol_errors < 10) $display(\"PROTOCOL scan_en changed at %0.3f ns, %0.3f ns after a clk_core edge, less than %0.3f ns\", $realtime, $realtime - last_edge, SPACING);",
+        "    end",
+        "    last_enable_change = $realtime;",
+        "    enable_changes = enable_changes + 1;",
+        "  end",
+        "",
+        "  // SCAN ENABLE",
         "  initial begin",
+        f"    #{enable_rise:.4f} scan_en = 1'b1;",
+        f"    #{enable_fall - enable_rise:.4f} scan_en = 1'b0;",
+        "  end",
+        "",
+        "  // SHIFT AND COMPARE",
+        "  initial begin",
+        f"    #{first_strobe:.4f};",
         f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
-        f"      #{SHIFT_PERIOD_NS * 0.4};",
+        "      if ($realtime - last_edge < SPACING) begin",
+        "        protocol_errors = protocol_errors + 1;",
+        "        if (protocol_errors < 10) $display(\"PROTOCOL scan_out strobed at %0.3f ns, %0.3f ns after its launching clk_core edge, less than %0.3f ns\", $realtime, $realtime - last_edge, SPACING);",
+        "      end",
+        "      strobes = strobes + 1;",
     ]
     for index, (flops, parity) in sorted(chains.items()):
         lines += [
@@ -309,9 +369,13 @@ def write_bench(path, top, clocks, chains, seed):
             f"      scan_in[{index}] = (cycle < {len(pattern)}) ? pattern[cycle] : 1'b0;",
         ]
     lines += [
-        f"      #{SHIFT_PERIOD_NS * 0.6};",
+        f"      #{SHIFT_PERIOD_NS};",
         "    end",
+        "",
+        "    // one capture edge after the enable falls",
+        f"    #{finish - after_loop:.4f};",
         "    $display(\"SHIFT DONE errors %0d cycles %0d\", errors, cycle);",
+        "    $display(\"PROTOCOL DONE errors %0d edges %0d enable changes %0d strobes %0d\", protocol_errors, edges, enable_changes, strobes);",
         "    $finish;",
         "  end",
         "",
@@ -328,6 +392,9 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--break-protocol", choices=("enable", "strobe"),
+                        help="raise scan_en one functional period before the first shift edge, or strobe scan_out "
+                             "one functional period after its launching edge, to see the protocol check fail")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -353,6 +420,8 @@ def main():
         modules = parse_netlist(netlists)
         if args.top not in modules:
             raise CheckError(f"module {args.top} not found in {', '.join(args.netlist)}")
+        if modules[args.top]["ports"].get("scan_en") != "input":
+            raise CheckError(f"{args.top} has no scan_en input")
         chains = trace_module(modules, args.top, {})
         if not chains:
             raise CheckError(f"{args.top} has no scan_in port")
@@ -364,7 +433,7 @@ def main():
         # simulation
         bench = work / "scan_shift_bench.v"
         clocks = [name for name, kind in modules[args.top]["ports"].items() if kind == "input" and name.startswith("clk")]
-        cycles = write_bench(bench, args.top, clocks, chains, args.seed)
+        cycles = write_bench(bench, args.top, clocks, chains, args.seed, args.break_protocol)
         models = write_cell_models(work)
         binary = work / "scan_shift.vvp"
         compile_command = ["iverilog", "-g2012", "-o", str(binary), "-s", "scan_shift_bench", str(bench),
@@ -375,10 +444,20 @@ def main():
             raise CheckError("compile failed: " + " | ".join(errors[:5] or result.stderr.splitlines()[-5:]))
         result = subprocess.run(["vvp", "-n", str(binary)], capture_output=True, text=True, timeout=args.timeout)
         (work / "scan_shift.log").write_text(result.stdout + result.stderr)
-        print("\n".join(line for line in result.stdout.splitlines() if line.startswith("chain ")))
+        print("\n".join(line for line in result.stdout.splitlines() if line.startswith(("chain ", "PROTOCOL "))))
         summary = re.search(r"SHIFT DONE errors (\d+) cycles (\d+)", result.stdout)
-        if not summary:
+        protocol = re.search(r"PROTOCOL DONE errors (\d+) edges (\d+) enable changes (\d+) strobes (\d+)", result.stdout)
+        if not summary or not protocol:
             raise CheckError(f"simulation ended without a result (see {work / 'scan_shift.log'})")
+
+        # protocol before data
+        protocol_errors, edges, enable_changes, strobes = (int(value) for value in protocol.groups())
+        if protocol_errors:
+            first = re.search(r"^PROTOCOL (?!DONE)(.*)$", result.stdout, flags=re.M).group(1)
+            raise CheckError(f"scan protocol broken ({protocol_errors} violations), first: {first}")
+        if edges < cycles or enable_changes != 2 or strobes != cycles:
+            raise CheckError(f"scan protocol not fully checked: {edges} edges, {enable_changes} enable changes, "
+                             f"{strobes} strobes over {cycles} shift cycles")
         if int(summary.group(1)) != 0:
             raise CheckError(f"{summary.group(1)} bits differ over {summary.group(2)} shift cycles")
     except subprocess.TimeoutExpired as error:
@@ -388,6 +467,8 @@ def main():
 
     print(f"{len(chains)} chains, {sum(flops for flops, _ in chains.values())} flops, "
           f"{len(WALKING_ONE) + RANDOM_BITS} pattern bits each, {cycles} shift cycles")
+    print(f"scan_en changes and scan_out strobes at least {PROTOCOL_SPACING_NS:.4f} ns from clk_core edges, "
+          f"{edges} edges and {strobes} strobes checked")
     print(f"{VERDICT} PASS")
 
 
