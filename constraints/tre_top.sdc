@@ -108,7 +108,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # The flow times scan at the functional period only so that shift hold gets repaired. There the
 # enable's tree over the whole die, with the slices' own trees behind it, and the wire from slice 7
 # back to scan_out take more than their half period, so they get two cycles for setup and keep hold
-# at the launch edge. Sign-off's shift mode times them at 10 ns.
+# at the launch edge. The scan protocol allows this because scan_en changes at least two periods
+# away from any shift edge and scan_out is strobed two periods after its launching edge, and the
+# testbench in scripts/scan_shift.py asserts both. Sign-off's shift mode times these paths at 10 ns.
 if {$mode eq "flow"} {
   set_multicycle_path -setup 2 -from [get_ports scan_en]
   set_multicycle_path -hold 1 -from [get_ports scan_en]

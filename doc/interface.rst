@@ -45,6 +45,17 @@ Scan chains 0 to 3 run through chains 0 to 3 of the eight slices in series
 (slice 0 first). Chain 4 holds the top's own flops. ``scan_out`` carries no
 functional meaning and is not checked in functional runs.
 
+The enable tree and the chain ends are given two functional periods for setup,
+so the tester must keep this spacing whatever its shift clock:
+
+* ``scan_en`` is set at least two ``clk_core`` periods (2 x 1066.6 ps) before
+  the first shift edge and held for at least as long after the last one. No
+  active edge may come within two periods after any change of ``scan_en``.
+* ``scan_out`` is strobed two periods or more after the edge that launched it.
+
+The scan shift testbench (``scripts/scan_shift.py``) asserts both rules at its
+10 ns shift clock and fails when either is broken.
+
 Transfers
 =========
 
@@ -494,6 +505,8 @@ Port            Dir   Width Description
 ``scan_out``    out   4     scan chain outputs, tied low in the RTL and stitched by the
                             flow
 =============== ===== ===== ==========================================================
+
+The slice's scan ports keep the same protocol as the top's (see Top ports).
 
 The slice's handshakes:
 
