@@ -4,35 +4,15 @@
 # strips of ten rows, then back up the east half, so that it starts and ends near the west edge.
 # The flops behind one clock gate are stitched as one run, because the tree builder balances the
 # gated branches against each other only coarsely and a chain that hops between them needed a
-# hold buffer on most scan inputs. The kit's SDFH has only QN, so the chain inverts at each flop.
+# hold buffer on most scan inputs.
+source $::env(TRE_SCRIPTS)/scan_chain.tcl
+
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set chain 4
 set strip [expr {10 * 0.270 * $micron}]
 set core [$block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-
-proc is_buffer {inst} {
-  return [string match BUFx* [[$inst getMaster] getName]]
-}
-
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc input_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 
 proc output_iterm_of {net} {
   foreach iterm [$net getITerms] {
@@ -41,60 +21,6 @@ proc output_iterm_of {net} {
     }
   }
   return NULL
-}
-
-# Port buffers from buffer_ports stand between a scan port and its chain, so both ends look through them.
-proc chain_source {port_name} {
-  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
-  while {[llength [$net getITerms]] == 1} {
-    set inst [[lindex [$net getITerms] 0] getInst]
-    if {![is_buffer $inst]} {
-      break
-    }
-    set net [[output_iterm $inst] getNet]
-  }
-  return $net
-}
-
-proc chain_sink {port_name} {
-  set bterm [[ord::get_db_block] findBTerm $port_name]
-  set net [$bterm getNet]
-  set load $bterm
-  while {$net ne "NULL"} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-      break
-    }
-    set load [input_iterm [$driver getInst]]
-    set net [$load getNet]
-  }
-  return $load
-}
-
-proc serpentine {units direction strip} {
-  set strips {}
-  foreach unit $units {
-    dict lappend strips [expr {int([lindex $unit 2] / $strip)}] $unit
-  }
-  set order {}
-  set eastward 1
-  foreach key [lsort -integer $direction [dict keys $strips]] {
-    if {$eastward} {
-      set units [lsort -integer -increasing -index 1 [dict get $strips $key]]
-    } else {
-      set units [lsort -integer -decreasing -index 1 [dict get $strips $key]]
-    }
-    foreach unit $units {
-      lappend order {*}[lindex $unit 0]
-    }
-    set eastward [expr {!$eastward}]
-  }
-  return $order
 }
 
 # FLOPS BY CLOCK
@@ -156,30 +82,5 @@ if {![llength $west] || ![llength $east]} {
 set order [concat [serpentine $west -decreasing $strip] [serpentine $east -increasing $strip] $last]
 
 # STITCH
-set previous [chain_source scan_in\[$chain\]]
-foreach inst $order {
-  [$inst findITerm SI] connect $previous
-  set output [$inst findITerm QN]
-  set previous [$output getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getId]"]
-    $output connect $previous
-  }
-}
-
-# The RTL ties scan_out[4] low. The tie is cut off and removed once nothing else uses it.
-set load [chain_sink scan_out\[$chain\]]
-set tie_net [$load getNet]
-$load disconnect
-$load connect $previous
-if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-  set drivers [$tie_net getITerms]
-  if {[llength $drivers] == 1} {
-    set tie [[lindex $drivers 0] getInst]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $tie_net
-    }
-  }
-}
+stitch_chain $chain $order
 puts "scan chain $chain: [llength $order] flops in [llength $units] runs, [llength $last] on clk_ref at its end"
