@@ -792,6 +792,16 @@ Changes after freeze
   comparison then found those registers different and could match nothing
   downstream of them (run slice48c, 889 next states). The logic is unchanged,
   and the bench passes on it.
+* Level 1 takes the root's node index as the constant 1
+  (``rtl/slice/tre_heap_engine.sv``). The stage register that held it only
+  ever loaded 1, so synthesis removed it, and the RTL comparison left the
+  register without a partner and could not match level 2's reads.
+* The flow synthesizes with ``-nofsm``, so that the issue queue's staged index
+  keeps its binary code instead of a one-hot recoding.
+
+With the three changes sign-off's RTL comparison passes on the slice's
+synthesized netlist (7 of 7 items, 3 of 26,103 points resting on random
+cycles). Before them it failed on 720 next states.
 
 Cell counts
 ===========

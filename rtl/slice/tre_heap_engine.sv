@@ -58,6 +58,7 @@ module tre_heap_engine
   logic [HEAP_NODES-1:0] stage_map    [STAGES];
   logic [3:0]            stage_target [STAGES];
   logic [3:0]            stage_index  [1:STAGES-1];
+  logic [3:0]            stage_held_index [1:STAGES-1];
 
   logic                  next_live    [STAGES];
   logic [63:0]           next_node    [STAGES];
@@ -124,8 +125,16 @@ module tre_heap_engine
       .out_node  (stage_node[stage]),
       .out_map   (stage_map[stage]),
       .out_target(stage_target[stage]),
-      .out_index (stage_index[stage])
+      .out_index (stage_held_index[stage])
     );
+
+    // The root's index is always 1. Level 1 takes it as a constant, since synthesis removes
+    // a register that only ever loads 1 and the RTL comparison cannot match that.
+    if (stage == 1) begin : g_root_index
+      assign stage_index[stage] = 4'd1;
+    end else begin : g_held_index
+      assign stage_index[stage] = stage_held_index[stage];
+    end
   end
 
   // OCCUPANCY AND TARGET
