@@ -30,9 +30,9 @@ export SDC_FILE = $(TRE_ROOT)/constraints/tre_slice.sdc
 export TRE_SDC = $(TRE_ROOT)/constraints/tre_slice.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1066.6
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc -nofsm
 # State registers keep the RTL's binary code. Recoded one-hot, they could not be matched to the RTL
 # by sign-off's comparison.
+export SYNTH_ARGS = -noabc -nofsm
 # Each heap level and the root compare are mapped as modules of their own, so that the mapper sees
 # the sift step as the critical path (runs/slice_route_48c.rst: 156 to 322 ps at synthesis).
 export SYNTH_SCRIPT = $(TRE_SCRIPTS)/slice_synth.tcl

@@ -37,9 +37,9 @@ export SDC_FILE = $(TRE_ROOT)/constraints/tre_top.sdc
 export TRE_SDC = $(TRE_ROOT)/constraints/tre_top.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1066.6
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc -nofsm
 # State registers keep the RTL's binary code. Recoded one-hot, they could not be matched to the RTL
 # by sign-off's comparison.
+export SYNTH_ARGS = -noabc -nofsm
 
 # FLOORPLAN
 # Two columns of four slices either side of a 36 um spine, under a 24 um north band, with 12 um
