@@ -78,14 +78,20 @@ while {$index < [llength $tree_nets]} {
   }
 }
 
-# Tap points are the tree's buffer pins, with their arrival read before any gate moves.
-set taps {}
-foreach net $tree_nets {
-  foreach iterm [$net getITerms] {
-    if {![string match BUFx* [[[$iterm getInst] getMaster] getName]]} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend taps [list $net $x $y [pin_arrival $iterm]]
+# Tap points are the tree's buffer pins. Their arrivals are read again before each pass, since
+# every move changes the loads on the tree.
+proc tree_taps {tree_nets} {
+  set taps {}
+  foreach net $tree_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match BUFx* [[$inst getMaster] getName]]} continue
+      if {[string match bank_clock_* [$inst getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend taps [list $net $x $y [pin_arrival $iterm]]
+    }
   }
+  return $taps
 }
 
 # DRIVE BUFFERS
@@ -160,9 +166,10 @@ proc tap_choice {taps usage buffer delay target_ps reach_um dbu taps_per_net} {
   return $best
 }
 
-# A second measured pass takes in the arrivals that the first one's moves changed (run slice48d
-# ended 1.1 ps outside the tolerance after one).
+# Further measured passes take in the arrivals that the moves before them changed (run slice48d
+# ended 1.1 ps outside the tolerance after one pass, run slice48e 55.7 ps after two on stale taps).
 foreach pass {estimate measured measured} {
+  set taps [tree_taps $tree_nets]
   set usage {}
   dict for {bank entry} $buffers {
     lassign $entry buffer net delay
@@ -185,6 +192,13 @@ foreach pass {estimate measured measured} {
     $input connect [lindex $best 0]
   }
   estimate_parasitics -placement
+  set mean_ps [register_mean_arrival $block]
+  set offsets {}
+  foreach bank_pin [bank_pins $block] {
+    lappend offsets [expr {$mean_ps - [pin_arrival $bank_pin]}]
+  }
+  puts [format "Bank clocks, %s pass: banks %.1f to %.1f ps ahead" $pass \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
 # UNUSED BRANCHES
@@ -204,6 +218,42 @@ while {[llength $moved_nets] > 0} {
   incr removed
 }
 
+# DELAY BUFFERS
+# Where every tap within reach is early, buffers go in series ahead of the bank's tap buffer (run
+# slice48e left one level-1 bank 55 ps early after three passes).
+proc bank_lead {block bank} {
+  set mean_ps [register_mean_arrival $block]
+  set lead 0.0
+  foreach pin_name {rclk wclk} {
+    set lead [expr {max($lead, $mean_ps - [pin_arrival [$bank findITerm $pin_name]])}]
+  }
+  return $lead
+}
+
+set delay_buffers 0
+dict for {bank entry} $buffers {
+  set buffer [lindex $entry 0]
+  for {set added 0} {$added < 6} {incr added} {
+    if {[bank_lead $block $bank] - $lead_ps <= $tolerance_ps / 2} break
+    set input [$buffer findITerm A]
+    set tap_net [$input getNet]
+    lassign [$input getAvgXY] found x y
+    set name "bank_clock_delay_$delay_buffers"
+    set delay_buffer [odb::dbInst_create $block $tap_master $name]
+    $delay_buffer setLocation $x $y
+    $delay_buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    [$delay_buffer findITerm A] connect $tap_net
+    [$delay_buffer findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    incr delay_buffers
+    estimate_parasitics -placement
+  }
+}
+puts "Bank clocks: $delay_buffers delay buffers"
+
 # RESULT
 estimate_parasitics -placement
 set mean_ps [register_mean_arrival $block]
@@ -215,6 +265,14 @@ set earliest [tcl::mathfunc::max {*}$offsets]
 set latest [tcl::mathfunc::min {*}$offsets]
 puts [format "Bank clocks: register mean %.1f ps, banks %.1f to %.1f ps ahead, %d tree buffers removed" \
   $mean_ps $latest $earliest $removed]
+foreach bank_pin [bank_pins $block] offset $offsets {
+  if {abs($offset - $lead_ps) > $tolerance_ps} {
+    set driver [[iterm_driver [$bank_pin getNet]] getInst]
+    set gate [[iterm_driver [[$driver findITerm A] getNet]] getInst]
+    puts [format "Bank clock pin %s/%s: %.1f ps ahead, gate %s clock at %.1f ps" [[$bank_pin getInst] getName] \
+      [[$bank_pin getMTerm] getName] $offset [$gate getName] [pin_arrival [$gate findITerm CLK]]]
+  }
+}
 if {abs($earliest - $lead_ps) > $tolerance_ps || abs($latest - $lead_ps) > $tolerance_ps} {
   error [format "bank clocks are %.1f to %.1f ps ahead, outside %.1f ps of the %.1f ps lead" \
     $latest $earliest $tolerance_ps $lead_ps]
