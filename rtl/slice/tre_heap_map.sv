@@ -91,13 +91,11 @@ module tre_heap_map
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int flow = 0; flow < FLOWS; flow++) begin
-      for (int position = 0; position < HEAP_NODES; position++) begin
-        occupancy[flow][position] <= (set_flow[flow] && chosen_mask[position])
-                                   || (occupancy[flow][position] && keep_flow[flow])
-                                   || (occupancy[flow][position] && keep_position[position]);
-      end
+  for (genvar flow = 0; flow < FLOWS; flow++) begin : g_flow
+    always_ff @(posedge clk) begin
+      occupancy[flow] <= ({HEAP_NODES{set_flow[flow]}} & chosen_mask)
+                       | (occupancy[flow] & {HEAP_NODES{keep_flow[flow]}})
+                       | (occupancy[flow] & keep_position);
     end
   end
 
