@@ -25,4 +25,9 @@ slice48d        210936d   clock tree        stopped  --        --        --     
 top_r1          ebb98aa   placement         -662     -2341130  --        --        --     5,808        top_route_1
 top_r2          25c76a8   global route      +5.3     0         +10.0     0         --     6,641        top_route_1
 top_1           aa0a2c3   global route      +3.7     0         +9.6      0         --     6,627        top_route_1
+slice48e        15a5ed5   clock tree        stopped  --        --        --        --     7,460 synth  slice_route_48f
+slice48f        9dd074c   clock tree        -18.7    -470.6    repaired  --        --     +6.7%        slice_route_48f
+slice48f        9dd074c   global route      -23.5    -522.1    repaired  0         --     --           slice_route_48f
+slice48f        9dd074c   detailed route    -14.3    -217.5    -2.5      0         0      7,482 synth  slice_route_48f
+top_2           0103fe8   detailed route    -867.7   --        -37.9     0         0      --           top_route_1
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========

@@ -4,15 +4,15 @@ tre_slice,bench_descriptors_per_cycle,1
 tre_slice,bench_heap_ops_per_cycle,0.508
 tre_slice,bench_inorder_latency_cycles,15
 tre_slice,bench_slice_inorder_per_cycle,1
-tre_slice,cell_area_um2,6462.91
+tre_slice,cell_area_um2,6534.32
 tre_slice,core_area_um2,16032.8
 tre_slice,die_area_um2,16642.7
 tre_slice,excepted_endpoints,0
 tre_slice,exceptions,2
-tre_slice,hold_slack_ns,-0.003169
+tre_slice,hold_slack_ns,0.000297
 tre_slice,period_ns,1.0666
-tre_slice,power_mw,34.4811
-tre_slice,setup_slack_ns,-0.032974
-tre_slice,synth_cells,34295
-tre_slice,timed_endpoints,34608
-tre_slice,wire_length_um,280733
+tre_slice,power_mw,34.4163
+tre_slice,setup_slack_ns,-0.014264
+tre_slice,synth_cells,34673
+tre_slice,timed_endpoints,34580
+tre_slice,wire_length_um,286445

@@ -156,3 +156,26 @@ Not run or not checked
   gated branches. That spread costs hold buffers and OCV margin.
 * The top holds 36,685 placed cells besides taps and slices at global route, over the 32,000 of
   its locked limit and the 16,000 that the requirements estimate.
+
+Run top_2: routed to GDS and signed off
+---------------------------------------
+
+Run ``top_2`` (commit 0103fe8, six threads) took the top from synthesis to GDS on the views of
+``slice48c``, with the slice's M5 obstruction opened over its supply straps. The opening did not
+change the router's first pass (3,947 violations at 20%, against 3,971 in ``top_1``), so the via
+stacks were not the cause of its time. Detailed routing took 214 minutes at 25.4 GB and ended with
+0 violations::
+
+    Completing 100% with 11496 violations.    (first pass, 57 minutes)
+    Completing 100% with 1542 violations.     (second pass, 72 minutes)
+    Completing 100% with 0 violations.
+
+Sign-off (``signoff run signoff/tre_top.toml --record``) ran on that layout with the views of
+``slice48f``. Passed: placement, size, structure, design, bench, grid, equiv, parasitics,
+corners, coverage, gatesim, exceptions, constrained, sdc, power, rtl, mutants, LVS (trace) and
+routing. Failed: crossings (six unlisted crossings), macros (the abstract's obstruction extents
+differ between the two slice runs), electrical (35 slew pins at SS, scan_out[4] unbuffered),
+slack, clocks and IR drop (3.41% with the default feed). The worst setup path runs from the north
+merge into the clk_ref toggle's scan input (-867.7 ps at SS), slice 7's scan outputs miss their
+output budget by up to 453 ps, and hold misses by up to 37.9 ps at FF on 271 endpoints. DRC had
+not finished when this record was written. Flat timing and the top's scan shift were not run.

@@ -8,79 +8,51 @@ markers where data never came and freed buffer handles on a 17-bit release bus. 
 
 ![Routed slice](doc/images/tre_slice_routed.png)
 
-The picture is the routed slice (run `slice48c`, commit 9b827b5): banks in grey with their pin
+The picture is the routed slice of run `slice48c` (commit 9b827b5): banks in grey with their pin
 edge in red, scan flops blue, logic orange, buffers green, clock gates magenta, ports on the west
 edge. Fillers and taps are left white.
 
 ## Targets and results
 
-Slice figures come from run `slice48c` (RTL and flow at commit 9b827b5) and the sign-off run on
-it (`signoff run signoff/tre_slice.toml`, configuration as of commit 791da4b), unless a row says
-otherwise. The top has reached global route on the slice views of `slice48c` (run `top_1`,
-runs/top_route_1.rst) and is not yet routed or signed off.
+Slice figures come from run `slice48f` (commit 9dd074c) and its sign-off run (`signoff run
+signoff/tre_slice.toml --record`, runs/signoff.csv). Top figures come from run `top_2` (commit
+0103fe8, routed on the views of `slice48c`) and its sign-off run with the views of `slice48f`.
+Records: runs/slice_route_48f.rst and runs/top_route_1.rst.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| slice setup at SS, OCV 5% | WNS >= 0 | -33.0 ps, 52 endpoints, TNS -757 ps (func); shift +5.75 ns | `slice48c`, 9b827b5 |
-| slice setup at TT and FF | WNS >= 0 | +203 ps and +323 ps | `slice48c`, 9b827b5 |
-| slice hold | >= 0 in each mode and corner | FF +2.9 ps, TT +8.7 ps, SS -3.2 ps on one scan input, both modes | `slice48c`, 9b827b5 |
-| sift compare margin for the tie-rule change | 80 ps | 30.6 ps after routing (22.0 ps after the tree) | `slice48c`, 9b827b5 |
-| bank clocks ahead of register leaves | about 40 ps | 42.5 ps | `slice48c`, 9b827b5 |
-| slice clock insertion | about 250 ps | 383 ps mean at the registers, spread 79 ps | `slice48c`, 9b827b5 |
-| clock slew at registers | 60 ps at TT | 90 ps on 12 of 8,148 pins | `slice48c`, 9b827b5 |
-| slice routing | clean, M1 to M5 | 0 router violations, no open or short, nothing above M5 | `slice48c`, 9b827b5 |
-| slice DRC and LVS | clean | DRC 0 on 38 sampled windows, LVS by connectivity trace: 0 opens, 0 shorts | `slice48c`, 9b827b5 |
-| slice static IR drop | 0.6% | 0.57% VDD, 0.56% VSS, fed at the top's M8 landing points | `slice48c`, 9b827b5 |
-| slice power on the workload | | 34.5 mW at TT | `slice48c`, 9b827b5 |
-| descriptors per cycle | >= 1.0 | 1.000 | bench `workload`, 9b827b5 |
-| in-order latency | <= 16 cycles | 15 | bench `workload`, 9b827b5 |
-| one slice, in-order per cycle | >= 1.0 | 1.000 | bench `workload`, 9b827b5 |
-| one slice, heap operations per cycle | >= 0.5 | 0.508 | bench `workload`, 9b827b5 |
-| gate-level bench | passes | all nine runs of that commit on the synthesized and final slice netlists, from three random starts and all ones | `slice48c`, 9b827b5 |
-| coverage | 90% of lines and branches | 100% and 99.7% (slice 100% and 99.7%) | 9b827b5 |
-| mutants caught | 85% of 30, 70% of 20 control | slice 90% and 85%, top 93.3% and 95% | landing check, ce987d2 |
-| cells per slice | about 24,000 | 34,295 after synthesis, 45,285 routed | `slice48c`, 9b827b5 |
-| cells in the top | about 16,000 | 31,518 after synthesis | `top_synth`, e178368 |
-| cells and macros in all | about 208,000 and 80 | about 394,000 with routed slices and the top's synthesis, 80 banks | |
-| slice starting utilization | 46% | 46.5% at synthesis, 57.0% after the tree with banks | `slice48c`, 9b827b5 |
-| SLVT share | at most 32% | 10.2% of the routed slice | `slice48c`, 9b827b5 |
-| scan chains | shift clean | slice: 4 chains of 2,037 flops shift clean on the final netlist | `slice48c`, 9b827b5 |
-| top setup and hold at global route | WNS >= 0, hold >= 0 | +3.7 ps at SS, hold +9.6 ps at FF, no overflow, M6 and M7 under 0.4% used | `top_1`, aa0a2c3 |
-| top channels between slices | at most 12 um | 11.946 to 11.994 um | `top_1`, aa0a2c3 |
-| cells in the top, placed | about 16,000 | 36,685 besides taps and slices | `top_1`, aa0a2c3 |
-| top detailed route, GDS and sign-off | clean, signed off | not finished: detailed route needs over 20 GB and was in its first pass at 80% after 36 minutes | `top_1`, aa0a2c3 |
+| slice setup at SS, OCV 5% | WNS >= 0 | -14.3 ps, 35 endpoints, 217.5 ps in all (func) | `slice48f`, 9dd074c |
+| slice hold | >= 0 in each mode and corner | met | `slice48f`, 9dd074c |
+| slice slew and port buffers | within limits | met | `slice48f`, 9dd074c |
+| slice clock slew at registers | 60 ps at TT | 92.8 ps on 149 of 8,141 pins | `slice48f`, 9dd074c |
+| sift compare margin | 80 ps | 60.5 ps after routing | `slice48f`, 9dd074c |
+| bank clocks ahead of register leaves | about 40 ps | 21.7 to 51.1 ps | `slice48f`, 9dd074c |
+| slice RTL comparison (`rtl`) | passes | passes (3 of 26,103 points by random cycles) | `slice48f`, 9dd074c |
+| slice routing, DRC, LVS, IR, power | clean | pass | `slice48f`, 9dd074c |
+| cells per slice | about 24,000 | 34,683 after synthesis, 45,756 routed | `slice48f`, 9dd074c |
+| top detailed route | clean | 0 violations after 214 minutes, 25.4 GB | `top_2`, 0103fe8 |
+| top setup and hold at SS/FF | WNS >= 0, hold >= 0 | setup -867.7 ps on one scan path, hold -37.9 ps at FF on 271 endpoints | `top_2`, 0103fe8 |
+| top IR drop | 2.4% | 3.41% VDD, 3.38% VSS with the default feed | `top_2`, 0103fe8 |
+| top LVS and routing | clean | pass; DRC not finished | `top_2`, 0103fe8 |
+| mutants caught | 26 of 30, 14 of 20 control | slice 27 and 17, top pass | e38b13e |
 
 ## Status
 
 Closed:
 
-- The specification, the review table, both Murphi models, the reference model and the
-  self-checking testbench (ten runs) with coverage and the mutation check at both levels.
-- The RTL of both levels at full size, frozen at commit 9b827b5 (doc/plan.rst, RTL freeze).
-  Outlines at freeze: slice 82.296 x 202.23 um (16,643 um2), top 202.77 x 871.29 um
-  (176,670 um2).
-- Constraints for both modes, and the slice flow through GDS and its timing views, one corner a
-  session, from committed scripts (`make slice-views`).
-- One whole sign-off run of the slice, with each miss in signoff/pending.
+- The specification, review table, Murphi models, reference model, testbench, coverage and
+  mutation checks at both levels. RTL frozen at 9b827b5, with three later changes for sign-off's
+  RTL comparison and one for Icarus (doc/plan.rst, Changes after freeze).
+- Both levels routed to GDS from committed scripts, and one whole sign-off run of each recorded.
 
-Open:
+Open (each in signoff/pending with its figure):
 
-- The slice misses setup at SS by 33 ps on 52 endpoints and hold at SS by 3.2 ps on one scan
-  input, with slew misses on data pins, clock leaves and unbuffered scan ports. The stage that
-  repaired these on the routed database crashed in the router, so the fixes for ports and clock
-  leaves now run after the tree and have not yet been routed (runs/slice_route_48c.rst).
-- The sign-off `rtl` check does not match 100 registers of the RTL to the netlist, although
-  registers of those names stand in the synthesized netlist. Several of them hold the same value
-  as another register in the RTL. The cause is not yet found.
-- The sift compare keeps 30.6 ps of the 80 ps that the tie-rule change needs. Mapping each heap
-  level as a module of its own (`flow/scripts/slice_synth.tcl`) gave 33 ps more at placement and
-  is not yet in the configuration.
-- Cell counts are well over the requirements' estimates at both levels. The locked `cells` limits
-  of both levels are twice the requirements' figures, which signoff/pending lists.
-- The top reaches global route with setup and hold met on the slice views, but its detailed
-  route needs over 20 GB and had not finished its first pass, so the top has no GDS, flat timing,
-  scan shift run or sign-off yet. The design is not signed off.
-- signoff/pending lists each open item with its figure.
+- Slice setup (-14.3 ps), slice clock slew at TT, the sift margin (60.5 of 80 ps), and cell counts
+  over the estimates. The routed repair stage stays outside the chain: its router run treats the
+  whole block as new.
+- Top: unlisted crossings, slew, scan-path setup, hold at FF, port skew, IR drop, the slice
+  abstract's changed obstruction extents, and DRC not yet finished. Flat timing and the top's scan
+  shift have not run. The design is not signed off.
 
 ## Building and testing
 
