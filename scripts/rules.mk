@@ -95,9 +95,13 @@ signoff:
 	echo "make signoff passed"
 
 # IR FEED POINTS
-# The slice's sign-off IR run is fed where the top's M8 straps cross its M5 straps. The list is
-# generated from the slice's floorplan and committed, so it is made again when the grid changes.
-.PHONY: slice-power-sources
+# The slice's sign-off IR run is fed where the top's M8 straps cross its M5 straps, and the top's at
+# its bumps. Each list is generated from its level's floorplan and committed, so it is made again
+# when the grid changes.
+.PHONY: slice-power-sources top-power-sources
 
 slice-power-sources: slice-floorplan
-	$(OPENROAD_PYTHON) scripts/power_sources.py build/tre_slice/floorplan.odb signoff/tre_slice.power.toml
+	$(OPENROAD_PYTHON) scripts/power_sources.py slice build/tre_slice/floorplan.odb signoff/tre_slice.power.toml
+
+top-power-sources: top-floorplan
+	$(OPENROAD_PYTHON) scripts/power_sources.py top build/tre_top/floorplan.odb signoff/tre_top.power.toml

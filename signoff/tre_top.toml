@@ -1,4 +1,4 @@
-include = "signoff/tre_top.limits.toml"
+include = ["signoff/tre_top.limits.toml", "signoff/tre_top.power.toml"]
 design = "design.json"
 
 [files]
@@ -33,3 +33,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ref_n"]
+reason = "each reset asserts asynchronously and is released through its own two-stage synchronizer (tre_reset_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timebase.ref_toggle"]
+to = ["u_timebase.u_toggle_sync.meta"]
+reason = "clk_ref divided by two, a level that changes once every two clk_ref periods and is edge-detected after the two-flop synchronizer"
