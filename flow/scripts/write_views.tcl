@@ -25,6 +25,30 @@ set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(TRE_VIEWS)
 write_timing_model -scene $view_corner $::env(TRE_VIEWS)/$::env(DESIGN_NAME)_$view_corner.lib
+# DIE-WIDE OBSTRUCTIONS
+# The abstract's obstructions follow what the router happened to use, so two runs of the same slice
+# gave the top two different abstracts. Each occupied layer is therefore obstructed over the whole
+# die, which keeps the abstract unchanged while the pins and straps stay.
+proc cover_die_obstructions {lef_path} {
+  set file [open $lef_path]
+  set text [read $file]
+  close $file
+  if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} {
+    error "abstract $lef_path has no size"
+  }
+  if {![regexp {\n  OBS\n(.*?)\n  END\n} $text whole body]} {
+    error "abstract $lef_path has no obstructions"
+  }
+  set rects ""
+  foreach {-> layer} [regexp -all -inline {LAYER (\S+) ;} $body] {
+    append rects "    LAYER $layer ;\n     RECT  0 0 $width $height ;\n"
+  }
+  set text [string map [list $whole "\n  OBS\n$rects  END\n"] $text]
+  set file [open $lef_path w]
+  puts -nonewline $file $text
+  close $file
+}
+
 # STRAP OPENINGS IN THE ABSTRACT
 # The abstract covers each occupied layer with one obstruction, the M5 supply straps included. The
 # top's grid lands its vias on those straps, so each via's M5 pad overlapped the obstruction, and
@@ -82,5 +106,6 @@ proc open_strap_obstructions {lef_path spacing_um} {
 if {$view_corner eq "slow"} {
   set lef $::env(TRE_VIEWS)/$::env(DESIGN_NAME).lef
   write_abstract_lef -bloat_occupied_layers $lef
+  cover_die_obstructions $lef
   open_strap_obstructions $lef 0.072
 }
