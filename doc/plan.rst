@@ -501,8 +501,10 @@ Clocking
 
 * Slice tree. The slice's own tree targets about 250 ps of insertion at SS.
   The banks' clock pins (``rclk``, ``wclk``) are taken off the register tree
-  about 40 ps ahead of the register leaves, so that register-driven bank
-  inputs meet the banks' 50 ps hold with few buffers (see the timing budgets).
+  ahead of the register leaves, the heap banks by about 80 ps and the context
+  bank by about 60 ps. The lead lengthens the paths that start at a bank's
+  read data, and register-driven bank inputs meet the banks' 50 ps hold with
+  few buffers (see the timing budgets).
 * Bank clocks. Each bank's ``rclk`` and ``wclk`` pass through
   ``tre_clock_gate``, enabled by its read and write enables. ``wmask`` is
   tied high.
@@ -572,12 +574,12 @@ input is on this path.
 Item                                             ps
 ================================================ ========
 period                                           1066.6
-bank clock taken early                           +40
+bank clock taken early                           +80
 setup uncertainty                                -32
 bank access at 110%                              -242
 register setup                                   -25
 ECO 1 margin                                     -80
-left for bypass, compare, select and wires       727.6
+left for bypass, compare, select and wires       767.6
 ================================================ ========
 
 The 80 ps margin is kept as setup slack at SS on this path, so that ECO 1,
@@ -595,12 +597,12 @@ requests.
 Item                                             ps
 ================================================ ========
 period                                           1066.6
-bank clock taken early                           +40
+bank clock taken early                           +60
 setup uncertainty                                -32
 bank access at 110%                              -242
 register setup                                   -25
 left for forward select, 32-bit check, due
-compare and next-context select                  807.6
+compare and next-context select                  827.6
 ================================================ ========
 
 The forwarding loop itself starts at a register (about 70 ps) and has about
@@ -609,17 +611,23 @@ The forwarding loop itself starts at a register (about 70 ps) and has about
 Bank inputs
 -----------
 
-The registers that drive bank inputs launch 40 ps after the bank's clock, so
-setup loses 40 ps and hold gains 40 ps. At FF the SDFH clock-to-output is
-about 27 ps. Against the banks' 50 ps hold plus 8 ps of uncertainty, an input
-needs 58 ps. Without the early clock the margin is about -31 ps on every
-input, 2 or 3 buffers each. With it the margin is about +9 ps before wire
-delay and skew, so only a few inputs need a buffer. The remaining hold
-buffers are counted in the run records.
+The registers that drive bank inputs launch after the bank's clock by the
+lead, so setup loses the lead and hold gains it. At FF the SDFH
+clock-to-output is about 27 ps. Against the banks' 50 ps hold plus 8 ps of
+uncertainty, an input needs 58 ps. Without the early clock the margin is
+about -31 ps on every input, 2 or 3 buffers each. A 40 ps lead gives about
++9 ps before wire delay and skew, so only a few inputs need a buffer. The
+remaining hold buffers are counted in the run records.
 
 The context bank is the exception. Its read address and enable come from the
 select logic in cycle 2 and are sampled at edge 3, so they carry logic delay
 for hold and the select path must meet the bank's 50 ps setup.
+
+The leads began at 40 ps for every bank. Run slice48f then left the sift step
+60.5 ps of slack against its 80 ps margin and the context read 14.3 ps short,
+while the heap banks' inputs had over 590 ps of setup slack and the context
+bank's 28.7 ps. The heap banks now lead by 80 ps and the context bank by
+60 ps, each within 20 ps.
 
 Slice ports
 -----------

@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
-set lead_ps $::env(TRE_BANK_CLOCK_LEAD)
+set heap_lead_ps $::env(TRE_BANK_CLOCK_LEAD)
+set context_lead_ps $::env(TRE_CONTEXT_CLOCK_LEAD)
 set tolerance_ps 20.0
 set reach_um 30.0
 set dbu [$block getDbUnitsPerMicron]
@@ -20,6 +21,13 @@ proc register_mean_arrival {block} {
     incr count
   }
   return [expr {$total / $count}]
+}
+
+proc bank_lead_target {bank heap_lead_ps context_lead_ps} {
+  if {[string match *u_context_bank* [$bank getName]]} {
+    return $context_lead_ps
+  }
+  return $heap_lead_ps
 }
 
 proc bank_pins {block} {
@@ -121,7 +129,7 @@ estimate_parasitics -placement
 # short stub instead of the gates' wires. The tap is picked twice, the second time with the
 # buffer's and gates' delays as measured after the first pick.
 set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set target_ps [expr {[register_mean_arrival $block] - $lead_ps}]
+set start_mean_ps [register_mean_arrival $block]
 set taps_per_net 2
 set moved_nets {}
 set buffers {}
@@ -182,6 +190,7 @@ foreach pass {estimate measured measured} {
     } else {
       set delay [expr {$delay + 25.0}]
     }
+    set target_ps [expr {$start_mean_ps - [bank_lead_target $bank $heap_lead_ps $context_lead_ps]}]
     set best [tap_choice $taps $usage $buffer $delay $target_ps $reach_um $dbu $taps_per_net]
     if {$best eq ""} {
       error "no tree net within $reach_um um of [$buffer getName]"
@@ -234,7 +243,7 @@ set delay_buffers 0
 dict for {bank entry} $buffers {
   set buffer [lindex $entry 0]
   for {set added 0} {$added < 6} {incr added} {
-    if {[bank_lead $block $bank] - $lead_ps <= $tolerance_ps / 2} break
+    if {[bank_lead $block $bank] - [bank_lead_target $bank $heap_lead_ps $context_lead_ps] <= $tolerance_ps / 2} break
     set input [$buffer findITerm A]
     set tap_net [$input getNet]
     lassign [$input getAvgXY] found x y
@@ -258,22 +267,26 @@ puts "Bank clocks: $delay_buffers delay buffers"
 estimate_parasitics -placement
 set mean_ps [register_mean_arrival $block]
 set offsets {}
+set errors {}
 foreach bank_pin [bank_pins $block] {
-  lappend offsets [expr {$mean_ps - [pin_arrival $bank_pin]}]
+  set offset [expr {$mean_ps - [pin_arrival $bank_pin]}]
+  lappend offsets $offset
+  lappend errors [expr {$offset - [bank_lead_target [$bank_pin getInst] $heap_lead_ps $context_lead_ps]}]
 }
 set earliest [tcl::mathfunc::max {*}$offsets]
 set latest [tcl::mathfunc::min {*}$offsets]
 puts [format "Bank clocks: register mean %.1f ps, banks %.1f to %.1f ps ahead, %d tree buffers removed" \
   $mean_ps $latest $earliest $removed]
-foreach bank_pin [bank_pins $block] offset $offsets {
-  if {abs($offset - $lead_ps) > $tolerance_ps} {
+foreach bank_pin [bank_pins $block] offset $offsets error_ps $errors {
+  if {abs($error_ps) > $tolerance_ps} {
     set driver [[iterm_driver [$bank_pin getNet]] getInst]
     set gate [[iterm_driver [[$driver findITerm A] getNet]] getInst]
     puts [format "Bank clock pin %s/%s: %.1f ps ahead, gate %s clock at %.1f ps" [[$bank_pin getInst] getName] \
       [[$bank_pin getMTerm] getName] $offset [$gate getName] [pin_arrival [$gate findITerm CLK]]]
   }
 }
-if {abs($earliest - $lead_ps) > $tolerance_ps || abs($latest - $lead_ps) > $tolerance_ps} {
-  error [format "bank clocks are %.1f to %.1f ps ahead, outside %.1f ps of the %.1f ps lead" \
-    $latest $earliest $tolerance_ps $lead_ps]
+set worst_error [tcl::mathfunc::max {*}[lmap error_ps $errors {expr {abs($error_ps)}}]]
+if {$worst_error > $tolerance_ps} {
+  error [format "bank clocks are up to %.1f ps off their leads (%.1f ps heap, %.1f ps context), outside %.1f ps" \
+    $worst_error $heap_lead_ps $context_lead_ps $tolerance_ps]
 }

@@ -6,11 +6,11 @@ source $::env(TRE_SDC)
 source $::env(TRE_SCRIPTS)/bank_clocks.tcl
 
 # SCAN PORTS AND CLOCK LEAVES
-# Placement estimates read clock leaves about 15 ps faster than extraction does, so the limit here
-# is lower than the registers' 60 ps at TT by that much and more.
+# Placement estimates read clock leaves faster than extraction does, by about 15 ps and on some
+# leaves by 50 ps (13 leaves at up to 92.8 ps at TT in run slice48f, after a 40 ps limit here).
 estimate_parasitics -placement
 source $::env(TRE_SCRIPTS)/scan_port_buffers.tcl
-set slew_limit_ps 40.0
+set slew_limit_ps 30.0
 source $::env(TRE_SCRIPTS)/clock_leaf_split.tcl
 
 # REPAIR

@@ -67,7 +67,11 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 15
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
-export TRE_BANK_CLOCK_LEAD = 40
+# Heap banks lead the register leaves by 80 ps and the context bank by 60 ps. At 40 ps the sift step
+# kept 60.5 ps of slack against its 80 ps ECO margin and the context read missed by 14.3 ps, while
+# the heap banks' inputs had over 590 ps to spare and the context bank's 28.7 ps (run slice48f).
+export TRE_BANK_CLOCK_LEAD = 80
+export TRE_CONTEXT_CLOCK_LEAD = 60
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TRE_SCRIPTS)/pre_global_route.tcl
