@@ -46,20 +46,13 @@ set_load 5 [all_outputs]
 # CLOCK CROSSING
 # The divided clk_ref toggle enters clk_core only through a two-flop synchronizer. The crossing is
 # bounded to one clk_core period without clock latency, and hold is not checked between the two
-# asynchronous clocks. In the shift mode both clocks come from the tester in phase, so the chain
-# through the clk_ref flops keeps its ordinary setup and hold checks there.
-if {$mode ne "shift"} {
+# asynchronous clocks. In the shift mode the toggle ends on the synchronizer's D pin, which scan_en
+# deselects, so the path carries nothing there and is false both ways.
+if {$mode eq "shift"} {
+  set_false_path -from [get_clocks clk_ref] -to [get_clocks clk_core]
+} else {
   set_max_delay -from [get_clocks clk_ref] -to [get_clocks clk_core] -ignore_clock_latency $core_period
   set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_core]
-}
-
-# The only path from clk_core into clk_ref is the end of scan chain 4, where the chain reaches the
-# clk_ref divider. The flow times it at the functional periods, whose edges come within 0.4 ps of
-# each other, so there it is bounded like the crossing the other way. Sign-off's shift mode times
-# it with both clocks at 10 ns, where the late core tree launches against the short clk_ref tree.
-if {$mode eq "flow"} {
-  set_max_delay -from [get_clocks clk_core] -to [get_clocks clk_ref] -ignore_clock_latency $core_period
-  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ref]
 }
 
 # RESETS
@@ -110,13 +103,13 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # back to scan_out take more than their half period, so they get two cycles for setup and keep hold
 # at the launch edge. The scan protocol allows this because scan_en changes at least two periods
 # away from any shift edge and scan_out is strobed two periods after its launching edge, and the
-# testbench in scripts/scan_shift.py asserts both. Sign-off's shift mode times these paths at 10 ns.
+# testbench in scripts/scan_shift.py asserts both. Sign-off's functional mode keeps the two cycles
+# on scan_out, whose chain ends still toggle there, and its shift mode times these paths at 10 ns.
 if {$mode eq "flow"} {
   set_multicycle_path -setup 2 -from [get_ports scan_en]
   set_multicycle_path -hold 1 -from [get_ports scan_en]
+}
+if {$mode ne "shift"} {
   set_multicycle_path -setup 2 -to [get_ports {scan_out[*]}]
   set_multicycle_path -hold 1 -to [get_ports {scan_out[*]}]
-  # The enable also reaches the clk_ref divider, where the bound on the crossing from clk_core
-  # would count the port's delay from the core tree's mean arrival. Its setup is left to shift mode.
-  set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk_ref]
 }

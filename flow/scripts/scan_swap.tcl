@@ -12,12 +12,23 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# The clk_ref divider also stays out. In a chain it made paths between the two clocks, which are
+# asynchronous in the functional mode and whose trees differ by some 600 ps in the shift mode.
+set reference {}
+if {[llength [get_clocks -quiet clk_ref]]} {
+  foreach cell [all_registers -clock clk_ref -cells] {
+    lappend reference [[sta::sta_to_db_inst $cell] getName]
+  }
+}
+
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
-  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(SL|L|R)$} $master_name -> drive vt]} {
+  if {[$inst getName] in $reference} {
+    incr kept
+  } elseif {[regexp {^DFFHQNx([123])_ASAP7_75t_(SL|L|R)$} $master_name -> drive vt]} {
     set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
     set name [$inst getName]
     set scan_inst [odb::dbInst_create $block $scan_master "${name}_scan"]
@@ -37,4 +48,4 @@ foreach inst [$block getInsts] {
     utl::error FLW 931 "[$inst getName] is a $master_name, which has no scan twin"
   }
 }
-puts "scan swap: $swapped flops swapped, $kept reset synchronizer flops kept"
+puts "scan swap: $swapped flops swapped, $kept reset synchronizer and clk_ref flops kept"

@@ -23,28 +23,17 @@ proc output_iterm_of {net} {
   return NULL
 }
 
-# FLOPS BY CLOCK
-# The reference clock's flops go last. The chain then crosses from clk_core into clk_ref only,
-# where the late core tree launches against the short clk_ref tree and shift hold is met.
-set reference {}
-foreach cell [all_registers -clock clk_ref -cells] {
-  lappend reference [[sta::sta_to_db_inst $cell] getName]
-}
-
 # A flop on clk_core itself is a unit of its own. The flops behind one clock gate form one unit at
 # their centre, walked in order of y and then x.
 set gated {}
 set singles {}
-set last {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   lassign [$inst getLocation] x y
   set clock_driver [output_iterm_of [[$inst findITerm CLK] getNet]]
-  if {[$inst getName] in $reference} {
-    lappend last $inst
-  } elseif {$clock_driver ne "NULL" && [string match ICG* [[[$clock_driver getInst] getMaster] getName]]} {
+  if {$clock_driver ne "NULL" && [string match ICG* [[[$clock_driver getInst] getMaster] getName]]} {
     set clock_net [$clock_driver getNet]
     dict lappend gated [$clock_net getName] [list $inst $x $y]
   } else {
@@ -79,8 +68,8 @@ foreach unit $units {
 if {![llength $west] || ![llength $east]} {
   utl::error FLW 941 "scan chain $chain has flops on one side of the spine only"
 }
-set order [concat [serpentine $west -decreasing $strip] [serpentine $east -increasing $strip] $last]
+set order [concat [serpentine $west -decreasing $strip] [serpentine $east -increasing $strip]]
 
 # STITCH
 stitch_chain $chain $order
-puts "scan chain $chain: [llength $order] flops in [llength $units] runs, [llength $last] on clk_ref at its end"
+puts "scan chain $chain: [llength $order] flops in [llength $units] runs"

@@ -64,7 +64,11 @@ export POST_DETAIL_PLACE_TCL = $(TRE_SCRIPTS)/check_placement.tcl
 export PRE_CTS_TCL = $(TRE_SCRIPTS)/top_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TRE_SCRIPTS)/top_post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Extraction after routing found hold up to 38 ps short at FF where repair at global route had
+# judged from estimates, and 35 pins over the slew limit (run top_2). Repair aims past both.
+export HOLD_SLACK_MARGIN = 40
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(TRE_SCRIPTS)/top_final_report.tcl
