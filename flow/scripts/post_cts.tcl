@@ -14,6 +14,8 @@ set slew_limit_ps 30.0
 source $::env(TRE_SCRIPTS)/clock_leaf_split.tcl
 
 # REPAIR
+# Hold repair on the scan inputs needs about 8,200 buffers, past the default cap of 20% of the
+# instances (run slice48g stopped there).
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 30
 detailed_placement

@@ -63,6 +63,16 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 
+# SCAN PORTS AND CLOCK LEAVES
+# As in the slice, the leaf limit sits below the registers' 60 ps at TT because placement estimates
+# read clock leaves faster than extraction does. Leaves are split before the balance, since a split
+# moves half of a leaf's registers by a buffer's delay.
+set_propagated_clock [all_clocks]
+source $::env(TRE_SCRIPTS)/scan_port_buffers.tcl
+set slew_limit_ps 40.0
+source $::env(TRE_SCRIPTS)/clock_leaf_split.tcl
+estimate_parasitics -placement
+
 # BALANCE
 # A slice's registers sit behind its own tree, whose delay its timing view gives as the spread from
 # min_clock_tree_path to max_clock_tree_path. The middle of that spread at SS is taken as the
@@ -101,7 +111,6 @@ proc delay_before {iterm name} {
   return [$buffer findITerm A]
 }
 
-set_propagated_clock [all_clocks]
 set register_pins {}
 foreach cell [all_registers -clock clk_core -edge_triggered -cells] {
   if {[get_property $cell ref_name] ne "tre_slice"} {
@@ -120,6 +129,33 @@ if {[llength $register_root] != 1} {
 }
 set register_root [lindex $register_root 0]
 set slice_root $root
+
+# ROW TAPS
+# A row whose two slices are early against the latest row is delayed at its tap. In run top_2
+# the slices of rows 0 and 1 were clocked some 65 ps later than those of rows 2 and 3.
+set row_pins {}
+foreach pin $slice_pins {
+  regexp {slices\[([0-9]+)\]} [get_full_name $pin] -> index
+  dict lappend row_pins [expr {$index % 4}] $pin
+}
+set row_delays 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set arrivals {}
+  dict for {row pins} $row_pins {
+    dict set arrivals $row [mean_arrival $pins]
+  }
+  puts "slice rows, pass $pass: [join [lmap {row arrival} $arrivals {format {%d at %.1f ps} $row $arrival}] {, }]"
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set early [dict filter $arrivals script {row arrival} {expr {$latest - $arrival > $tolerance}}]
+  if {[dict size $early] == 0} {
+    break
+  }
+  foreach row [dict keys $early] {
+    delay_before [[$block findInst slice_clock_row$row] findITerm A] slice_clock_row${row}_delay_$row_delays
+    incr row_delays
+  }
+  estimate_parasitics -placement
+}
 
 set skew [expr {[mean_arrival $register_pins] - [mean_arrival $slice_pins] - $insertion}]
 puts [format "slice insertion %.1f ps, top registers against slice registers before balance %+.1f ps" $insertion $skew]
@@ -144,5 +180,5 @@ if {abs($skew) > $tolerance} {
 set ::clock_tree_built 1
 source $::env(TRE_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
