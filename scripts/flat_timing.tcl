@@ -7,8 +7,18 @@ proc mean_arrival {pins} {
     error "no register clock pins found"
   }
   set sum 0.0
+  set unclocked 0
   foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+      incr unclocked
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+  }
+  # A register that no clock reaches would drop out of every check, so it fails the run.
+  if {$unclocked} {
+    error "$unclocked of [llength $pins] register clock pins have no clock arrival"
   }
   return [expr {$sum / [llength $pins]}]
 }
