@@ -47,13 +47,9 @@ set_load 5 [all_outputs]
 # The divided clk_ref toggle enters clk_core only through a two-flop synchronizer. The crossing is
 # bounded to one clk_core period without clock latency, and hold is not checked between the two
 # asynchronous clocks. In the shift mode the toggle ends on the synchronizer's D pin, which scan_en
-# deselects, so the path carries nothing there and is false both ways.
-if {$mode eq "shift"} {
-  set_false_path -from [get_clocks clk_ref] -to [get_clocks clk_core]
-} else {
-  set_max_delay -from [get_clocks clk_ref] -to [get_clocks clk_core] -ignore_clock_latency $core_period
-  set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_core]
-}
+# deselects, so the same bound serves there.
+set_max_delay -from [get_clocks clk_ref] -to [get_clocks clk_core] -ignore_clock_latency $core_period
+set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_core]
 
 # RESETS
 # Both resets assert asynchronously at their synchronizers and are released through them, so they
