@@ -30,4 +30,10 @@ slice48f        9dd074c   clock tree        -18.7    -470.6    repaired  --     
 slice48f        9dd074c   global route      -23.5    -522.1    repaired  0         --     --           slice_route_48f
 slice48f        9dd074c   detailed route    -14.3    -217.5    -2.5      0         0      7,482 synth  slice_route_48f
 top_2           0103fe8   detailed route    -867.7   --        -37.9     0         0      --           top_route_1
+top_2           0103fe8   sign-off          -867.7   -867.7    -37.9     --        2,444  --           top_route_3
+slice48g        84a7785   clock tree        -157.4   -36,262   repaired  --        --     +7.1%        slice_route_48g
+slice48g        84a7785   global route      +2.5     0         repaired  0         --     --           slice_route_48g
+slice48g        84a7785   detailed route    +5.6     0         -0.3      0         0      --           slice_route_48g
+slice48g        84a7785   sign-off          +5.6     0         -10.0     --        0      --           slice_route_48g
+top_3           84a7785   global route      +10.2    0         +20.0     0         --     --           top_route_3
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========

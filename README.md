@@ -8,33 +8,37 @@ markers where data never came and freed buffer handles on a 17-bit release bus. 
 
 ![Routed slice](doc/images/tre_slice_routed.png)
 
-The picture is the routed slice of run `slice48c` (commit 9b827b5): banks in grey with their pin
+The picture is the routed slice of run `slice48g` (commit 84a7785): banks in grey with their pin
 edge in red, scan flops blue, logic orange, buffers green, clock gates magenta, ports on the west
 edge. Fillers and taps are left white.
 
 ## Targets and results
 
-Slice figures come from run `slice48f` (commit 9dd074c) and its sign-off run (`signoff run
+Slice figures come from run `slice48g` (commit 84a7785) and its sign-off run (`signoff run
 signoff/tre_slice.toml --record`, runs/signoff.csv). Top figures come from run `top_2` (commit
 0103fe8, routed on the views of `slice48c`) and its sign-off run with the views of `slice48f`.
-Records: runs/slice_route_48f.rst and runs/top_route_1.rst.
+Run `top_3` (commit 84a7785) carries the top's fixes and had reached detailed routing when these
+figures were taken. Records: runs/slice_route_48g.rst, runs/top_route_1.rst and
+runs/top_route_3.rst.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| slice setup at SS, OCV 5% | WNS >= 0 | -14.3 ps, 35 endpoints, 217.5 ps in all (func) | `slice48f`, 9dd074c |
-| slice hold | >= 0 in each mode and corner | met | `slice48f`, 9dd074c |
-| slice slew and port buffers | within limits | met | `slice48f`, 9dd074c |
-| slice clock slew at registers | 60 ps at TT | 92.8 ps on 149 of 8,141 pins | `slice48f`, 9dd074c |
-| sift compare margin | 80 ps | 60.5 ps after routing | `slice48f`, 9dd074c |
-| bank clocks ahead of register leaves | about 40 ps | 21.7 to 51.1 ps | `slice48f`, 9dd074c |
-| slice RTL comparison (`rtl`) | passes | passes (3 of 26,103 points by random cycles) | `slice48f`, 9dd074c |
-| slice routing, DRC, LVS, IR, power | clean | pass | `slice48f`, 9dd074c |
-| cells per slice | about 24,000 | 34,683 after synthesis, 45,756 routed | `slice48f`, 9dd074c |
+| slice setup at SS, OCV 5% | WNS >= 0 | +5.6 ps | `slice48g`, 84a7785 |
+| slice hold | >= 0 in each mode and corner | -14.0 ps at SS, -10.0 ps at FF, 15 input ports | `slice48g`, 84a7785 |
+| slice slew and port buffers | within limits | met | `slice48g`, 84a7785 |
+| slice clock slew at registers | 60 ps at TT | 67.9 ps on 14 of 8,141 pins | `slice48g`, 84a7785 |
+| sift compare margin | 80 ps | 90.4 ps after routing | `slice48g`, 84a7785 |
+| bank clocks ahead of register leaves | 80 ps heap, 60 ps context, each within 20 ps | 55.6 to 88.3 ps | `slice48g`, 84a7785 |
+| slice RTL comparison, DRC, LVS, IR, power | clean | pass, 34.5 mW | `slice48g`, 84a7785 |
+| slice scan shift, reset X, SLVT share, utilization | pass | pass, SLVT 11.0%, start 47.0% | `slice48g`, 84a7785 |
+| cells per slice | about 24,000 | 34,673 after synthesis, 46,668 routed | `slice48g`, 84a7785 |
 | top detailed route | clean | 0 violations after 214 minutes, 25.4 GB | `top_2`, 0103fe8 |
 | top setup and hold at SS/FF | WNS >= 0, hold >= 0 | setup -867.7 ps on one scan path, hold -37.9 ps at FF on 271 endpoints | `top_2`, 0103fe8 |
-| top IR drop | 2.4% | 3.41% VDD, 3.38% VSS with the default feed | `top_2`, 0103fe8 |
-| top LVS and routing | clean | pass; DRC not finished | `top_2`, 0103fe8 |
-| mutants caught | 26 of 30, 14 of 20 control | slice 27 and 17, top pass | e38b13e |
+| top IR drop | 2.4% | 6.42% VDD, 5.66% VSS fed at bumps every 40 um | `top_2`, 0103fe8 |
+| top DRC | no rule beyond the stock blocks' | 2,444 markers (M6 width and V7 enclosure at the grid's via stacks) | `top_2`, 0103fe8 |
+| top LVS, routing, scan shift, SLVT share | clean, pass | pass, SLVT 10.8% | `top_2`, 0103fe8 |
+| flat timing across the hierarchy | WNS >= 0 | -867.7 ps setup, -41.7 ps hold at FF; shift mode not judged | `top_2`, 0103fe8 |
+| mutants caught | 26 of 30, 14 of 20 control | slice 27 and 17, top 28 and 19 | `slice48g`, `top_2` |
 
 ## Status
 
@@ -43,16 +47,18 @@ Closed:
 - The specification, review table, Murphi models, reference model, testbench, coverage and
   mutation checks at both levels. RTL frozen at 9b827b5, with three later changes for sign-off's
   RTL comparison and one for Icarus (doc/plan.rst, Changes after freeze).
-- Both levels routed to GDS from committed scripts, and one whole sign-off run of each recorded.
+- Both levels routed to GDS from committed scripts, a whole sign-off run of each recorded, and
+  every own script run on both levels.
+- The sift margin and the slice's setup at SS, after the banks' clock leads were raised.
 
 Open (each in signoff/pending with its figure):
 
-- Slice setup (-14.3 ps), slice clock slew at TT, the sift margin (60.5 of 80 ps), and cell counts
-  over the estimates. The routed repair stage stays outside the chain: its router run treats the
+- Slice: hold on 15 input ports by up to 14 ps, clock slew on 14 pins at TT, and cell counts
+  over the estimates. The routed repair stage stays outside the chain: its router run treated the
   whole block as new.
-- Top: unlisted crossings, slew, scan-path setup, hold at FF, port skew, IR drop, the slice
-  abstract's changed obstruction extents, and DRC not yet finished. Flat timing and the top's scan
-  shift have not run. The design is not signed off.
+- Top: the fixes of `top_3` (clk_ref divider out of scan, scan_out timing, slice row taps, clock
+  leaf splits, repair margins) are not yet routed and signed off. Port register skew, IR drop, the
+  grid's via stacks in DRC and the flat shift-mode session are open. The design is not signed off.
 
 ## Building and testing
 
