@@ -48,12 +48,27 @@ clock insertion            pass     registers 701.3 ps mean at SS, slice pins 30
 flat timing, func SS       fail     setup -867.7 ps, hold -9.4 ps
 flat timing, func FF       fail     setup -586.8 ps, hold -41.7 ps
 flat timing, shift         fail     8,348 of 9,823 top register clock pins without a clock arrival
+                                    (first run, before the fix below)
 ========================== ======== ==================================================================
 
 Flat timing put the slices' registers of rows 0 and 1 some 80 to 107 ps after the top's and those
 of rows 2 and 3 some 19 to 37 ps after, so the two halves of the slice trunk differ by about
-65 ps. The shift sessions did not get clock arrivals through the top's clock gates. Sign-off's own
-shift analysis does, so the cause lies in the flat session, and its shift results are not used.
+65 ps. The shift sessions got no clock arrival past the top's clock gates: a constant 1 on an
+ICGx1's SE pin stops the clock in the timer. The script now holds the shift enable on the scan
+flops' SE pins alone. Run again on top_2 with the slices of ``slice48g``, the shift sessions are
+judged:
+
+============ ============ ============ ======================================================
+session      setup ps     hold ps      worst hold endpoint
+============ ============ ============ ======================================================
+func SS      -867.7       -33.5        slice input pins
+shift SS     +4,456.6     -33.5        slice input pins
+func FF      -586.8       -68.8        ``slices[4]`` ``dsp_data_q[18]``
+shift FF     +4,894.6     -68.8        ``slices[4]`` ``dsp_data_q[18]``
+============ ============ ============ ======================================================
+
+With these slices, rows 0 and 1 are clocked 115 to 129 ps after the top's registers and rows 2
+and 3 some 34 to 47 ps after, which is where the hold misses on the slices' inputs come from.
 
 Changes for top_3
 -----------------

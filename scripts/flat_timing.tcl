@@ -58,6 +58,15 @@ if {[catch {
   read_sdc $::env(FLAT_SDC)
   set_propagated_clock [all_clocks]
 
+  # A constant 1 on an ICGx1's SE pin stops the clock at the gate in this timer, which left most
+  # registers unclocked in the shift mode. There the enable is held on the scan flops' SE pins
+  # alone, and the clock gates see it as a free input.
+  if {$::env(SIGNOFF_MODE) eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_flops [get_cells -hierarchical -filter "ref_name=~SDF*"]
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name==SE"]
+  }
+
   # results
   set setup [worst_slack -max]
   set hold [worst_slack -min]
