@@ -37,7 +37,7 @@ runs/top_route_3.rst.
 | top IR drop | 2.4% | 6.42% VDD, 5.66% VSS fed at bumps every 40 um | `top_2`, 0103fe8 |
 | top DRC | no rule beyond the stock blocks' | 2,444 markers (M6 width and V7 enclosure at the grid's via stacks) | `top_2`, 0103fe8 |
 | top LVS, routing, scan shift, SLVT share | clean, pass | pass, SLVT 10.8% | `top_2`, 0103fe8 |
-| flat timing across the hierarchy | WNS >= 0 | -867.7 ps setup, -41.7 ps hold at FF; shift mode not judged | `top_2`, 0103fe8 |
+| flat timing across the hierarchy | WNS >= 0 | setup -867.7 ps, hold -68.8 ps at FF on the slices' inputs, both modes | `top_2` with `slice48g`, 4a7a7ef |
 | mutants caught | 26 of 30, 14 of 20 control | slice 27 and 17, top 28 and 19 | `slice48g`, `top_2` |
 
 ## Status
@@ -58,7 +58,7 @@ Open (each in signoff/pending with its figure):
   whole block as new.
 - Top: the fixes of `top_3` (clk_ref divider out of scan, scan_out timing, slice row taps, clock
   leaf splits, repair margins) are not yet routed and signed off. Port register skew, IR drop, the
-  grid's via stacks in DRC and the flat shift-mode session are open. The design is not signed off.
+  grid's via stacks in DRC and hold on the slices' inputs across the hierarchy are open. The design is not signed off.
 
 ## Building and testing
 
