@@ -103,9 +103,18 @@ global route   33.8         no overflow, setup met, hold +20.0 ps after 1,794 mo
 The first detailed route was killed by the kernel for memory after 53 minutes, at 25.2 GB, while
 the slice's detailed route and the sign-off DRC ran beside it. It was started again from the
 global route alone.
-The second detailed route ended its first pass with 12,017 violations after 71 minutes at nine
-threads (``top_2``: 11,496 after 57 minutes at six), and was still running when this record was
-written. Sign-off and flat timing of ``top_3`` have not run.
+The second detailed route follows the path of ``top_2`` one iteration for another, and was still
+running when this record was written. Sign-off and flat timing of ``top_3`` have not run.
+
+========================= ============ ============
+violations after          top_2        top_3
+========================= ============ ============
+initial route             16,947       17,179
+optimization 1            1,991        2,397
+optimization 2            1,126        1,481
+optimization 3            19           running
+end                       0            --
+========================= ============ ============
 
 The slice of ``slice48g`` writes the same abstract as the one ``top_3`` was placed with, so the
 top can be signed off on the views of ``slice48g`` once it is routed.
