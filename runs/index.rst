@@ -36,4 +36,5 @@ slice48g        84a7785   global route      +2.5     0         repaired  0      
 slice48g        84a7785   detailed route    +5.6     0         -0.3      0         0      --           slice_route_48g
 slice48g        84a7785   sign-off          +5.6     0         -10.0     --        0      --           slice_route_48g
 top_3           84a7785   global route      +10.2    0         +20.0     0         --     --           top_route_3
+top_3           84a7785   detailed route    +25.4    0         -62.8     0         0      --           top_route_3
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========

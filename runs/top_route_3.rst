@@ -103,8 +103,8 @@ global route   33.8         no overflow, setup met, hold +20.0 ps after 1,794 mo
 The first detailed route was killed by the kernel for memory after 53 minutes, at 25.2 GB, while
 the slice's detailed route and the sign-off DRC ran beside it. It was started again from the
 global route alone.
-The second detailed route follows the path of ``top_2`` one iteration for another, and was still
-running when this record was written. Sign-off and flat timing of ``top_3`` have not run.
+The second detailed route followed the path of ``top_2`` one iteration for another and ended with
+0 violations after 156 minutes at nine threads, with a peak of 29.0 GB:
 
 ========================= ============ ============
 violations after          top_2        top_3
@@ -112,9 +112,13 @@ violations after          top_2        top_3
 initial route             16,947       17,179
 optimization 1            1,991        2,397
 optimization 2            1,126        1,481
-optimization 3            19           running
-end                       0            --
+optimization 3            19           16
+end                       0            0
 ========================= ============ ============
 
-The slice of ``slice48g`` writes the same abstract as the one ``top_3`` was placed with, so the
-top can be signed off on the views of ``slice48g`` once it is routed.
+The flow's final report, on its own parasitics and the views of ``slice48f``, gives setup
++25.4 ps and TNS 0, and hold -62.8 ps on the path from row 2's merge into slice 6's input pins,
+the crossing where flat timing of ``top_2`` also found its hold misses. The layout has 55,097
+standard cells with taps and fill. Sign-off and flat timing of ``top_3`` have not run. Its GDS carries the slice GDS of
+``slice48f``; the sign-off run is meant for the views and GDS of ``slice48g``, whose abstract is
+the same.

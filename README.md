@@ -17,8 +17,8 @@ edge. Fillers and taps are left white.
 Slice figures come from run `slice48g` (commit 84a7785) and its sign-off run (`signoff run
 signoff/tre_slice.toml --record`, runs/signoff.csv). Top figures come from run `top_2` (commit
 0103fe8, routed on the views of `slice48c`) and its sign-off run with the views of `slice48f`.
-Run `top_3` (commit 84a7785) carries the top's fixes and had reached detailed routing when these
-figures were taken. Records: runs/slice_route_48g.rst, runs/top_route_1.rst and
+Run `top_3` (commit 84a7785) carries the top's fixes and is routed with 0 violations, but not yet
+signed off. Records: runs/slice_route_48g.rst, runs/top_route_1.rst and
 runs/top_route_3.rst.
 
 | target | required | measured | run, commit |
@@ -57,7 +57,8 @@ Open (each in signoff/pending with its figure):
   over the estimates. The routed repair stage stays outside the chain: its router run treated the
   whole block as new.
 - Top: the fixes of `top_3` (clk_ref divider out of scan, scan_out timing, slice row taps, clock
-  leaf splits, repair margins) are not yet routed and signed off. Port register skew, IR drop, the
+  leaf splits, repair margins) are routed (0 violations) but not yet signed off, and its own
+  report shows hold -62.8 ps into the slices' inputs. Port register skew, IR drop, the
   grid's via stacks in DRC and hold on the slices' inputs across the hierarchy are open. The design is not signed off.
 
 ## Building and testing
