@@ -37,24 +37,24 @@ eco_cell {eco1_root_ne0} XOR2x1_ASAP7_75t_L {A {pin {_51694_} Y} B {pin {_52022_
 eco_cell {eco1_root_ne1} XOR2x1_ASAP7_75t_L {A {pin {_51693_} Y} B {pin {_52020_} Y} Y {net eco1_root_ne1_out}}
 eco_cell {eco1_root_eq_nand} NAND3x1_ASAP7_75t_L {A {pin {_58611_} Y} B {pin {_58610_} Y} C {pin {_58606_} Y} Y {net eco1_root_eq_nand_out}}
 eco_cell {eco1_root_differs_or00} OR3x1_ASAP7_75t_L {A {net eco1_root_ne0_out} B {net eco1_root_ne1_out} C {net eco1_root_eq_nand_out} Y {net eco1_root_differs_or00_out}}
-eco_cell {eco1_root_flip} XNOR2x1_ASAP7_75t_L {A {net eco1_root_base} B {net eco1_root_differs_or00_out} Y {spliced {_58665_} Y}}
+eco_cell {eco1_root_flip} XNOR2x2_ASAP7_75t_L {A {net eco1_root_base} B {net eco1_root_differs_or00_out} Y {spliced {_58665_} Y}}
 eco_cell {eco1_l1_insert_ne5} XOR2x1_ASAP7_75t_L {A {pin {_52267_} Y} B {pin {_54761_} Y} Y {net eco1_l1_insert_ne5_out}}
 eco_cell {eco1_l1_insert_ne6} XOR2x1_ASAP7_75t_L {A {pin {_52266_} Y} B {pin {_54544_} Y} Y {net eco1_l1_insert_ne6_out}}
 eco_cell {eco1_l1_insert_ne7} XOR2x1_ASAP7_75t_L {A {pin {_52265_} Y} B {pin {_54546_} Y} Y {net eco1_l1_insert_ne7_out}}
 eco_cell {eco1_l1_insert_eq_nand0} NAND3x1_ASAP7_75t_L {A {pin {_54678_} Y} B {pin {_54676_} Y} C {pin {_54675_} Y} Y {net eco1_l1_insert_eq_nand0_out}}
 eco_cell {eco1_l1_insert_eq_nand1} NAND3x1_ASAP7_75t_L {A {pin {_54541_} Y} B {pin {_54616_} Y} C {pin {_54684_} Y} Y {net eco1_l1_insert_eq_nand1_out}}
 eco_cell {eco1_l1_insert_differs_or00} OR5x1_ASAP7_75t_L {A {net eco1_l1_insert_ne5_out} B {net eco1_l1_insert_ne6_out} C {net eco1_l1_insert_ne7_out} D {net eco1_l1_insert_eq_nand0_out} E {net eco1_l1_insert_eq_nand1_out} Y {net eco1_l1_insert_differs_or00_out}}
-eco_cell {eco1_l1_insert_flip0} XNOR2x1_ASAP7_75t_L {A {net eco1_l1_insert_base0} B {net eco1_l1_insert_differs_or00_out} Y {spliced {_54685_} Y}}
-eco_cell {eco1_l1_insert_flip1} XNOR2x1_ASAP7_75t_L {A {net eco1_l1_insert_base1} B {net eco1_l1_insert_differs_or00_out} Y {spliced {_54701_} Y}}
+eco_cell {eco1_l1_insert_flip0} XNOR2x2_ASAP7_75t_L {A {net eco1_l1_insert_base0} B {net eco1_l1_insert_differs_or00_out} Y {spliced {_54685_} Y}}
+eco_cell {eco1_l1_insert_flip1} XNOR2x2_ASAP7_75t_L {A {net eco1_l1_insert_base1} B {net eco1_l1_insert_differs_or00_out} Y {spliced {_54701_} Y}}
 eco_cell {eco1_l1_pop_eq_inv} INVx1_ASAP7_75t_L {A {pin {_55234_} Y} Y {net eco1_l1_pop_eq_inv_out}}
 eco_cell {eco1_l1_pop_differs_or00} OR5x1_ASAP7_75t_L {A {pin {_55330_} Y} B {pin {_55332_} Y} C {pin {_55338_} Y} D {pin {_55344_} Y} E {pin {_55273_} Y} Y {net eco1_l1_pop_differs_or00_out}}
 eco_cell {eco1_l1_pop_differs_or10} OR2x2_ASAP7_75t_L {A {net eco1_l1_pop_differs_or00_out} B {net eco1_l1_pop_eq_inv_out} Y {net eco1_l1_pop_differs_or10_out}}
-eco_cell {eco1_l1_pop_flip} XNOR2x1_ASAP7_75t_L {A {net eco1_l1_pop_base} B {net eco1_l1_pop_differs_or10_out} Y {spliced {_55347_} Y}}
+eco_cell {eco1_l1_pop_flip} XNOR2x2_ASAP7_75t_L {A {net eco1_l1_pop_base} B {net eco1_l1_pop_differs_or10_out} Y {spliced {_55347_} Y}}
 eco_cell {eco1_l2_insert_ne1} XNOR2x1_ASAP7_75t_L {A {pin {_52354_} Y} B {pin {_55848_} Y} Y {net eco1_l2_insert_ne1_out}}
 eco_cell {eco1_l2_insert_differs_or00} OR4x1_ASAP7_75t_L {A {pin {_55973_} Y} B {net eco1_l2_insert_ne1_out} C {pin {_55867_} Y} D {pin {_55859_} Y} Y {net eco1_l2_insert_differs_or00_out}}
-eco_cell {eco1_l2_insert_flip} XNOR2x1_ASAP7_75t_L {A {net eco1_l2_insert_base} B {net eco1_l2_insert_differs_or00_out} Y {spliced {_55974_} Y}}
+eco_cell {eco1_l2_insert_flip} XNOR2x2_ASAP7_75t_L {A {net eco1_l2_insert_base} B {net eco1_l2_insert_differs_or00_out} Y {spliced {_55974_} Y}}
 eco_cell {eco1_l2_pop_differs_or00} OR4x1_ASAP7_75t_L {A {pin {_56418_} Y} B {pin {_56405_} Y} C {pin {_56412_} Y} D {pin {_56370_} Y} Y {net eco1_l2_pop_differs_or00_out}}
-eco_cell {eco1_l2_pop_flip} XNOR2x1_ASAP7_75t_L {A {net eco1_l2_pop_base} B {net eco1_l2_pop_differs_or00_out} Y {spliced {_56424_} Y}}
+eco_cell {eco1_l2_pop_flip} XNOR2x2_ASAP7_75t_L {A {net eco1_l2_pop_base} B {net eco1_l2_pop_differs_or00_out} Y {spliced {_56424_} Y}}
 eco_cell {eco1_l3_insert_ne5} XNOR2x1_ASAP7_75t_L {A {pin {_52438_} Y} B {pin {_57888_} Y} Y {net eco1_l3_insert_ne5_out}}
 eco_cell {eco1_l3_insert_ne7} XNOR2x1_ASAP7_75t_L {A {pin {_52436_} Y} B {pin {_57875_} Y} Y {net eco1_l3_insert_ne7_out}}
 eco_cell {eco1_l3_insert_ne15} XNOR2x1_ASAP7_75t_L {A {pin {_52428_} Y} B {pin {_57857_} Y} Y {net eco1_l3_insert_ne15_out}}
@@ -64,7 +64,7 @@ eco_cell {eco1_l3_insert_differs_or01} OR5x1_ASAP7_75t_L {A {net eco1_l3_insert_
 eco_cell {eco1_l3_insert_differs_or02} OR5x1_ASAP7_75t_L {A {pin {_57872_} Y} B {pin {_57868_} Y} C {pin {_57861_} Y} D {pin {_57881_} Y} E {pin {_57863_} Y} Y {net eco1_l3_insert_differs_or02_out}}
 eco_cell {eco1_l3_insert_differs_or03} OR3x1_ASAP7_75t_L {A {net eco1_l3_insert_ne15_out} B {pin {_57856_} Y} C {net eco1_l3_insert_eq_inv_out} Y {net eco1_l3_insert_differs_or03_out}}
 eco_cell {eco1_l3_insert_differs_or10} OR4x1_ASAP7_75t_L {A {net eco1_l3_insert_differs_or00_out} B {net eco1_l3_insert_differs_or01_out} C {net eco1_l3_insert_differs_or02_out} D {net eco1_l3_insert_differs_or03_out} Y {net eco1_l3_insert_differs_or10_out}}
-eco_cell {eco1_l3_insert_flip} XNOR2x1_ASAP7_75t_L {A {net eco1_l3_insert_base} B {net eco1_l3_insert_differs_or10_out} Y {spliced {_57953_} Y}}
+eco_cell {eco1_l3_insert_flip} XNOR2x2_ASAP7_75t_L {A {net eco1_l3_insert_base} B {net eco1_l3_insert_differs_or10_out} Y {spliced {_57953_} Y}}
 eco_cell {eco1_l3_pop_left0} AO22x1_ASAP7_75t_L {A1 {pin {_57125_} Y} A2 {pin {place6347} Y} B1 {pin {_57130_} Y} B2 {pin {_57504_} Y} Y {net eco1_l3_pop_left0_out}}
 eco_cell {eco1_l3_pop_right0} AO22x1_ASAP7_75t_L {A1 {pin {_57144_} Y} A2 {pin {place6347} Y} B1 {pin {_57082_} Y} B2 {pin {_57718_} Y} Y {net eco1_l3_pop_right0_out}}
 eco_cell {eco1_l3_pop_ne0} XOR2x1_ASAP7_75t_L {A {net eco1_l3_pop_left0_out} B {net eco1_l3_pop_right0_out} Y {net eco1_l3_pop_ne0_out}}
@@ -76,9 +76,9 @@ eco_cell {eco1_l3_pop_right3} AO22x1_ASAP7_75t_L {A1 {pin {_57144_} Y} A2 {pin {
 eco_cell {eco1_l3_pop_ne3} XOR2x1_ASAP7_75t_L {A {net eco1_l3_pop_left3_out} B {net eco1_l3_pop_right3_out} Y {net eco1_l3_pop_ne3_out}}
 eco_cell {eco1_l3_pop_eq_nand0} NAND3x1_ASAP7_75t_L {A {pin {_57730_} Y} B {pin {_57480_} Y} C {pin {_57735_} Y} Y {net eco1_l3_pop_eq_nand0_out}}
 eco_cell {eco1_l3_pop_eq_inv1} INVx1_ASAP7_75t_L {A {pin {_57646_} Y} Y {net eco1_l3_pop_eq_inv1_out}}
-eco_cell {eco1_l3_pop_differs_or00} OR5x1_ASAP7_75t_L {A {net eco1_l3_pop_ne0_out} B {net eco1_l3_pop_ne2_out} C {net eco1_l3_pop_ne3_out} D {pin {_57655_} Y} E {net eco1_l3_pop_eq_nand0_out} Y {net eco1_l3_pop_differs_or00_out}}
-eco_cell {eco1_l3_pop_differs_or10} OR2x2_ASAP7_75t_L {A {net eco1_l3_pop_differs_or00_out} B {net eco1_l3_pop_eq_inv1_out} Y {net eco1_l3_pop_differs_or10_out}}
-eco_cell {eco1_l3_pop_flip} XNOR2x1_ASAP7_75t_L {A {net eco1_l3_pop_base} B {net eco1_l3_pop_differs_or10_out} Y {spliced {_57737_} Y}}
+eco_cell {eco1_l3_pop_differs_or00} OR5x1_ASAP7_75t_L {A {net eco1_l3_pop_ne0_out} B {net eco1_l3_pop_ne2_out} C {net eco1_l3_pop_ne3_out} D {pin {_57655_} Y} E {net eco1_l3_pop_eq_inv1_out} Y {net eco1_l3_pop_differs_or00_out}}
+eco_cell {eco1_l3_pop_differs_or10} OR2x2_ASAP7_75t_L {A {net eco1_l3_pop_differs_or00_out} B {net eco1_l3_pop_eq_nand0_out} Y {net eco1_l3_pop_differs_or10_out}}
+eco_cell {eco1_l3_pop_flip} XNOR2x2_ASAP7_75t_L {A {net eco1_l3_pop_base} B {net eco1_l3_pop_differs_or10_out} Y {spliced {_57737_} Y}}
 eco_rewire {_57747_} A {spliced {_57737_} Y}
 eco_rewire {_57747_} B {spliced {_57737_} Y}
 eco_rewire {_57955_} B {spliced {_57737_} Y}
@@ -87,6 +87,11 @@ eco_rewire {_57957_} B {spliced {_57737_} Y}
 eco_rewire {_57957_} C {spliced {_57737_} Y}
 eco_rewire {_58554_} A1 {spliced {_57737_} Y}
 eco_rewire {_58554_} A2 {spliced {_57737_} Y}
+
+# The level-3 pop compare's equality ends in the sequence-equal AND of the base netlist, its latest
+# signal, so that term enters the last OR, and every flip, which drives the compare's loads, is of
+# double drive. With the term at the first OR and single-drive flips, the path from the compare
+# through the flip missed setup by 76.8 ps at SS after routing (ECO 1 on slice48i).
 
 # PLACEMENT AND ROUTING
 eco_place_new_cells 3.0

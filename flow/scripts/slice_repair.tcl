@@ -14,6 +14,55 @@ if {$round == 1} {
 remove_fillers
 source $::env(TRE_SCRIPTS)/route_changed_nets.tcl
 
+# Drivers of the signal nets on which some load's slew passes limit_ps, on the parasitics loaded.
+proc slow_drivers {limit_ps} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit_ps} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  return [dict values $drivers]
+}
+
+# Swaps a cell for the smallest size of its function and threshold with at least twice its drive,
+# or the strongest there is. Sizes that the flow leaves out (x1p, xp) never match.
+proc stronger_driver {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^([A-Za-z0-9]+?)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $name -> function size fast flavour]} {
+    return 0
+  }
+  set best ""
+  set strongest ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![regexp {^([A-Za-z0-9]+?)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> f s x v]} continue
+      if {$f ne $function || $x ne $fast || $v ne $flavour || $s <= $size} continue
+      if {$s >= 2 * $size && ($best eq "" || $s < [lindex $best 1])} {
+        set best [list $master $s]
+      }
+      if {$strongest eq "" || $s > [lindex $strongest 1]} {
+        set strongest [list $master $s]
+      }
+    }
+  }
+  if {$best eq ""} {
+    set best $strongest
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  $inst swapMaster [lindex $best 0]
+  return 1
+}
+
 set ::clock_tree_built 1
 source $::env(TRE_SDC)
 set_propagated_clock [all_clocks]
@@ -29,6 +78,33 @@ read_spef $::env(RESULTS_DIR)/5_4_repair_in.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# PORT REGISTERS
+# Placement estimates read the clock's leaf nets, routed mostly on M2 and M3, at M5's resistance.
+# Two port registers, among them the first flop of a chain, ended 62.6 ps after the port
+# registers' mean at SS against 53.3 ps (run slice48i), where the estimates had them within 10 ps.
+# On the extracted parasitics, a port register near the limit moves to a nearby leaf nearer the
+# mean.
+set port_register_routed 1
+source $::env(TRE_SCRIPTS)/port_register_retap.tcl
+
+# SLEW ON THE ROUTED NETS
+# Repair judges slew on placement estimates. A net of 12 loads across 40 um, routed on M2 and M3,
+# reached 369.8 ps at SS against the kit's 320 ps (run slice48i), where its estimate stayed under
+# the repair's margin. A net whose extracted slew passes the limit less 10% gets the smallest
+# size of its driver's function and threshold that drives at least twice as strongly, or else the
+# strongest one.
+set slew_limit_ps 320.0
+set slew_target_ps [expr {0.9 * $slew_limit_ps}]
+set resized 0
+foreach driver [slow_drivers $slew_target_ps] {
+  if {[stronger_driver $driver]} {
+    incr resized
+  } else {
+    utl::warn FLW 968 "no stronger size for [$driver getName] ([[$driver getMaster] getName])"
+  }
+}
+puts "Drivers of slow routed nets resized: $resized"
 
 # REPAIR
 # Repair judges a changed net on its new global route. The detailed routes of 2,238 changed nets
@@ -81,7 +157,9 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
-puts [format "Routed repair, round %d: setup %.1f ps, hold %.1f ps" $round $setup_slack $hold_slack]
+set slow [llength [slow_drivers $slew_limit_ps]]
+puts [format "Routed repair, round %d: setup %.1f ps, hold %.1f ps, %d nets past %.0f ps of slew" \
+  $round $setup_slack $hold_slack $slow $slew_limit_ps]
 set status [open $::env(RESULTS_DIR)/5_4_repair.status w]
-puts $status [expr {$setup_slack >= 0 && $hold_slack >= 0 ? "met" : "open"}]
+puts $status [expr {$setup_slack >= 0 && $hold_slack >= 0 && $slow == 0 ? "met" : "open"}]
 close $status

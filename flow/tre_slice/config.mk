@@ -68,6 +68,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
+# The registers behind these ports, the chains' first and last flops among them, are held within the
+# port skew of their mean clock arrival (flow/scripts/port_register_retap.tcl), after the tree and
+# again on the routed database.
+export TRE_PORT_REGISTERS = ^(dsp_|egr_|rls_|age_time|rst_n|scan_in|scan_out)
 export POST_CTS_TCL = $(TRE_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 # Routing took 5 ps of setup and left 36 pins over the slew limit, on nets that repair at global

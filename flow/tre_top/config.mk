@@ -62,6 +62,9 @@ export POST_DETAIL_PLACE_TCL = $(TRE_SCRIPTS)/check_placement.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(TRE_SCRIPTS)/top_pre_cts.tcl
+# The registers behind these ports are held within the port skew of their mean clock arrival
+# (flow/scripts/port_register_retap.tcl).
+export TRE_PORT_REGISTERS = ^(in_|out_|rel_)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TRE_SCRIPTS)/top_post_cts.tcl
 # Extraction after routing found hold up to 38 ps short at FF where repair at global route had
