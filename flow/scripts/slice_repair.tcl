@@ -63,6 +63,17 @@ proc stronger_driver {inst} {
   return 1
 }
 
+# Puts a buffer of four times the smallest drive beside a cell, driving all of its output's loads.
+proc driver_buffer {inst} {
+  set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
+  set net [get_nets -of_objects $output]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  lassign [[$inst findITerm [get_property $output lib_pin_name]] getAvgXY] found x y
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_full_name $net] -load_pins $loads \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+}
+
 set ::clock_tree_built 1
 source $::env(TRE_SDC)
 set_propagated_clock [all_clocks]
@@ -78,33 +89,6 @@ read_spef $::env(RESULTS_DIR)/5_4_repair_in.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-
-# PORT REGISTERS
-# Placement estimates read the clock's leaf nets, routed mostly on M2 and M3, at M5's resistance.
-# Two port registers, among them the first flop of a chain, ended 62.6 ps after the port
-# registers' mean at SS against 53.3 ps (run slice48i), where the estimates had them within 10 ps.
-# On the extracted parasitics, a port register near the limit moves to a nearby leaf nearer the
-# mean.
-set port_register_routed 1
-source $::env(TRE_SCRIPTS)/port_register_retap.tcl
-
-# SLEW ON THE ROUTED NETS
-# Repair judges slew on placement estimates. A net of 12 loads across 40 um, routed on M2 and M3,
-# reached 369.8 ps at SS against the kit's 320 ps (run slice48i), where its estimate stayed under
-# the repair's margin. A net whose extracted slew passes the limit less 10% gets the smallest
-# size of its driver's function and threshold that drives at least twice as strongly, or else the
-# strongest one.
-set slew_limit_ps 320.0
-set slew_target_ps [expr {0.9 * $slew_limit_ps}]
-set resized 0
-foreach driver [slow_drivers $slew_target_ps] {
-  if {[stronger_driver $driver]} {
-    incr resized
-  } else {
-    utl::warn FLW 968 "no stronger size for [$driver getName] ([[$driver getMaster] getName])"
-  }
-}
-puts "Drivers of slow routed nets resized: $resized"
 
 # REPAIR
 # Repair judges a changed net on its new global route. The detailed routes of 2,238 changed nets
@@ -123,6 +107,37 @@ set state [cell_state $block]
 # The global router must hold the design before repair edits it. A pin swap on a routed database
 # otherwise ends in a segmentation fault in the router's dirty-net callback.
 global_route -start_incremental
+
+# PORT REGISTERS
+# Placement estimates read the clock's leaf nets, routed mostly on M2 and M3, at M5's resistance.
+# Two port registers, among them the first flop of a chain, ended 62.6 ps after the port
+# registers' mean at SS against 53.3 ps (run slice48i), where the estimates had them within 10 ps.
+# On the extracted parasitics, a port register near the limit moves to a nearby leaf nearer the
+# mean.
+set port_register_routed 1
+source $::env(TRE_SCRIPTS)/port_register_retap.tcl
+
+# SLEW ON THE ROUTED NETS
+# Repair judges slew on placement estimates. A net of 12 loads across 40 um, routed on M2 and M3,
+# reached 369.8 ps at SS against the kit's 320 ps (run slice48i), where its estimate stayed under
+# the repair's margin. A net whose extracted slew passes the limit less 10% gets the smallest
+# size of its driver's function and threshold that drives at least twice as strongly, or else the
+# strongest one. A driver that has no stronger size gets a buffer beside it.
+set slew_limit_ps 320.0
+set slew_target_ps [expr {0.9 * $slew_limit_ps}]
+set resized 0
+set buffered 0
+foreach driver [slow_drivers $slew_target_ps] {
+  if {[stronger_driver $driver]} {
+    incr resized
+  } else {
+    driver_buffer $driver
+    incr buffered
+  }
+}
+puts "Drivers of slow routed nets: $resized resized, $buffered buffered"
+
+# HOLD AND SETUP
 repair_timing -hold -hold_margin $hold_margin
 
 # The resizer rebuilds an unchanged net's global route from the guides in the database, which the
