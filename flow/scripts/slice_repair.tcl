@@ -64,14 +64,15 @@ proc stronger_driver {inst} {
 }
 
 # Puts a buffer of four times the smallest drive beside a cell, driving all of its output's loads.
-proc driver_buffer {inst} {
+proc driver_buffer {inst name} {
   set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
   set net [get_nets -of_objects $output]
   set loads [get_pins -of_objects $net -filter "direction == input"]
   lassign [[$inst findITerm [get_property $output lib_pin_name]] getAvgXY] found x y
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_full_name $net] -load_pins $loads \
-    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name $name -net_name ${name}_out
 }
 
 set ::clock_tree_built 1
@@ -131,7 +132,7 @@ foreach driver [slow_drivers $slew_target_ps] {
   if {[stronger_driver $driver]} {
     incr resized
   } else {
-    driver_buffer $driver
+    driver_buffer $driver repair_${round}_slew_$buffered
     incr buffered
   }
 }
