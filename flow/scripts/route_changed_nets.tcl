@@ -45,24 +45,36 @@ proc changed_nets { block state } {
 
 # PLACEMENT
 # Cells that kept their master and place are locked, so that legalization moves only new and
-# resized ones and leaves the other nets' wires on their pins.
+# resized ones and leaves the other nets' wires on their pins. The moved cells keep a site free on
+# each side: abutted to an unchanged flop, they left its scan input without an access point, and
+# the incremental router stopped on DRT-1231 (run slice48j, first repair round).
 proc place_changed_cells { block state } {
   set locked {}
+  set padded {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $state $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
-    lassign [dict get $state $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {[dict exists $state $name]} {
+      lassign [dict get $state $name] master location
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        continue
+      }
     }
+    dpl::set_padding_inst $inst 1 1
+    lappend padded $inst
   }
   detailed_placement
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  puts "Cells placed again: [llength $padded], [llength $locked] locked"
   check_placement -verbose
 }
 
