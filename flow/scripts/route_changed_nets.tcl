@@ -1,28 +1,49 @@
 # CELL STATE
 # Master, location, orientation and pin nets of every cell, taken before a netlist or placement
 # change on the routed database.
+proc inst_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $nets
+}
+
 proc cell_state { block } {
   set state {}
   foreach inst [$block getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
-    }
     dict set state [$inst getName] \
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [inst_nets $inst]]
   }
   return $state
 }
 
+# THRESHOLD SWAPS
+# The kit draws a cell alike in each threshold flavour, so a cell that only changed its threshold
+# keeps its place and its nets keep their wires.
+proc threshold_swap { before now } {
+  lassign $before old_master old_location old_orient old_nets
+  lassign $now new_master new_location new_orient new_nets
+  if {$old_location ne $new_location || $old_orient ne $new_orient || $old_nets ne $new_nets} {
+    return 0
+  }
+  set pattern {^(.*)_ASAP7_75t_(L|R|SL)$}
+  if {![regexp $pattern $old_master -> old_base] || ![regexp $pattern $new_master -> new_base]} {
+    return 0
+  }
+  return [expr {$old_base eq $new_base}]
+}
+
 # CHANGED NETS
-# A net has changed when one of its cells is new or has a new master, place or pin connection.
-# Nets that lost their wires elsewhere are taken as well.
+# A net has changed when one of its cells is new or has a new master, place or pin connection,
+# other than a threshold swap. Nets that lost their wires elsewhere are taken as well.
 proc changed_nets { block state } {
   set changed {}
   set current [cell_state $block]
   dict for {name now} $current {
-    if {[dict exists $state $name] && [dict get $state $name] eq $now} {
+    if {[dict exists $state $name] && ([dict get $state $name] eq $now ||
+                                       [threshold_swap [dict get $state $name] $now])} {
       continue
     }
     foreach iterm [[$block findInst $name] getITerms] {
@@ -45,12 +66,10 @@ proc changed_nets { block state } {
 
 # PLACEMENT
 # Cells that kept their master and place are locked, so that legalization moves only new and
-# resized ones and leaves the other nets' wires on their pins. The moved cells keep a site free on
-# each side: abutted to an unchanged flop, they left its scan input without an access point, and
-# the incremental router stopped on DRT-1231 (run slice48j, first repair round).
+# resized ones and leaves the other nets' wires on their pins. A threshold swap stays in place.
 proc place_changed_cells { block state } {
   set locked {}
-  set padded {}
+  set placed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} {
@@ -58,23 +77,21 @@ proc place_changed_cells { block state } {
     }
     if {[dict exists $state $name]} {
       lassign [dict get $state $name] master location
-      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [inst_nets $inst]]
+      if {($master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]) ||
+          [threshold_swap [dict get $state $name] $now]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
         continue
       }
     }
-    dpl::set_padding_inst $inst 1 1
-    lappend padded $inst
+    incr placed
   }
   detailed_placement
-  foreach inst $padded {
-    dpl::set_padding_inst $inst 0 0
-  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  puts "Cells placed again: [llength $padded], [llength $locked] locked"
+  puts "Cells placed again: $placed, [llength $locked] locked"
   check_placement -verbose
 }
 
@@ -122,10 +139,14 @@ proc route_changed_nets { nets drc_report } {
 
   # GLOBAL ROUTE
   # Only the changed nets get new guides. The other nets' wires are obstructions to the global
-  # router, and their own guides stay in the database for the detailed router.
+  # router, and their own guides stay in the database for the detailed router. Pin access is
+  # computed again first, for the cells as they now stand: without it, the detailed router's
+  # first pass left 423 violations where it left 2 with it, and a later pass stopped on DRT-1231
+  # at an unchanged flop's scan input (run slice48j, first repair round).
   foreach net $nets {
     grt::add_net_to_route $net
   }
+  pin_access
   global_route -allow_congestion
 
   # DETAILED ROUTE
