@@ -87,6 +87,11 @@ set block [ord::get_db_block]
 # that repair changes are estimated from their new global routes until they are routed, which
 # the margins allow for.
 read_spef $::env(RESULTS_DIR)/5_4_repair_in.spef
+# The port budgets count from the port registers' mean clock arrival, which is taken again on the
+# extracted parasitics, as sign-off takes it. Taken before them, the repair met hold at the
+# dsp_data inputs where sign-off missed it by 20.0 ps at SS on 23 endpoints (run slice48j).
+source $::env(TRE_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -168,6 +173,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_repair.spef
 read_spef $::env(RESULTS_DIR)/5_4_repair.spef
+source $::env(TRE_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
