@@ -571,6 +571,20 @@ Clocking
   bank by about 60 ps. The lead lengthens the paths that start at a bank's
   read data, and register-driven bank inputs meet the banks' 50 ps hold with
   few buffers (see the timing budgets).
+* Slice leaves. Register leaves hold at most 16 flops within 20 um, which
+  keeps the registers' clock slew under 60 ps at TT. The tree builder holds
+  the main tree's leaves to that, but builds each clock gate's subtree as an
+  H-tree whose leaf buffers stand at branch points, up to 45 um from their
+  registers (102.2 ps of slew at TT in run slice48i). After the tree, a leaf
+  buffer farther than 20 um from one of its registers moves to the centre of
+  its registers, and where they spread wider, half of them move to a twin
+  buffer on the same input net, so the tree keeps its levels
+  (flow/scripts/clock_leaf_place.tcl).
+* Port registers. The registers behind the ports, the chains' first and last
+  flops among them, are held within the 53.3 ps port skew of their mean: after
+  the tree and the stitch on estimates, and again on the routed database on
+  extracted parasitics, a register off the mean moves to a nearby leaf of the
+  same source (flow/scripts/port_register_retap.tcl).
 * Bank clocks. Each bank's ``rclk`` and ``wclk`` pass through
   ``tre_clock_gate``, enabled by its read and write enables. ``wmask`` is
   tied high.
@@ -586,7 +600,9 @@ Clocking
 * The flow's SDC leaves ``scan_en`` free, so that shift-mode hold is repaired
   on gated registers. Sign-off's modes hold it by case analysis.
 * Scan. Flops are swapped to SDFH by our own odb script after floorplan and
-  stitched by location after global placement. A slice has four chains, and
+  stitched by location after global placement. In the slice the chains are
+  stitched again after the tree, with the flops of each clock leaf
+  consecutive. A slice has four chains, and
   the top chains them in series through the eight slices (chains 0 to 3) with
   its own flops on chain 4. The reset synchronizers are the only registers
   outside the chains.

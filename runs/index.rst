@@ -51,6 +51,15 @@ top_4           44ac8d5   global route      +6.5     0         +20.0     0      
 eco1_rehearsal  4866e81   ECO placement     +117.5   --        +33.0     --        --     46 cells     eco_1_2
 eco2_rehearsal  4866e81   ECO placement     +9.8     --        +42.9     --        --     94 cells     eco_1_2
 slice48i_eco1   71a6926   sign-off          -76.8    --        +3.8      --        0      46 cells     eco_1_2
+slice48j        015700a   clock tree        +15.5    0         +10.0     --        --     --           slice_route_48j
+slice48j        015700a   global route      -101.4   --        -52.9     0         --     --           slice_route_48j
+slice48j        015700a   detailed route    --       --        --        0         0      --           slice_route_48j
+slice48j        3609a19   routed repair     +7.5     0         +5.2      --        0      --           slice_route_48j
+slice48j        3609a19   sign-off          +7.5     0         -13.4     --        0      --           slice_route_48j
+slice48j        557b3fe   routed repair     +10.5    0         +5.2      --        0      --           slice_route_48j
+slice48j        557b3fe   sign-off          +10.5    0         +6.5      --        0      5,945.0      slice_route_48j
+top_5           3609a19   global route      -6.8     -8.9      +19.6     0         --     --           top_route_5
+slice48j_eco1   557b3fe   ECO stage         -99.9    --        +5.2      --        0      46 cells     eco_1_2
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========
 
 \* Metal and via rules of the top's grid; the trial slice GDS, streamed from an unplaced floorplan,
