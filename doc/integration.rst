@@ -330,13 +330,14 @@ so new slice views make the top's flow run again from synthesis.
 Open items
 ==========
 
-The engine is not signed off. No level has yet passed one sign-off run, and
-the README gives each level's standing with its figures. The open items are
-these:
+The engine is not signed off. The slice passes every physical and timing
+check of its sign-off and is held open only by the function item below; the
+top has not been signed off on the current slice. The README gives each
+level's standing with its figures. The open items are these:
 
-* Slice timing. A few dispatch input paths miss hold at SS by up to 14 ps, the
-  clock slew at TT exceeds 60 ps on a few register pins, and the register
-  insertion is well above the planned 250 ps, which the top balances against.
+* Slice insertion. The slice's register insertion at SS is about 410 ps mean,
+  well above the planned 250 ps; the top balances against it, and its
+  ``max_clock_tree_path`` (449 ps at SS) is the figure to use.
 * Engine timing. The top's last signed-off layout misses setup on one scan
   path into the ``clk_ref`` divider and at slice 7's scan outputs, misses hold
   at FF on a few hundred endpoints, misses the skew limit on its port

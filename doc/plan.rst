@@ -1062,6 +1062,10 @@ slice, after clock tree and hold    48    37,125     626 hold buffers, chains
                                                      stitched by clock leaf
 slice, routed and repaired          48    37,605     run slice48i (46,668 in
                                                      slice48g)
+slice, after clock tree and hold    48    37,267     run slice48j, leaves at
+                                                     their registers
+slice, routed and repaired          48    37,867     run slice48j, 1,300 hold
+                                                     buffers
 top without slices, credits 5             23,204     run top_4
 =================================== ===== ========== ============================
 
@@ -1069,8 +1073,8 @@ The slice came out about 50% above the planned 24,000 cells at 64 flows and
 41% above at 48, and the top (by the flow's synthesis) nearly twice its 16,000. The requirements allow ``FLOWS`` from 48 to 64, and
 48 comes nearest the plan, so ``FLOWS`` was set to 48. The placed count, with
 hold and clock buffers, is the one reported against 208,000. With the slice as routed in
-slice48i and the top after synthesis, the engine stands at about 8 x 37,605 + 23,204 =
-324,000 cells, which stays open. Counts leave out tap cells and fillers.
+slice48j and the top after synthesis, the engine stands at about 8 x 37,867 + 23,204 =
+326,000 cells, which stays open. Counts leave out tap cells and fillers.
 
 Top cells by unit
 -----------------

@@ -101,7 +101,26 @@ build is expected to need no fourth, which has not been run.
 Sign-off of the database after round 4 (``--record``): setup +10.5 ps at SS, hold +6.5 ps, every
 slack item of both modes and three corners, clock slew, port skew and slew pass. The first run on
 it ended FAIL only because the pending list still held the three rows of ``slice48i``; they are
-removed, and the recorded run below is the one the README cites.
+removed, and the recorded run of the table below is the one the README cites (``signoff run
+signoff/tre_slice.toml --record -j 6``, 13 minutes, verdict SIGNOFF OPEN):
+
+===================== ================================= ==================================
+item                  slice48i                          slice48j
+===================== ================================= ==================================
+setup at SS           +7.7 ps                           +10.5 ps, TNS 0
+hold at SS / FF       +7.7 / +3.8 ps                    +10.0 / +6.5 ps, both modes
+shift setup           +5,618.3 ps                       +5,640.5 ps (output), +5,704.5 ps
+clock slew at TT      102.2 ps on 70 pins               41.9 ps, none over 60
+port skew at SS       62.6 ps on 2 of 202               30.6 ps, none over 53.3
+worst slew at SS      369.8 ps, 8 pins over             278.8 ps, none over 320
+IR drop VDD / VSS     0.27% / 0.28%                     0.27% / 0.28% (1.92 / 1.95 mV)
+power at TT           33.9 mW                           33.9 mW
+DRC, LVS, routing     pass                              pass
+equivalence, RTL      pass                              pass
+open                  --                                bench, coverage, mutants and gate
+                                                        simulation, on the wide run's
+                                                        saturated tie pair only
+===================== ================================= ==================================
 
 Cells
 -----
