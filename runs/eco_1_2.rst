@@ -164,3 +164,44 @@ against the patched RTL, DRC, LVS, routing, power (33.9 mW) and IR (0.28%). It f
 * the base's clock slew, port skew and slew items, which the revision inherits.
 
 ECO 2 has not run on slice48i.
+
+ECO 1 and ECO 2 on slice48j
+---------------------------
+
+Both stages ran on the final database of ``slice48j`` (after its fourth repair round, commit
+557b3fe). ECO 1 now takes the level-3 pop compare's late equality term (the sequence-equal AND of
+the base) at its last OR instead of its first, and every flip is an XNOR2x2 instead of an XNOR2x1
+(commit 015700a).
+
+============ ======= ======= =============== =================== ===========================
+stage        added   moved   changed nets    setup at SS         hold
+============ ======= ======= =============== =================== ===========================
+ECO 1        46      0       154, 0 viol.,   -99.9 ps, 199       +35.0 ps on the new cells;
+                             36 others       endpoints           +6.6 ps at FF in sign-off
+                             rerouted
+ECO 2 on     48      0       109, 0 viol.,   -176.2 ps (stage's  +19.5 ps on the new cells
+ECO 1                        27 others       extraction)
+                             rerouted
+============ ======= ======= =============== =================== ===========================
+
+The sign-off run of ``signoff/tre_slice_eco1.toml`` (-j 4, not recorded) ended SIGNOFF OPEN with
+24 checks passing: frozen (8 of 8, no change outside the ECO), the 300-cell goal (46), equivalence
+and the RTL comparison against the patched RTL, DRC, LVS, routing, IR (0.27% and 0.28%), clock
+slew (41.9 ps), port skew (30.6 ps) and slew. It is held open by setup and by the wide run's
+pair. The worst path::
+
+    u_heap_engine.g_level[3].u_level.read_address[7] (launch 430.0 ps)
+      ... _57480_ AND5 (1,002.6) -> _57572_ AO221 -> _57736_ OA31 -> _57737_ AND2 (1,097.6)
+      -> eco1_l3_pop_flip XNOR2x2, 17 loads, 16.7 fF (1,174.3, slew 80.9 ps)
+      -> _57747_ NAND2 (1,235.2) -> place5759 BUFx3, 34 loads (1,312.7) -> ... write_data[45]
+    required 1,360.9 ps, arrival 1,461.5 ps, slack -100.6 ps (stage extraction)
+
+On ``slice48i`` the worst path ran through the equality term into the flip; with the term moved,
+it runs through the base compare itself, whose result reaches the flip at 1,097.6 ps. The flip
+costs its own 77 ps and a slower edge into the next two stages. ``scripts/sift_margin.tcl`` keeps
+128.0 ps on the compare's path to the read address, but not on this path to level 2's write data,
+which is listed as a weakness of that check (pending row ``own_sift_margin_scope``). The next step
+is to fold the inversion into the compare's last gate, ahead of its fanout.
+
+ECO 2 ran on the ECO 1 database of ``slice48j`` with the same driver names; its worst setup after
+routing is -176.2 ps at SS in the stage's own extraction. Its sign-off is reported in the README.

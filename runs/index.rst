@@ -60,6 +60,8 @@ slice48j        557b3fe   routed repair     +10.5    0         +5.2      --     
 slice48j        557b3fe   sign-off          +10.5    0         +6.5      --        0      5,945.0      slice_route_48j
 top_5           3609a19   global route      -6.8     -8.9      +19.6     0         --     --           top_route_5
 slice48j_eco1   557b3fe   ECO stage         -99.9    --        +5.2      --        0      46 cells     eco_1_2
+slice48j_eco1   557b3fe   sign-off          -99.9    --        +6.6      --        0      46 cells     eco_1_2
+slice48j_eco2   557b3fe   ECO stage         -176.2   --        +19.5     --        0      94 cells     eco_1_2
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========
 
 \* Metal and via rules of the top's grid; the trial slice GDS, streamed from an unplaced floorplan,

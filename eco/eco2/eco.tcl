@@ -42,19 +42,19 @@ eco_cell {eco2_load} OR2x2_ASAP7_75t_L {A {net eco2_write_out} B {pin {reset_n$_
 eco_cell {eco2_data0} AND2x2_ASAP7_75t_L {A {pin {_36396_} Y} B {pin {_53522_} Y} Y {net eco2_data0_out}}
 eco_cell {eco2_keep0} NOR2x1_ASAP7_75t_L {A {net eco2_load_out} B {net eco2_watermark_qn0} Y {net eco2_keep0_out}}
 eco_cell {eco2_next0} AO21x1_ASAP7_75t_L {A1 {net eco2_load_out} A2 {net eco2_data0_out} B {net eco2_keep0_out} Y {net eco2_next0_out}}
-eco_cell {u_config.watermark[0]$_SDFFE_PN0P_} SDFHx1_ASAP7_75t_L {CLK {pin {clkbuf_leaf_33_clk_core_regs} Y} D {net eco2_next0_out} SE {pin {place7485} Y} SI {pin {u_config.timeout[2]$_SDFFE_PN0P_} QN} QN {net eco2_watermark_qn0}}
+eco_cell {u_config.watermark\[0\]$_SDFFE_PN0P_} SDFHx1_ASAP7_75t_L {CLK {pin {clkbuf_leaf_33_clk_core_regs} Y} D {net eco2_next0_out} SE {pin {place7485} Y} SI {pin {u_config.timeout[2]$_SDFFE_PN0P_} QN} QN {net eco2_watermark_qn0}}
 eco_cell {eco2_data1} AND2x2_ASAP7_75t_L {A {pin {_36392_} Y} B {pin {_53522_} Y} Y {net eco2_data1_out}}
 eco_cell {eco2_keep1} NOR2x1_ASAP7_75t_L {A {net eco2_load_out} B {net eco2_watermark_qn1} Y {net eco2_keep1_out}}
 eco_cell {eco2_next1} AO21x1_ASAP7_75t_L {A1 {net eco2_load_out} A2 {net eco2_data1_out} B {net eco2_keep1_out} Y {net eco2_next1_out}}
-eco_cell {u_config.watermark[1]$_SDFFE_PN0P_} SDFHx1_ASAP7_75t_L {CLK {pin {clkbuf_leaf_33_clk_core_regs} Y} D {net eco2_next1_out} SE {pin {place7485} Y} SI {net eco2_watermark_qn0} QN {net eco2_watermark_qn1}}
+eco_cell {u_config.watermark\[1\]$_SDFFE_PN0P_} SDFHx1_ASAP7_75t_L {CLK {pin {clkbuf_leaf_33_clk_core_regs} Y} D {net eco2_next1_out} SE {pin {place7485} Y} SI {net eco2_watermark_qn0} QN {net eco2_watermark_qn1}}
 eco_cell {eco2_data2} AND2x2_ASAP7_75t_L {A {pin {_36376_} Y} B {pin {_53522_} Y} Y {net eco2_data2_out}}
 eco_cell {eco2_keep2} NOR2x1_ASAP7_75t_L {A {net eco2_load_out} B {net eco2_watermark_qn2} Y {net eco2_keep2_out}}
 eco_cell {eco2_next2} AO21x1_ASAP7_75t_L {A1 {net eco2_load_out} A2 {net eco2_data2_out} B {net eco2_keep2_out} Y {net eco2_next2_out}}
-eco_cell {u_config.watermark[2]$_SDFFE_PN0P_} SDFHx1_ASAP7_75t_L {CLK {pin {clkbuf_leaf_33_clk_core_regs} Y} D {net eco2_next2_out} SE {pin {place7485} Y} SI {net eco2_watermark_qn1} QN {net eco2_watermark_qn2}}
+eco_cell {u_config.watermark\[2\]$_SDFFE_PN0P_} SDFHx1_ASAP7_75t_L {CLK {pin {clkbuf_leaf_33_clk_core_regs} Y} D {net eco2_next2_out} SE {pin {place7485} Y} SI {net eco2_watermark_qn1} QN {net eco2_watermark_qn2}}
 eco_cell {eco2_data3} AND2x2_ASAP7_75t_L {A {pin {_36367_} Y} B {pin {_53522_} Y} Y {net eco2_data3_out}}
 eco_cell {eco2_keep3} NOR2x1_ASAP7_75t_L {A {net eco2_load_out} B {net eco2_watermark_qn3} Y {net eco2_keep3_out}}
 eco_cell {eco2_next3} AO21x1_ASAP7_75t_L {A1 {net eco2_load_out} A2 {net eco2_data3_out} B {net eco2_keep3_out} Y {net eco2_next3_out}}
-eco_cell {u_config.watermark[3]$_SDFFE_PN0P_} SDFHx1_ASAP7_75t_L {CLK {pin {clkbuf_leaf_33_clk_core_regs} Y} D {net eco2_next3_out} SE {pin {place7485} Y} SI {net eco2_watermark_qn2} QN {net eco2_watermark_qn3}}
+eco_cell {u_config.watermark\[3\]$_SDFFE_PN0P_} SDFHx1_ASAP7_75t_L {CLK {pin {clkbuf_leaf_33_clk_core_regs} Y} D {net eco2_next3_out} SE {pin {place7485} Y} SI {net eco2_watermark_qn2} QN {net eco2_watermark_qn3}}
 eco_cell {eco2_read_select} AND5x1_ASAP7_75t_L {A {pin {_49871_} Y} B {pin {u_context_pipeline.p2_egress_word[25]$_DFFE_PP_} QN} C {pin {_49257_} Y} D {pin {u_context_pipeline.p2_egress_word[23]$_DFFE_PP_} QN} E {pin {_49867_} Y} Y {net eco2_read_select_out}}
 eco_cell {eco2_value0} INVx1_ASAP7_75t_L {A {net eco2_watermark_qn0} Y {net eco2_value0_out}}
 eco_cell {eco2_egress0} AO21x1_ASAP7_75t_L {A1 {net eco2_read_select_out} A2 {net eco2_value0_out} B {net eco2_egress0_base} Y {spliced {_50131_} Y}}
