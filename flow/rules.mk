@@ -56,9 +56,10 @@ slice-route: slice-cts
 # 5_route.odb and 5_route.sdc that the finishing steps read, so it can run again on the same
 # routing. Those steps are called by their do- targets, because the flow's finish target starts
 # again from synthesis and would copy the unrepaired routing over the repaired one.
-# Up to three rounds run, each in a session of its own, until setup and hold are met after routing.
+# Up to four rounds run, each in a session of its own, until setup, hold and slew are met after
+# routing. Run slice48j met setup in its third round and its input hold in a fourth.
 slice-repair: slice-route
-	set -e; for round in 1 2 3; do \
+	set -e; for round in 1 2 3 4; do \
 	  $(call flow_make,tre_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_routed.tcl \
 	    RUN_LOG_NAME_STEM=5_4_extract_$$round TRE_REPAIR_ROUND=$$round; \
 	  $(call flow_make,tre_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_repair.tcl \

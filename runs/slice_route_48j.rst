@@ -94,9 +94,9 @@ them again after the parasitics.
 
 A fourth round ran on the database of the third with that change (commit 557b3fe): 88 hold
 buffers at the dsp_data inputs, 276 nets routed with 0 violations, setup +10.5 ps and hold
-+5.2 ps in the flow's extraction, no net past 320 ps. The slice's ``make slice-repair`` runs
-three rounds; with the constraints read after the parasitics from the first round on, a clean
-build is expected to need no fourth, which has not been run.
++5.2 ps in the flow's extraction, no net past 320 ps. The slice's ``make slice-repair`` now runs up
+to four rounds. A clean build, with the constraints read after the parasitics from the first round
+on, has not been run.
 
 Sign-off of the database after round 4 (``--record``): setup +10.5 ps at SS, hold +6.5 ps, every
 slack item of both modes and three corners, clock slew, port skew and slew pass. The first run on
