@@ -47,9 +47,9 @@ runs/slice_route_48j.rst, runs/top_route_5.rst, runs/top_grid_4.rst, runs/eco_1_
 | throughput, latency | one descriptor per cycle, in-order within 16 cycles | 1.000 descriptors and 1.000 slice in-order words per cycle, 0.508 heap operations per cycle, latency 15 cycles | bench, 19024e4 |
 | cells and macros | about 208,000 and 80 | 8 x 37,867 + 23,204 = 326,140 cells (routed slice, synthesized top) and 80 macros | `slice48j`, `top_5` |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | not judged while the wide run fails; 27/30 and 17/20 at the slice, 29/30 and 19/20 at the top without that case | `tests_mutants_*_after` trial |
-| ECO 1 | at most 300 cells added or moved; equivalent; signed off | 46 added, 0 moved, changed nets routed with 0 violations; setup -99.9 ps at SS in the stage's extraction | `slice48j_eco1`, 557b3fe |
+| ECO 1 | at most 300 cells added or moved; equivalent; signed off | 46 added, 0 moved, changed nets routed with 0 violations; sign-off OPEN: frozen, goal, equivalence, DRC, LVS, IR and clocks pass, setup -99.9 ps at SS | `slice48j_eco1`, 557b3fe |
 | ECO 2 | as ECO 1 | 48 added on ECO 1, routed with 0 violations; setup -173.4 ps at SS (on the slice after its third round) | `slice48j_eco2`, 3609a19 |
-| CI | about 20 minutes | 744 s on a clean clone | fab8d66 |
+| CI | about 20 minutes | 588 s on a clean clone | 9268cab |
 
 ## Status
 
@@ -64,7 +64,7 @@ Closed:
   and the routed repair judges slew and port budgets on extracted parasitics.
 - The top's grid: no M6 width or V7 enclosure marker left on the floorplan grid, IR estimated at
   2.14% and 2.11%.
-- CI on a clean clone in 12.4 minutes (744 s, commit fab8d66).
+- CI on a clean clone in 9.8 minutes (588 s, commit 9268cab).
 
 Open (each in signoff/pending with its figure):
 
@@ -72,8 +72,8 @@ Open (each in signoff/pending with its figure):
   the stamp counter; its fix is planned after release 1.0. While it fails, sign-off cannot judge
   coverage, mutants or gate simulation, so no level can reach SIGNOFF PASS.
 - Slice: register insertion of 408.6 ps against the plan's 250 ps; cell counts over the
-  estimates. A clean `make slice-final` runs three repair rounds, and `slice48j` needed a fourth
-  after the port budget fix, so the clean build is not yet shown to meet timing in three.
+  estimates. `slice48j` was built across the flow's fixes (its fourth repair round ran after the
+  port budget fix), and a clean `make slice-final`, which now allows four rounds, has not been run.
 - Top: detailed route, sign-off and flat timing on the views of `slice48j`; -6.8 ps of setup on
   slice 0's scan input at global route; port register skew, IR and DRC are judged only on the
   tree's estimates and the floorplan.
@@ -92,7 +92,7 @@ It runs `signoff run --only lock,design,bench`, coverage and the mutation check 
 the four-state reset check, the slice flow through global placement with its stage gates, the
 floorplan and scan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed
 slice and on the top's netlist, and the two ECO copies' bench, all in one parallel make. On a
-clean clone at commit fab8d66 it took 744 s (12.4 minutes) on 15 cores, beside a slice repair run.
+clean clone at commit 9268cab it took 588 s (9.8 minutes) on 15 cores, beside two sign-off runs.
 
 Other targets: `make model` (Murphi models, outside CI), `make cases` (bench inputs from the
 reference model), `make port-trace` (port comparison of the survivor edits), `make slice-final`
