@@ -203,5 +203,15 @@ costs its own 77 ps and a slower edge into the next two stages. ``scripts/sift_m
 which is listed as a weakness of that check (pending row ``own_sift_margin_scope``). The next step
 is to fold the inversion into the compare's last gate, ahead of its fanout.
 
-ECO 2 ran on the ECO 1 database of ``slice48j`` with the same driver names; its worst setup after
-routing is -176.2 ps at SS in the stage's own extraction. Its sign-off is reported in the README.
+ECO 2 ran on the ECO 1 database of ``slice48j`` with the same driver names. Its first sign-off run
+failed on parasitics, power and IR: the four watermark flops had been created with plain brackets
+in their names, where the database holds every register's name with escaped brackets, so the
+extraction's pins did not match them (11 nets). Named like the base registers (commit e8f1996), the
+stage ran again with the same result after routing (48 cells, 109 nets, 0 violations, setup
+-176.2 ps), and the sign-off run of ``signoff/tre_slice_eco2.toml`` (-j 8, not recorded) ended
+SIGNOFF OPEN with 24 checks passing: frozen (no change outside the two ECOs), the goal (94 cells
+for both against 300), equivalence and the RTL comparison against the ECO 2 RTL, parasitics, DRC,
+LVS, routing, power (33.9 mW), IR (0.27% and 0.28%), clocks and electrical. Hold is +2.7 ps at FF
+and +12.4 ps at SS. It is held open by setup, -176.2 ps at SS on 326 of 17,193 endpoints, worst
+``u_context_pipeline.p1_forward_two`` to ``u_input_fifo.level[2]``, by its record row and by the
+wide run's pair.

@@ -62,6 +62,7 @@ top_5           3609a19   global route      -6.8     -8.9      +19.6     0      
 slice48j_eco1   557b3fe   ECO stage         -99.9    --        +5.2      --        0      46 cells     eco_1_2
 slice48j_eco1   557b3fe   sign-off          -99.9    --        +6.6      --        0      46 cells     eco_1_2
 slice48j_eco2   557b3fe   ECO stage         -176.2   --        +19.5     --        0      94 cells     eco_1_2
+slice48j_eco2   e8f1996   sign-off          -176.2   --        +2.7      --        0      94 cells     eco_1_2
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========
 
 \* Metal and via rules of the top's grid; the trial slice GDS, streamed from an unplaced floorplan,

@@ -48,7 +48,7 @@ runs/slice_route_48j.rst, runs/top_route_5.rst, runs/top_grid_4.rst, runs/eco_1_
 | cells and macros | about 208,000 and 80 | 8 x 37,867 + 23,204 = 326,140 cells (routed slice, synthesized top) and 80 macros | `slice48j`, `top_5` |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | not judged while the wide run fails; 27/30 and 17/20 at the slice, 29/30 and 19/20 at the top without that case | `tests_mutants_*_after` trial |
 | ECO 1 | at most 300 cells added or moved; equivalent; signed off | 46 added, 0 moved, changed nets routed with 0 violations; sign-off OPEN: frozen, goal, equivalence, DRC, LVS, IR and clocks pass, setup -99.9 ps at SS | `slice48j_eco1`, 557b3fe |
-| ECO 2 | as ECO 1 | 48 added on ECO 1, routed with 0 violations; setup -173.4 ps at SS (on the slice after its third round) | `slice48j_eco2`, 3609a19 |
+| ECO 2 | as ECO 1 | 48 added on ECO 1 (94 for both), 0 moved, routed with 0 violations; sign-off OPEN: frozen, goal, equivalence, parasitics, DRC, LVS, power and IR pass, setup -176.2 ps at SS | `slice48j_eco2`, e8f1996 |
 | CI | about 20 minutes | 588 s on a clean clone | 9268cab |
 
 ## Status
@@ -78,7 +78,8 @@ Open (each in signoff/pending with its figure):
   slice 0's scan input at global route; port register skew, IR and DRC are judged only on the
   tree's estimates and the floorplan.
 - ECOs: both stages run on `slice48j` and route their nets with 0 violations within the 300-cell
-  goal, but miss setup at SS: ECO 1's inversion sits in series with the level-3 pop compare, whose
+  goal, and both sign-off runs end OPEN with every physical check passing, but both miss setup at
+  SS (ECO 1 -99.9 ps, ECO 2 -176.2 ps): ECO 1's inversion sits in series with the level-3 pop compare, whose
   path to level 2's write data has less slack than the inversion's delay (the sift margin check
   covers the compare's path to the read address, not this one). Release 1.0 is not made.
 
