@@ -49,7 +49,7 @@ runs/slice_route_48j.rst, runs/top_route_5.rst, runs/top_grid_4.rst, runs/eco_1_
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | not judged while the wide run fails; 27/30 and 17/20 at the slice, 29/30 and 19/20 at the top without that case | `tests_mutants_*_after` trial |
 | ECO 1 | at most 300 cells added or moved; equivalent; signed off | 46 added, 0 moved, changed nets routed with 0 violations; sign-off OPEN: frozen, goal, equivalence, DRC, LVS, IR and clocks pass, setup -99.9 ps at SS | `slice48j_eco1`, 557b3fe |
 | ECO 2 | as ECO 1 | 48 added on ECO 1 (94 for both), 0 moved, routed with 0 violations; sign-off OPEN: frozen, goal, equivalence, parasitics, DRC, LVS, power and IR pass, setup -176.2 ps at SS | `slice48j_eco2`, e8f1996 |
-| CI | about 20 minutes | 588 s on a clean clone | 9268cab |
+| CI | about 20 minutes | 550 s on a clean clone | b058f39 |
 
 ## Status
 
@@ -64,7 +64,7 @@ Closed:
   and the routed repair judges slew and port budgets on extracted parasitics.
 - The top's grid: no M6 width or V7 enclosure marker left on the floorplan grid, IR estimated at
   2.14% and 2.11%.
-- CI on a clean clone in 9.8 minutes (588 s, commit 9268cab).
+- CI on a clean clone in 9.2 minutes (550 s, commit b058f39).
 
 Open (each in signoff/pending with its figure):
 
@@ -93,7 +93,7 @@ It runs `signoff run --only lock,design,bench`, coverage and the mutation check 
 the four-state reset check, the slice flow through global placement with its stage gates, the
 floorplan and scan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed
 slice and on the top's netlist, and the two ECO copies' bench, all in one parallel make. On a
-clean clone at commit 9268cab it took 588 s (9.8 minutes) on 15 cores, beside two sign-off runs.
+clean clone at commit b058f39 it took 550 s (9.2 minutes) on 15 cores.
 
 Other targets: `make model` (Murphi models, outside CI), `make cases` (bench inputs from the
 reference model), `make port-trace` (port comparison of the survivor edits), `make slice-final`
