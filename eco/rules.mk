@@ -64,8 +64,11 @@ slice-eco2-synth: eco2
 	$(call eco_flow_make,tre_slice_eco2) VERILOG_FILES='$(call eco_rtl,eco2)' synth
 	cp $(call eco_results,tre_slice_eco2)/1_2_yosys.v build/tre_slice_eco2/synth.v
 
-# The stage reads its start as 5_eco_start.odb and writes 5_route.odb, so that the flow's own
-# finishing steps (do- targets) give the final database, report and GDS.
+# The stage reads its start as 5_eco_start.odb and writes 5_route.odb, so that the routed repair's
+# rounds and the flow's own finishing steps (do- targets) give the final database, report and GDS.
+# The repair sizes cells and swaps thresholds on the changed paths, and adds hold buffers: each
+# flip of ECO 1 and the watermark's gating of ECO 2 lengthen paths that the base had closed with
+# little margin (setup -99.9 and -176.2 ps at SS after routing, without repair, on slice48j).
 define eco_stage
 	mkdir -p $(call eco_results,$(1))
 	cp $(2) $(call eco_results,$(1))/5_eco_start.odb
@@ -73,6 +76,9 @@ define eco_stage
 	$(call eco_flow_make,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/$(4)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
 		TRE_ECO_SCRIPTS=$(CURDIR)/eco
 	grep -H -E "\[WARNING STA-[0-9]+\] .*'[^']*' not found\." $(call eco_logs,$(1))/5_5_*.log; test $$? -eq 1
+	rm -f $(call eco_results,$(1))/5_4_repair.status
+	$(call repair_rounds,$(1),$(call eco_flow_make,$(1)),TRE_REPAIR_ECO=1)
+	grep -H -E "\[WARNING STA-[0-9]+\] .*'[^']*' not found\." $(call eco_logs,$(1))/5_4_*.log; test $$? -eq 1
 	$(call eco_flow_make,$(1)) do-finish do-gds
 	cp $(call eco_results,$(1))/6_final.odb build/$(1)/final.odb
 	cp $(call eco_results,$(1))/6_final.sdc build/$(1)/final.sdc

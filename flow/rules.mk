@@ -58,14 +58,21 @@ slice-route: slice-cts
 # again from synthesis and would copy the unrepaired routing over the repaired one.
 # Up to four rounds run, each in a session of its own, until setup, hold and slew are met after
 # routing. Run slice48j met setup in its third round and its input hold in a fourth.
-slice-repair: slice-route
+# $(1) is the work folder's level (flow/$(1)/config.mk, build/$(1)), $(2) the make call that runs
+# the flow there, and $(3) extra variables: an ECO's rounds (TRE_REPAIR_ECO=1) all start from the
+# stage's own routed database.
+define repair_rounds
 	set -e; for round in 1 2 3 4; do \
-	  $(call flow_make,tre_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_routed.tcl \
-	    RUN_LOG_NAME_STEM=5_4_extract_$$round TRE_REPAIR_ROUND=$$round; \
-	  $(call flow_make,tre_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_repair.tcl \
-	    RUN_LOG_NAME_STEM=5_4_repair_$$round TRE_REPAIR_ROUND=$$round; \
-	  grep -q '^met$$' $(call flow_results,tre_slice)/5_4_repair.status && break; \
+	  $(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_routed.tcl \
+	    RUN_LOG_NAME_STEM=5_4_extract_$$round TRE_REPAIR_ROUND=$$round $(3); \
+	  $(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_repair.tcl \
+	    RUN_LOG_NAME_STEM=5_4_repair_$$round TRE_REPAIR_ROUND=$$round $(3); \
+	  grep -q '^met$$' build/$(1)/results/asap7/tre_slice/base/5_4_repair.status && break; \
 	done
+endef
+
+slice-repair: slice-route
+	$(call repair_rounds,tre_slice,$(call flow_make,tre_slice),)
 	$(call flow_scan_logs,tre_slice,5_4_)
 	cp $(call flow_results,tre_slice)/5_route.odb build/tre_slice/repaired.odb
 

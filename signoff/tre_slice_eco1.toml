@@ -58,7 +58,8 @@ reason = "the output word's slice field is zero at the slice and filled in by th
 # macros, clock tree and placement stay as they are. The compare terms that it splices have no names
 # from the RTL (_58665_, _54685_, _54701_, _55347_, _55974_, _56424_, _57953_ and _57737_ drive them,
 # and _57747_, _57955_, _57957_ and _58554_ are rewired), so the list below names the registers whose
-# logic the new cells reach, as the check prints them: the heap's sift and pop results.
+# logic the new cells reach, as the check prints them: the heap's sift and pop results. The routed repair
+# after the ECO stage resizes cells and adds hold buffers, which the logic item allows.
 [frozen]
 start = "build/tre_slice/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]

@@ -58,8 +58,10 @@ reason = "the output word's slice field is zero at the slice and filled in by th
 # The cells it adds are named eco2_*, and the four watermark flops keep their RTL names, on the clock leaf of
 # the timeout register and ahead of timeout bit 0 in its scan chain. Ports, pins, outline, macros, clock tree
 # and placement stay as they are. The base terms that ECO 2 splices have no names from the RTL (_50131_,
-# _50121_, _50111_, _50101_, _41313_, _41223_, _41221_, _40409_, _42852_ and _33573_ drive them), so the list
-# below names the registers whose logic the new cells reach, as the check prints them.
+# _50121_, _50111_, _50101_, _41313_, _41223_, _41221_, _40409_, _42852_, _33573_, _43718_ and _33600_ drive
+# them, and _43718_, _42852_, _33600_, place5582 and place5845 read new inputs), so the list below names the
+# registers whose logic the new cells reach, as the check prints them. The routed repair after each ECO stage
+# resizes cells and adds hold buffers, which the logic item allows.
 [frozen]
 start = "build/tre_slice/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]

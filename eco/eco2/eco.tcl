@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # The gates whose outputs the ECO splices: the response word's low four sequence bits, the inverted
 # ahead-arrival term, the insert and heap-full terms, the expiry action and its inverse, and the
 # partial hold term that the input FIFO reads.
-set drivers {{_50131_} Y {_50121_} Y {_50111_} Y {_50101_} Y {_41313_} Y {_41223_} Y {_41221_} Y {_40409_} Y {_42852_} Y {_33573_} Y}
+set drivers {{_50131_} Y {_50121_} Y {_50111_} Y {_50101_} Y {_41313_} Y {_41223_} Y {_41221_} Y {_40409_} Y {_42852_} Y {_33573_} Y {_43718_} Y {_33600_} Y}
 
 # The stage extracts only after routing. Extraction rewrites the routed wires, after which the
 # detailed router read the untouched nets with about 650,000 violations, so the timing before the
@@ -77,14 +77,40 @@ eco_cell {eco2_below} AOI21x1_ASAP7_75t_L {A1 {net eco2_same3_out} A2 {net eco2_
 eco_cell {eco2_zero} AND4x1_ASAP7_75t_SL {A {net eco2_watermark_qn0} B {net eco2_watermark_qn1} C {net eco2_watermark_qn2} D {net eco2_watermark_qn3} Y {net eco2_zero_out}}
 eco_cell {eco2_reached} NOR2x1_ASAP7_75t_SL {A {net eco2_below_out} B {net eco2_zero_out} Y {net eco2_reached_out}}
 eco_cell {eco2_clear} OR2x2_ASAP7_75t_SL {A {net eco2_below_out} B {net eco2_zero_out} Y {net eco2_clear_out}}
-eco_cell {eco2_ahead_inv} OR2x2_ASAP7_75t_SL {A {net eco2_ahead_inv_base} B {net eco2_reached_out} Y {spliced {_41313_} Y}}
+eco_cell {eco2_ahead_inv} OR2x2_ASAP7_75t_SL {A {net eco2_ahead_late_out} B {net eco2_reached_out} Y {spliced {_41313_} Y}}
 eco_cell {eco2_insert} AND2x2_ASAP7_75t_SL {A {net eco2_insert_base} B {net eco2_clear_out} Y {spliced {_41223_} Y}}
 eco_cell {eco2_full} AND2x2_ASAP7_75t_SL {A {net eco2_full_base} B {net eco2_clear_out} Y {spliced {_41221_} Y}}
 eco_cell {eco2_action} NOR2x1_ASAP7_75t_SL {A {net eco2_ahead_inv_base} B {net eco2_clear_out} Y {net eco2_action_out}}
 eco_cell {eco2_expiry} OR2x2_ASAP7_75t_SL {A {net eco2_expiry_base} B {net eco2_action_out} Y {spliced {_40409_} Y}}
-eco_cell {eco2_expiry_inv} OA21x2_ASAP7_75t_SL {A1 {net eco2_ahead_inv_base} A2 {net eco2_clear_out} B {net eco2_expiry_inv_base} Y {spliced {_42852_} Y}}
-eco_cell {eco2_hold_inv} OA21x2_ASAP7_75t_SL {A1 {net eco2_ahead_inv_base} A2 {net eco2_clear_out} B {net eco2_hold_inv_base} Y {spliced {_33573_} Y}}
+eco_cell {eco2_expiry_inv} OA21x2_ASAP7_75t_SL {A1 {net eco2_ahead_late_out} A2 {net eco2_clear_out} B {net eco2_expiry_inv_base} Y {spliced {_42852_} Y}}
+eco_cell {eco2_hold_inv} OA21x2_ASAP7_75t_SL {A1 {net eco2_ahead_late_out} A2 {net eco2_clear_out} B {net eco2_hold_inv_base} Y {spliced {_33573_} Y}}
 eco_rewire {u_config.timeout[0]$_SDFFE_PN0P_} SI {net eco2_watermark_qn3}
+
+# FAST COPIES OF THE ACTION
+# The ahead-arrival term is the latest signal of the decision (about 1,200 ps at SS), and the action
+# added two gates behind it on the expiry term and one on the hold term, on paths that the base closed
+# with little margin (-176.2 ps at SS after routing, slice48j). Where a late path reads them, the term
+# enters the last gate instead, by the identities below, and the early inputs are taken before it:
+#   expiry = base | (ahead & !clear), so !(t | expiry) = (x | clear) & !(t | base) with x = !ahead;
+#   expiry = !((x | clear) & !base);  !(hold & y) = !((x | clear) & hold_base & y).
+# The expiry inverse's base gate reads the base expiry term, which gives the same result, since the
+# gate after it is forced to 0 whenever the action is taken. The slower loads of the term share a
+# buffer, so that the fast copies see a lighter net.
+eco_rewire {_43718_} C {net eco2_expiry_base}
+eco_splice {_43718_} Y eco2_head_keep
+eco_cell {eco2_expiry_head} OA21x2_ASAP7_75t_SL {A1 {net eco2_ahead_inv_base} A2 {net eco2_clear_out} B {net eco2_head_keep} Y {spliced {_43718_} Y}}
+eco_rewire {_42852_} A {net eco2_expiry_base}
+eco_cell {eco2_expiry_base_inv} INVx1_ASAP7_75t_SL {A {net eco2_expiry_base} Y {net eco2_expiry_base_n}}
+eco_cell {eco2_expiry_fast} OAI21x1_ASAP7_75t_SL {A1 {net eco2_ahead_inv_base} A2 {net eco2_clear_out} B {net eco2_expiry_base_n} Y {net eco2_expiry_fast_out}}
+eco_rewire {place5582} A {net eco2_expiry_fast_out}
+eco_rewire {_33600_} A {net eco2_hold_inv_base}
+eco_splice {_33600_} Y eco2_hold_n
+eco_cell {eco2_hold_keep} INVx1_ASAP7_75t_SL {A {net eco2_hold_n} Y {net eco2_hold_keep_out}}
+eco_cell {eco2_hold_fast} OAI21x1_ASAP7_75t_SL {A1 {net eco2_ahead_inv_base} A2 {net eco2_clear_out} B {net eco2_hold_keep_out} Y {spliced {_33600_} Y}}
+eco_cell {eco2_hold_fast_copy} OAI21x1_ASAP7_75t_SL {A1 {net eco2_ahead_inv_base} A2 {net eco2_clear_out} B {net eco2_hold_keep_out} Y {net eco2_hold_fast_copy_out}}
+eco_rewire {place5845} A {net eco2_hold_fast_copy_out}
+eco_cell {eco2_ahead_late} BUFx2_ASAP7_75t_SL {A {net eco2_ahead_inv_base} Y {net eco2_ahead_late_out}}
+
 # PLACEMENT AND ROUTING
 eco_place_new_cells 3.0
 eco_route_and_write $block $state $drivers

@@ -1,6 +1,6 @@
 # The first repair round reads the router's own result and every later one the round before.
 source $::env(SCRIPTS_DIR)/load.tcl
-if {$::env(TRE_REPAIR_ROUND) == 1} {
+if {$::env(TRE_REPAIR_ROUND) == 1 && !([info exists ::env(TRE_REPAIR_ECO)] && $::env(TRE_REPAIR_ECO) == 1)} {
   load_design 5_2_route.odb 5_1_grt.sdc
 } else {
   load_design 5_route.odb 5_route.sdc

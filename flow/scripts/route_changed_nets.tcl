@@ -38,15 +38,31 @@ proc threshold_swap { before now } {
 # CHANGED NETS
 # A net has changed when one of its cells is new or has a new master, place or pin connection,
 # other than a threshold swap. Nets that lost their wires elsewhere are taken as well.
+# The nets of the cells beside a changed cell are taken too. A cell that was resized or added
+# next to an unchanged flop left that flop's scan input without an access point for the kept wires,
+# and the detailed router stopped on DRT-1231 in its third pass (ECO 1 on slice48j, first repair
+# round, root_pending_node[28]/SI), although pin access had been computed again.
 proc changed_nets { block state } {
   set changed {}
+  set cells {}
   set current [cell_state $block]
   dict for {name now} $current {
     if {[dict exists $state $name] && ([dict get $state $name] eq $now ||
                                        [threshold_swap [dict get $state $name] $now])} {
       continue
     }
-    foreach iterm [[$block findInst $name] getITerms] {
+    lappend cells [$block findInst $name]
+  }
+  foreach inst [concat $cells [neighbour_cells $block $cells]] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set changed [$net getName] $net
@@ -62,6 +78,43 @@ proc changed_nets { block state } {
     }
   }
   return [dict values $changed]
+}
+
+# Standard cells within 1 um across and one row above or below a changed cell, fillers and taps
+# left out. Their clock nets keep their wires.
+proc neighbour_cells { block cells } {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach_x [expr {round(1.0 * $dbu)}]
+  set reach_y [expr {round(0.27 * $dbu)}]
+  set bucket [expr {5 * $dbu}]
+  set grid {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend grid [expr {[$box xMin] / $bucket}] $inst
+  }
+  set found {}
+  foreach cell $cells {
+    set box [$cell getBBox]
+    set x0 [expr {[$box xMin] - $reach_x}]
+    set x1 [expr {[$box xMax] + $reach_x}]
+    set y0 [expr {[$box yMin] - $reach_y}]
+    set y1 [expr {[$box yMax] + $reach_y}]
+    for {set b [expr {$x0 / $bucket - 1}]} {$b <= $x1 / $bucket} {incr b} {
+      if {![dict exists $grid $b]} {
+        continue
+      }
+      foreach other [dict get $grid $b] {
+        set o [$other getBBox]
+        if {[$o xMax] > $x0 && [$o xMin] < $x1 && [$o yMax] > $y0 && [$o yMin] < $y1} {
+          dict set found [$other getName] $other
+        }
+      }
+    }
+  }
+  return [dict values $found]
 }
 
 # PLACEMENT

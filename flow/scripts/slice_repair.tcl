@@ -6,7 +6,11 @@
 # judges the routing as read.
 source $::env(SCRIPTS_DIR)/load.tcl
 set round $::env(TRE_REPAIR_ROUND)
-if {$round == 1} {
+# After an ECO (TRE_REPAIR_ECO=1), every round reads the ECO stage's routed database or the round
+# before, keeps the clock tree's sinks where they are, and swaps no pins, since the ECO's scripts
+# name the base cells' input pins that they rewire.
+set eco [expr {[info exists ::env(TRE_REPAIR_ECO)] && $::env(TRE_REPAIR_ECO) == 1}]
+if {$round == 1 && !$eco} {
   load_design 5_2_route.odb 5_1_grt.sdc
 } else {
   load_design 5_route.odb 5_route.sdc
@@ -120,8 +124,10 @@ global_route -start_incremental
 # registers' mean at SS against 53.3 ps (run slice48i), where the estimates had them within 10 ps.
 # On the extracted parasitics, a port register near the limit moves to a nearby leaf nearer the
 # mean.
-set port_register_routed 1
-source $::env(TRE_SCRIPTS)/port_register_retap.tcl
+if {!$eco} {
+  set port_register_routed 1
+  source $::env(TRE_SCRIPTS)/port_register_retap.tcl
+}
 
 # SLEW ON THE ROUTED NETS
 # Repair judges slew on placement estimates. A net of 12 loads across 40 um, routed on M2 and M3,
@@ -150,8 +156,12 @@ repair_timing -hold -hold_margin $hold_margin
 # detailed router has trimmed, and stops on RSZ-0074 ("found route to 1 pins, expected 2"). So
 # setup is repaired without rebuffering or buffer removal, and slew and capacitance are judged on
 # placement estimates.
+set setup_options {}
+if {$eco} {
+  lappend setup_options -skip_pin_swap
+}
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
-  -skip_gate_cloning -skip_last_gasp
+  -skip_gate_cloning -skip_last_gasp {*}$setup_options
 est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10
 
