@@ -38,11 +38,22 @@ fewer.
 runs/top_5_global_route.png is the layout after global route (one pixel per micron): slices in
 grey with their pin edge in red, the spine's logic between them.
 
-Not done
---------
+Detailed route and finish
+-------------------------
 
-Detailed route (about 156 minutes and 29 GB in ``top_3``) was not started, because the slice's
-repair and the ECO stages ran in the same hours on the same 47 GB. The top's sign-off, flat
-timing, and its IR and DRC on a routed database wait for it. The views of the slice were written
-again after its fourth repair round, which added hold buffers at the dsp_data inputs only; the
-top's tree reads the slice's insertion, which did not change (449.0 ps).
+The detailed route ran alone from the global route's database (``make do-5_2_route`` at 6 threads,
+70.2 minutes, peak 27.0 GB) and ended with 0 violations after its seventh pass; fill, the flow's
+final report and the GDS merge followed (``do-5_3_fillcell``, ``do-finish``, ``do-gds``). The flow's
+final report, on its own extraction with both corners loaded, gives:
+
+* setup +48.8 ps worst and TNS 0 (SS);
+* hold -36.4 ps at FF from the ``scan_en`` input to ``rows[0].u_row_merge.slice_release_credit[0]``,
+  a path that sign-off's modes hold by case analysis (``scan_en`` is 0 in func and 1 in shift), and
+  +26.5 ps on the next path;
+* slew: worst slack 45.4 ps against the 320 ps limit;
+* design area 139,482 um2 at 80% utilization of the core.
+
+The setup miss of the global route (-6.8 ps at slice 0's ``scan_in[0]``) is gone after detailed
+routing, as the closing notes of the sign-off tool lead one to expect (20 to 45 ps better).
+runs/top_5_routed.png is the routed database's placement, drawn as the global route's picture;
+sign-off's figures are in the run table (runs/index.rst) once its run ends.
