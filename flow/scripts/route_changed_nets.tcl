@@ -165,6 +165,24 @@ proc wire_signature { net } {
   return $vias
 }
 
+# Pins that the detailed router named in DRT-1231 in this session, read from the newest log of the
+# flow's log folder. The names keep their escaped brackets, as the database holds them.
+proc access_point_failures {} {
+  set logs [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} \
+    [glob -nocomplain [file join $::env(LOG_DIR) *.log]]]
+  if {[llength $logs] == 0} {
+    return {}
+  }
+  set handle [open [lindex $logs end]]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
 # INCREMENTAL ROUTE
 # Removes the wires of the given nets and routes them again, leaving every other net's wires in
 # place. Fails on an unrouted net or a violation the detailed router leaves.
@@ -207,7 +225,41 @@ proc route_changed_nets { nets drc_report } {
   # others) and afterwards rips up only nets near a violation, except on passes 17, 25, 33 and
   # later, which rip up every net of each window again. The pass limit stays below 17, so that
   # the block is never routed anew.
-  detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1
+  # A pass can stop on DRT-1231, a pin without an access point, at a cell that kept its place and
+  # nets (ECO 1 on slice48j, first repair round: root_pending_node[28]/SI, with and without the
+  # neighbours' nets). The pins are read from the session's log, their cells' nets lose their wires
+  # too, and the route runs again, at most twice more.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1} message]} {
+      break
+    }
+    set pins [access_point_failures]
+    if {$attempt > 2 || [llength $pins] == 0} {
+      error $message
+    }
+    foreach pin $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "$message; pin $pin not found"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $names [$net getName]]} {
+          continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        dict set names [$net getName] 1
+        dict unset kept [$net getName]
+        grt::add_net_to_route $net
+      }
+    }
+    puts "Route attempt $attempt stopped at [llength $pins] pins without access: $pins; their cells' nets are routed again"
+    pin_access
+    global_route -allow_congestion
+  }
 
   set touched 0
   dict for {name signature} $kept {
