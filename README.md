@@ -10,42 +10,45 @@ markers where data never came and freed buffer handles on a 17-bit release bus. 
 
 The picture is the routed slice of run `slice48j` (commit 557b3fe): banks in grey with their pin
 edge in red, scan flops blue, logic orange, buffers green, clock gates magenta, ports on the west
-edge. Fillers and taps are left white. runs/top_5_global_route.png shows the top of run `top_5`
-after global route.
+edge. Fillers and taps are left white. runs/top_5_routed.png shows the routed top of run `top_5`.
 
 ## Targets and results
 
 The slice (`tre_slice`) ends SIGNOFF OPEN: every check passes but the four that the wide run's
-saturated tie pair holds open (bench, coverage, mutants, gate simulation; see Status). The top is
-not signed off: run `top_5` is through global route only.
+saturated tie pair holds open (bench, coverage, mutants, gate simulation; see Status). The top
+(`tre_top`, run `top_5`) is not signed off: its recorded sign-off run passed 17 checks, DRC and IR
+among them, and is held by hold into slice 0 (-26.4 ps at FF), port register skew and clock slew,
+by the slice's OPEN run and the wide run, and it ended FAIL only on six pending rows under which
+nothing failed any more, since removed.
 
 Slice figures come from run `slice48j` (commits 015700a to 557b3fe) and its recorded sign-off run
 (`signoff run signoff/tre_slice.toml --record`, runs/signoff.csv). Top figures come from run
-`top_5` (commit 3609a19), built on the views of `slice48j` and the power grid of run `top_grid_4`
-(commit 7f6737a). The last top sign-off is that of `top_2` (runs/top_route_3.rst). Records:
+`top_5` (commits 3609a19 to 842919a), built on the views of `slice48j` and the power grid of run
+`top_grid_4` (commit 7f6737a), and its recorded sign-off run (commit 842919a). Records:
 runs/slice_route_48j.rst, runs/top_route_5.rst, runs/top_grid_4.rst, runs/eco_1_2.rst.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clk_core | 937.5 MHz (1,066.6 ps) at SS with 5% OCV, setup uncertainty 32 ps | slice +10.5 ps, TNS 0, shift +5,640.5 ps; top -6.8 ps on 2 endpoints at global route | `slice48j`, 557b3fe; `top_5`, 3609a19 |
-| hold | >= 0 at SS and FF, uncertainty 8 ps | slice +6.5 ps at FF, +10.0 ps at SS, both modes; top +19.6 ps at global route | `slice48j`; `top_5` |
-| clk_ref | 156.25 MHz, one synchronized tick | crossings pass at the slice; the top's listed crossings last judged on `top_2` | `slice48j` |
+| clk_core | 937.5 MHz (1,066.6 ps) at SS with 5% OCV, setup uncertainty 32 ps | slice +10.5 ps, TNS 0, shift +5,640.5 ps; top +45.8 ps, TNS 0, shift +4,899.7 ps | `slice48j`, 557b3fe; `top_5`, 842919a |
+| hold | >= 0 at SS and FF, uncertainty 8 ps | slice +6.5 ps at FF, +10.0 ps at SS, both modes; top -26.4 ps at FF, -8.5 ps at SS (u_spine_down.lower_data[8] to slice 0's dsp_data[8], 35 endpoints at FF) | `slice48j`; `top_5` |
+| clk_ref | 156.25 MHz, one synchronized tick | crossings pass at both levels | `slice48j`; `top_5` |
 | slice equivalence, RTL comparison, DRC, LVS, routing | pass, clean | pass | `slice48j` |
 | slice hold buffers | a fraction of one per flop | 1,300 for 8,139 flops, 703 of them at the tree (about 9,100 in `slice48g`) | `slice48j` |
 | slice clock slew at registers | 60 ps at TT | 41.9 ps | `slice48j` |
 | slice slew | 320 ps | 278.8 ps at SS | `slice48j` |
-| port register skew | 53.3 ps at SS | slice 30.6 ps on 202 registers; top 46.6 ps (estimate at the tree; 82.9 ps on `top_2`) | `slice48j`; `top_5` |
+| port register skew | 53.3 ps at SS | slice 30.6 ps on 202 registers; top 65.9 ps on 101 of 182 (46.6 ps on the tree's estimates) | `slice48j`; `top_5` |
 | slice clock insertion | about 250 ps at SS | 408.6 ps mean, spread 112.6 ps | `slice48j` |
 | banks ahead of register leaves | 80 ps heap, 60 ps context, within 20 ps | 77.2 ps on average | `slice48j` |
 | sift compare margin | 80 ps | 128.0 ps after routing | `slice48j` |
-| IR drop | 2.4% top, 0.6% slice, 3% summed per rail | slice 0.27% VDD, 0.28% VSS (1.95 mV, fed at the top grid's 1,638 landings); top 2.14% VDD, 2.11% VSS (estimate on the floorplan grid) | `slice48j`; `top_grid_4`, 7f6737a |
-| top DRC at the grid's stacks | no rule beyond the stock blocks' | 0 metal and via markers on the floorplan grid (2,444 on `top_2`) | `top_grid_4`, 7f6737a |
+| IR drop | 2.4% top, 0.6% slice, 3% summed per rail | slice 0.27% VDD, 0.28% VSS (1.95 mV, fed at the top grid's 1,638 landings); top 2.00% (14.0 mV) at the bumps; summed under 2.3% | `slice48j`; `top_5` |
+| top DRC, LVS, routing, equivalence | clean, pass | DRC 0 on the deck's 370 of 1,848 windows (2,444 on `top_2`), LVS, routing and equivalence pass | `top_5` |
+| top clock slew at registers | 60 ps at TT | 139.2 ps on 62 of 7,551 pins | `top_5` |
 | Vt mix | SLVT at most 32% | slice 14.6%; engine 10.8% on `top_2` | `slice48j`; `top_2` |
 | slice utilization, scan shift | 46% at the start; every chain flushed | 46.8%; 4 chains, 8,139 flops, 0 errors | `slice48j` |
 | slice power | -- | 33.9 mW (banks 25.4 mW, typical-only views) | `slice48j` |
 | channels, layers | at most 12 um; slice M1-M5, top to M7, M8-M9 power | 12 um; as required | `top_5`, `slice48j` |
 | throughput, latency | one descriptor per cycle, in-order within 16 cycles | 1.000 descriptors and 1.000 slice in-order words per cycle, 0.508 heap operations per cycle, latency 15 cycles | bench, 19024e4 |
-| cells and macros | about 208,000 and 80 | 8 x 37,867 + 23,204 = 326,140 cells (routed slice, synthesized top) and 80 macros | `slice48j`, `top_5` |
+| cells and macros | about 208,000 and 80 | 276,458 cells at all levels as placed (43,573 at the top) and 80 macros | `top_5` sign-off |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | not judged while the wide run fails; 27/30 and 17/20 at the slice, 29/30 and 19/20 at the top without that case | `tests_mutants_*_after` trial |
 | ECO 1 | at most 300 cells added or moved; equivalent; signed off | 46 added, 0 moved, changed nets routed with 0 violations; sign-off OPEN: frozen, goal, equivalence, DRC, LVS, IR and clocks pass, setup -99.9 ps at SS | `slice48j_eco1`, 557b3fe |
 | ECO 2 | as ECO 1 | 48 added on ECO 1 (94 for both), 0 moved, routed with 0 violations; sign-off OPEN: frozen, goal, equivalence, parasitics, DRC, LVS, power and IR pass, setup -176.2 ps at SS | `slice48j_eco2`, e8f1996 |
@@ -74,14 +77,18 @@ Open (each in signoff/pending with its figure):
 - Slice: register insertion of 408.6 ps against the plan's 250 ps; cell counts over the
   estimates. `slice48j` was built across the flow's fixes (its fourth repair round ran after the
   port budget fix), and a clean `make slice-final`, which now allows four rounds, has not been run.
-- Top: detailed route, sign-off and flat timing on the views of `slice48j`; -6.8 ps of setup on
-  slice 0's scan input at global route; port register skew, IR and DRC are judged only on the
-  tree's estimates and the floorplan.
+- Top (`top_5`, routed with 0 violations in 70 minutes): hold into slice 0's dsp_data (-26.4 ps
+  at FF), port register skew (65.9 ps against 53.3 ps) and clock slew at TT (139.2 ps on 62 pins);
+  the top has no routed repair stage. Flat timing has not run on `top_5`.
 - ECOs: both stages run on `slice48j` and route their nets with 0 violations within the 300-cell
   goal, and both sign-off runs end OPEN with every physical check passing, but both miss setup at
   SS (ECO 1 -99.9 ps, ECO 2 -176.2 ps): ECO 1's inversion sits in series with the level-3 pop compare, whose
   path to level 2's write data has less slack than the inversion's delay (the sift margin check
-  covers the compare's path to the read address, not this one). Release 1.0 is not made.
+  covers the compare's path to the read address, not this one). Each stage now ends in the routed
+  repair's rounds, and ECO 2 moves the action into the last gate of the late paths (commit
+  6da16eb); on sign-off's parasitics these reach +10.5 ps and -0.5 ps, but no routed run with them
+  has finished (ECO 1's repair stopped twice on DRT-1231, and the route now retries). Release 1.0
+  is not made.
 
 ## Building and testing
 
