@@ -59,6 +59,9 @@ slice48j        3609a19   sign-off          +7.5     0         -13.4     --     
 slice48j        557b3fe   routed repair     +10.5    0         +5.2      --        0      --           slice_route_48j
 slice48j        557b3fe   sign-off          +10.5    0         +6.5      --        0      5,945.0      slice_route_48j
 top_5           3609a19   global route      -6.8     -8.9      +19.6     0         --     --           top_route_5
+top_5           842919a   detailed route    +48.8    0         -36.4     0         --     --           top_route_5
+top_5           842919a   sign-off          +45.8    0         -26.4     --        0      --           top_route_5
+slice48j_eco1   6da16eb   ECO stage         -83.8    --        +5.2      --        0      46 cells     eco_1_2
 slice48j_eco1   557b3fe   ECO stage         -99.9    --        +5.2      --        0      46 cells     eco_1_2
 slice48j_eco1   557b3fe   sign-off          -99.9    --        +6.6      --        0      46 cells     eco_1_2
 slice48j_eco2   557b3fe   ECO stage         -176.2   --        +19.5     --        0      94 cells     eco_1_2
