@@ -215,3 +215,33 @@ LVS, routing, power (33.9 mW), IR (0.27% and 0.28%), clocks and electrical. Hold
 and +12.4 ps at SS. It is held open by setup, -176.2 ps at SS on 326 of 17,193 endpoints, worst
 ``u_context_pipeline.p1_forward_two`` to ``u_input_fifo.level[2]``, by its record row and by the
 wide run's pair.
+
+Third attempt on slice48j (commit 6da16eb)
+------------------------------------------
+
+The paths of both misses were read on the routed ECO databases with sign-off's SS parasitics
+(OpenROAD sessions on ``build/tre_slice_eco1/final.odb`` and ``build/tre_slice_eco2/final.odb``,
+the flow's SDC in picoseconds; the worst slack there equalled sign-off's, -99.9 and -176.2 ps):
+
+* ECO 1 fails on 199 endpoints behind four compares, not one: besides the level-3 pop flip
+  (XNOR2x2 of LVT, 77 ps into 17 loads), the level-1 pop flip reaches ``pop_root`` at -74.5 ps
+  through its OR5 and OR2 of LVT. Making the flip SLVT gained 16.4 ps. Sizing and threshold swaps
+  alone (``repair_timing -setup -skip_buffering``, the routed repair's settings) reached +10.5 ps
+  with 168 cells resized, 119 of them threshold swaps, so no further restructure was added.
+* ECO 2 fails through the ahead-arrival term (``_41313_``, about 1,200 ps at SS), behind which the
+  action adds a NOR2 and an OR2 on the expiry term and an OA21 on the input FIFO's hold term.
+  Sizing alone stopped at -38.8 ps with every cell on the path SLVT. With the term moved into the
+  last gate of each late load (an OA21 behind the head expiry's AOI211, OAI21 copies for the
+  expiry buffer and the hold, and a buffer for the slower loads of the term; 8 cells), sizing
+  reached -0.5 ps on the same parasitics, where new nets carry 0.25 fF per micron of their span.
+
+Each ECO stage now ends in the routed repair's rounds (``make slice-eco1``, ``slice-eco2``), with
+pins left unswapped and the clock tree's sinks unmoved. The ECO 1 stage routed its 46 SLVT cells
+with 0 violations at -83.8 ps (from -99.9 ps), and the first repair round's sizing reached
++20.1 ps on its estimates (107 cells resized, 5 hold buffers), but its incremental route stopped
+on DRT-1231 at ``root_pending_node[28]/SI``, a flop that kept its place and nets, in both tries:
+with the changed cells' nets only (2,318 and 120 violations in the first two passes), and with the
+nets of every cell within 1 um and one row of a changed cell (2,232 nets; 7,811 and 486). The
+route now reads the pins that DRT-1231 names from the session's log, rips up their cells' nets and
+routes again, at most twice. That run had not finished when this record was written, and ECO 2
+has not run with its restructure; neither ECO database of this attempt is signed off.
