@@ -66,8 +66,9 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placeme
 except = ["u_heap_engine.free_index*", "u_heap_engine.root_pending_valid", "u_heap_engine.pop_root*",
           "u_heap_engine.g_level*.u_level.pending_valid", "u_heap_engine.g_level*.u_level.read_address*",
           "u_heap_engine.g_level*.u_level.read_enable*", "u_heap_engine.g_level*.u_level.write_data*",
-          "u_heap_engine.g_stage*.u_stage.out_index*", "u_heap_engine.g_stage*.u_stage.out_node*"]
-reason = "ECO 1 inverts the stamp term of the key compare, so that on one sequence the later arrival ranks first; each compare's result is inverted by eco1_* cells where the two sequences are equal, which changes the next state of the heap's stage, pending, write, read and root registers listed"
+          "u_heap_engine.g_stage*.u_stage.out_index*", "u_heap_engine.g_stage*.u_stage.out_node*",
+          "_39742_", "_54412_", "_57076_", "_57078_", "_57111_", "_57221_", "_57960_", "place5759"]
+reason = "ECO 1 inverts the stamp term of the key compare, so that on one sequence the later arrival ranks first; each compare's result is inverted by eco1_* cells where the two sequences are equal, which changes the next state of the heap's stage, pending, write, read and root registers listed; the routed repair after the stage sized up cells on the compares' paths, and legalization moved the eight gates named last and one read address register by at most 0.5 um (run slice48j_eco1 of commit 3b2f3ac), which the ECO's goal counts as moved"
 
 [[goal]]
 figure = "eco_cells"
