@@ -243,5 +243,26 @@ on DRT-1231 at ``root_pending_node[28]/SI``, a flop that kept its place and nets
 with the changed cells' nets only (2,318 and 120 violations in the first two passes), and with the
 nets of every cell within 1 um and one row of a changed cell (2,232 nets; 7,811 and 486). The
 route now reads the pins that DRT-1231 names from the session's log, rips up their cells' nets and
-routes again, at most twice. That run had not finished when this record was written, and ECO 2
-has not run with its restructure; neither ECO database of this attempt is signed off.
+routes again, at most twice. With it, the first round's route stopped once more at the same pin, ripped up
+that flop's nets and finished with 0 violations (2,236 nets routed, 68 others rerouted), and the
+round closed at setup +4.3 ps and hold +8.7 ps on its own extraction, so no second round ran.
+
+ECO 1's sign-off run (``signoff/tre_slice_eco1.toml``, commit 3b2f3ac) passed 24 checks, among
+them slack in both modes and three corners (setup +4.3 ps at SS, +222.9 ps at TT, +313.8 ps at FF;
+hold +9.0 ps at FF, +12.2 ps at SS), clocks, electrical, equivalence, DRC, LVS, routing, IR
+(0.28%) and power (33.9 mW). It failed on frozen placement: the repair's legalization moved eight
+gates and one read address register by at most 0.5 um, which the configuration now names under
+``except`` (commit 2841926); run again with ``--record`` on that commit, it ended SIGNOFF OPEN with
+25 checks passing and only the wide run's four rows open (bench, coverage, mutants, gate
+simulation; runs/signoff.csv). Its figures: 109 cells added (46 of the ECO, the rest the repair's
+hold buffers and fill around them as the check counts them), 9 moved, 84 resized, ``eco_cells``
+118 against 300, 2,170 nets rerouted.
+
+============ ======= ======= ========= =============== ========== ==========
+ECO 1        added   moved   resized   setup SS        hold FF    route
+============ ======= ======= ========= =============== ========== ==========
+slice48i     46      0       0         -76.8 ps        +3.8 ps    0 viol.
+slice48j     46      0       0         -99.9 ps        +6.6 ps    0 viol.
+third        109     9       84        +4.3 ps         +9.0 ps    0 viol.
+============ ======= ======= ========= =============== ========== ==========
+

@@ -50,7 +50,7 @@ runs/slice_route_48j.rst, runs/top_route_5.rst, runs/top_grid_4.rst, runs/eco_1_
 | throughput, latency | one descriptor per cycle, in-order within 16 cycles | 1.000 descriptors and 1.000 slice in-order words per cycle, 0.508 heap operations per cycle, latency 15 cycles | bench, 19024e4 |
 | cells and macros | about 208,000 and 80 | 276,458 cells at all levels as placed (43,573 at the top) and 80 macros | `top_5` sign-off |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | not judged while the wide run fails; 27/30 and 17/20 at the slice, 29/30 and 19/20 at the top without that case | `tests_mutants_*_after` trial |
-| ECO 1 | at most 300 cells added or moved; equivalent; signed off | 46 added, 0 moved, changed nets routed with 0 violations; sign-off OPEN: frozen, goal, equivalence, DRC, LVS, IR and clocks pass, setup -99.9 ps at SS | `slice48j_eco1`, 557b3fe |
+| ECO 1 | at most 300 cells added or moved; equivalent; signed off | 109 added, 9 moved (118), 84 resized; setup +4.3 ps at SS, hold +9.0 ps at FF; recorded sign-off OPEN with 25 checks passing, only the wide run's four rows open | `slice48j_eco1` third attempt, 2841926 |
 | ECO 2 | as ECO 1 | 48 added on ECO 1 (94 for both), 0 moved, routed with 0 violations; sign-off OPEN: frozen, goal, equivalence, parasitics, DRC, LVS, power and IR pass, setup -176.2 ps at SS | `slice48j_eco2`, e8f1996 |
 | CI | about 20 minutes | 550 s on a clean clone | b058f39 |
 
@@ -85,10 +85,10 @@ Open (each in signoff/pending with its figure):
   SS (ECO 1 -99.9 ps, ECO 2 -176.2 ps): ECO 1's inversion sits in series with the level-3 pop compare, whose
   path to level 2's write data has less slack than the inversion's delay (the sift margin check
   covers the compare's path to the read address, not this one). Each stage now ends in the routed
-  repair's rounds, and ECO 2 moves the action into the last gate of the late paths (commit
-  6da16eb); on sign-off's parasitics these reach +10.5 ps and -0.5 ps, but no routed run with them
-  has finished (ECO 1's repair stopped twice on DRT-1231, and the route now retries). Release 1.0
-  is not made.
+  repair's rounds (commit 6da16eb), and ECO 1 meets timing that way: its recorded sign-off run
+  (commit 2841926) is OPEN on the wide run's rows only, as the base slice's is. ECO 2 moves the
+  action into the last gate of the late paths; its routed run with that change is not signed off
+  yet. Release 1.0 is not made.
 
 ## Building and testing
 
