@@ -77,8 +77,10 @@ except = ["u_heap_engine.free_index*", "u_heap_engine.root_pending_valid", "u_he
           "u_context_pipeline.p2_count*", "u_context_pipeline.p2_egress_word*", "u_context_pipeline.p2_expect*",
           "u_context_pipeline.p2_pending", "u_egress_queue.u_fifo.g_entry*.stored*",
           "u_input_fifo.commit_pointer*", "u_input_fifo.credits_owed*", "u_input_fifo.issue_pointer*",
-          "u_input_fifo.level*", "u_input_fifo.unissued*"]
-reason = "ECO 1 inverts the stamp term of the key compare (the heap registers listed); ECO 2 adds the WATERMARK register (u_config.watermark*, on an existing clock leaf and scan chain, which moves timeout bit 0's scan input), its read on the response word, and the expiry action and hold of an arrival at the watermark, which change the next state of the check stage's context, count and output registers, the egress queue entries and the input FIFO's pointers listed"
+          "u_input_fifo.level*", "u_input_fifo.unissued*",
+          "_33601_", "_39742_", "_40568_", "_40867_", "_40901_", "_40941_", "_40942_", "_41062_", "_41313_",
+          "_53162_", "_54412_", "_57076_", "_57078_", "_57111_", "_57221_", "_57960_", "place5554", "place5759"]
+reason = "ECO 1 inverts the stamp term of the key compare (the heap registers listed); ECO 2 adds the WATERMARK register (u_config.watermark*, on an existing clock leaf and scan chain, which moves timeout bit 0's scan input), its read on the response word, and the expiry action and hold of an arrival at the watermark, which change the next state of the check stage's context, count and output registers, the egress queue entries and the input FIFO's pointers listed; the routed repairs after both stages sized up cells on the changed paths, and legalization moved the 18 gates named last and one read address register by small steps (run slice48j_eco2 of commit ca7a835), which the ECO's goal counts as moved"
 
 [[goal]]
 figure = "eco_cells"
