@@ -266,3 +266,17 @@ slice48j     46      0       0         -99.9 ps        +6.6 ps    0 viol.
 third        109     9       84        +4.3 ps         +9.0 ps    0 viol.
 ============ ======= ======= ========= =============== ========== ==========
 
+
+ECO 2, third attempt
+--------------------
+
+``make slice-eco2`` ran the restructured stage (commit 6da16eb; 56 cells) on the ECO 1 database
+of the third attempt. The stage routed its 843 changed nets with 0 violations at -144.9 ps (from
+-176.2 ps), and the routed repair's first round (113 cells resized, 82 of them threshold swaps,
+3 hold buffers) routed 1,070 nets with 0 violations and closed at setup +6.8 ps and hold +7.4 ps,
+so no second round ran. The sign-off run of ``signoff/tre_slice_eco2.toml`` with ``--record``
+(commit ca7a835, with the repairs' moved gates listed under ``except``) ended SIGNOFF OPEN with
+25 checks passing and only the wide run's four rows open: setup +6.8 ps at SS, +212.0 ps at TT,
++314.1 ps at FF; hold +7.4 ps at FF and +14.7 ps at SS; IR 0.28%; power 33.9 mW. Figures for both
+ECOs against the base: 175 cells added, 19 moved, 176 resized, ``eco_cells`` 194 against 300,
+3,439 nets rerouted.

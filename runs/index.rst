@@ -64,6 +64,8 @@ top_5           842919a   sign-off          +45.8    0         -26.4     --     
 slice48j_eco1   6da16eb   ECO stage         -83.8    --        +5.2      --        0      46 cells     eco_1_2
 slice48j_eco1   3b2f3ac   routed repair     +4.3     0         +8.7      --        0      118 cells    eco_1_2
 slice48j_eco1   2841926   sign-off          +4.3     0         +9.0      --        0      118 cells    eco_1_2
+slice48j_eco2   ca7a835   routed repair     +6.8     0         +7.4      --        0      194 cells    eco_1_2
+slice48j_eco2   ca7a835   sign-off          +6.8     0         +7.4      --        0      194 cells    eco_1_2
 slice48j_eco1   557b3fe   ECO stage         -99.9    --        +5.2      --        0      46 cells     eco_1_2
 slice48j_eco1   557b3fe   sign-off          -99.9    --        +6.6      --        0      46 cells     eco_1_2
 slice48j_eco2   557b3fe   ECO stage         -176.2   --        +19.5     --        0      94 cells     eco_1_2

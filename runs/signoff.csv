@@ -34,6 +34,24 @@ tre_slice_eco1,setup_slack_ns,0.004291
 tre_slice_eco1,synth_cells,34041
 tre_slice_eco1,timed_endpoints,34572
 tre_slice_eco1,wire_length_um,312319
+tre_slice_eco2,bench_cycles,9684
+tre_slice_eco2,bench_descriptors_per_cycle,1
+tre_slice_eco2,bench_heap_ops_per_cycle,0.508
+tre_slice_eco2,bench_inorder_latency_cycles,15
+tre_slice_eco2,bench_slice_inorder_per_cycle,1
+tre_slice_eco2,cell_area_um2,5967.56
+tre_slice_eco2,core_area_um2,16032.8
+tre_slice_eco2,die_area_um2,16642.7
+tre_slice_eco2,eco_cells,194
+tre_slice_eco2,excepted_endpoints,0
+tre_slice_eco2,exceptions,2
+tre_slice_eco2,hold_slack_ns,0.00739
+tre_slice_eco2,period_ns,1.0666
+tre_slice_eco2,power_mw,33.8896
+tre_slice_eco2,setup_slack_ns,0.006799
+tre_slice_eco2,synth_cells,34617
+tre_slice_eco2,timed_endpoints,34588
+tre_slice_eco2,wire_length_um,312927
 tre_top,bench_cycles,9684
 tre_top,bench_descriptors_per_cycle,1
 tre_top,bench_heap_ops_per_cycle,0.508

@@ -51,7 +51,7 @@ runs/slice_route_48j.rst, runs/top_route_5.rst, runs/top_grid_4.rst, runs/eco_1_
 | cells and macros | about 208,000 and 80 | 276,458 cells at all levels as placed (43,573 at the top) and 80 macros | `top_5` sign-off |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | not judged while the wide run fails; 27/30 and 17/20 at the slice, 29/30 and 19/20 at the top without that case | `tests_mutants_*_after` trial |
 | ECO 1 | at most 300 cells added or moved; equivalent; signed off | 109 added, 9 moved (118), 84 resized; setup +4.3 ps at SS, hold +9.0 ps at FF; recorded sign-off OPEN with 25 checks passing, only the wide run's four rows open | `slice48j_eco1` third attempt, 2841926 |
-| ECO 2 | as ECO 1 | 48 added on ECO 1 (94 for both), 0 moved, routed with 0 violations; sign-off OPEN: frozen, goal, equivalence, parasitics, DRC, LVS, power and IR pass, setup -176.2 ps at SS | `slice48j_eco2`, e8f1996 |
+| ECO 2 | as ECO 1 | on ECO 1: 175 added, 19 moved for both (194), 176 resized; setup +6.8 ps at SS, hold +7.4 ps at FF; recorded sign-off OPEN with 25 checks passing, only the wide run's four rows open | `slice48j_eco2` third attempt, ca7a835 |
 | CI | about 20 minutes | 550 s on a clean clone | b058f39 |
 
 ## Status
@@ -86,9 +86,9 @@ Open (each in signoff/pending with its figure):
   path to level 2's write data has less slack than the inversion's delay (the sift margin check
   covers the compare's path to the read address, not this one). Each stage now ends in the routed
   repair's rounds (commit 6da16eb), and ECO 1 meets timing that way: its recorded sign-off run
-  (commit 2841926) is OPEN on the wide run's rows only, as the base slice's is. ECO 2 moves the
-  action into the last gate of the late paths; its routed run with that change is not signed off
-  yet. Release 1.0 is not made.
+  (commit 2841926) is OPEN on the wide run's rows only, as the base slice's is. ECO 2, with its
+  action moved into the last gate of the late paths, does too (commit ca7a835). Views of the ECO
+  database, the clean `make signoff` and release 1.0 are not made.
 
 ## Building and testing
 
