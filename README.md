@@ -87,8 +87,9 @@ Open (each in signoff/pending with its figure):
   covers the compare's path to the read address, not this one). Each stage now ends in the routed
   repair's rounds (commit 6da16eb), and ECO 1 meets timing that way: its recorded sign-off run
   (commit 2841926) is OPEN on the wide run's rows only, as the base slice's is. ECO 2, with its
-  action moved into the last gate of the late paths, does too (commit ca7a835). Views of the ECO
-  database, the clean `make signoff` and release 1.0 are not made.
+  action moved into the last gate of the late paths, does too (commit ca7a835). `make
+  slice-eco2-views` wrote the eight hand-off views of the ECO 2 database (not committed). The clean
+  `make signoff` and release 1.0 are not made.
 
 ## Building and testing
 
