@@ -17,7 +17,7 @@ help:
 	@echo "make ci          checks that run on every landing"
 	@echo "make model       Murphi models of the flow protocol and the slice pipeline"
 	@echo "make cases       regenerate tests/cases from the reference model"
-	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
+	@echo "make signoff     every level and both ECOs from a clean checkout to GDS and views, then sign-off"
 	@echo "make views       hand-off views of the base slice, the top and the slice after both ECOs"
 
 # HAND-OFF VIEWS

@@ -58,16 +58,16 @@ slice-route: slice-cts
 # again from synthesis and would copy the unrepaired routing over the repaired one.
 # Up to four rounds run, each in a session of its own, until setup, hold and slew are met after
 # routing. Run slice48j met setup in its third round and its input hold in a fourth.
-# $(1) is the work folder's level (flow/$(1)/config.mk, build/$(1)), $(2) the make call that runs
-# the flow there, and $(3) extra variables: an ECO's rounds (TRE_REPAIR_ECO=1) all start from the
-# stage's own routed database.
+# $(1) is the work folder's level (build/$(1)), $(2) the make call that runs the flow there, $(3)
+# extra variables: an ECO's rounds (TRE_REPAIR_ECO=1) all start from the stage's own routed
+# database, and $(4) the design's name in the flow's folders (tre_slice unless given).
 define repair_rounds
 	set -e; for round in 1 2 3 4; do \
 	  $(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_routed.tcl \
 	    RUN_LOG_NAME_STEM=5_4_extract_$$round TRE_REPAIR_ROUND=$$round $(3); \
 	  $(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_repair.tcl \
 	    RUN_LOG_NAME_STEM=5_4_repair_$$round TRE_REPAIR_ROUND=$$round $(3); \
-	  grep -q '^met$$' build/$(1)/results/asap7/tre_slice/base/5_4_repair.status && break; \
+	  grep -q '^met$$' build/$(1)/results/asap7/$(or $(4),tre_slice)/base/5_4_repair.status && break; \
 	done
 endef
 
@@ -99,7 +99,7 @@ slice-check-floorplan: slice-place
 	openroad -python -exit -no_init -no_splash scripts/check_floorplan.py build/tre_slice/placed.odb flow/tre_slice/config.mk
 
 # TOP
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-repair top-final top-clean
 
 # The top's netlist is made without the slice's abstract, so that the top can be judged early. The
 # synthesis database, which needs the abstract, is made by the floorplan step.
@@ -128,8 +128,15 @@ top-route: top-cts
 	$(call flow_scan_logs,tre_top,5_)
 	cp $(call flow_results,tre_top)/5_route.odb build/tre_top/routed.odb
 
-top-final: top-route
-	$(call flow_make,tre_top) finish
+# The top's routed repair runs the same rounds as the slice's, with its clock items judged on
+# extraction as well (TRE_ROUTED_CLOCK_REPAIR in flow/tre_top/config.mk).
+top-repair: top-route
+	$(call repair_rounds,tre_top,$(call flow_make,tre_top),,tre_top)
+	$(call flow_scan_logs,tre_top,5_4_)
+	cp $(call flow_results,tre_top)/5_route.odb build/tre_top/repaired.odb
+
+top-final: top-repair
+	$(call flow_make,tre_top) do-finish do-gds
 	$(call flow_scan_logs,tre_top,6_)
 	cp $(call flow_results,tre_top)/6_final.odb build/tre_top/final.odb
 	cp $(call flow_results,tre_top)/6_final.gds build/tre_top/final.gds

@@ -68,13 +68,16 @@ own-checks:
 	echo "own checks passed"
 
 # FULL SIGN-OFF
-# Both levels' build folders are removed first, since the flow skips stages whose results exist. Every
-# level is then rebuilt in one make run, so that the slice flow runs once for both of its users.
-.PHONY: signoff-build signoff-slice signoff-top
+# Every level's build folder and both ECOs' are removed first, since the flow skips stages whose
+# results exist. Every level, both ECO stages and the hand-off views are then built in one make run,
+# so that the slice flow runs once for all of its users.
+.PHONY: signoff-build signoff-slice signoff-top signoff-eco1 signoff-eco2
 
 signoff-build:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-clean top-clean
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-final slice-views top-final
+	rm -rf build/tre_slice_eco1 build/tre_slice_eco2
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-final slice-views top-final \
+		slice-eco1 slice-eco2 views
 
 signoff-slice:
 	$(SIGNOFF) run signoff/tre_slice.toml
@@ -82,11 +85,17 @@ signoff-slice:
 signoff-top:
 	$(SIGNOFF) run signoff/tre_top.toml
 
+signoff-eco1:
+	$(SIGNOFF) run signoff/tre_slice_eco1.toml
+
+signoff-eco2:
+	$(SIGNOFF) run signoff/tre_slice_eco2.toml
+
 # A failed build still lets sign-off and the own checks run on what exists, so that the whole picture
 # is printed. Each of them then fails on its missing files.
 signoff:
 	@failed=""; \
-	for step in signoff-build signoff-slice signoff-top $(OWN_CHECKS); do \
+	for step in signoff-build signoff-slice signoff-top signoff-eco1 signoff-eco2 $(OWN_CHECKS); do \
 		echo "=== $$step"; \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step || failed="$$failed $$step"; \
 	done; \

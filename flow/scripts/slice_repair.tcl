@@ -124,7 +124,12 @@ global_route -start_incremental
 # registers' mean at SS against 53.3 ps (run slice48i), where the estimates had them within 10 ps.
 # On the extracted parasitics, a port register near the limit moves to a nearby leaf nearer the
 # mean.
-if {!$eco} {
+# The top judges its port registers against the mean of all registers and splits slow clock
+# nets instead (flow/scripts/routed_clock_repair.tcl).
+set clock_repair [expr {[info exists ::env(TRE_ROUTED_CLOCK_REPAIR)] && $::env(TRE_ROUTED_CLOCK_REPAIR) == 1}]
+if {$clock_repair} {
+  source $::env(TRE_SCRIPTS)/routed_clock_repair.tcl
+} elseif {!$eco} {
   set port_register_routed 1
   source $::env(TRE_SCRIPTS)/port_register_retap.tcl
 }
@@ -193,6 +198,10 @@ set hold_slack [sta::worst_slack -min]
 set slow [llength [slow_drivers $slew_limit_ps]]
 puts [format "Routed repair, round %d: setup %.1f ps, hold %.1f ps, %d nets past %.0f ps of slew" \
   $round $setup_slack $hold_slack $slow $slew_limit_ps]
+set clocks_met 1
+if {$clock_repair} {
+  set clocks_met [clock_items_after $block $port_registers $port_tolerance_ps $clock_slew_limit_ps]
+}
 set status [open $::env(RESULTS_DIR)/5_4_repair.status w]
-puts $status [expr {$setup_slack >= 0 && $hold_slack >= 0 && $slow == 0 ? "met" : "open"}]
+puts $status [expr {$setup_slack >= 0 && $hold_slack >= 0 && $slow == 0 && $clocks_met ? "met" : "open"}]
 close $status
