@@ -263,7 +263,7 @@ Bump plan
 =========
 
 The engine takes its supply from the chip's bumps straight onto its own M9 straps, with no chip
-grid in between. We plan the bumps as below, and the engine's static IR analysis is fed in exactly
+grid in between. The bumps are planned as below, and the engine's static IR analysis is fed in exactly
 this way.
 
 =============== ===========================================================================

@@ -7,7 +7,7 @@ The engine reorders the TCP segment descriptors of one 400G port in ASAP7 at
 (``tre_slice``) under a top (``tre_top``). The top dispatches descriptors by
 flow slot, merges the slices' outputs and releases, decodes in-band
 configuration and keeps the aging timebase. The slice is hardened once and
-placed eight times. The flow is OpenROAD-flow-scripts with our own Tcl and
+placed eight times. The flow is OpenROAD-flow-scripts with the project's own Tcl and
 Python hooks.
 
 What is seen at the ports and registers is specified in the interface note
@@ -88,7 +88,7 @@ Merge credit loops
 
 Every merge queue returns a credit to its source when it pops an entry. A
 source sends one word per cycle without a bubble only if it holds as many
-credits as its loop has cycles. We count a loop from the cycle in which the
+credits as its loop has cycles. A loop counts from the cycle in which the
 source sends on a credit to the first cycle in which the same credit, returned,
 can be sent on again. No credit counter passes a returned credit straight to
 its send decision, so a returned credit is spent at the earliest in the
@@ -559,7 +559,7 @@ straps, clock and cells. Over the slices the top routes only on M6 and M7.
 
 The broadcast bus and the bank nets are built as radius-bounded trees with
 buffers placed from timing, after "Interconnect Topology Optimization"
-(bounded-radius and Elmore-routing sections). We apply this through the
+(bounded-radius and Elmore-routing sections). The flow applies this through the
 router's timing-driven topology setting and buffering.
 
 Clocking
@@ -599,7 +599,7 @@ Clocking
   after reset.
 * The flow's SDC leaves ``scan_en`` free, so that shift-mode hold is repaired
   on gated registers. Sign-off's modes hold it by case analysis.
-* Scan. Flops are swapped to SDFH by our own odb script after floorplan and
+* Scan. Flops are swapped to SDFH by the project's own odb script after floorplan and
   stitched by location after global placement. In the slice the chains are
   stitched again after the tree, with the flops of each clock leaf
   consecutive. A slice has four chains, and
@@ -656,7 +656,7 @@ Drop estimate
 Sign-off's analysis draws a slice's current (34.5 mW, 49.3 mA a rail) at the
 middle of each of its 21 straps of a rail, 2.35 mA a strap, so the top grid
 has to bring each slice's current to the slice's middle line (0.6 mA per um of
-its 82 um width). We take the kit's sheet resistance for M5 (0.463 ohm/sq,
+its 82 um width). The estimate takes the kit's sheet resistance for M5 (0.463 ohm/sq,
 3.86 ohm per um of strap), M7's 0.401 ohm/sq for M8 and M9, for which the kit
 gives none, and 11.8 ohm a V5 cut and 8.2 ohm a V6 or V7 cut. Each term below
 is taken at its worst position, so the sum is an upper bound:
@@ -770,8 +770,8 @@ Slice ports
 -----------
 
 Every slice port is registered inside the slice with no logic to its pin, and
-the top's register for a slice sits next to the slice's pins. We split each
-crossing as follows.
+the top's register for a slice sits next to the slice's pins. Each
+crossing is split as follows.
 
 ============== ========== ========== =================================================
 Ports          Max        Min        Reason
@@ -908,7 +908,7 @@ Verification
   one descriptor per cycle, which prints the figures and gives the activity
   for power), ``heap``, ``credit``, ``flows``, ``aging``, ``random``,
   ``reset_core``, ``reset_ref`` and ``reset_both``.
-* Our own scripts cover the scan shift through every chain, a four-state reset
+* The project's own scripts cover the scan shift through every chain, a four-state reset
   simulation in Icarus, flat timing across the hierarchy, Vt mix, utilization,
   skew and insertion delay, and the floorplan and scan targets in CI.
 

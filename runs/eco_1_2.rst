@@ -11,10 +11,10 @@ Finding the logic
 
 The mapped netlist keeps the register names of the RTL and none of the gate or net names, and the
 mapper had folded the stamp term of every key compare into the compare tree, so no net carries
-``stamp_before``. We synthesized the base and patched RTL to plain gates with their wire names kept,
-cut both netlists and the routed one at the registers, macro outputs and ports, matched nets by
+``stamp_before``. The base and patched RTL were synthesized to plain gates with their wire names kept;
+both netlists and the routed one were cut at the registers, macro outputs and ports, nets were matched by
 simulation (random values, and values from a SAT solver that make the wanted term true), and
-confirmed each match by a SAT proof. The scripts then name every existing signal by the cell pin
+each match was confirmed by a SAT proof. The scripts then name every existing signal by the cell pin
 that drives it.
 
 ECO 1 uses the fact that the patched term is the exact inverse of the base one: on equal sequences

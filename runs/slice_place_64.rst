@@ -15,8 +15,8 @@ registers (occupancy maps, minimum keys, stamp counters, aging shadow) are about
     36543 7.86E+03 cells
     Chip area for module '\tre_slice': 7857.960520
 
-At global placement the slice missed setup at SS by 19.6 ps, within the 5% of the period that we
-allow at this stage. The failing paths run from the context bank's read data through the check
+At global placement the slice missed setup at SS by 19.6 ps, within the 5% of the period that the plan
+allows at this stage. The failing paths run from the context bank's read data through the check
 stage's sequence compares into the write-stage registers, and from the heap engine's flow capture
 into the occupancy map.
 

@@ -11,7 +11,7 @@ did not converge and was stopped after two rounds of its 30 extra iterations::
 Diagnosis
 ---------
 
-We read the congestion reports of iterations 5 and 25 by place. Nearly all overflow lies in the
+The congestion reports of iterations 5 and 25 were read by place. Nearly all overflow lies in the
 band x = 20 to 40 um, which is the west bank column and its edges, and it is horizontal. The
 banks block M1 to M4, so every net between the west zone (ports, input FIFO, queues) and the
 channel (context pipeline, heap) must cross the column in the gaps between bank rows, on M4 and

@@ -10,7 +10,7 @@ sign-off's RTL comparison and the bank tap fix below, and went through to GDS an
 RTL comparison
 --------------
 
-Sign-off's ``rtl`` check failed on run ``slice48c`` with 889 next states unmatched. We ran it
+Sign-off's ``rtl`` check failed on run ``slice48c`` with 889 next states unmatched. It was run
 alone on synthesized netlists (``--only rtl``, each netlist put in a copy of the configuration)
 to find the causes one at a time:
 

@@ -3,7 +3,7 @@ Top from netlist to layout, first runs
 
 The top was taken through the flow with the outline derived again from the 48-flow slice (die
 202.77 x 871.29 um, doc/plan.rst, Top). Since the slice of the current RTL was still being built,
-we first ran on the previous slice database (the rehearsal route of run ``slice48b``, commit cf9acfa, whose netlist predates the frozen RTL). Run ``top_r1``
+the first runs used the previous slice database (the rehearsal route of run ``slice48b``, commit cf9acfa, whose netlist predates the frozen RTL). Run ``top_r1``
 used abstract and timing views written from that slice's clock tree database, run ``top_r2`` views
 written from its routed and extracted database, both one corner to a session and without a driving
 cell. Every figure below is from ``top_r2`` unless it says
