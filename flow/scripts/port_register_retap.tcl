@@ -1,7 +1,10 @@
 # PORT REGISTER RETAP
-# Port budgets count from the mean clock arrival of the registers behind the ports, and sign-off
-# holds each of them within the port skew of that mean. A port register far from the mean is moved
-# onto a nearby leaf of the same clock source whose arrival is nearer it, on placement estimates.
+# The registers behind the ports are held near their own mean clock arrival: a port register far
+# from it is moved onto a nearby leaf of the same clock source whose arrival is nearer, on placement
+# estimates. Sign-off measures them against the mean of all the clock's registers instead, from
+# which the port budgets count ("signoff help timing", clocks). The slice's port registers ended
+# within 30.6 ps of that mean (run slice48j); the top's own mean lay about 50 ps after it (run top_5),
+# and the top's routed repair brings the port leaves to it (flow/scripts/routed_clock_repair.tcl).
 # TRE_PORT_REGISTERS names the ports (a regular expression), and the caller has the clocks
 # propagated. On placement, two passes run, with the changed leaves estimated again between them.
 # On a routed database the caller has read the extracted parasitics and sets
