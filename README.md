@@ -80,16 +80,15 @@ Open (each in signoff/pending with its figure):
 - Top (`top_5`, routed with 0 violations in 70 minutes): hold into slice 0's dsp_data (-26.4 ps
   at FF), port register skew (65.9 ps against 53.3 ps) and clock slew at TT (139.2 ps on 62 pins);
   the top has no routed repair stage. Flat timing has not run on `top_5`.
-- ECOs: both stages run on `slice48j` and route their nets with 0 violations within the 300-cell
-  goal, and both sign-off runs end OPEN with every physical check passing, but both miss setup at
-  SS (ECO 1 -99.9 ps, ECO 2 -176.2 ps): ECO 1's inversion sits in series with the level-3 pop compare, whose
-  path to level 2's write data has less slack than the inversion's delay (the sift margin check
-  covers the compare's path to the read address, not this one). Each stage now ends in the routed
-  repair's rounds (commit 6da16eb), and ECO 1 meets timing that way: its recorded sign-off run
-  (commit 2841926) is OPEN on the wide run's rows only, as the base slice's is. ECO 2, with its
-  action moved into the last gate of the late paths, does too (commit ca7a835). `make
-  slice-eco2-views` wrote the eight hand-off views of the ECO 2 database (not committed). The clean
-  `make signoff` and release 1.0 are not made.
+- ECOs: both stages run on `slice48j`, route their changed nets with 0 violations within the
+  300-cell goal and end in the routed repair's rounds. Their recorded sign-off runs (ECO 1 at
+  commit 2841926, ECO 2 at ca7a835) are OPEN on the wide run's four rows only, as the base slice's
+  is. Without the repair rounds both missed setup at SS (ECO 1 -99.9 ps, ECO 2 -176.2 ps): ECO 1's
+  inversion sits in series with the level-3 pop compare, whose path to level 2's write data had
+  less slack than the inversion's delay, a path that the sift margin check does not cover. `make
+  slice-eco2-views` wrote the eight hand-off views of the ECO 2 database (not committed).
+- Release: `make signoff` from a clean checkout has not been run; it now builds both ECO stages
+  and the views as well and signs off all four configurations.
 
 ## Building and testing
 
