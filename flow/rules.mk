@@ -99,7 +99,7 @@ slice-check-floorplan: slice-place
 	openroad -python -exit -no_init -no_splash scripts/check_floorplan.py build/tre_slice/placed.odb flow/tre_slice/config.mk
 
 # TOP
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-repair top-final top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean
 
 # The top's netlist is made without the slice's abstract, so that the top can be judged early. The
 # synthesis database, which needs the abstract, is made by the floorplan step.
@@ -128,21 +128,26 @@ top-route: top-cts
 	$(call flow_scan_logs,tre_top,5_)
 	cp $(call flow_results,tre_top)/5_route.odb build/tre_top/routed.odb
 
-# The top's routed repair runs the same rounds as the slice's, with its clock items judged on
-# extraction as well (TRE_ROUTED_CLOCK_REPAIR in flow/tre_top/config.mk).
-top-repair: top-route
-	$(call repair_rounds,tre_top,$(call flow_make,tre_top),,tre_top)
-	$(call flow_scan_logs,tre_top,5_4_)
-	cp $(call flow_results,tre_top)/5_route.odb build/tre_top/repaired.odb
-
-top-final: top-repair
-	$(call flow_make,tre_top) do-finish do-gds
+top-final: top-route
+	$(call flow_make,tre_top) finish
 	$(call flow_scan_logs,tre_top,6_)
 	cp $(call flow_results,tre_top)/6_final.odb build/tre_top/final.odb
 	cp $(call flow_results,tre_top)/6_final.gds build/tre_top/final.gds
 
 top-clean:
 	rm -rf build/tre_top
+
+# TOP ROUTED REPAIR (outside the chain)
+# The slice's repair rounds on the top's routing, with its clock items judged on extraction as well
+# (TRE_ROUTED_CLOCK_REPAIR in flow/tre_top/config.mk). Its first run (top_6 on top_5's routing,
+# runs/top_route_6.rst) left setup, hold and port skew worse than it found them, so top-final does
+# not run it. After it, finish with the flow's do-finish and do-gds targets, as the slice does.
+.PHONY: top-repair
+
+top-repair: top-route
+	$(call repair_rounds,tre_top,$(call flow_make,tre_top),,tre_top)
+	$(call flow_scan_logs,tre_top,5_4_)
+	cp $(call flow_results,tre_top)/5_route.odb build/tre_top/repaired.odb
 
 # HAND-OFF VIEWS
 # $(call level_views,CONFIG,LEVEL) writes build/LEVEL/views from build/LEVEL/final.odb, final.gds and

@@ -70,9 +70,13 @@ slice48j_eco1   557b3fe   ECO stage         -99.9    --        +5.2      --     
 slice48j_eco1   557b3fe   sign-off          -99.9    --        +6.6      --        0      46 cells     eco_1_2
 slice48j_eco2   557b3fe   ECO stage         -176.2   --        +19.5     --        0      94 cells     eco_1_2
 slice48j_eco2   e8f1996   sign-off          -176.2   --        +2.7      --        0      94 cells     eco_1_2
+slice_clean1    0a01ce0   routed repair     -12.3    --        -0.0      --        0      --           slice_clean_1
+slice_clean1    0a01ce0   sign-off          -12.3    --        +4.5      --        0      5,947.1      slice_clean_1
+top_6           7211357   routed repair     -98.2    -185.9    -63.7     --        0      --           top_route_6
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========
 
 \* Metal and via rules of the top's grid; the trial slice GDS, streamed from an unplaced floorplan,
 left 448 front-end markers at the slices' core edges.
 
-The ECO rows give the worst slack of the changed paths on placement, before their nets are routed.
+The routed repair rows of ``slice_clean1`` and ``top_6`` are the flow's own extraction, and the
+sign-off row of ``slice_clean1`` is a run without ``--record``. The ECO rows give the worst slack of the changed paths on placement, before their nets are routed.
