@@ -330,36 +330,31 @@ so new slice views make the top's flow run again from synthesis.
 Open items
 ==========
 
-The engine is not signed off. The slice passes every physical and timing
-check of its sign-off and is held open only by the function item below; the
-top has not been signed off on the current slice. The README gives each
-level's standing with its figures. The open items are these:
+The engine is not signed off; doc/release.rst gives the standing of each delivered database and
+the README its figures. The slice and both ECO revisions pass every physical and timing check of
+their sign-off and are held open only by the function item below. The open items are these:
 
-* Slice insertion. The slice's register insertion at SS is about 410 ps mean,
-  well above the planned 250 ps; the top balances against it, and its
-  ``max_clock_tree_path`` (449 ps at SS) is the figure to use.
-* Engine timing. The top's last signed-off layout misses setup on one scan
-  path into the ``clk_ref`` divider and at slice 7's scan outputs, misses hold
-  at FF on a few hundred endpoints, misses the skew limit on its port
-  registers and exceeds the slew limit on a few dozen pins. Timing across the hierarchy misses hold at the slices' input pins
-  of rows 0 and 1. The fixes are in a later layout that is routed but not yet
-  signed off.
-* Engine power and DRC. On the old grid the top's static IR drop was well
-  over its 2.4% share, and the grid's via stacks left M6 width and V7
-  enclosure markers. The new grid estimates about 2.1% and is clean of both
-  rules on the floorplan, but no routed engine with it has been signed off.
-* Engine checks. The top's sign-off must run again on the current slice and
-  its abstract. In the last signed-off layout one scan output drove logic
-  without a buffer, and chain 4 ended at the ``clk_ref`` divider, which made an
-  unlisted clock crossing. The flow now keeps the divider out of scan.
-* Function. When more than 31 segments are inserted into one flow whose heap
-  never empties, two segments with one sequence number can leave by heap
-  position instead of arrival order. This fails one bench run at both levels
-  and in both ECOs, and coverage, mutants and gate-level simulation are not
-  judged while it fails. The planned fix releases and counts such an
-  arrival, after release 1.0.
-* Verification. A few surviving mutants are shown to leave the ports
-  unchanged in every bench run, by simulation and not by proof.
+* Function. When more than 31 segments are inserted into one flow whose heap never empties, two
+  segments with one sequence number can leave by heap position instead of arrival order. This
+  fails one bench run at both levels and in both ECOs, and coverage, mutants and gate-level
+  simulation are not judged while it fails. The planned fix releases and counts such an arrival,
+  after release 1.0.
+* Engine hold. The delivered top misses hold at FF by up to 26.4 ps (8.5 ps at SS) on 35 of slice
+  0's ``dsp_data`` inputs behind the spine's down registers. These paths are inside the engine
+  and are not seen in its Liberty.
+* Engine port registers. The registers behind the top's ports arrive up to 65.9 ps after the mean
+  clock arrival of all the engine's registers at SS (53.3 ps allowed), late on 101 of 182. The
+  port budgets above count from that mean, so at an output a late register launches its data
+  that much later, out of the output's setup budget, and at an input it captures that much later,
+  out of the input's hold margin.
+* Engine clock slew. 62 register clock pins of the top reach up to 139.2 ps at TT against 60 ps.
+* Slice insertion. The slice's register insertion at SS is about 410 ps mean, well above the
+  planned 250 ps; the top balances against it, and its ``max_clock_tree_path`` (449 ps at SS) is
+  the figure to use.
+* Rebuild. The committed flow rebuilds the slice 12.3 ps short of setup at SS; the delivered
+  slice was built across the flow's fixes. ``make signoff`` from a clean checkout has not been run.
+* Verification. A few surviving mutants are shown to leave the ports unchanged in every bench run,
+  by simulation and not by proof.
 * Cell counts. Both levels are well above the planned estimates.
-* Views. The top's constraints set the input driving cell in every session,
-  so the engine's Liberty still counts a BUFx4 delay on its input arcs.
+* Views. The top's constraints set the input driving cell in every session, so the engine's
+  Liberty still counts a BUFx4 delay on its input arcs.
