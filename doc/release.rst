@@ -1,0 +1,64 @@
+==========================
+Corbridge-TRE release 1.0
+==========================
+
+Release 1.0 hands off the engine (``tre_top`` with eight ``tre_slice``) and the slice after both
+functional ECOs. **It is not signed off.** No level reaches SIGNOFF PASS, and the run that the
+release calls for, ``make signoff`` from a clean checkout, has not been made. The release goes out
+from the best routed databases, each with a recorded sign-off run, and this note says which they
+are, what each run's verdict was and what stays open.
+
+What is delivered
+=================
+
+=================== ================ =========================== ===================== =====================
+Revision            Level            Routed database (run)       Figures from commit   Sign-off verdict
+=================== ================ =========================== ===================== =====================
+base                ``tre_slice``    ``slice48j``                557b3fe               SIGNOFF OPEN
+base                ``tre_top``      ``top_5``                   842919a               SIGNOFF FAIL
+ECO 1               ``tre_slice``    ``slice48j_eco1``           2841926               SIGNOFF OPEN
+ECO 1 and ECO 2     ``tre_slice``    ``slice48j_eco2``           ca7a835               SIGNOFF OPEN
+=================== ================ =========================== ===================== =====================
+
+Each verdict is that of the level's recorded run (``signoff run signoff/NAME.toml --record``),
+whose figures are in runs/signoff.csv; runs/index.rst lists the runs and their records. The hand-off
+views of each revision (GDS, abstract, Liberty at SS and FF, netlist, SPEF, SDC of each mode) are
+written by ``make views`` from those databases and are not committed; doc/integration.rst says what
+each view holds.
+
+Standing of each level
+======================
+
+* Slice (``slice48j``): every physical and timing check of sign-off passes: setup +10.5 ps at SS
+  with TNS 0, hold +6.5 ps at FF and +10.0 ps at SS in both modes, DRC 0, LVS, equivalence and the
+  RTL comparison pass, IR 0.27% on VDD and 0.28% on VSS, SLVT 14.6%. The verdict is OPEN only on
+  the bench's wide run and the three checks that it keeps from being judged (coverage, mutants,
+  gate-level simulation).
+* ECO 1 and ECO 2: both stages add or move at most 300 cells (118 for ECO 1, 194 for both) and
+  their recorded runs are OPEN on the same four rows only: ECO 1 setup +4.3 ps at SS and hold
+  +9.0 ps at FF, ECO 2 setup +6.8 ps at SS and hold +7.4 ps at FF.
+* Top (``top_5``, on the views of ``slice48j``): its recorded run passed 17 checks, among them
+  DRC (0 markers), LVS, routing, equivalence, clock crossings, electrical, IR (2.00%, 14.0 mV at
+  the bumps) and power (280.1 mW). Setup is met (+45.8 ps at SS, TNS 0). It misses hold at FF by
+  26.4 ps (8.5 ps at SS) into slice 0's ``dsp_data`` inputs, port register skew (65.9 ps against
+  53.3 ps at SS) and clock pin slew (139.2 ps at TT against 60 ps on 62 pins). The verdict was
+  FAIL because six rows of the pending list had nothing failing under them any more; they are
+  removed, and every check that failed is on the pending list.
+
+What stays open
+===============
+
+* Function. When more than 31 segments are inserted into one flow whose heap never empties, two
+  segments with one sequence number can leave by heap position instead of arrival order (the
+  saturated insert stamps, doc/design_review.rst). The bench's wide run fails on it at every level
+  and in both ECOs, so coverage, mutants and gate-level simulation are not judged. Its fix, an
+  arrival after 31 inserts that is released and counted as full, is the first functional change
+  after this release.
+* Reproduction. ``make signoff`` from a clean checkout (every level and both ECOs to GDS and views,
+  then all four sign-off configurations and the own scripts) has not been run. The first clean
+  build of the slice (run ``slice_clean1``, runs/slice_clean_1.rst) ends its repair rounds 12.3 ps
+  short of setup at SS, so the committed flow does not yet rebuild the delivered slice.
+* Top: hold into slice 0, port register skew and clock pin slew, with their cause and one failed
+  routed repair (run ``top_6``, runs/top_route_6.rst).
+* The rows of signoff/pending, each with its figure and reason, and the open items of
+  doc/integration.rst.

@@ -75,11 +75,17 @@ Open (each in signoff/pending with its figure):
   the stamp counter; its fix is planned after release 1.0. While it fails, sign-off cannot judge
   coverage, mutants or gate simulation, so no level can reach SIGNOFF PASS.
 - Slice: register insertion of 408.6 ps against the plan's 250 ps; cell counts over the
-  estimates. `slice48j` was built across the flow's fixes (its fourth repair round ran after the
-  port budget fix), and a clean `make slice-final`, which now allows four rounds, has not been run.
+  estimates. The first clean `make slice-final` (run `slice_clean1` at commit 0a01ce0,
+  runs/slice_clean_1.rst) ends its four repair rounds 12.3 ps short of setup at SS, so the
+  committed flow does not yet rebuild `slice48j`, which was built across the flow's fixes; its
+  sign-off passed every other check that it judged.
 - Top (`top_5`, routed with 0 violations in 70 minutes): hold into slice 0's dsp_data (-26.4 ps
-  at FF), port register skew (65.9 ps against 53.3 ps) and clock slew at TT (139.2 ps on 62 pins);
-  the top has no routed repair stage. Flat timing has not run on `top_5`.
+  at FF), port register skew (65.9 ps against 53.3 ps) and clock slew at TT (139.2 ps on 62 pins).
+  The port registers' cause is found: the clock tree stage balances them to their own mean, about
+  50 ps after the mean of all registers that sign-off measures against. A routed repair stage
+  (`make top-repair`, run `top_6`, runs/top_route_6.rst) cut the clock slew to one pin but left
+  setup -98.2 ps, hold -63.7 ps and the port registers later still, so it is out of the chain
+  and the top stays `top_5`. Flat timing on `top_5`: see the run table.
 - ECOs: both stages run on `slice48j`, route their changed nets with 0 violations within the
   300-cell goal and end in the routed repair's rounds. Their recorded sign-off runs (ECO 1 at
   commit 2841926, ECO 2 at ca7a835) are OPEN on the wide run's four rows only, as the base slice's
@@ -87,8 +93,9 @@ Open (each in signoff/pending with its figure):
   inversion sits in series with the level-3 pop compare, whose path to level 2's write data had
   less slack than the inversion's delay, a path that the sift margin check does not cover. `make
   slice-eco2-views` wrote the eight hand-off views of the ECO 2 database (not committed).
-- Release: `make signoff` from a clean checkout has not been run; it now builds both ECO stages
-  and the views as well and signs off all four configurations.
+- Release 1.0 (doc/release.rst) goes out from the recorded runs of `slice48j`, `top_5` and both
+  ECOs and is not signed off. `make signoff` from a clean checkout has not been run; it now builds
+  both ECO stages and the views as well and signs off all four configurations.
 
 ## Building and testing
 
