@@ -111,11 +111,13 @@ clean clone at commit b058f39 it took 550 s (9.2 minutes) on 15 cores.
 
 Other targets: `make model` (Murphi models, outside CI), `make cases` (bench inputs from the
 reference model), `make port-trace` (port comparison of the survivor edits), `make slice-final`
-and `make top-final` (the flows, with the slice's routed repair in its chain), `make eco1` and
+and `make top-final` (the flows, with the slice's routed repair in its chain), `make top-repair`
+(the top's routed repair, outside the chain, runs/top_route_6.rst), `make eco1` and
 `make eco2` (patched copies of the sources), `make slice-eco1` and `make slice-eco2` (the ECO
 stages on the routed slice), `make views` (hand-off views of the slice, the top and the slice after
 both ECOs), `make own-checks` (the own scripts on the final databases), `make signoff` (every
-level from a clean checkout, then sign-off).
+level and both ECOs from a clean checkout to GDS and views, then the four sign-off configurations
+and the own scripts).
 
 Tools: the sign-off command `signoff` (only its SIGNOFF PASS counts as signed off),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with its built-in slang front end,
