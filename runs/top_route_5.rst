@@ -57,3 +57,26 @@ The setup miss of the global route (-6.8 ps at slice 0's ``scan_in[0]``) is gone
 routing, as the closing notes of the sign-off tool lead one to expect (20 to 45 ps better).
 runs/top_5_routed.png is the routed database's placement, drawn as the global route's picture;
 sign-off's figures are in the run table (runs/index.rst) once its run ends.
+
+Flat timing
+-----------
+
+``make own-flat-timing`` (scripts/flat_timing.py on sign-off's parasitics of ``top_5`` and
+``slice48j``, run at commit 0e7fd95) ended FAIL:
+
+====== ====== ============================= ===================================================
+mode   corner setup                         hold
+====== ====== ============================= ===================================================
+func   SS     -158.3 ps, TNS -1,856.4 ps    -32.3 ps, TNS -66.3 ps
+func   FF     +81.9 ps                      -40.8 ps, TNS -729.7 ps
+shift  SS     +4,506.3 ps                   -32.3 ps
+shift  FF     +4,941.9 ps                   -40.8 ps
+====== ====== ============================= ===================================================
+
+The hold paths are those of the top's own report, into slice 0's and slice 4's ``dsp_data_q[8]``
+(-40.8 ps at FF), and the slices' credit registers. The setup paths end at
+``dsp_data_q[54]`` and ``age_time_q[9]`` inside slices 3 and 7, the two bottom slices of the
+spine, where the top's sign-off, which reads the slice's Liberty at its pins, found +45.8 ps.
+The gap of about 200 ps between the two views of those paths is not explained yet. At FF the
+slices' registers are clocked -6.3 to +25.6 ps from the top's (mean arrivals of 605.5 to
+637.4 ps against 611.8 ps).
