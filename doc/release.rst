@@ -24,7 +24,8 @@ Each verdict is that of the level's recorded run (``signoff run signoff/NAME.tom
 whose figures are in runs/signoff.csv; runs/index.rst lists the runs and their records. The hand-off
 views of each revision (GDS, abstract, Liberty at SS and FF, netlist, SPEF, SDC of each mode) are
 written by ``make views`` from those databases and are not committed; doc/integration.rst says what
-each view holds.
+each view holds. The views of ``top_5`` were written by that target's recipe (``level_views`` in
+flow/rules.mk) on ``top_5``'s final files, since ``make top-views`` first runs the top's flow.
 
 Standing of each level
 ======================
