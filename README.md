@@ -43,7 +43,7 @@ runs/slice_route_48j.rst, runs/top_route_5.rst, runs/top_grid_4.rst, runs/eco_1_
 | IR drop | 2.4% top, 0.6% slice, 3% summed per rail | slice 0.27% VDD, 0.28% VSS (1.95 mV, fed at the top grid's 1,638 landings); top 2.00% (14.0 mV) at the bumps; summed under 2.3% | `slice48j`; `top_5` |
 | top DRC, LVS, routing, equivalence | clean, pass | DRC 0 on the deck's 370 of 1,848 windows (2,444 on `top_2`), LVS, routing and equivalence pass | `top_5` |
 | top clock slew at registers | 60 ps at TT | 139.2 ps on 62 of 7,551 pins | `top_5` |
-| Vt mix | SLVT at most 32% | slice 14.6%; engine 10.8% on `top_2` | `slice48j`; `top_2` |
+| Vt mix | SLVT at most 32% | slice 14.6%; engine 13.1% of the 346,509 standard cells that scripts/vt_mix.py counts | `slice48j`; `top_5` (make own-vt-mix-top, eb59b65) |
 | slice utilization, scan shift | 46% at the start; every chain flushed | 46.8%; 4 chains, 8,139 flops, 0 errors | `slice48j` |
 | slice power | -- | 33.9 mW (banks 25.4 mW, typical-only views) | `slice48j` |
 | channels, layers | at most 12 um; slice M1-M5, top to M7, M8-M9 power | 12 um; as required | `top_5`, `slice48j` |
