@@ -19,7 +19,9 @@ saturated tie pair holds open (bench, coverage, mutants, gate simulation; see St
 (`tre_top`, run `top_5`) is not signed off: its recorded sign-off run passed 17 checks, DRC and IR
 among them, and is held by hold into slice 0 (-26.4 ps at FF), port register skew and clock slew,
 by the slice's OPEN run and the wide run, and it ended FAIL only on six pending rows under which
-nothing failed any more, since removed.
+nothing failed any more, since removed. A routed repair of the top (run `top_6`) made its timing
+worse and is not delivered. Release 1.0 (doc/release.rst) goes out from these databases and is not
+signed off.
 
 Slice figures come from run `slice48j` (commits 015700a to 557b3fe) and its recorded sign-off run
 (`signoff run signoff/tre_slice.toml --record`, runs/signoff.csv). Top figures come from run
