@@ -15,7 +15,7 @@ What is delivered
 Revision            Level            Routed database (run)       Figures from commit   Sign-off verdict
 =================== ================ =========================== ===================== =====================
 base                ``tre_slice``    ``slice48j``                557b3fe               SIGNOFF OPEN
-base                ``tre_top``      ``top_5``                   842919a               SIGNOFF FAIL
+base                ``tre_top``      ``top_5``                   2765780               SIGNOFF OPEN
 ECO 1               ``tre_slice``    ``slice48j_eco1``           2841926               SIGNOFF OPEN
 ECO 1 and ECO 2     ``tre_slice``    ``slice48j_eco2``           ca7a835               SIGNOFF OPEN
 =================== ================ =========================== ===================== =====================
@@ -38,13 +38,14 @@ Standing of each level
 * ECO 1 and ECO 2: both stages add or move at most 300 cells (118 for ECO 1, 194 for both) and
   their recorded runs are OPEN on the same four rows only: ECO 1 setup +4.3 ps at SS and hold
   +9.0 ps at FF, ECO 2 setup +6.8 ps at SS and hold +7.4 ps at FF.
-* Top (``top_5``, on the views of ``slice48j``): its recorded run passed 17 checks, among them
-  DRC (0 markers), LVS, routing, equivalence, clock crossings, electrical, IR (2.00%, 14.0 mV at
-  the bumps) and power (280.1 mW). Setup is met (+45.8 ps at SS, TNS 0). It misses hold at FF by
-  26.4 ps (8.5 ps at SS) into slice 0's ``dsp_data`` inputs, port register skew (65.9 ps against
-  53.3 ps at SS) and clock pin slew (139.2 ps at TT against 60 ps on 62 pins). The verdict was
-  FAIL because six rows of the pending list had nothing failing under them any more; they are
-  removed, and every check that failed is on the pending list.
+* Top (``top_5``, on the views of ``slice48j``): its recorded run (commit 2765780) passed 22
+  checks, among them DRC (0 markers), LVS, routing, equivalence, clock crossings, electrical, IR
+  (2.00%, 14.0 mV at the bumps) and power (280.1 mW). Setup is met (+45.8 ps at SS, TNS 0). It
+  misses hold at FF by 26.4 ps (8.5 ps at SS) into slice 0's ``dsp_data`` inputs, port register
+  skew (65.9 ps against 53.3 ps at SS) and clock pin slew (139.2 ps at TT against 60 ps on 62
+  pins), and the level item waits for the slice's OPEN run; these and the wide run's four rows are
+  the pending rows under which it is OPEN. Flat timing across the hierarchy, an own check, fails
+  (setup -158.3 ps at SS into slices 3 and 7, hold -40.8 ps at FF; runs/top_route_5.rst).
 
 What stays open
 ===============

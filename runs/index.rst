@@ -73,6 +73,7 @@ slice48j_eco2   e8f1996   sign-off          -176.2   --        +2.7      --     
 slice_clean1    0a01ce0   routed repair     -12.3    --        -0.0      --        0      --           slice_clean_1
 slice_clean1    0a01ce0   sign-off          -12.3    --        +4.5      --        0      5,947.1      slice_clean_1
 top_6           7211357   routed repair     -98.2    -185.9    -63.7     --        0      --           top_route_6
+top_5           2765780   sign-off          +45.8    0         -26.4     --        0      --           top_route_5
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========
 
 \* Metal and via rules of the top's grid; the trial slice GDS, streamed from an unplaced floorplan,

@@ -16,17 +16,17 @@ edge. Fillers and taps are left white. runs/top_5_routed.png shows the routed to
 
 The slice (`tre_slice`) ends SIGNOFF OPEN: every check passes but the four that the wide run's
 saturated tie pair holds open (bench, coverage, mutants, gate simulation; see Status). The top
-(`tre_top`, run `top_5`) is not signed off: its recorded sign-off run passed 17 checks, DRC and IR
-among them, and is held by hold into slice 0 (-26.4 ps at FF), port register skew and clock slew,
-by the slice's OPEN run and the wide run, and it ended FAIL only on six pending rows under which
-nothing failed any more, since removed. A routed repair of the top (run `top_6`) made its timing
+(`tre_top`, run `top_5`) ends SIGNOFF OPEN (recorded run at commit 2765780, 22 checks passing,
+DRC and IR among them), held by hold into slice 0 (-26.4 ps at FF), port register skew and clock
+slew, by the slice's OPEN run and the wide run. A routed repair of the top (run `top_6`) made its timing
 worse and is not delivered. Release 1.0 (doc/release.rst) goes out from these databases and is not
 signed off.
 
 Slice figures come from run `slice48j` (commits 015700a to 557b3fe) and its recorded sign-off run
 (`signoff run signoff/tre_slice.toml --record`, runs/signoff.csv). Top figures come from run
 `top_5` (commits 3609a19 to 842919a), built on the views of `slice48j` and the power grid of run
-`top_grid_4` (commit 7f6737a), and its recorded sign-off run (commit 842919a). Records:
+`top_grid_4` (commit 7f6737a), and its recorded sign-off runs (commit 842919a, and again at
+2765780 with the same figures, verdict SIGNOFF OPEN). Records:
 runs/slice_route_48j.rst, runs/top_route_5.rst, runs/top_grid_4.rst, runs/eco_1_2.rst.
 
 | target | required | measured | run, commit |
