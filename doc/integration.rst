@@ -348,6 +348,10 @@ their sign-off and are held open only by the function item below. The open items
   that much later, out of the output's setup budget, and at an input it captures that much later,
   out of the input's hold margin.
 * Engine clock slew. 62 register clock pins of the top reach up to 139.2 ps at TT against 60 ps.
+* Slice input cells. The delivered slice holds 597 HB4xp67 delay cells from its hold repair,
+  cells the flow otherwise leaves out. Behind a slow edge they are much slower than the slice's
+  Liberty, which is written for a sharp input edge, says: flat timing of the engine finds setup
+  -158.3 ps at SS into slices 3 and 7.
 * Slice insertion. The slice's register insertion at SS is about 410 ps mean, well above the
   planned 250 ps; the top balances against it, and its ``max_clock_tree_path`` (449 ps at SS) is
   the figure to use.

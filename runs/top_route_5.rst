@@ -77,6 +77,13 @@ The hold paths are those of the top's own report, into slice 0's and slice 4's `
 (-40.8 ps at FF), and the slices' credit registers. The setup paths end at
 ``dsp_data_q[54]`` and ``age_time_q[9]`` inside slices 3 and 7, the two bottom slices of the
 spine, where the top's sign-off, which reads the slice's Liberty at its pins, found +45.8 ps.
-The gap of about 200 ps between the two views of those paths is not explained yet. At FF the
+The worst of them runs from ``u_spine_down.slice_data[593]`` through two BUFx3 into
+slice 3's ``dsp_data[54]``, whose first cell is ``hold8944``, an HB4xp67 delay cell, at 633.0 ps
+in the flat session, where the slice's view is written without a driving cell and so with a sharp
+input edge. The cell is one of 597 HB4xp67 in ``slice48j``: the routed repair's script
+(flow/scripts/slice_repair.tcl) did not set the flow's excluded cells (``*xp*_ASAP7*`` among
+them), which the flow's own stages set each time, so its hold repair used them. The script sets
+them now; the delivered slice still holds those cells, and the slice's Liberty understates their
+delay behind a slow edge. The rest of the gap between the two views was not measured. At FF the
 slices' registers are clocked -6.3 to +25.6 ps from the top's (mean arrivals of 605.5 to
 637.4 ps against 611.8 ps).

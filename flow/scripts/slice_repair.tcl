@@ -17,6 +17,12 @@ if {$round == 1 && !$eco} {
 }
 remove_fillers
 source $::env(TRE_SCRIPTS)/route_changed_nets.tcl
+# The flow's own stages set the cells that the flow leaves out; a script of its own must too. Without
+# it, hold repair chose HB4xp67 delay cells (597 of them in run slice48j), whose 600 ps at SS grows
+# with the input slew that the top gives a slice pin: flat timing found 633 ps on one of them behind
+# slice 3's dsp_data[54], where the slice's view, written without a driving cell, had far less
+# (runs/top_route_5.rst).
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Drivers of the signal nets on which some load's slew passes limit_ps, on the parasitics loaded.
 proc slow_drivers {limit_ps} {

@@ -89,7 +89,10 @@ Open (each in signoff/pending with its figure):
   (`make top-repair`, run `top_6`, runs/top_route_6.rst) cut the clock slew to one pin but left
   setup -98.2 ps, hold -63.7 ps and the port registers later still, so it is out of the chain
   and the top stays `top_5`. Flat timing on `top_5` with `slice48j` fails: setup -158.3 ps at SS
-  into slices 3 and 7, hold -40.8 ps at FF (runs/top_route_5.rst).
+  into slices 3 and 7, hold -40.8 ps at FF (runs/top_route_5.rst). The worst setup path enters
+  the slice through an HB4xp67 delay cell (633 ps behind the top's slow edge): the routed repair's
+  script had not set the flow's excluded cells, so `slice48j` and both ECOs hold 597 to 670 of
+  them. The script sets them now; no database has been rebuilt with it.
 - ECOs: both stages run on `slice48j`, route their changed nets with 0 violations within the
   300-cell goal and end in the routed repair's rounds. Their recorded sign-off runs (ECO 1 at
   commit 2841926, ECO 2 at ca7a835) are OPEN on the wide run's four rows only, as the base slice's
