@@ -62,5 +62,8 @@ What stays open
   short of setup at SS, so the committed flow does not yet rebuild the delivered slice.
 * Top: hold into slice 0, port register skew and clock pin slew, with their cause and one failed
   routed repair (run ``top_6``, runs/top_route_6.rst).
+* Slice cells. The delivered slice and both ECOs hold HB4xp67 delay cells from their hold repair
+  (597 in the base slice), cells that the flow otherwise leaves out, and the slice's Liberty
+  understates them behind a slow input edge (doc/integration.rst, open items).
 * The rows of signoff/pending, each with its figure and reason, and the open items of
   doc/integration.rst.
