@@ -54,7 +54,7 @@ runs/slice_route_48j.rst, runs/top_route_5.rst, runs/top_grid_4.rst, runs/eco_1_
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | not judged while the wide run fails; 27/30 and 17/20 at the slice, 29/30 and 19/20 at the top without that case | `tests_mutants_*_after` trial |
 | ECO 1 | at most 300 cells added or moved; equivalent; signed off | 109 added, 9 moved (118), 84 resized; setup +4.3 ps at SS, hold +9.0 ps at FF; recorded sign-off OPEN with 25 checks passing, only the wide run's four rows open | `slice48j_eco1` third attempt, 2841926 |
 | ECO 2 | as ECO 1 | on ECO 1: 175 added, 19 moved for both (194), 176 resized; setup +6.8 ps at SS, hold +7.4 ps at FF; recorded sign-off OPEN with 25 checks passing, only the wide run's four rows open | `slice48j_eco2` third attempt, ca7a835 |
-| CI | about 20 minutes | 673 s on a clean clone with an empty HOME, beside other runs | 0e7fd95 |
+| CI | about 20 minutes | 570 s on a clean clone with an empty HOME | 9445def |
 
 ## Status
 
@@ -69,8 +69,7 @@ Closed:
   and the routed repair judges slew and port budgets on extracted parasitics.
 - The top's grid: no M6 width or V7 enclosure marker left on the floorplan grid, IR estimated at
   2.14% and 2.11%.
-- CI on a clean clone in 11.2 minutes (673 s, commit 0e7fd95, sharing the machine with the top's
-  sign-off and flat timing).
+- CI on a clean clone in 9.5 minutes (570 s, commit 9445def).
 
 Open (each in signoff/pending with its figure):
 
@@ -114,8 +113,7 @@ It runs `signoff run --only lock,design,bench`, coverage and the mutation check 
 the four-state reset check, the slice flow through global placement with its stage gates, the
 floorplan and scan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed
 slice and on the top's netlist, and the two ECO copies' bench, all in one parallel make. On a
-clean clone at commit b058f39 it took 550 s (9.2 minutes) on 15 cores, and at commit 0e7fd95
-673 s, beside the top's sign-off and flat timing.
+clean clone at commit 9445def it took 570 s (9.5 minutes) on 15 cores.
 
 Other targets: `make model` (Murphi models, outside CI), `make cases` (bench inputs from the
 reference model), `make port-trace` (port comparison of the survivor edits), `make slice-final`
