@@ -1038,6 +1038,23 @@ One later change follows from the merge queues' credit loops:
   each of the 16 queues bought no throughput and cost 8,270 of the top's
   cells.
 
+One change removes the stamp limit of root order:
+
+* A flow's stamp counter has 6 bits and counts from 0 to 32
+  (``rtl/slice/tre_context_pipeline.sv``, ``rtl/slice/tre_flow_registers.sv``).
+  An insert takes the counter's low 5 bits as the node's stamp and sets the
+  counter to that stamp plus 1. While the flow's heap is not empty, an ahead
+  arrival that finds the counter at 32 is released and counted in
+  ``CNT_FULL``, as at a count of 15. An insert into an empty heap restarts the
+  counter as before. The 5-bit counter saturated at 31, so two nodes of one
+  sequence that both carried stamp 31 left by heap position, and the wide
+  run's saturated tie pairs failed on that. Now no two nodes of a flow share a
+  stamp, and the root order is by sequence and then arrival in the base and in
+  ECO 1. The cost is 49 flops at ``FLOWS`` = 48, one counter bit per flow and
+  one in the write stage. The new term in the arrival decision is the
+  forwarded counter's top bit ANDed with a nonzero count, placed beside the
+  count-is-15 term.
+
 Cell counts
 ===========
 

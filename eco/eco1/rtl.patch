@@ -6,7 +6,7 @@
  //
  // The sequence term is the top bit of a_seq - b_seq. That bit is the exclusive or of the two top
  // bits and of the borrow out of the lower bits, and the borrow is a plain "less than" of the lower
-@@ -43,17 +43,19 @@
+@@ -43,17 +43,18 @@
    logic low_less;
    logic low_equal;
    logic top_differs;
@@ -19,8 +19,7 @@
  
    // STAMP TERM
 -  assign stamp_before = (a_stamp < b_stamp);
-+  // The base term inverted: on one sequence the larger stamp, the later arrival, ranks first, and an exact tie
-+  // (two stamps of 31) goes to a.
++  // Inverted from the base, so that on one sequence the larger stamp, which is the later arrival, ranks first.
 +  assign stamp_first = !(a_stamp < b_stamp);
  
    // With the top bits equal, the sequence term is the borrow and a tie falls to the stamp. With

@@ -8,7 +8,7 @@
  
    // queues
    input  logic [4:0]  egress_level,
-@@ -376,6 +377,8 @@
+@@ -381,6 +382,8 @@
    logic arrival_beyond;
    logic arrival_full;
    logic arrival_insert;
@@ -17,14 +17,14 @@
  
    assign arrival = p1_active && p1_arrival;
    assign arrival_closed = arrival && !flow_open;
-@@ -383,8 +386,13 @@
+@@ -388,8 +391,13 @@
    assign arrival_in_order = arrival && flow_open && !pending && !flush && in_order;
    assign arrival_old = arrival && flow_open && !pending && !flush && wholly_old;
    assign arrival_beyond = arrival && flow_open && !pending && !flush && ahead && beyond_window;
--  assign arrival_full = arrival && flow_open && !pending && !flush && ahead && !beyond_window && heap_full;
--  assign arrival_insert = arrival && flow_open && !pending && !flush && ahead && !beyond_window && !heap_full;
-+  assign arrival_full = arrival && flow_open && !pending && !flush && ahead && !beyond_window && heap_full && !watermark_reached;
-+  assign arrival_insert = arrival && flow_open && !pending && !flush && ahead && !beyond_window && !heap_full && !watermark_reached;
+-  assign arrival_full = arrival && flow_open && !pending && !flush && ahead && !beyond_window && (heap_full || stamps_exhausted);
+-  assign arrival_insert = arrival && flow_open && !pending && !flush && ahead && !beyond_window && !heap_full && !stamps_exhausted;
++  assign arrival_full = arrival && flow_open && !pending && !flush && ahead && !beyond_window && (heap_full || stamps_exhausted) && !watermark_reached;
++  assign arrival_insert = arrival && flow_open && !pending && !flush && ahead && !beyond_window && !heap_full && !stamps_exhausted && !watermark_reached;
 +
 +  // The arrival is held and sent back to the FIFO, so that it is examined again once the forced pop and the
 +  // heads that it makes due have committed.
@@ -33,7 +33,7 @@
  
    // Pop commit decision
    logic commit;
-@@ -417,7 +425,7 @@
+@@ -422,7 +430,7 @@
    logic expiry_action;  // gap marker up to the minimum key and a forced pop
  
    assign age = age_time - age_stamp;
@@ -42,7 +42,7 @@
  
    // Configuration decision
    logic config_read;
-@@ -461,7 +469,7 @@
+@@ -466,7 +474,7 @@
    // Hold and retry
    logic hold;
  

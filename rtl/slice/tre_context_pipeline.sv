@@ -38,13 +38,13 @@ module tre_context_pipeline #(
   output logic [5:0]  flow_write_flow,
   output logic        flow_write_min_valid,
   output logic [21:0] flow_write_min_seq,
-  output logic [4:0]  flow_write_stamp_count,
+  output logic [5:0]  flow_write_stamp_count,
   output logic [15:0] flow_write_age_stamp,
   output logic        flow_write_armed,
   output logic [5:0]  flow_check_flow,
   input  logic        flow_check_min_valid,
   input  logic [21:0] flow_check_min_seq,
-  input  logic [4:0]  flow_check_stamp_count,
+  input  logic [5:0]  flow_check_stamp_count,
 
   // configuration
   output logic        config_write_enable,
@@ -277,7 +277,7 @@ module tre_context_pipeline #(
   logic [63:0] p2_word;
   logic        p2_min_valid;
   logic [21:0] p2_min_seq;
-  logic [4:0]  p2_stamp_count;
+  logic [5:0]  p2_stamp_count;
   logic        p3_write_valid;
   logic [63:0] p3_word;
 
@@ -314,7 +314,7 @@ module tre_context_pipeline #(
   // Per-flow register forwarding
   logic        min_valid;
   logic [21:0] min_seq;
-  logic [4:0]  stamp_count;
+  logic [5:0]  stamp_count;
 
   assign flow_check_flow = p1_flow;
   assign min_valid = (p1_forward_one && p2_write_valid) ? p2_min_valid : flow_check_min_valid;
@@ -349,6 +349,7 @@ module tre_context_pipeline #(
   logic ahead;
   logic beyond_window;
   logic heap_full;
+  logic stamps_exhausted;
   logic due_at_seq_end;
   logic seq_before_min;
   logic [21:0] end_min_offset;
@@ -367,6 +368,10 @@ module tre_context_pipeline #(
   assign due_at_seq_end = min_valid && (end_min_offset < HALF_NODE_RANGE);
   assign seq_before_min = (seq_min_offset >= HALF_NODE_RANGE);
 
+  // A flow with nodes queued takes no further insert once its 32 stamps are used, because two nodes
+  // that shared a stamp would leave by heap position. Bit 5 is set only at 32.
+  assign stamps_exhausted = stamp_count[5] && (count != '0);
+
   // Arrival decision
   logic arrival;
   logic arrival_closed;
@@ -383,8 +388,8 @@ module tre_context_pipeline #(
   assign arrival_in_order = arrival && flow_open && !pending && !flush && in_order;
   assign arrival_old = arrival && flow_open && !pending && !flush && wholly_old;
   assign arrival_beyond = arrival && flow_open && !pending && !flush && ahead && beyond_window;
-  assign arrival_full = arrival && flow_open && !pending && !flush && ahead && !beyond_window && heap_full;
-  assign arrival_insert = arrival && flow_open && !pending && !flush && ahead && !beyond_window && !heap_full;
+  assign arrival_full = arrival && flow_open && !pending && !flush && ahead && !beyond_window && (heap_full || stamps_exhausted);
+  assign arrival_insert = arrival && flow_open && !pending && !flush && ahead && !beyond_window && !heap_full && !stamps_exhausted;
 
   // Pop commit decision
   logic commit;
@@ -525,9 +530,9 @@ module tre_context_pipeline #(
   logic        next_min_valid;
   logic [21:0] next_min_seq;
   logic [4:0]  node_stamp;
-  logic [4:0]  next_stamp_count;
+  logic [5:0]  next_stamp_count;
 
-  assign node_stamp = (count == '0) ? 5'd0 : stamp_count;
+  assign node_stamp = (count == '0) ? 5'd0 : stamp_count[4:0];
 
   always_comb begin
     next_min_valid = min_valid;
@@ -538,7 +543,7 @@ module tre_context_pipeline #(
       if (!min_valid || seq_before_min) begin
         next_min_seq = p1_seq[21:0];
       end
-      next_stamp_count = (node_stamp == 5'd31) ? 5'd31 : node_stamp + 1'b1;
+      next_stamp_count = 6'(node_stamp) + 6'd1;
     end else if (commit) begin
       next_min_valid = p1_root_valid;
       next_min_seq = p1_root_seq;

@@ -9,14 +9,14 @@ module tre_flow_registers #(
   input  logic [5:0]  write_flow,
   input  logic        write_min_valid,
   input  logic [21:0] write_min_seq,
-  input  logic [4:0]  write_stamp_count,
+  input  logic [5:0]  write_stamp_count,
   input  logic [15:0] write_age_stamp,
   input  logic        write_armed,
   // read port of the check stage
   input  logic [5:0]  check_flow,
   output logic        check_min_valid,
   output logic [21:0] check_min_seq,
-  output logic [4:0]  check_stamp_count,
+  output logic [5:0]  check_stamp_count,
   // read port of the aging scanner
   input  logic [5:0]  scan_flow,
   output logic [15:0] scan_age_stamp,
@@ -25,7 +25,7 @@ module tre_flow_registers #(
 
   logic        min_valid   [FLOWS];
   logic [21:0] min_seq     [FLOWS];
-  logic [4:0]  stamp_count [FLOWS];
+  logic [5:0]  stamp_count [FLOWS];
   logic [15:0] age_stamp   [FLOWS];
   logic        armed       [FLOWS];
 
@@ -70,7 +70,7 @@ module tre_flow_registers #(
 
     logic        stored_min_valid;
     logic [21:0] stored_min_seq;
-    logic [4:0]  stored_stamp_count;
+    logic [5:0]  stored_stamp_count;
     logic [15:0] stored_age_stamp;
     logic        stored_armed;
 

@@ -181,13 +181,13 @@ module tre_slice (
   logic [5:0]  flow_write_flow;
   logic        flow_write_min_valid;
   logic [21:0] flow_write_min_seq;
-  logic [4:0]  flow_write_stamp_count;
+  logic [5:0]  flow_write_stamp_count;
   logic [15:0] flow_write_age_stamp;
   logic        flow_write_armed;
   logic [5:0]  flow_check_flow;
   logic        flow_check_min_valid;
   logic [21:0] flow_check_min_seq;
-  logic [4:0]  flow_check_stamp_count;
+  logic [5:0]  flow_check_stamp_count;
   logic [5:0]  scan_flow;
   logic [15:0] scan_age_stamp;
   logic        scan_armed;
