@@ -10,11 +10,11 @@ fix column says so.
 
 Coverage names the testbench run (``+test=NAME``), a model or a sign-off check.
 The runs are ``workload``, ``heap``, ``credit``, ``flows``, ``aging``,
-``random``, ``reset_core``, ``reset_ref`` and ``reset_both``. The message
-model is the Murphi model of one flow's segment, gap and release messages, and
-the pipeline model is the cycle-by-cycle Murphi model of the context, head
-match and heap pipeline. A name in parentheses after a model is the fault
-variant whose counterexample shows the failing case.
+``random``, ``reset_core``, ``reset_ref``, ``reset_both`` and ``wide``. The
+message model is the Murphi model of one flow's segment, gap and release
+messages, and the pipeline model is the cycle-by-cycle Murphi model of the
+context, head match and heap pipeline. A name in parentheses after a model is
+the fault variant whose counterexample shows the failing case.
 
 First review
 ============
@@ -87,7 +87,7 @@ First review
      - Changed from the plan. The node keeps 22 sequence bits (window of at
        most 1 MiB), a 5-bit per-flow stamp and all six flags. The key is the
        sequence, then the stamp. See the second review, case 5, for the
-       remaining limit.
+       stamp's range.
      - ``heap`` (ties as left and right siblings and on an
        insert path), ECO 1 bench patch
    * - 6
@@ -257,13 +257,19 @@ was reviewed again in the same way. It gave six cases.
    * - 5
      - The tie order reverses after 16 inserts, when the arrival stamp wraps.
      - serious
-     - Narrowed, still open. The stamp is compared as a plain number,
-       restarts when the heap is empty and saturates at 31. Two nodes with
-       the same sequence that both carry stamp 31 are ordered freely, which
-       the specification states.
-     - ``heap`` (equal sequence numbers with stamps 18 and 19, after 17
-       inserts with the heap never empty). The stamp-31 residue is not
-       exercised, because its order is free.
+     - Fixed. The stamp is compared as a plain number and restarts when the
+       heap is empty. The counter runs from 0 to 32, and after 32 inserts an
+       ahead arrival to a flow that still holds a node is released and
+       counted in ``CNT_FULL``. No two nodes of one flow share a stamp, so one
+       sequence leaves in arrival order (reversed in ECO 1) with no limit.
+       The first fix saturated the stamp at 31, which left two stamp-31
+       nodes of one sequence in heap order.
+     - ``heap`` (stamps 18 and 19 after 17 inserts with the heap never
+       empty), ``wide`` (the 33rd and later ahead arrivals released, pairs on
+       stamps 30 and 31 on an insert path and as siblings either way round,
+       stamp 0 again once the heap has emptied), the reference model's check
+       for two nodes with one sequence and stamp, ECO 1 and ECO 2 bench
+       patches
    * - 6
      - Segments that pass through the heap lose their SYN and ACK flags.
      - serious

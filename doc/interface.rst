@@ -192,6 +192,7 @@ Address     Name              Access                    Reset     Meaning
 0x0002      ``WATERMARK``     reads 0, write ignored    0         reserved in the base revision
 0x0004      ``CNT_OLD``       read, a write clears      0         segments released as wholly old
 0x0005      ``CNT_FULL``      read, a write clears      0         ahead segments released with the heap full
+                                                                  or its stamps exhausted
 0x0006      ``CNT_WINDOW``    read, a write clears      0         ahead segments released beyond the window
 0x0007      ``CNT_CLOSED``    read, a write clears      0         segments released to a closed or absent flow
 0x1000      ``FLOW_OPEN``     write                               open or reopen the flow, expected
@@ -243,7 +244,7 @@ counters. Each flow keeps:
 * ``E``, its expected sequence,
 * its heap, a set of waiting segments (nodes) of at most 15, whose size is the
   count,
-* a 5-bit stamp counter,
+* a stamp counter from 0 to 32,
 * an age stamp.
 
 Every node carries its sequence, length, handle, flags and a stamp.
@@ -264,11 +265,12 @@ the first rule that applies.
    old. Release the handle and add 1 to ``CNT_OLD``.
 4. ``S`` is ahead of ``E``. If ``d >= W``, release the handle and add 1 to
    ``CNT_WINDOW``.
-5. If the count is 15, release the handle and add 1 to ``CNT_FULL``.
+5. If the count is 15, or the count is not 0 and the stamp counter is 32
+   (the stamps are exhausted), release the handle and add 1 to ``CNT_FULL``.
 6. Otherwise insert the segment into the heap as a node. If the count was 0,
    the stamp counter restarts at 0 first. The node takes the stamp counter's
-   value, and the counter then adds 1, saturating at 31. If the count was 0,
-   set the age stamp to ``age_time``.
+   value, and the counter then adds 1. If the count was 0, set the age stamp
+   to ``age_time``.
 
 Popping due heads
 -----------------
@@ -287,18 +289,20 @@ A node is therefore either due, and popped before the next arrival of its flow
 is examined, or resident, which means queued and not yet due. An arrival never
 meets a due node.
 
-Root order and the tie limit
-----------------------------
+Root order
+----------
 
 Node ``a`` ranks before node ``b`` when ``(a.S - b.S) mod 2^32 >= 2^31``
 (``a`` lies before ``b``), or when ``a.S = b.S`` and ``a.stamp < b.stamp``.
-Because the stamp counter restarts only when the heap is empty, two nodes with
-the same sequence rank in arrival order, the earlier first.
 
-The one limit is saturation. The k-th insert since the heap was last empty
-takes the stamp ``min(k - 1, 31)``. Two nodes that both carry stamp 31 (both
-were the 32nd insert or later) and have the same sequence are ordered freely.
-The reference model must accept either order for such a pair.
+The k-th insert since the heap was last empty takes the stamp ``k - 1``, and
+rule 5 releases every ahead arrival after the 32nd until the heap is empty
+again. A node therefore carries a stamp from 0 to 31 that no other node of its
+flow shares, and two nodes with the same sequence rank in arrival order, the
+earlier first, however long the heap stays occupied. The cost is that a
+flow whose heap stays occupied over 32 inserts has its later ahead arrivals
+released, which the sender retransmits. The reference model stops with an
+error if it ever finds two nodes of one flow with the same sequence and stamp.
 
 Every node lies within 2^20 + 2^14 of ``E``, so the hardware compares only the
 low 22 bits of the sequence and rebuilds the full value from ``E``. The result
@@ -381,8 +385,11 @@ Same flow in consecutive cycles          Handled in order with no stall. The con
 Arrival while a head of its flow is due  The arrival waits at the head of the slice's input FIFO until the
                                          due heads have been popped, then follows the rules. The whole
                                          slice input waits behind it.
-Equal sequence numbers, both ahead       Both are inserted. The earlier arrival ranks first, within the
-                                         tie limit above.
+Equal sequence numbers, both ahead       Both are inserted, unless rule 5 releases the later one. The
+                                         earlier arrival ranks first.
+Ahead arrival with the stamps exhausted  Released and counted in ``CNT_FULL`` although the heap has room.
+                                         The next insert after the heap empties (by pops, an expiry, or the
+                                         flush of a close or open) takes stamp 0.
 Equal sequence, arrival meets a due      The resident node is popped first and the arrival is then
 resident                                 examined, usually as wholly old.
 Two pops of one flow due together        Popped one at a time in root order.
@@ -541,14 +548,14 @@ segment that carries a resident node's sequence leaves before that node.
 "Resident" keeps its meaning from the reassembly rules (queued and not yet due).
 An arrival that finds a due head of its flow still waits until the due heads
 have been popped, so a due node of the same sequence leaves first and the
-arrival is examined after it. The tie limit is unchanged: two nodes of one
-sequence that both carry stamp 31 are ordered freely.
+arrival is examined after it. Stamps are handed out and exhausted as in the
+base, so the reversed order holds with no limit.
 
 ========================================= ====================================================================
 Case (ECO 1)                              Outcome
 ========================================= ====================================================================
-Equal sequence numbers, both ahead        Both are inserted. The later arrival ranks first, within the tie
-                                          limit. With a resident ``[S, S + L1)`` and an arrival
+Equal sequence numbers, both ahead        Both are inserted, unless rule 5 releases the later one. The later
+                                          arrival ranks first. With a resident ``[S, S + L1)`` and an arrival
                                           ``[S, S + L2)``, the arrival is delivered whole, and the resident is
                                           then delivered as ``[S + L2, S + L1)`` if ``L1 > L2``, else released
                                           and counted in ``CNT_OLD``.
@@ -575,10 +582,12 @@ root. The same segment is then handled again from rule 1, with the new ``E``
 and count.
 
 The new rule repeats until the count is below the watermark or the segment is
-no longer ahead. Because the watermark is at most 15, rule 5 never applies while
-it is not 0, and ``CNT_FULL`` stops counting. The gap marker is not counted,
-and the age stamp is set because ``E`` changes. With ``WATERMARK`` at 0 the
-slice behaves exactly as in ECO 1.
+no longer ahead. A full heap is always at or above a nonzero watermark, so
+while ``WATERMARK`` is not 0, rule 5 releases an arrival only when its stamps
+are exhausted and its count is below the watermark. An exhausted arrival at or
+above the watermark takes the watermark action first. The gap marker is not
+counted, and the age stamp is set because ``E`` changes. With ``WATERMARK`` at
+0 the slice behaves exactly as in ECO 1.
 
 The table gives the outcome wherever the watermark action can meet another
 request on one flow.
@@ -610,7 +619,13 @@ Expiry of the flow                        Free, as for an expiry and an arrival 
 ``WATERMARK`` of 1                        Every ahead arrival to a flow with a resident first forces that
                                           resident out, so a heap holds at most one node.
 ``WATERMARK`` of 15                       An ahead arrival to a full heap forces out the root and is then
-                                          inserted, where the base would release it in ``CNT_FULL``.
+                                          inserted, where the base would release it in ``CNT_FULL``. With the
+                                          stamps exhausted it is released after the forced pop instead,
+                                          unless the pops have emptied the heap.
+Arrival with the stamps exhausted         At or above the watermark, the arrival takes the action and is
+                                          examined again. Below it, the arrival is released and counted in
+                                          ``CNT_FULL``. If the forced pops empty the heap, the arrival is
+                                          inserted with stamp 0.
 Arrival before ``E``, beyond the window,  Rules 1 to 4 come first, so these are handled as in the base
 or to a closed flow                       whatever the count.
 Arrival between ``E`` and the root        The gap marker covers the arrival's start. After the pop the arrival

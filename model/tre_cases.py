@@ -685,19 +685,7 @@ def shuffle_flow(case, slice_index, flow, count, duplicates=True):
     if duplicates:
         order += case.rng.sample(pieces, 2)
     for seq, length in order:
-        try_seg(case, slice_index, flow, seq, length)
-
-
-def try_seg(case, slice_index, flow, seq, length, gap=0, flags=0):
-    """Sends a segment unless its position would leave the heap order free."""
-    snapshot = [(node.seq, node.stamp) for node in case.model.slices[slice_index].flows[flow].heap]
-    keys = {}
-    for seq_old, stamp in snapshot:
-        keys.setdefault(seq_old, []).append(stamp)
-    stamp = case.model.slices[slice_index].flows[flow].stamp_counter
-    if seq in keys and stamp in keys[seq]:
-        return None
-    return case.seg(slice_index, flow, seq, length, flags=flags, gap=gap)
+        case.seg(slice_index, flow, seq, length)
 
 
 def close_heaps(case, rounds=3):
@@ -877,55 +865,121 @@ def wide_insert(case, slice_index, flow, seq):
 
 
 def saturated_ties(case, slice_index=6, flow=40, rounds=32):
-    """Equal sequences whose stamps have both saturated at 31, after more than 31 inserts with the heap never empty.
+    """Equal sequences after the stamps have run out, then pairs on the last two stamps in the same placements.
 
-    A far resident keeps the heap occupied while single inserts and their hole fills raise the stamp counter. Three
-    pairs with one sequence follow: one on an insert path, and two as siblings, the earlier on the right and then on
-    the left. The expected order is the requirement's, by arrival with no stamp limit, so the model's counter is not
-    saturated here. The interface note leaves such a pair free, and the heap orders it by position, so the last pair
-    is expected to fail until the stamp limit is removed.
+    A far resident keeps the heap occupied while single inserts and their hole fills raise the stamp counter. After
+    32 inserts the stamps are exhausted, so the 33rd ahead arrival and every pair member that follows (a pair on an
+    insert path, and pairs of siblings with the earlier on the right and on the left) are released and counted in
+    CNT_FULL. The placements are then repeated so that the pair takes stamps 30 and 31, and each pair must leave in
+    arrival order (reversed in ECO 1).
     """
-    limit = m.STAMP_LIMIT
-    m.STAMP_LIMIT = 1 << 16
-    try:
-        case.open(slice_index, flow, case.rng.getrandbits(32))
-        case.seg(slice_index, flow, case.expect(slice_index, flow) + 40000, 100)
-        for _ in range(rounds):
-            start = case.expect(slice_index, flow)
-            case.seg(slice_index, flow, start + 100, 100)
-            case.seg(slice_index, flow, start, 100)
-        state = case.model.slices[slice_index].flows[flow]
-        assert len(state.heap) == 1 and state.stamp_counter > 31
+    stamp_rounds(case, slice_index, flow, rounds)
+    state = case.model.slices[slice_index].flows[flow]
+    assert len(state.heap) == 1 and case.model.exhausted(state)
 
-        # On the insert path, the earlier pair member at the root
-        start = case.expect(slice_index, flow)
-        case.seg(slice_index, flow, start + 300, 100)
-        case.seg(slice_index, flow, start + 300, 200)
-        case.seg(slice_index, flow, start, 300)
-        case.sync()
+    # Pair for the insert path
+    start = case.expect(slice_index, flow)
+    case.seg(slice_index, flow, start + 300, 100)
+    case.seg(slice_index, flow, start + 300, 200)
+    case.seg(slice_index, flow, start, 300)
+    case.sync()
 
-        # Siblings at level 1, the earlier on the right
+    # Pair for siblings, the earlier on the right
+    start = case.expect(slice_index, flow)
+    case.seg(slice_index, flow, start + 100, 100)
+    case.seg(slice_index, flow, start + 300, 100)
+    case.seg(slice_index, flow, start + 300, 200)
+    case.seg(slice_index, flow, start, 100)
+    case.seg(slice_index, flow, start + 100, 200)
+    case.sync()
+
+    # Pair for siblings, the earlier on the left, with two fillers
+    start = case.expect(slice_index, flow)
+    case.seg(slice_index, flow, start + 100, 100)
+    case.seg(slice_index, flow, start + 40100, 100)
+    case.seg(slice_index, flow, start + 300, 100)
+    case.seg(slice_index, flow, start + 40200, 100)
+    case.seg(slice_index, flow, start + 300, 200)
+    case.seg(slice_index, flow, start, 100)
+    case.seg(slice_index, flow, start + 100, 200)
+    case.close(slice_index, flow)
+    case.sync()
+    case.read(slice_index, 0, m.CNT_FULL)
+    case.sync()
+
+    last_stamps(case, slice_index, flow)
+
+
+def stamp_rounds(case, slice_index, flow, rounds):
+    """Opens the flow with one far resident and raises its stamp counter by one insert and hole fill per round."""
+    case.open(slice_index, flow, case.rng.getrandbits(32))
+    case.seg(slice_index, flow, case.expect(slice_index, flow) + 40000, 100)
+    for _ in range(rounds):
         start = case.expect(slice_index, flow)
         case.seg(slice_index, flow, start + 100, 100)
-        case.seg(slice_index, flow, start + 300, 100)
-        case.seg(slice_index, flow, start + 300, 200)
         case.seg(slice_index, flow, start, 100)
-        case.seg(slice_index, flow, start + 100, 200)
-        case.sync()
 
-        # Siblings at level 1, the earlier on the left, with two more far residents as fillers
-        start = case.expect(slice_index, flow)
-        case.seg(slice_index, flow, start + 100, 100)
-        case.seg(slice_index, flow, start + 40100, 100)
-        case.seg(slice_index, flow, start + 300, 100)
-        case.seg(slice_index, flow, start + 40200, 100)
-        case.seg(slice_index, flow, start + 300, 200)
-        case.seg(slice_index, flow, start, 100)
-        case.seg(slice_index, flow, start + 100, 200)
-        case.close(slice_index, flow)
-        case.sync()
-    finally:
-        m.STAMP_LIMIT = limit
+
+def last_stamps(case, slice_index, flow):
+    """Pairs of one sequence on stamps 30 and 31, then the stamps run out and come back once the heap is empty.
+
+    The arrivals after each pair must be released in CNT_FULL. An insert in place of the first two would be
+    delivered right after the pair, and one in place of the last would be popped as old by the drain.
+    """
+    state = case.model.slices[slice_index].flows[flow]
+
+    # On the insert path, and an arrival right behind the pair
+    stamp_rounds(case, slice_index, flow, 29)
+    start = case.expect(slice_index, flow)
+    case.seg(slice_index, flow, start + 300, 100)
+    case.seg(slice_index, flow, start + 300, 200)
+    assert [node.stamp for node in state.heap[-2:]] == [30, 31]
+    case.seg(slice_index, flow, start + 500, 100)
+    case.seg(slice_index, flow, start, 300)
+    case.seg(slice_index, flow, start + 600, 100, gap=8)
+    restart_stamps(case, slice_index, flow)
+
+    # Siblings at level 1, the earlier on the right, and an arrival from the stored counter
+    stamp_rounds(case, slice_index, flow, 28)
+    start = case.expect(slice_index, flow)
+    case.seg(slice_index, flow, start + 100, 100)
+    case.seg(slice_index, flow, start + 300, 100)
+    case.seg(slice_index, flow, start + 300, 200)
+    assert [node.stamp for node in state.heap[-2:]] == [30, 31]
+    case.seg(slice_index, flow, start + 500, 100, gap=8)
+    case.seg(slice_index, flow, start, 100)
+    case.seg(slice_index, flow, start + 100, 200)
+    restart_stamps(case, slice_index, flow)
+
+    # Siblings at level 1, the earlier on the left, with the fillers inserted ahead of the pair
+    stamp_rounds(case, slice_index, flow, 26)
+    start = case.expect(slice_index, flow)
+    case.seg(slice_index, flow, start + 100, 100)
+    case.seg(slice_index, flow, start + 40100, 100)
+    case.seg(slice_index, flow, start + 40200, 100)
+    case.seg(slice_index, flow, start + 300, 100)
+    case.seg(slice_index, flow, start + 300, 200)
+    assert [node.stamp for node in state.heap[-2:]] == [30, 31]
+    case.seg(slice_index, flow, start, 100)
+    case.seg(slice_index, flow, start + 100, 200)
+    case.seg(slice_index, flow, start + 600, 100)
+    restart_stamps(case, slice_index, flow)
+    case.close(slice_index, flow)
+    case.sync()
+
+
+def restart_stamps(case, slice_index, flow):
+    """Drains the heap, then one insert that must take stamp 0 again, and the counts."""
+    state = case.model.slices[slice_index].flows[flow]
+    assert case.model.exhausted(state)
+    drain_flow(case, slice_index, flow)
+    start = case.expect(slice_index, flow)
+    case.seg(slice_index, flow, start + 100, 100)
+    assert [node.stamp for node in state.heap] == [0]
+    case.seg(slice_index, flow, start, 100)
+    case.read(slice_index, 0, m.CNT_FULL)
+    case.read(slice_index, flow, m.FLOW_STATUS)
+    case.sync()
 
 
 def credit(flows):
@@ -1506,8 +1560,8 @@ def random_traffic(flows):
                 state = case.model.slices[slice_index].flows[flow]
                 if len(state.heap) < 15:
                     base = state.expect
-                    try_seg(case, slice_index, flow, (base + case.rng.randrange(1, 3000)) & m.MASK32,
-                            case.rng.randrange(0, 600), gap=case.rng.randrange(3), flags=case.rng.randrange(64))
+                    case.seg(slice_index, flow, (base + case.rng.randrange(1, 3000)) & m.MASK32,
+                             case.rng.randrange(0, 600), gap=case.rng.randrange(3), flags=case.rng.randrange(64))
             elif draw < 0.93:
                 case.read(slice_index, 16 + flow % 4, m.FLOW_STATUS)
                 case.read(slice_index, 0, m.WINDOW)

@@ -4,7 +4,7 @@ SLICES = 8
 MAX_FLOWS = 64
 HEAP_NODES = 15
 WINDOW_LIMIT = 1 << 20
-STAMP_LIMIT = 31
+STAMPS = 32
 
 # KINDS
 SEGMENT = 0
@@ -35,8 +35,8 @@ READ_KEY_BASE = 512
 TOP_READ_KEY = 520
 
 
-class AmbiguousOrder(Exception):
-    """Two resident nodes tie on sequence and stamp, so their order is free."""
+class StampCollision(Exception):
+    """Two nodes of one flow carry the same sequence and stamp, which the stamp rule never allows."""
 
 
 def after(a, b):
@@ -155,15 +155,22 @@ class Engine:
             return ((node.seq - base) & MASK32, stamp)
 
         ordered = sorted(flow.heap, key=key)
-        if len(ordered) > 1 and ordered[0].seq == ordered[1].seq and ordered[0].stamp == ordered[1].stamp:
-            raise AmbiguousOrder(f"seq {ordered[0].seq:#x} stamp {ordered[0].stamp}")
+        for first, second in zip(ordered, ordered[1:]):
+            if first.seq == second.seq and first.stamp == second.stamp:
+                raise StampCollision(f"seq {first.seq:#x} stamp {first.stamp}")
         return ordered[0]
+
+    def exhausted(self, flow):
+        return bool(flow.heap) and flow.stamp_counter == STAMPS
 
     def insert(self, flow, seq, length, handle, flags):
         if not flow.heap:
             flow.stamp_counter = 0
         stamp = flow.stamp_counter
-        flow.stamp_counter = min(flow.stamp_counter + 1, STAMP_LIMIT)
+        assert stamp < STAMPS, "insert with the stamps exhausted"
+        if any(node.seq == seq and node.stamp == stamp for node in flow.heap):
+            raise StampCollision(f"seq {seq:#x} stamp {stamp}")
+        flow.stamp_counter = stamp + 1
         flow.heap.append(Node(seq, length, handle, flags, stamp))
 
     # DELIVERY
@@ -228,7 +235,7 @@ class Engine:
             if self.eco2 and part.watermark != 0 and len(flow.heap) >= part.watermark:
                 self.gap_to_root(slice_index, flow_index, events)
                 continue
-            if len(flow.heap) == HEAP_NODES:
+            if len(flow.heap) == HEAP_NODES or self.exhausted(flow):
                 events.append(Event("release", handle=handle))
                 part.cnt_full = (part.cnt_full + 1) & MASK32
                 return events, False
