@@ -11,7 +11,7 @@
          self.commands = []
 --- a/model/tre_watermark_cases.py
 +++ b/model/tre_watermark_cases.py
-@@ -0,0 +1,244 @@
+@@ -0,0 +1,281 @@
 +import argparse
 +import os
 +import sys
@@ -39,6 +39,8 @@
 +        watermark_ties(case, slice_index)
 +    aging(case)
 +    mixed(case)
++    for slice_index in SLICES:
++        watermark_exhausted(case, slice_index)
 +    return case
 +
 +
@@ -231,7 +233,7 @@
 +            draw = case.rng.random()
 +            if draw < 0.7:
 +                seq = (state.expect + case.rng.randrange(1, 4000)) & m.MASK32
-+                c.try_seg(case, slice_index, flow, seq, case.rng.randrange(1, 500), flags=case.rng.randrange(64))
++                case.seg(slice_index, flow, seq, case.rng.randrange(1, 500), flags=case.rng.randrange(64))
 +            else:
 +                c.mixed_segment(case, slice_index, flow)
 +        for slice_index in SLICES:
@@ -241,6 +243,41 @@
 +        for slice_index in SLICES:
 +            case.read_counters(slice_index)
 +        case.sync()
++
++
++def watermark_exhausted(case, slice_index, flow=14):
++    """Exhausted stamps under a watermark.
++
++    Below the watermark the arrival is released as full. At or above it the action comes first, and an arrival that
++    finds the heap emptied by the forced pops is inserted on stamp 0.
++    """
++    case.write(slice_index, 0, m.WATERMARK, 0)
++    base = case.expect(slice_index, flow)
++    for offset in (40000, 40200, 40400):
++        case.seg(slice_index, flow, base + offset, 100)
++    for _ in range(29):
++        start = case.expect(slice_index, flow)
++        case.seg(slice_index, flow, start + 100, 100)
++        case.seg(slice_index, flow, start, 100)
++    state = case.model.slices[slice_index].flows[flow]
++    assert len(state.heap) == 3 and case.model.exhausted(state)
++
++    # Below the watermark
++    case.write(slice_index, 0, m.WATERMARK, 4)
++    case.seg(slice_index, flow, case.expect(slice_index, flow) + 100, 100)
++
++    # One forced pop, then below the watermark
++    case.write(slice_index, 0, m.WATERMARK, 3)
++    case.seg(slice_index, flow, base + 40300, 100)
++    case.read(slice_index, flow, m.FLOW_STATUS)
++
++    # Forced pops that empty the heap, then an insert on stamp 0
++    case.write(slice_index, 0, m.WATERMARK, 1)
++    case.seg(slice_index, flow, base + 40700, 100)
++    assert [node.stamp for node in state.heap] == [0]
++    case.read(slice_index, flow, m.FLOW_STATUS)
++    case.write(slice_index, 0, m.WATERMARK, 0)
++    finish(case, slice_index, [flow])
 +
 +
 +def main():
