@@ -11,7 +11,7 @@ const
   INPUT_DEPTH: 2;
   ISSUE_DEPTH: 3;
   OPENS: 2;
-  STAMP_MAX: 3;
+  STAMPS: 3;              -- stands for 32
 
   -- Each fault constant breaks one rule of the design and must stay false here.
   -- The model-faults target sets one at a time and expects a counterexample.
@@ -27,7 +27,8 @@ type
   HandleCount: 0..HANDLES;
   Count: 0..HEAP_LIMIT;
   Slot: 0..HEAP_LIMIT-1;
-  Stamp: 0..STAMP_MAX;
+  Stamp: 0..STAMPS-1;
+  StampCount: 0..STAMPS;
   Conn: 0..OPENS;
 
   HandleState: enum { UNSENT, OWNED, RETURNED };
@@ -75,7 +76,7 @@ var
   flush: boolean;
   min_valid: boolean;
   min_seq: Seq;
-  stamp_counter: Stamp;
+  stamp_counter: StampCount;
   engine_conn: Conn;
 
   -- issue queue
@@ -363,16 +364,14 @@ begin
 
   else
     ahead := offset(s, expected);
-    if ahead >= WINDOW | count = HEAP_LIMIT then
+    if ahead >= WINDOW | count = HEAP_LIMIT | (count > 0 & stamp_counter = STAMPS) then
       release(h);
     else
       if count = 0 then
         stamp_counter := 0;
       endif;
       issue_push(OP_INSERT, h, stamp_counter);
-      if stamp_counter < STAMP_MAX then
-        stamp_counter := stamp_counter + 1;
-      endif;
+      stamp_counter := stamp_counter + 1;
       if !min_valid | before(s, min_seq) then
         min_seq := s;
       endif;

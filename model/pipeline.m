@@ -10,7 +10,7 @@ const
   EGRESS_DEPTH: 3;        -- stands for 16
   RELEASE_DEPTH: 3;       -- stands for 8
   IN_FLIGHT: 3;
-  STAMP_MAX: 3;
+  STAMPS: 3;              -- stands for 32
 
   INSERT_SPACING: 2;
   POP_SPACING: 8;
@@ -33,7 +33,8 @@ type
   Byte: 0..STREAM;
   Count: 0..POSITIONS;
   Position: 0..POSITIONS-1;
-  Stamp: 0..STAMP_MAX;
+  Stamp: 0..STAMPS-1;
+  StampCount: 0..STAMPS;
   Age: 0..POP_DONE_AGE;
   Busy: 0..POP_SPACING-1;
   Bank: enum { L0, L1_LEFT, L1_RIGHT };
@@ -134,7 +135,7 @@ var
   -- registers per flow
   min_valid: array [Flow] of boolean;
   min_byte: array [Flow] of Byte;
-  stamp_counter: array [Flow] of Stamp;
+  stamp_counter: array [Flow] of StampCount;
   occupied: array [Flow] of array [Position] of boolean;
   busy: array [Flow] of Busy;
 
@@ -484,7 +485,7 @@ begin
     elsif b < ctx.expected then
       release(f, h);
       w.release := true;
-    elsif ctx.count = POSITIONS then
+    elsif ctx.count = POSITIONS | (ctx.count > 0 & stamp_counter[f] = STAMPS) then
       release(f, h);
       w.release := true;
     else
@@ -494,7 +495,7 @@ begin
       w.op.flow := f;
       w.op.node.handle := h;
       w.op.node.stamp := stamp_counter[f];
-      if stamp_counter[f] < STAMP_MAX then stamp_counter[f] := stamp_counter[f] + 1; endif;
+      stamp_counter[f] := stamp_counter[f] + 1;
       if !min_valid[f] | b < min_byte[f] then min_byte[f] := b; endif;
       min_valid[f] := true;
       w.context.count := ctx.count + 1;
