@@ -56,13 +56,14 @@ slice-route: slice-cts
 # 5_route.odb and 5_route.sdc that the finishing steps read, so it can run again on the same
 # routing. Those steps are called by their do- targets, because the flow's finish target starts
 # again from synthesis and would copy the unrepaired routing over the repaired one.
-# Up to four rounds run, each in a session of its own, until setup, hold and slew are met after
-# routing. Run slice48j met setup in its third round and its input hold in a fourth.
+# Up to six rounds run, each in a session of its own, until setup, hold and slew are met after
+# routing. Run slice48j met setup in its third round and its input hold in a fourth. A clean build
+# (run slice_clean1) was still 12.3 ps short after four, with later rounds' margins of 10 ps.
 # $(1) is the work folder's level (build/$(1)), $(2) the make call that runs the flow there, $(3)
 # extra variables: an ECO's rounds (TRE_REPAIR_ECO=1) all start from the stage's own routed
 # database, and $(4) the design's name in the flow's folders (tre_slice unless given).
 define repair_rounds
-	set -e; for round in 1 2 3 4; do \
+	set -e; for round in 1 2 3 4 5 6; do \
 	  $(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_routed.tcl \
 	    RUN_LOG_NAME_STEM=5_4_extract_$$round TRE_REPAIR_ROUND=$$round $(3); \
 	  $(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_repair.tcl \

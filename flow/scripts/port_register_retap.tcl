@@ -1,10 +1,9 @@
 # PORT REGISTER RETAP
-# The registers behind the ports are held near their own mean clock arrival: a port register far
-# from it is moved onto a nearby leaf of the same clock source whose arrival is nearer, on placement
-# estimates. Sign-off measures them against the mean of all the clock's registers instead, from
-# which the port budgets count ("signoff help timing", clocks). The slice's port registers ended
-# within 30.6 ps of that mean (run slice48j); the top's own mean lay about 50 ps after it (run top_5),
-# and the top's routed repair brings the port leaves to it (flow/scripts/routed_clock_repair.tcl).
+# The registers behind the ports are held near the mean clock arrival of all the clock's registers,
+# from which the port budgets count and against which sign-off measures them ("signoff help timing",
+# clocks). A port register far from it is moved onto a nearby leaf of the same clock source whose
+# arrival is nearer, on placement estimates. Held to their own mean instead, the top's port
+# registers ended about 50 ps after the mean of all registers (run top_5).
 # TRE_PORT_REGISTERS names the ports (a regular expression), and the caller has the clocks
 # propagated. On placement, two passes run, with the changed leaves estimated again between them.
 # On a routed database the caller has read the extracted parasitics and sets
@@ -30,6 +29,14 @@ proc clock_source {net} {
 
 proc clock_arrival {iterm} {
   return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+set all_register_clocks {}
+foreach cell [all_registers -clock clk_core -edge_triggered -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[is_register $inst]} {
+    lappend all_register_clocks [$inst findITerm CLK]
+  }
 }
 
 set leaves {}
@@ -64,9 +71,15 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   foreach arrival $arrivals {
     set total [expr {$total + $arrival}]
   }
-  set target [expr {$total / [llength $arrivals]}]
-  puts [format "port registers, pass %d: %d registers, %.1f to %.1f ps, mean %.1f ps" $pass \
-    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+  set port_mean [expr {$total / [llength $arrivals]}]
+  set total 0.0
+  foreach pin $all_register_clocks {
+    set total [expr {$total + [clock_arrival $pin]}]
+  }
+  set target [expr {$total / [llength $all_register_clocks]}]
+  puts [format "port registers, pass %d: %d registers, %.1f to %.1f ps, mean %.1f ps, all %d registers' mean %.1f ps" \
+    $pass [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $port_mean \
+    [llength $all_register_clocks] $target]
   dict for {name register} $port_registers {
     set clock_pin [$register findITerm CLK]
     set error_ps [expr {[clock_arrival $clock_pin] - $target}]

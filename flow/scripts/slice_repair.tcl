@@ -111,11 +111,14 @@ report_tns -digits 1
 # took 30 ps of setup and 11 ps of hold from what repair had reached (run slice48h, +20.3 ps
 # before and -9.9 ps after routing), and a further round repairs what remains with far fewer
 # changes.
+# In later rounds the few changed nets' detailed routes still took 16 to 22 ps of setup from what
+# repair had reached on estimates (run slice_clean1, rounds 3 and 4: +7.0 to -9.4 ps and +10.1 to
+# -12.3 ps), so the setup margin stays at 20 ps.
 if {$round == 1} {
   set setup_margin 20
   set hold_margin 10
 } else {
-  set setup_margin 10
+  set setup_margin 20
   set hold_margin 5
 }
 set state [cell_state $block]
@@ -167,12 +170,10 @@ repair_timing -hold -hold_margin $hold_margin
 # detailed router has trimmed, and stops on RSZ-0074 ("found route to 1 pins, expected 2"). So
 # setup is repaired without rebuffering or buffer removal, and slew and capacitance are judged on
 # placement estimates.
-set setup_options {}
-if {$eco} {
-  lappend setup_options -skip_pin_swap
-}
+# Pins are not swapped, as in the flow's own repair (SKIP_PIN_SWAP), because each swap reroutes
+# a net that repair judged on its old route, and the ECO scripts name the base cells' pins.
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
-  -skip_gate_cloning -skip_last_gasp {*}$setup_options
+  -skip_gate_cloning -skip_last_gasp -skip_pin_swap
 est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10
 
