@@ -170,7 +170,7 @@ Slice units
 ``FLOWS`` is 48. It was set after the first synthesis (see the cell counts),
 and flows 48 to 63 of a slice are absent. The registers that scale with
 ``FLOWS`` are the occupancy maps (15 bits), the minimum keys (23 bits), the
-stamp counters (5 bits) and the aging shadow (17 bits), 60 bits per flow in
+stamp counters (6 bits) and the aging shadow (17 bits), 61 bits per flow in
 all. The engine's busy decode also scales with it. Every register FIFO and
 queue of the slice has one clock gate per entry.
 
@@ -338,12 +338,12 @@ then the stamp as a plain number, smaller first. The sequence term is the
 exclusive or of the two top bits and of a tree compare of the lower 21 bits,
 which equals the top bit of the difference without a carry chain. The compare
 is one module, ``tre_heap_compare``, so that ECO 1 changes one line. A node wins only when it
-is strictly first, so on an exactly equal key (two nodes with one sequence
-and stamp 31) an insert leaves the stored node in place and a pop promotes the
-right child.
+is strictly first. Two nodes of one flow never share a stamp, so keys are never exactly equal.
 
 The stamp counter of a flow restarts at 0 when an insert finds the count at 0,
-and adds 1 on every insert, saturating at 31.
+and adds 1 on every insert. Once it reaches 32 with nodes still queued, an
+ahead arrival is released in ``CNT_FULL`` until the heap empties (see Changes
+after freeze).
 
 Occupancy and operations
 ------------------------
@@ -821,8 +821,8 @@ ECO 1
 
 * The stamp term of ``tre_heap_compare`` is inverted to
   ``!(a_stamp < b_stamp)``. On one sequence the larger stamp, the later
-  arrival, ranks first. An exact tie (two stamps of 31) now goes to the first
-  operand, which is the carried node of an insert and the left child of a pop.
+  arrival, ranks first. Stamps within a heap are unique, so no exact tie
+  occurs.
 * The change is one inversion in each of the seven compares (the root's insert
   compare and the insert and pop compares of levels 1 to 3), on the 5-bit
   stamp branch that joins the 21-bit sequence tree at its last level. The
@@ -873,29 +873,18 @@ Verification and sign-off
   sequence, beyond the window, right behind pending pops and back to back,
   a watermark written under deep heaps, close and reopen with residents, an
   expiry followed by arrivals, ties under ECO 1, and mixed traffic with the
-  watermark changed between rounds.
+  watermark changed between rounds, and a flow whose 32 stamps are used under
+  watermarks 4, 3 and 1.
 
-After 1.0
----------
+Stamp limit
+-----------
 
-The tie limit is open in the base and in both revisions. Two nodes of one
-sequence that both carry stamp 31 leave in the order of their heap positions.
-The wide run holds the case: a far resident keeps one flow's heap occupied over
-33 inserts, then three pairs of one sequence follow. The pair on an insert
-path and the pair of siblings with the earlier on the right leave in arrival
-order. Siblings with the earlier on the left leave later first in the base and
-earlier first in ECO 1 and ECO 2, against the requirement's order in each.
-
-The first functional change after 1.0 removes the limit. An ahead arrival to a
-flow that has taken 31 inserts since its heap was last empty is released and
-counted in ``CNT_FULL``, as at a full heap. Stamps then run from 0 to 30 and
-are unique within a heap, so one sequence always leaves in arrival order
-(reversed in ECO 1). The RTL change is one term in the full condition of the
-arrival decision (the stamp counter at 31 with the count not 0). The
-interface note's tie limit gives way to the new release, and the model and
-the wide run's expectation follow. The cost is releases in flows whose heaps
-stay occupied over more than 31 out-of-order arrivals, which the sender
-retransmits.
+Release 1.0 had a tie limit in the base and in both revisions: two nodes of one
+sequence that both carried stamp 31 left in the order of their heap positions,
+and the wide run's saturated pairs failed on it. The limit is removed in the
+base RTL (see Changes after freeze), so both revisions inherit the fix through
+their patches. The cost is releases in flows whose heaps stay occupied over
+more than 32 out-of-order arrivals, which the sender retransmits.
 
 Verification
 ============
@@ -928,10 +917,10 @@ Both are cut down to the smallest size at which requests collide.
 Model      Size                                                   States         Time
 ========== ====================================================== ============== ======
 message    sequence space of 16, window of 3, heap of 2 nodes,    4,898,300      28 s
-           two opens, stamps 0 to 3
+           two opens, stamps 0 to 2 (counter to 3)
 pipeline   two flows, heap of 3 positions (levels 0 and 1 stand   13,968,664     166 s
            for all four), input FIFO of 2, queues of 3, stamps
-           0 to 3, an expiry at any time it is allowed
+           0 to 2, an expiry at any time it is allowed
 ========== ====================================================== ============== ======
 
 Levels 2 and 3, the full queue depths and the timing of aging are left out.
@@ -952,10 +941,9 @@ The models found the following, and the design holds each:
   empty or backward gap marker.
 * A close or open that finds nodes must flush them before it applies, or a
   closed flow keeps nodes.
-* On an equal key the model's pop promotes the left child. The RTL promotes
-  the right one (see the node and key section). Both are allowed, because
-  equal keys occur only for two stamp-31 nodes with one sequence, whose order
-  is free.
+* On an equal key the model's pop promotes the left child and the RTL the
+  right one. Neither model nor RTL can reach an equal key, because stamps are
+  never reused while a heap holds a node.
 
 Each model has fault constants (``FAULT_*``), each of which breaks one rule.
 ``make model-faults`` sets them one at a time, and all eight give a
@@ -979,13 +967,14 @@ pipeline     ``FAULT_NO_RESERVE``    egress queue overrun
 Status
 ------
 
-At ``FLOWS`` = 48 the ten bench runs pass on the RTL, with
-``descriptors_per_cycle`` 1.000, ``slice_inorder_per_cycle`` 1.000,
-``heap_ops_per_cycle`` 0.508 and ``inorder_latency_cycles`` 15. The mutant
-check catches 90% and 85% of the slice's draws and 93.3% and 95% of the top's.
-Together the runs reach 100% of the RTL's lines and 99.7% of its branches
-(397 of 398). The branch not taken is the stamp counter's saturation at 31,
-which needs more than 31 inserts into one flow's heap without it emptying.
+At ``FLOWS`` = 48 the ten bench runs pass on the RTL with the 6-bit stamp
+counter (commit 1a9f5eb), with ``descriptors_per_cycle`` 1.000,
+``slice_inorder_per_cycle`` 1.000, ``heap_ops_per_cycle`` 0.508 and
+``inorder_latency_cycles`` 15. Before that change the mutant check caught 90%
+and 85% of the slice's draws and 93.3% and 95% of the top's, and the runs
+reached 100% of the RTL's lines and 99.7% of its branches (397 of 398), the
+branch not taken being the old counter's saturation at 31. Coverage and
+mutants of the current RTL are figures of the sign-off runs in runs/index.rst.
 
 RTL freeze
 ==========
