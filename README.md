@@ -14,8 +14,13 @@ edge. Fillers and taps are left white. runs/top_5_routed.png shows the routed to
 
 ## Targets and results
 
-The slice (`tre_slice`) ends SIGNOFF OPEN: every check passes but the four that the wide run's
-saturated tie pair holds open (bench, coverage, mutants, gate simulation; see Status). The top
+The RTL changed after the delivered databases were built: the per-flow stamp counter runs to 32
+and an ahead arrival is released once a flow's 32 stamps are used (commit baeef0f, doc/plan.rst,
+Changes after freeze), which removes the tie limit that failed the wide run. On that RTL the
+bench, coverage and mutation checks pass at both levels and both ECO benches pass (commit
+ad67d6c). The databases below predate the change, and the slice is being rebuilt from it (run
+`slice49`). Built from the earlier RTL, the slice (`tre_slice`) ended SIGNOFF OPEN: every check
+passed but the four that the wide run's saturated tie pair held open. The top
 (`tre_top`, run `top_5`) ends SIGNOFF OPEN (recorded run at commit 2765780, 22 checks passing,
 DRC and IR among them), held by hold into slice 0 (-26.4 ps at FF), port register skew and clock
 slew, by the slice's OPEN run and the wide run. A routed repair of the top (run `top_6`) made its timing
@@ -51,7 +56,7 @@ runs/slice_route_48j.rst, runs/top_route_5.rst, runs/top_grid_4.rst, runs/eco_1_
 | channels, layers | at most 12 um; slice M1-M5, top to M7, M8-M9 power | 12 um; as required | `top_5`, `slice48j` |
 | throughput, latency | one descriptor per cycle, in-order within 16 cycles | 1.000 descriptors and 1.000 slice in-order words per cycle, 0.508 heap operations per cycle, latency 15 cycles | bench, 19024e4 |
 | cells and macros | about 208,000 and 80 | 276,458 cells at all levels as placed (43,573 at the top) and 80 macros | `top_5` sign-off |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% | not judged while the wide run fails; 27/30 and 17/20 at the slice, 29/30 and 19/20 at the top without that case | `tests_mutants_*_after` trial |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | slice 27 of 30 (90%) and 17 of 20 (85%); coverage passes at both levels | sign-off `--only` runs at ad67d6c |
 | ECO 1 | at most 300 cells added or moved; equivalent; signed off | 109 added, 9 moved (118), 84 resized; setup +4.3 ps at SS, hold +9.0 ps at FF; recorded sign-off OPEN with 25 checks passing, only the wide run's four rows open | `slice48j_eco1` third attempt, 2841926 |
 | ECO 2 | as ECO 1 | on ECO 1: 175 added, 19 moved for both (194), 176 resized; setup +6.8 ps at SS, hold +7.4 ps at FF; recorded sign-off OPEN with 25 checks passing, only the wide run's four rows open | `slice48j_eco2` third attempt, ca7a835 |
 | CI | about 20 minutes | 570 s on a clean clone with an empty HOME | 9445def |
@@ -73,9 +78,9 @@ Closed:
 
 Open (each in signoff/pending with its figure):
 
-- The wide run's saturated tie pair fails the bench at both levels and in both ECOs, by design of
-  the stamp counter; its fix is planned after release 1.0. While it fails, sign-off cannot judge
-  coverage, mutants or gate simulation, so no level can reach SIGNOFF PASS.
+- The delivered databases (`slice48j`, `top_5`, both ECOs) were built from the RTL before the
+  stamp change, so none of them can pass sign-off against the current RTL. The slice and both
+  ECO stages are being rebuilt from a clean clone (run `slice49`).
 - Slice: register insertion of 408.6 ps against the plan's 250 ps; cell counts over the
   estimates. The first clean `make slice-final` (run `slice_clean1` at commit 0a01ce0,
   runs/slice_clean_1.rst) ends its four repair rounds 12.3 ps short of setup at SS, so the
