@@ -49,7 +49,26 @@ What was learned:
   80 um of it gave a nearer arrival under the script's rule, so new leaves need a tap higher in
   the tree than the nearby branches.
 
+Where the tree stage's hold buffers go, on top_7d's tree database (``4_cts.odb``, 14,642 cells
+named ``hold*``, counted by the register pin that each chain ends on, indices folded):
+
+====== =========================================================================
+cells  endpoint
+====== =========================================================================
+3,080  ``rows[].u_row_merge.side_queue[].u_egress.g_entry[].stored[]`` D
+3,055  ``rows[].u_row_merge.side_queue[].u_egress.g_entry[].stored[]`` SI
+1,239  ``u_north_merge.row_queue[].u_egress.g_entry[].stored[]`` SI
+680    ``rows[].u_row_merge.side_queue[].u_release.g_entry[].stored[]`` D
+674    ``rows[].u_row_merge.side_queue[].u_release.g_entry[].stored[]`` SI
+====== =========================================================================
+
+So the row merges' side queues, written from the slices' egress and release ports and clocked
+through one clock gate per entry, take most of them at both their data and their scan inputs. The
+scan hops inside one entry's gated branch cross its leaves, and the data comes from slice registers
+that the balance holds to the mean of all top registers rather than to these gated leaves.
+
 Not kept: the cluster limits, the scan restitch, the split rule and the port leaves (the scripts
-are not committed). The next attempt should first read the hold endpoints at the tree stage, then
-give the port registers a feed from high in the ungated tree with delay to the mean, and judge it at
+are not committed). The next attempt should first time the side queue entries' data and scan paths
+at the tree stage (launch from the slice's registers and from the entry's neighbours, capture on
+the entry's gated leaf), then give the port registers a feed from high in the ungated tree with delay to the mean, and judge it at
 global route with sign-off's port skew measure.
