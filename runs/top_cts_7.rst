@@ -63,9 +63,9 @@ cells  endpoint
 ====== =========================================================================
 
 So the row merges' side queues, written from the slices' egress and release ports and clocked
-through one clock gate per entry, take most of them at both their data and their scan inputs. The
-scan hops inside one entry's gated branch cross its leaves, and the data comes from slice registers
-that the balance holds to the mean of all top registers rather than to these gated leaves.
+through one clock gate per entry, take most of them at both their data and their scan inputs. Their
+data comes from the slices' ports, and the scan chain walks each entry's flops by location across
+the leaves under its clock gate. Which clock arrivals set these hold paths was not read.
 
 Not kept: the cluster limits, the scan restitch, the split rule and the port leaves (the scripts
 are not committed). The next attempt should first time the side queue entries' data and scan paths
