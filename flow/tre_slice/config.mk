@@ -96,6 +96,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # incremental global router of the routed repair stage.
 export SKIP_PIN_SWAP = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TRE_SCRIPTS)/pre_global_route.tcl
+# The 6-bit stamp counters' build (run slice49) left 58 gcells one track over capacity in one column
+# beside the flow registers' gated clock nets, and 46 after 100 extra iterations, out of 1.5 million
+# tracks. The global route is kept with that overflow and the detailed router resolves it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # FINISH
 export GDS_ALLOW_EMPTY = fake.*
