@@ -1,6 +1,8 @@
 # NETLIST EDITS
 # Every existing signal is named by the cell pin that drives it, since the nets of the routed database
 # have no names from the RTL. A driver that was spliced still names its old net, which the new cell drives.
+# A clock leaf or scan net is named by a pin of a register that it reaches (net_of), so that it is
+# taken from the routed database.
 set ::eco_spliced {}
 set ::eco_cells {}
 
@@ -25,6 +27,10 @@ proc eco_net { ref } {
     spliced {
       lassign $ref kind inst pin
       return [dict get $::eco_spliced "$inst/$pin"]
+    }
+    net_of {
+      lassign $ref kind inst pin
+      return [eco_iterm $inst $pin getNet]
     }
   }
   error "unknown signal reference $ref"

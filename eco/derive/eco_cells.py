@@ -1,0 +1,339 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+# NETLIST
+# Only the drivers are read. Every signal that an ECO names is the output of a logic cell or the QN
+# of a register, and is written into the scripts as that cell's pin, since the routed database keeps
+# the cell names of synthesis but not every net name.
+OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN"}
+
+instance_re = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+pin_re = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+
+
+def read_drivers(path):
+    drivers = {}
+    inst = None
+    text = ""
+    for line in open(path):
+        if inst is None:
+            match = instance_re.match(line)
+            if not match or match.group(1) in ("module", "input", "output", "wire", "assign"):
+                continue
+            inst = match.group(2).lstrip("\\")
+            text = line[match.end():]
+        else:
+            text += line
+        if ");" in text:
+            for pin, net in pin_re.findall(text):
+                if pin in OUTPUT_PINS:
+                    drivers[net.strip().lstrip("\\")] = (inst, pin)
+            inst = None
+    return drivers
+
+
+# EDIT LIST
+class Edits:
+    def __init__(self, prefix, flavour):
+        self.prefix = prefix
+        self.flavour = flavour
+        self.cells = []
+        self.splices = []
+        self.rewires = []
+
+    def cell(self, tag, master, pins):
+        name = "%s_%s" % (self.prefix, tag)
+        self.cells.append((name, "%s_ASAP7_75t_%s" % (master, self.flavour), dict(pins, Y=name + "_out")))
+        return name + "_out"
+
+    def splice(self, net, tag):
+        new = "%s_%s" % (self.prefix, tag)
+        self.splices.append((net, new))
+        return new
+
+    # A new cell takes over a spliced net, and its input "base" reads the net's old driver.
+    def replace(self, net, tag, master, pins):
+        base = self.splice(net, tag + "_base")
+        pins = {pin: base if signal == "base" else signal for pin, signal in pins.items()}
+        self.cells.append(("%s_%s" % (self.prefix, tag), "%s_ASAP7_75t_%s" % (master, self.flavour), dict(pins, Y=net)))
+        return base
+
+    def or_tree(self, tag, terms):
+        masters = {2: "OR2x2", 3: "OR3x1", 4: "OR4x1", 5: "OR5x1"}
+        level = 0
+        while len(terms) > 1:
+            merged = []
+            for first in range(0, len(terms), 5):
+                group = terms[first:first + 5]
+                if len(group) == 1:
+                    merged.append(group[0])
+                else:
+                    name = "%s_or%d%d" % (tag, level, first // 5)
+                    merged.append(self.cell(name, masters[len(group)], dict(zip("ABCDE", group))))
+            terms = merged
+            level += 1
+        return terms[0]
+
+    def nand(self, tag, terms):
+        outputs = []
+        for first in range(0, len(terms), 3):
+            group = terms[first:first + 3]
+            suffix = "" if len(terms) <= 3 else str(first // 3)
+            if len(group) == 1:
+                outputs.append(self.cell(tag + "_inv" + suffix, "INVx1", {"A": group[0]}))
+            else:
+                master = {2: "NAND2x1", 3: "NAND3x1"}[len(group)]
+                outputs.append(self.cell(tag + "_nand" + suffix, master, dict(zip("ABC", group))))
+        return outputs
+
+
+# ECO 1
+# Each compare's result is flipped where the two sequences are equal in the bits below its flip
+# point. A compare lists, in bit order, the pairs of sequence bits that no existing net compares
+# (an exclusive nor where one side exists only inverted), the existing nets that are 1 where a
+# span of bits differs, and those that are 1 where a span is equal.
+STAGE = "u_heap_engine.g_stage[%d].u_stage.out_node[%d]"
+BANK_WRITE = "u_heap_engine.g_level[3].u_level.g_bank[0].g_large.u_bank.write_data[%d]"
+
+COMPARES = [
+    ("root", ["_32799_"], [
+        ("pair", 0, "XOR2x1", "u_heap_engine.capture_node[42]", "u_heap_engine.root_node[42]"),
+        ("pair", 1, "XOR2x1", "u_heap_engine.capture_node[43]", "u_heap_engine.root_node[43]"),
+        ("equal", "_32837_"), ("equal", "_32836_"), ("equal", "_32832_")]),
+    # The level-1 node mux reads the compare through two terms, and neither passes the other.
+    ("l1_insert", ["_28829_", "_28813_"], [
+        ("equal", "_28806_"), ("equal", "_28804_"), ("equal", "_28803_"),
+        ("pair", 5, "XOR2x1", STAGE % (1, 47), "_28873_"),
+        ("pair", 6, "XOR2x1", STAGE % (1, 48), "_29732_"),
+        ("pair", 7, "XOR2x1", STAGE % (1, 49), "_29734_"),
+        ("equal", "_29729_"), ("equal", "_29798_"), ("equal", "_28811_")]),
+    ("l1_pop", ["_29359_"], [
+        ("differs", "_29342_"), ("differs", "_29344_"), ("differs", "_29350_"), ("differs", "_29356_"),
+        ("differs", "_29289_"), ("equal", "_29250_")]),
+    ("l2_insert", ["_30990_"], [
+        ("differs", "_30989_"), ("pair", 1, "XNOR2x1", "pop_removed[43]", "_30870_"),
+        ("differs", "_30886_"), ("differs", "_30880_")]),
+    ("l2_pop", ["_30451_"], [
+        ("differs", "_30445_"), ("differs", "_30433_"), ("differs", "_30440_"), ("differs", "_30401_")]),
+    ("l3_insert", ["_32105_"], [
+        ("equal", "_32102_"), ("pair", 1, "XOR2x1", STAGE % (3, 43), "_32098_"),
+        ("stored", 2, "XNOR2x1", STAGE % (3, 44)),
+        ("differs", "_31913_"), ("equal", "_32101_"),
+        ("pair", 5, "XOR2x1", STAGE % (3, 47), "_31952_"),
+        ("differs", "_31956_"), ("differs", "_31945_"), ("equal", "_32047_")]),
+    ("l3_pop", ["_31675_"], [
+        ("differs", "_31658_"), ("differs", "_31667_"),
+        ("nodes", 2, "XOR2x1"), ("nodes", 3, "XNOR2x1"), ("equal", "_31643_")]),
+]
+
+# Sequence bits 2 and 3 of the level-3 node pair exist on no net, so the left and right node bits
+# are rebuilt from the bank word and the write-to-read bypass, as the pair mux builds them. Each
+# entry gives the bank bit and the write data bit of the same polarity.
+LEVEL3_NODE_BITS = {
+    ("left", 2): ("_31514_", "_31182_"),
+    ("right", 2): ("_31492_", "_31182_"),
+    ("left", 3): ("_31503_", BANK_WRITE % 45),
+    ("right", 3): ("_31511_", "_31181_"),
+}
+LEVEL3_BYPASS = {"left": ("_31264_", "_31282_"), "right": ("_32745_", "_31353_")}
+LEVEL3_PATH = ("_32691_", "_32690_")
+
+
+def eco1():
+    edits = Edits("eco1", "SL")
+    nodes = {}
+
+    def node(side, bit):
+        if (side, bit) not in nodes:
+            raw, write_data = LEVEL3_NODE_BITS[(side, bit)]
+            bypass, bypass_inverse = LEVEL3_BYPASS[side]
+            pins = {"A1": bypass, "A2": write_data, "B1": bypass_inverse, "B2": raw}
+            nodes[(side, bit)] = edits.cell("l3_%s%d" % (side, bit), "AO22x1", pins)
+        return nodes[(side, bit)]
+
+    for tag, flips, terms in COMPARES:
+        differs = []
+        equal = []
+        for term in terms:
+            if term[0] == "equal":
+                equal.append(term[1])
+            elif term[0] == "differs":
+                differs.append(term[1])
+            elif term[0] == "pair":
+                kind, bit, master, first, second = term
+                differs.append(edits.cell("%s_ne%d" % (tag, bit), master, {"A": first, "B": second}))
+            elif term[0] == "nodes":
+                kind, bit, master = term
+                differs.append(edits.cell("%s_ne%d" % (tag, bit), master, {"A": node("left", bit), "B": node("right", bit)}))
+            elif term[0] == "stored":
+                kind, bit, master, first = term
+                pins = {"A1": LEVEL3_PATH[0], "A2": node("right", bit), "B1": LEVEL3_PATH[1], "B2": node("left", bit)}
+                stored = edits.cell("%s_stored%d" % (tag, bit), "AO22x1", pins)
+                differs.append(edits.cell("%s_ne%d" % (tag, bit), master, {"A": first, "B": stored}))
+
+        # The span equalities arrive last, so their NAND enters the last OR.
+        last = edits.nand("%s_eq" % tag, equal) if equal else []
+        if not differs:
+            result = edits.or_tree("%s_differs" % tag, last)
+        else:
+            result = edits.or_tree("%s_differs" % tag, differs)
+            if last:
+                result = edits.or_tree("%s_differs_last" % tag, [result] + last)
+
+        for index, net in enumerate(flips):
+            suffix = str(index) if len(flips) > 1 else ""
+            base = edits.splice(net, "%s_base%s" % (tag, suffix))
+            pins = {"A": base, "B": result, "Y": net}
+            edits.cells.append(("eco1_%s_flip%s" % (tag, suffix), "XNOR2x2_ASAP7_75t_SL", pins))
+    return edits
+
+
+# ECO 2
+COUNT = ["_14279_", "_21445_", "_23702_", "_23698_"]
+WRITE_DATA = ["_16950_", "_16947_", "_16933_", "_16925_"]
+RESPONSE_BITS = ["egress_word[37]", "egress_word[38]", "egress_word[39]", "egress_word[40]"]
+TIMEOUT0 = "u_config.timeout[0]$_SDFFE_PN0P_"
+
+
+def eco2():
+    edits = Edits("eco2", "L")
+    watermark = ["eco2_watermark_qn%d" % bit for bit in range(4)]
+
+    # Watermark register
+    # The write decode of address 2 takes the decode of address bits 13 to 3 and the write enable,
+    # which the timeout and window writes share.
+    address1 = edits.cell("address1", "INVx1", {"A": "_00988_"})
+    write = edits.cell("write", "AND4x1", {"A": "_19363_", "B": "_00989_", "C": address1, "D": "_00987_"})
+    load = edits.cell("load", "OR2x2", {"A": write, "B": "_07345_"})
+    for bit in range(4):
+        data = edits.cell("data%d" % bit, "AND2x2", {"A": WRITE_DATA[bit], "B": "_13031_"})
+        keep = edits.cell("keep%d" % bit, "NOR2x1", {"A": load, "B": watermark[bit]})
+        following = edits.cell("next%d" % bit, "AO21x1", {"A1": load, "A2": data, "B": keep})
+        scan_in = ("net_of", TIMEOUT0, "SI") if bit == 0 else watermark[bit - 1]
+        pins = {"CLK": ("net_of", TIMEOUT0, "CLK"), "D": following, "SE": ("net_of", TIMEOUT0, "SE"),
+                "SI": scan_in, "QN": watermark[bit]}
+        edits.cells.append(("u_config.watermark[%d]$_SDFFE_PN0P_" % bit, "SDFHx1_ASAP7_75t_L", pins))
+    edits.rewires.append((TIMEOUT0, "SI", watermark[3]))
+
+    # Read of address 2
+    select = edits.cell("read_select", "AND5x1",
+                        {"A": "_10383_", "B": "_00330_", "C": "config_read_address[1]", "D": "_00328_", "E": "_10378_"})
+    for bit in range(4):
+        value = edits.cell("value%d" % bit, "INVx1", {"A": watermark[bit]})
+        edits.replace(RESPONSE_BITS[bit], "egress%d" % bit, "AO21x1", {"A1": select, "A2": value, "B": "base"})
+
+    # Count at or above the watermark
+    at_least = edits.cell("ge0", "OR2x2", {"A": COUNT[0], "B": watermark[0]})
+    for bit in (1, 2, 3):
+        above = edits.cell("above%d" % bit, "AND2x2", {"A": COUNT[bit], "B": watermark[bit]})
+        same = edits.cell("same%d" % bit, "XOR2x1", {"A": COUNT[bit], "B": watermark[bit]})
+        master = "AOI21x1" if bit == 3 else "AO21x1"
+        at_least = edits.cell("ge%d" % bit if bit < 3 else "below", master, {"A1": same, "A2": at_least, "B": above})
+    below = at_least
+
+    # Arrival decision
+    # The ahead and window terms come last (about 1,140 ps at SS), so they enter a NOR3 of their own
+    # and the last gate of each forced term, where the early terms are taken before it.
+    edits.flavour = "SL"
+    zero = edits.cell("zero", "AND4x1", dict(zip("ABCD", watermark)))
+    clear = edits.cell("clear", "OR2x2", {"A": below, "B": zero})
+    reached = edits.cell("reached", "NOR2x1", {"A": below, "B": zero})
+    room_base = edits.replace("_20843_", "room", "AND2x2", {"A": "base", "B": clear})
+    edits.replace("_08743_", "full", "AND2x2", {"A": "base", "B": clear})
+    reached_here = edits.cell("reached_here", "AND2x2", {"A": reached, "B": "_28263_"})
+    ahead_here = edits.cell("ahead_here", "NOR3x2", {"A": "_21101_", "B": "_20842_", "C": "_20951_"})
+    open_reached = edits.cell("open_reached", "NOR2x1", {"A": clear, "B": "_20845_"})
+    action_inverse = edits.cell("action_inv", "NAND2x2", {"A": ahead_here, "B": open_reached})
+
+    due_base = edits.splice("_20550_", "expiry_due_base")
+    due_inverse = edits.cell("expiry_due_n", "INVx1", {"A": due_base})
+    pins = {"A1": ahead_here, "A2": open_reached, "B": due_inverse, "Y": "_20550_"}
+    edits.cells.append(("eco2_expiry_due", "AOI21x1_ASAP7_75t_SL", pins))
+
+    hold_base = edits.replace("_14294_", "hold", "AO21x2", {"A1": ahead_here, "A2": open_reached, "B": "base"})
+
+    # The input FIFO's commit reads the hold through a gate of twelve loads, so that gate keeps the
+    # old hold and the action enters behind it, in both polarities.
+    edits.rewires.append(("_34569_", "C", hold_base))
+    commit_inverse_base = edits.splice("_14295_", "commit_n_base")
+    edits.rewires.append(("_34639_", "A", commit_inverse_base))
+    commit_base = edits.splice("_14360_", "commit_base")
+    edits.cells.append(("eco2_commit", "AND2x2_ASAP7_75t_SL", {"A": commit_base, "B": action_inverse, "Y": "_14360_"}))
+    pins = {"A": commit_base, "B": action_inverse, "Y": "_14295_"}
+    edits.cells.append(("eco2_commit_n", "NAND2x1_ASAP7_75t_SL", pins))
+
+    release_room = edits.cell("release_room", "OR2x2", {"A": reached_here, "B": room_base})
+    edits.rewires.append(("_49588_", "A", release_room))
+    return edits
+
+
+# TCL
+def tcl_name(name):
+    return "{%s}" % name.replace("[", "\\[").replace("]", "\\]") if "watermark" in name else "{%s}" % name
+
+
+def emit(edits, drivers):
+    new_nets = {pins[pin] for name, master, pins in edits.cells for pin in ("Y", "QN") if pin in pins}
+    new_nets |= {new for net, new in edits.splices}
+    spliced = {}
+
+    def driver(net):
+        if net not in drivers:
+            sys.exit("no driver for net %s in the netlist" % net)
+        return drivers[net]
+
+    def reference(signal):
+        if isinstance(signal, tuple):
+            return "{net_of %s %s}" % (tcl_name(signal[1]), signal[2])
+        if signal in spliced:
+            return "{spliced {%s} %s}" % spliced[signal]
+        if signal in new_nets:
+            return "{net %s}" % signal
+        return "{pin {%s} %s}" % driver(signal)
+
+    lines = []
+    for net, new in edits.splices:
+        spliced[net] = driver(net)
+        lines.append("eco_splice {%s} %s %s" % (spliced[net] + (new,)))
+    for name, master, pins in edits.cells:
+        connections = []
+        for pin, signal in pins.items():
+            if pin in ("Y", "QN"):
+                output = "{spliced {%s} %s}" % spliced[signal] if signal in spliced else "{net %s}" % signal
+                connections.append("%s %s" % (pin, output))
+            else:
+                connections.append("%s %s" % (pin, reference(signal)))
+        lines.append("eco_cell %s %s {%s}" % (tcl_name(name), master, " ".join(connections)))
+    for inst, pin, signal in edits.rewires:
+        lines.append("eco_rewire %s %s %s" % (tcl_name(inst), pin, reference(signal)))
+    splice_drivers = " ".join("{%s} %s" % spliced[net] for net, new in edits.splices)
+    return ["set drivers {%s}" % splice_drivers] + lines
+
+
+# SCRIPTS
+# The edit lines of each eco.tcl stand between its CELL LIST comment and the next section comment.
+def rewrite(path, lines):
+    text = open(path).read().split("\n")
+    start = text.index("# CELL LIST")
+    end = start + 1
+    while end < len(text) and not re.match(r"^# [A-Z0-9 ]+$", text[end]):
+        end += 1
+    block = ["# CELL LIST", "# Written by eco/derive/eco_cells.py from the synthesized netlist."] + lines + [""]
+    open(path, "w").write("\n".join(text[:start] + block + text[end:]))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist", help="synthesized netlist (1_2_yosys.v) or one written from the database")
+    parser.add_argument("--eco1", default="eco/eco1/eco.tcl")
+    parser.add_argument("--eco2", default="eco/eco2/eco.tcl")
+    args = parser.parse_args()
+    drivers = read_drivers(args.netlist)
+    rewrite(args.eco1, emit(eco1(), drivers))
+    rewrite(args.eco2, emit(eco2(), drivers))
+
+
+if __name__ == "__main__":
+    main()
