@@ -38,10 +38,12 @@ export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_SCRIPT = $(TRE_SCRIPTS)/slice_synth.tcl
 
 # FLOORPLAN
-# The core is 80.136 x 200.07 um, which puts the synthesis at 48 flows (7,379 um2 of cells and
-# banks) at 46% with an aspect of 1 to 2.5, on whole sites and rows. The core margin is 1.08 um.
+# The die was sized for a core of 80.136 x 200.07 um with a 1.08 um margin, which put the synthesis
+# at 48 flows (7,379 um2 of cells and banks) at 46%. With the 6-bit stamp counters the synthesis
+# came to 7,493 um2, 47.1% of that core, and the die is fixed, so the margin is 0.54 um: a core of
+# 81.216 x 201.15 um, 45.9%, on whole sites and rows.
 export DIE_AREA = 0 0 82.296 202.23
-export CORE_AREA = 1.08 1.08 81.216 201.15
+export CORE_AREA = 0.54 0.54 81.756 201.69
 export FOOTPRINT_TCL = $(TRE_SCRIPTS)/slice_pins.tcl
 export POST_FLOORPLAN_TCL = $(TRE_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TRE_SCRIPTS)/slice_macros.tcl
@@ -96,10 +98,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # incremental global router of the routed repair stage.
 export SKIP_PIN_SWAP = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TRE_SCRIPTS)/pre_global_route.tcl
-# The 6-bit stamp counters' build (run slice49) left 58 gcells one track over capacity in one column
-# beside the flow registers' gated clock nets, and 46 after 100 extra iterations, out of 1.5 million
-# tracks. The global route is kept with that overflow and the detailed router resolves it.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # FINISH
 export GDS_ALLOW_EMPTY = fake.*
