@@ -480,6 +480,14 @@ taken from it:
 * On whole sites and rows: 80.136 x 200.07 um (16,033 um2, 46.0%), with a
   1.08 um margin for a die of 82.296 x 202.23 um.
 
+The die is fixed at freeze. With the 6-bit stamp counters the synthesis came
+to 7,493 um2, 47.1% of that core, so the margin was cut to 0.54 um:
+
+* Core 81.216 x 201.15 um (16,337 um2), 45.9% at synthesis.
+* The M5 straps keep their place on the die (first strap 2.04 um from the west
+  edge), where the top's landings meet them.
+* Each gap between bank rows grows by 0.27 um.
+
 The slice is drawn with its pin edge to the west.
 
 * A west zone 28 um wide holds the port registers, the input FIFO, the egress
@@ -488,7 +496,7 @@ The slice is drawn with its pin edge to the west.
   (MY) so that its pins face east, and the east column (R0) faces west across
   a channel that holds the context pipeline and the heap levels. The east
   column sits on the core's east edge, so the channel takes the rest of the
-  width: 80.136 - 28 - 2 x 8.36 = 35.4 um.
+  width: 81.216 - 28 - 2 x 8.36 = 36.5 um.
 * Rows from north to south: context and level 0, level 1 left and right,
   level 2 left and right, level 3 bank A left and right, level 3 bank B left
   and right. Each level's compare logic sits between its two banks, and the
@@ -497,10 +505,12 @@ The slice is drawn with its pin edge to the west.
 * The banks block M1 to M4, so every net between the west zone and the
   channel crosses the west column in the 12 um band north of the first row,
   in a 6 um band south of the last row, or in the gaps between rows. The
-  banks take 28 + 28 + 3 x 33.6 = 156.8 um of the 200.07 um core, and the
-  rest is shared out: (200.07 - 12 - 6 - 156.8) / 4 = 6.3 um a gap, about
-  130 M4 tracks. Gaps of 3 um overflowed in global routing
-  (runs/slice_route_48.rst).
+  banks take 28 + 28 + 3 x 33.6 = 156.8 um of the 201.15 um core, and the
+  rest is shared out: (201.15 - 12 - 6 - 156.8) / 4 = 6.6 um a gap, about
+  137 M4 tracks. Gaps of 3 um overflowed in global routing
+  (runs/slice_route_48.rst). With the 6-bit stamp counters the gaps ran one
+  track over in 58 gcells, so global routing keeps 10% of M4 in reserve there
+  instead of the platform's 25% (flow/scripts/pre_global_route.tcl).
 
 The slice has 207 pins (dispatch 79, time 16, clock and reset 2, egress 82,
 release 19, scan 9). They sit on M4 along the 200.07 um west edge, grouped
