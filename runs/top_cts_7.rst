@@ -30,6 +30,10 @@ top_7e       port registers on leaves of their own    port leaves 1,019.1 to 1,0
              (at most 12 registers within 20 um),     1,024.2 ps after three passes, and the hold
              each hung on the nearest branch of the   repair stopped on RSZ-0060 after 10,284
              ungated tree with the right arrival      buffers
+top_7f       retap aimed at all registers' mean, a    port registers 1,014.4 to 1,097.8 ps against
+             leaf takes registers only below 20       1,025.9 ps, 207 moves (with the limit alone and
+             loads, a full leaf gets a twin on its    no twins: 993.0 to 1,110.6 ps)
+             branch net
 ============ ======================================== ================================================
 
 What was learned:
@@ -42,6 +46,10 @@ What was learned:
   after top_7d's mean of all registers on the same placement. That change is committed
   (flow/scripts/port_register_retap.tcl). Estimates ran about 20 ps short of sign-off on top_5, so
   this alone is not expected to meet 53.3 ps.
+* The tree itself is balanced between its gated and ungated parts: on top_7d the 6,092 gated
+  registers average 1,024.9 ps and the 1,456 ungated ones 1,027.9 ps. It is the ungated tree's
+  northern leaves, where the port registers sit, that come out 20 to 50 ps late, and no leaf
+  within 30 um of them is earlier.
 * About 11,500 endpoints start the tree stage's hold repair under its 20 ps margin whatever the
   scan order, so the scan hops are not their cause, unlike the slice's. Their cause is still to be
   read. Every change that moves clock leaves pushed the repair toward its buffer limit.
@@ -67,8 +75,8 @@ through one clock gate per entry, take most of them at both their data and their
 data comes from the slices' ports, and the scan chain walks each entry's flops by location across
 the leaves under its clock gate. Which clock arrivals set these hold paths was not read.
 
-Not kept: the cluster limits, the scan restitch, the split rule and the port leaves (the scripts
-are not committed). The next attempt should first time the side queue entries' data and scan paths
+Not kept: the cluster limits, the scan restitch, the split rule, the port leaves and the leaf
+limit with twins (the scripts are not committed). The next attempt should first time the side queue entries' data and scan paths
 at the tree stage (launch from the slice's registers and from the entry's neighbours, capture on
 the entry's gated leaf), then give the port registers a feed from high in the ungated tree with delay to the mean, and judge it at
 global route with sign-off's port skew measure.
