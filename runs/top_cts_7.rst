@@ -39,8 +39,7 @@ top_7f       retap aimed at all registers' mean, a    port registers 1,014.4 to 
 What was learned:
 
 * All 182 port registers sit on the ungated register tree (``clk_core_regs``), about 30 buffers
-  below the clock port, whose leaves come out later than the gated trees that hold most of the
-  7,548 registers. On top_7d the three busiest port leaves carried 39, 24 and 24 of them.
+  below the clock port. On top_7d the three busiest port leaves carried 39, 24 and 24 of them.
 * Aiming the retap at the mean of all registers, which sign-off measures against, brings the
   latest port register to +51.7 ps on estimates, where top_5's retap left it at 1,089.6 ps, 65.5 ps
   after top_7d's mean of all registers on the same placement. That change is committed
