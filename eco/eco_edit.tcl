@@ -79,7 +79,11 @@ proc eco_cell { name master_name connections } {
   }
   set inst [odb::dbInst_create $block $master $name]
   foreach {pin ref} $connections {
-    [$inst findITerm $pin] connect [eco_net $ref]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "$master_name has no pin $pin"
+    }
+    $iterm connect [eco_net $ref]
   }
   lappend ::eco_cells $inst
   return $inst

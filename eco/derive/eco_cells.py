@@ -234,7 +234,7 @@ def eco2():
     below = at_least
 
     # Arrival decision
-    # The ahead and window terms come last (about 1,140 ps at SS), so they enter a NOR3 of their own
+    # The ahead and window terms come last (about 1,130 ps at SS), so they enter a NOR3 of their own
     # and the last gate of each forced term, where the early terms are taken before it.
     edits.flavour = "SL"
     zero = edits.cell("zero", "AND4x1", dict(zip("ABCD", watermark)))
@@ -247,10 +247,10 @@ def eco2():
     open_reached = edits.cell("open_reached", "NOR2x1", {"A": clear, "B": "_20845_"})
     action_inverse = edits.cell("action_inv", "NAND2x2", {"A": ahead_here, "B": open_reached})
 
-    due_base = edits.splice("_20550_", "expiry_due_base")
-    due_inverse = edits.cell("expiry_due_n", "INVx1", {"A": due_base})
-    pins = {"A1": ahead_here, "A2": open_reached, "B": due_inverse, "Y": "_20550_"}
-    edits.cells.append(("eco2_expiry_due", "AOI21x1_ASAP7_75t_SL", pins))
+    # The expiry's due term stays set only where the action is not taken, that is where the arrival
+    # is not ahead, is beyond the window, or the flow is closed or below its watermark.
+    not_taken = edits.cell("not_taken", "OR3x1", {"A": "_20951_", "B": clear, "C": "_20845_"})
+    edits.replace("_20550_", "expiry_due", "OA31x2", {"A1": "_20842_", "A2": "_21101_", "A3": not_taken, "B1": "base"})
 
     hold_base = edits.replace("_14294_", "hold", "AO21x2", {"A1": ahead_here, "A2": open_reached, "B": "base"})
 

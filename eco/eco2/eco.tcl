@@ -26,12 +26,12 @@ global_route -start_incremental
 # action, and both polarities of the input FIFO's commit. The release decision reads the room term
 # through an inverter, which is given the base room term with the watermark case added.
 #
-# The ahead and window terms arrive last, about 1,140 ps at SS. Behind an AND3 and the forced terms'
-# OR gates, they missed setup by 148.4 ps on placement estimates, on the path through the hold and
-# the FIFO commit's OR3 of twelve loads into u_input_fifo.level[2]. They now enter a NOR3 of their
-# own and the last gate of each forced term, the commit's OR3 keeps the base hold with the action
-# entering behind it, and the expiry's due term is inverted ahead of its AOI21. Sizing alone then
-# came within 5.4 ps on the same estimates.
+# The ahead and window terms arrive last, about 1,130 ps at SS. Behind an AND3 and the forced terms'
+# OR gates they missed setup by 148.4 ps on placement estimates, through the hold and the FIFO
+# commit's OR3 of twelve loads into u_input_fifo.level[2]. They now enter a NOR3 of their own and the
+# last gate of each forced term, and the commit's OR3 keeps the base hold with the action entering
+# behind it in both polarities. Sizing alone then came within 14.5 ps on the same kind of estimates,
+# on the expiry's due term, and the routed repair's rounds are left to close it.
 
 # CELL LIST
 # Written by eco/derive/eco_cells.py from the synthesized netlist.
@@ -93,8 +93,8 @@ eco_cell {eco2_reached_here} AND2x2_ASAP7_75t_SL {A {net eco2_reached_out} B {pi
 eco_cell {eco2_ahead_here} NOR3x2_ASAP7_75t_SL {A {pin {_41988_} Y} B {pin {_41729_} Y} C {pin {_41838_} Y} Y {net eco2_ahead_here_out}}
 eco_cell {eco2_open_reached} NOR2x1_ASAP7_75t_SL {A {net eco2_clear_out} B {pin {_41732_} Y} Y {net eco2_open_reached_out}}
 eco_cell {eco2_action_inv} NAND2x2_ASAP7_75t_SL {A {net eco2_ahead_here_out} B {net eco2_open_reached_out} Y {net eco2_action_inv_out}}
-eco_cell {eco2_expiry_due_n} INVx1_ASAP7_75t_SL {A {net eco2_expiry_due_base} Y {net eco2_expiry_due_n_out}}
-eco_cell {eco2_expiry_due} AOI21x1_ASAP7_75t_SL {A1 {net eco2_ahead_here_out} A2 {net eco2_open_reached_out} B {net eco2_expiry_due_n_out} Y {spliced {_41432_} Y}}
+eco_cell {eco2_not_taken} OR3x1_ASAP7_75t_SL {A {pin {_41838_} Y} B {net eco2_clear_out} C {pin {_41732_} Y} Y {net eco2_not_taken_out}}
+eco_cell {eco2_expiry_due} OA31x2_ASAP7_75t_SL {A1 {pin {_41729_} Y} A2 {pin {_41988_} Y} A3 {net eco2_not_taken_out} B1 {net eco2_expiry_due_base} Y {spliced {_41432_} Y}}
 eco_cell {eco2_hold} AO21x2_ASAP7_75t_SL {A1 {net eco2_ahead_here_out} A2 {net eco2_open_reached_out} B {net eco2_hold_base} Y {spliced {_34568_} Y}}
 eco_cell {eco2_commit} AND2x2_ASAP7_75t_SL {A {net eco2_commit_base} B {net eco2_action_inv_out} Y {spliced {_34639_} Y}}
 eco_cell {eco2_commit_n} NAND2x1_ASAP7_75t_SL {A {net eco2_commit_base} B {net eco2_action_inv_out} Y {spliced {_34569_} Y}}
