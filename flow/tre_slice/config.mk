@@ -89,11 +89,12 @@ export TRE_CONTEXT_CLOCK_LEAD = 60
 
 # ROUTING
 # Repair at global route stopped each time with GRT-0183 (heap underflow in the router's 3D maze) on
-# the same two-pin net across a level-3 bank, once repair had started to reroute its neighbours
-# (run slice48h: as configured, with -allow_congestion, with the net left alone and with 10% of
-# each layer held back instead of 25%). Timing is therefore repaired before global routing on
-# placement estimates and after detailed routing on extracted parasitics, and not in between.
-export SKIP_INCREMENTAL_REPAIR = 1
+# the same two-pin net across a level-3 bank in run slice48h, so later runs repaired only before
+# global routing and after detailed routing. Global routing then found setup 101 to 136 ps short
+# of what placement estimates had shown (runs slice_clean1 and slice49), more than the routed
+# repair's sizing could win back (-68.4 ps after its second round in slice49). On slice49's wider
+# bank gaps the repair at global route ran through without GRT-0183 and left -33.0 ps.
+export SKIP_INCREMENTAL_REPAIR = 0
 # Repair does without pin swaps at every stage, since a pin swap on the routed database crashed the
 # incremental global router of the routed repair stage.
 export SKIP_PIN_SWAP = 1
