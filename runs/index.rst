@@ -74,6 +74,10 @@ slice_clean1    0a01ce0   routed repair     -12.3    --        -0.0      --     
 slice_clean1    0a01ce0   sign-off          -12.3    --        +4.5      --        0      5,947.1      slice_clean_1
 top_6           7211357   routed repair     -98.2    -185.9    -63.7     --        0      --           top_route_6
 top_5           2765780   sign-off          +45.8    0         -26.4     --        0      --           top_route_5
+slice49         080b813   global route      --       --        --        58        --     7,493 synth  slice_route_49
+slice49         d2424b8   global route      -136.5   -33,158   repaired  0         --     --           slice_route_49
+slice49         d2424b8   routed repair     -71.4    -5,180    -42.3     --        --     --           slice_route_49
+slice49         400d87f   global route      -33.0    -1,120    repaired  0         --     --           slice_route_49
 top_7d          ab6520f   clock tree        --       --        repaired  --        --     --           top_cts_7
 top_7d          ab6520f   global route      -12.5    --        repaired  0         --     --           top_cts_7
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========
