@@ -56,19 +56,18 @@ reason = "the output word's slice field is zero at the slice and filled in by th
 # ECO
 # The ECO edits the routed base database and adds cells and nets named eco1_*. Ports, pins, outline,
 # macros, clock tree and placement stay as they are. The compare terms that it splices have no names
-# from the RTL (_58665_, _54685_, _54701_, _55347_, _55974_, _56424_, _57953_ and _57737_ drive them,
-# and _57747_, _57955_, _57957_ and _58554_ are rewired), so the list below names the registers whose
-# logic the new cells reach, as the check prints them: the heap's sift and pop results. The routed repair
-# after the ECO stage resizes cells and adds hold buffers, which the logic item allows.
+# from the RTL (_59363_, _55222_, _55206_, _55867_, _56494_, _56944_, _58534_ and _58046_ drive them),
+# so the list below names the registers whose logic the new cells reach, as the check prints them: the
+# heap's sift and pop results. The routed repair after the ECO stage resizes cells and adds hold buffers,
+# which the logic item allows.
 [frozen]
 start = "build/tre_slice/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 except = ["u_heap_engine.free_index*", "u_heap_engine.root_pending_valid", "u_heap_engine.pop_root*",
           "u_heap_engine.g_level*.u_level.pending_valid", "u_heap_engine.g_level*.u_level.read_address*",
           "u_heap_engine.g_level*.u_level.read_enable*", "u_heap_engine.g_level*.u_level.write_data*",
-          "u_heap_engine.g_stage*.u_stage.out_index*", "u_heap_engine.g_stage*.u_stage.out_node*",
-          "_39742_", "_54412_", "_57076_", "_57078_", "_57111_", "_57221_", "_57960_", "place5759"]
-reason = "ECO 1 inverts the stamp term of the key compare, so that on one sequence the later arrival ranks first; each compare's result is inverted by eco1_* cells where the two sequences are equal, which changes the next state of the heap's stage, pending, write, read and root registers listed; the routed repair after the stage sized up cells on the compares' paths, and legalization moved the eight gates named last and one read address register by at most 0.5 um (run slice48j_eco1 of commit 3b2f3ac), which the ECO's goal counts as moved"
+          "u_heap_engine.g_stage*.u_stage.out_index*", "u_heap_engine.g_stage*.u_stage.out_node*"]
+reason = "ECO 1 inverts the stamp term of the key compare, so that on one sequence the later arrival ranks first; each compare's result is inverted by eco1_* cells where the two sequences are equal, which changes the next state of the heap's stage, pending, write, read and root registers listed"
 
 [[goal]]
 figure = "eco_cells"

@@ -56,12 +56,11 @@ reason = "the output word's slice field is zero at the slice and filled in by th
 # ECO
 # ECO 2 is built on top of ECO 1 and is judged against the base database, so its figures count the cells of both.
 # The cells it adds are named eco2_*, and the four watermark flops keep their RTL names, on the clock leaf of
-# the timeout register and ahead of timeout bit 0 in its scan chain. Ports, pins, outline, macros, clock tree
-# and placement stay as they are. The base terms that ECO 2 splices have no names from the RTL (_50131_,
-# _50121_, _50111_, _50101_, _41313_, _41223_, _41221_, _40409_, _42852_, _33573_, _43718_ and _33600_ drive
-# them, and _43718_, _42852_, _33600_, place5582 and place5845 read new inputs), so the list below names the
-# registers whose logic the new cells reach, as the check prints them. The routed repair after each ECO stage
-# resizes cells and adds hold buffers, which the logic item allows.
+# timeout bit 0 and ahead of it in its scan chain. Ports, pins, outline, macros, clock tree and placement stay
+# as they are. The base terms that ECO 2 splices have no names from the RTL (_51113_, _51102_, _51091_,
+# _51083_, _41730_, _49579_, _41432_, _34568_, _34569_ and _34639_ drive them, and _34569_, _34639_ and _49588_
+# read new inputs), so the list below names the registers whose logic the new cells reach, as the check prints
+# them. The routed repair after each ECO stage resizes cells and adds hold buffers, which the logic item allows.
 [frozen]
 start = "build/tre_slice/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
@@ -77,10 +76,8 @@ except = ["u_heap_engine.free_index*", "u_heap_engine.root_pending_valid", "u_he
           "u_context_pipeline.p2_count*", "u_context_pipeline.p2_egress_word*", "u_context_pipeline.p2_expect*",
           "u_context_pipeline.p2_pending", "u_egress_queue.u_fifo.g_entry*.stored*",
           "u_input_fifo.commit_pointer*", "u_input_fifo.credits_owed*", "u_input_fifo.issue_pointer*",
-          "u_input_fifo.level*", "u_input_fifo.unissued*",
-          "_33601_", "_39742_", "_40568_", "_40867_", "_40901_", "_40941_", "_40942_", "_41062_", "_41313_",
-          "_53162_", "_54412_", "_57076_", "_57078_", "_57111_", "_57221_", "_57960_", "place5554", "place5759"]
-reason = "ECO 1 inverts the stamp term of the key compare (the heap registers listed); ECO 2 adds the WATERMARK register (u_config.watermark*, on an existing clock leaf and scan chain, which moves timeout bit 0's scan input), its read on the response word, and the expiry action and hold of an arrival at the watermark, which change the next state of the check stage's context, count and output registers, the egress queue entries and the input FIFO's pointers listed; the routed repairs after both stages sized up cells on the changed paths, and legalization moved the 18 gates named last and one read address register by small steps (run slice48j_eco2 of commit ca7a835), which the ECO's goal counts as moved"
+          "u_input_fifo.level*", "u_input_fifo.unissued*"]
+reason = "ECO 1 inverts the stamp term of the key compare (the heap registers listed); ECO 2 adds the WATERMARK register (u_config.watermark*, on an existing clock leaf and scan chain, which moves timeout bit 0's scan input), its read on the response word, and the expiry action and hold of an arrival at the watermark, which change the next state of the check stage's context, count and output registers, the egress queue entries and the input FIFO's pointers listed"
 
 [[goal]]
 figure = "eco_cells"
