@@ -11,25 +11,7 @@
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 source $::env(TRE_SCRIPTS)/port_registers.tcl
-
-proc clock_source {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "" || ![string match BUFx* [[[$driver getInst] getMaster] getName]]} {
-      return $driver
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
-proc clock_arrival {iterm} {
-  return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-}
+source $::env(TRE_SCRIPTS)/clock_leaves.tcl
 
 set all_register_clocks {}
 foreach cell [all_registers -clock clk_core -edge_triggered -cells] {
@@ -37,22 +19,6 @@ foreach cell [all_registers -clock clk_core -edge_triggered -cells] {
   if {[is_register $inst]} {
     lappend all_register_clocks [$inst findITerm CLK]
   }
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![is_register $inst]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "" || ![string match BUFx* [[[$driver getInst] getMaster] getName]]} continue
-  lassign [$driver getAvgXY] found x y
-  dict set leaves [$net getName] [list $net $driver $x $y [clock_source $net]]
 }
 
 set retap_um 30.0
