@@ -54,3 +54,18 @@ detailed route (extraction)    -135.9        -20,202.9      hold -20.9 ps
 routed repair, round 1         -71.4         -5,180.3       hold -42.3 ps, 24 slow nets
 global route with repair       -33.0         -1,120.5       0 overflow
 ============================== ============= ============== ==========================
+
+Setup by clock leaf
+-------------------
+
+From the global route with repair, the detailed route (36 minutes at eight threads) ended with 0
+violations, and the flow's extraction gave setup -30.4 ps (TNS -789.4 ps) and hold +3.2 ps. The
+routed repair's first round sized 262 cells and left the worst slack where it was: the context
+bank's reads end at ``p2_egress_word`` and the context pipeline's write registers, whose own paths
+have up to 747 ps to spare, and every leaf within 30 um of them lies within 7 ps of theirs. The
+routed repair now moves such registers onto late twins of their leaves, a copy of the leaf buffer
+behind delay buffers on the same branch net (flow/scripts/setup_retap.tcl). On that database the
+script made 21 twins for 73 registers and left setup -3.4 ps and hold -2.8 ps before sizing and
+hold repair (a trial session on the same parasitics, new clock nets without wire). The repair
+rounds were started again from the detailed route with it.
+
