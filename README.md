@@ -82,8 +82,14 @@ Open (each in signoff/pending with its figure):
   stamp change, so none of them can pass sign-off against the current RTL. The slice is being
   rebuilt from a clean clone (run `slice49`, runs/slice_route_49.rst): its first attempts needed a
   0.54 um core margin (starting utilization), a 10% M4 reserve in the bank gaps (global route
-  overflow) and repair at global route again (setup -136.5 ps there without it). Both ECO scripts
-  are derived again for its netlist (eco/derive/eco_cells.py).
+  overflow), repair at global route again (setup -136.5 ps there without it) and, in the routed
+  repair, late twins of clock leaves for registers whose failing setup paths sizing cannot win
+  back (flow/scripts/setup_retap.tcl). Its routed repair rounds were still running when this was
+  written (round 1: setup -126.9 ps and hold -22.6 ps after routing, on one slow fanout net). Both
+  ECO scripts are derived again for its netlist (eco/derive/eco_cells.py) and wait for it.
+- Top: six clock tree trials (runs/top_cts_7.rst) found why the port registers are late (the
+  ungated tree's northern leaves, with no earlier leaf nearby) and kept only the retap's aim at
+  the mean of all registers. The top must be rebuilt on the new slice's views.
 - Slice: register insertion of 408.6 ps against the plan's 250 ps; cell counts over the
   estimates. The first clean `make slice-final` (run `slice_clean1` at commit 0a01ce0,
   runs/slice_clean_1.rst) ends its four repair rounds 12.3 ps short of setup at SS, so the
