@@ -53,9 +53,7 @@ What stays open
 * Function. When more than 31 segments are inserted into one flow whose heap never empties, two
   segments with one sequence number can leave by heap position instead of arrival order (the
   saturated insert stamps, doc/design_review.rst). The bench's wide run fails on it at every level
-  and in both ECOs, so coverage, mutants and gate-level simulation are not judged. Its fix, an
-  arrival after 31 inserts that is released and counted as full, is the first functional change
-  after this release.
+  and in both ECOs, so coverage, mutants and gate-level simulation are not judged.
 * Reproduction. ``make signoff`` from a clean checkout (every level and both ECOs to GDS and views,
   then all four sign-off configurations and the own scripts) has not been run. The first clean
   build of the slice (run ``slice_clean1``, runs/slice_clean_1.rst) ends its repair rounds 12.3 ps
@@ -67,3 +65,13 @@ What stays open
   understates them behind a slow input edge (doc/integration.rst, open items).
 * The rows of signoff/pending, each with its figure and reason, and the open items of
   doc/integration.rst.
+
+After the release
+=================
+
+The tie limit is fixed in the RTL (commit baeef0f): the stamp counter runs to 32, and an ahead
+arrival is released in ``CNT_FULL`` once a flow's 32 stamps are used while its heap holds a node
+(doc/plan.rst, Changes after freeze). The bench, coverage and mutation checks pass on it at both
+levels, and both ECO benches pass. Every database listed above predates that change, so the next
+release is built again from it: the slice first (run ``slice49``, runs/slice_route_49.rst), then
+both ECO stages and the top on the new slice's views.
