@@ -1,7 +1,8 @@
 # SETUP BY CLOCK LEAF
-# Registers that end a failing setup path move, leaf by leaf, onto a twin of their leaf that hangs
-# behind delay buffers on the same branch net, as long as every path that they start keeps 10 ps
-# of slack after the move. Port registers stay, since the port budgets hold them near the mean. In
+# Registers that end a failing setup path by at most 40 ps move, leaf by leaf, onto a twin of their
+# leaf that hangs behind delay buffers on the same branch net, as long as every path that they
+# start keeps 10 ps of slack after the move. Port registers stay, since the port budgets hold them
+# near the mean. In
 # run slice49 the context bank's reads ended at p2_egress_word 30.4 ps short at SS, where sizing
 # won nothing back, while the paths from those registers had 747 ps to spare; the leaves within
 # 30 um of them all lay within 7 ps of their own, so a later leaf had to be made.
@@ -11,6 +12,7 @@ source $::env(TRE_SCRIPTS)/port_registers.tcl
 source $::env(TRE_SCRIPTS)/clock_leaves.tcl
 set delay_cell BUFx4_ASAP7_75t_L
 set delay_step_ps 20.0  ;# one delay buffer at SS, light load
+set skew_limit_ps 40.0
 
 # The failing endpoints and the slack of the paths that each one starts are read before any
 # change, because an edit of the netlist frees the timing paths found.
@@ -33,11 +35,15 @@ foreach end $ends {
       set given $output_slack
     }
   }
+  # A larger miss is not a matter of skew, and sizing takes it.
+  if {-$slack > $skew_limit_ps} continue
   dict lappend groups [$clock_net getName] [list $inst [expr {-$slack + 5.0}] $given]
 }
 
 # Late twins
+# Names carry the repair round, since a later round may add twins beside those of an earlier one.
 set block [ord::get_db_block]
+set twin_prefix setup_twin_[expr {[info exists ::env(TRE_REPAIR_ROUND)] ? $::env(TRE_REPAIR_ROUND) : 0}]
 set setup_twins 0
 set setup_retapped 0
 dict for {leaf_name members} $groups {
@@ -56,19 +62,19 @@ dict for {leaf_name members} $groups {
   set leaf [$driver getInst]
   set upstream [[$leaf findITerm A] getNet]
   for {set step 0} {$step < $steps} {incr step} {
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] setup_twin_${setup_twins}_delay_$step]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] ${twin_prefix}_${setup_twins}_delay_$step]
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
     [$delay findITerm A] connect $upstream
-    set upstream [odb::dbNet_create $block setup_twin_${setup_twins}_delay_${step}_clk]
+    set upstream [odb::dbNet_create $block ${twin_prefix}_${setup_twins}_delay_${step}_clk]
     $upstream setSigType CLOCK
     [$delay findITerm Y] connect $upstream
   }
-  set twin [odb::dbInst_create $block [$leaf getMaster] setup_twin_$setup_twins]
+  set twin [odb::dbInst_create $block [$leaf getMaster] ${twin_prefix}_$setup_twins]
   $twin setLocation $x $y
   $twin setPlacementStatus PLACED
   [$twin findITerm A] connect $upstream
-  set twin_net [odb::dbNet_create $block setup_twin_${setup_twins}_clk]
+  set twin_net [odb::dbNet_create $block ${twin_prefix}_${setup_twins}_clk]
   $twin_net setSigType CLOCK
   [$twin findITerm Y] connect $twin_net
   foreach member $members {
