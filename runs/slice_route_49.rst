@@ -69,3 +69,19 @@ script made 21 twins for 73 registers and left setup -3.4 ps and hold -2.8 ps be
 hold repair (a trial session on the same parasitics, new clock nets without wire). The repair
 rounds were started again from the detailed route with it.
 
+The first round with the twins ended at setup -126.9 ps and hold -22.6 ps at FF after routing,
+on paths from ``flow_write_enable`` whose fanout net had come out at 41 fF on a BUFx2 (173 ps of
+slew), and the second round stopped on a twin name that the first had taken. The twins are now
+named by round and are made only for misses of up to 40 ps: on the first round's result the
+script would otherwise have moved 173 registers for the fanout net's miss and left hold at
+-125.4 ps, and with the limit it moves 22 and leaves -30.7 ps to the hold repair. Rounds 2 to 6
+were run by hand from the first round's database (the loop of ``make slice-repair`` always starts
+at round 1), followed by ``make slice-views``.
+
+============================== ============= ============== ==========================
+routed repair round            setup ps      hold ps        note
+============================== ============= ============== ==========================
+detailed route                 -30.4         +3.2           flow's extraction
+1 (73 registers on 21 twins)   -126.9        -22.6          one slow fanout net
+============================== ============= ============== ==========================
+
