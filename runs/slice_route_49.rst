@@ -83,5 +83,13 @@ routed repair round            setup ps      hold ps        note
 ============================== ============= ============== ==========================
 detailed route                 -30.4         +3.2           flow's extraction
 1 (73 registers on 21 twins)   -126.9        -22.6          one slow fanout net
+2 (22 registers on 11 twins)   -86.8         -29.8          -41.8 ps on estimates
 ============================== ============= ============== ==========================
+
+After the second round the worst paths start at ``p1_valid`` and ``flow_write_enable``, whose
+fanout nets (18 and 22 loads, 19 to 43 fF behind BUFx2 and BUFx5 placement buffers) reach the
+context bank's read gate, ``p1_due_at_end`` and ``p2_count``. Routing the changed nets cost about
+45 ps against the repair's estimates. The routed repair sizes cells but adds no buffers on routed
+nets (flow/scripts/slice_repair.tcl), so these nets call for buffering before detailed routing.
+
 
