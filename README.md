@@ -84,9 +84,11 @@ Open (each in signoff/pending with its figure):
   0.54 um core margin (starting utilization), a 10% M4 reserve in the bank gaps (global route
   overflow), repair at global route again (setup -136.5 ps there without it) and, in the routed
   repair, late twins of clock leaves for registers whose failing setup paths sizing cannot win
-  back (flow/scripts/setup_retap.tcl). Its routed repair rounds were still running when this was
-  written (round 1: setup -126.9 ps and hold -22.6 ps after routing, on one slow fanout net). Both
-  ECO scripts are derived again for its netlist (eco/derive/eco_cells.py) and wait for it.
+  back (flow/scripts/setup_retap.tcl). Its routed repair rounds do not converge: after routing,
+  round 1 left setup -126.9 ps and round 2 -86.8 ps, on the context pipeline's control fanout
+  nets, which the routed repair cannot buffer; buffering them before detailed routing is the next
+  step. Both ECO scripts are derived again for its netlist (eco/derive/eco_cells.py) and wait for
+  it.
 - Top: six clock tree trials (runs/top_cts_7.rst) found why the port registers are late (the
   ungated tree's northern leaves, with no earlier leaf nearby) and kept only the retap's aim at
   the mean of all registers. The top must be rebuilt on the new slice's views.
