@@ -262,7 +262,7 @@ def eco2():
     commit_base = edits.splice("_14360_", "commit_base")
     edits.cells.append(("eco2_commit", "AND2x2_ASAP7_75t_SL", {"A": commit_base, "B": action_inverse, "Y": "_14360_"}))
     pins = {"A": commit_base, "B": action_inverse, "Y": "_14295_"}
-    edits.cells.append(("eco2_commit_n", "NAND2x1_ASAP7_75t_SL", pins))
+    edits.cells.append(("eco2_commit_n", "NAND2x2_ASAP7_75t_SL", pins))
 
     release_room = edits.cell("release_room", "OR2x2", {"A": reached_here, "B": room_base})
     edits.rewires.append(("_49588_", "A", release_room))

@@ -97,7 +97,7 @@ eco_cell {eco2_not_taken} OR3x1_ASAP7_75t_SL {A {pin {_41838_} Y} B {net eco2_cl
 eco_cell {eco2_expiry_due} OA31x2_ASAP7_75t_SL {A1 {pin {_41729_} Y} A2 {pin {_41988_} Y} A3 {net eco2_not_taken_out} B1 {net eco2_expiry_due_base} Y {spliced {_41432_} Y}}
 eco_cell {eco2_hold} AO21x2_ASAP7_75t_SL {A1 {net eco2_ahead_here_out} A2 {net eco2_open_reached_out} B {net eco2_hold_base} Y {spliced {_34568_} Y}}
 eco_cell {eco2_commit} AND2x2_ASAP7_75t_SL {A {net eco2_commit_base} B {net eco2_action_inv_out} Y {spliced {_34639_} Y}}
-eco_cell {eco2_commit_n} NAND2x1_ASAP7_75t_SL {A {net eco2_commit_base} B {net eco2_action_inv_out} Y {spliced {_34569_} Y}}
+eco_cell {eco2_commit_n} NAND2x2_ASAP7_75t_SL {A {net eco2_commit_base} B {net eco2_action_inv_out} Y {spliced {_34569_} Y}}
 eco_cell {eco2_release_room} OR2x2_ASAP7_75t_SL {A {net eco2_reached_here_out} B {net eco2_room_base} Y {net eco2_release_room_out}}
 eco_rewire {u_config.timeout[0]$_SDFFE_PN0P_} SI {net eco2_watermark_qn3}
 eco_rewire {_34569_} C {net eco2_hold_base}
