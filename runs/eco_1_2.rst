@@ -280,3 +280,109 @@ so no second round ran. The sign-off run of ``signoff/tre_slice_eco2.toml`` with
 +314.1 ps at FF; hold +7.4 ps at FF and +14.7 ps at SS; IR 0.28%; power 33.9 mW. Figures for both
 ECOs against the base: 175 cells added, 19 moved, 176 resized, ``eco_cells`` 194 against 300,
 3,439 nets rerouted.
+
+ECO 1 and ECO 2 on slice49
+--------------------------
+
+The slice was rebuilt as ``slice49`` after the stamp counter was widened to 6 bits (commit
+baeef0f), so the scripts were derived again for the new netlist. The heap's RTL is unchanged, but
+the mapper built every compare anew, and the arrival decision now holds ``stamps_exhausted``. None
+of the old cell names carried over, and several old structures did not either: matched against
+the old netlist by simulation and SAT, 15 of the 124 logic signals that the old scripts name had
+no equal in the new one.
+
+We derived both ECOs the same way as the first time, on the synthesized netlist: cut at registers,
+macro outputs and ports, nets matched by simulation and each match proved by SAT. The cell lists
+are now written by ``eco/derive/eco_cells.py`` from the synthesized netlist, and the scripts name
+each signal by its driving cell as before. Each list was proved equal to the patched RTL on every
+register and output (8,188 registers for ECO 1, 8,192 with the watermark) by applying the
+``eco.tcl`` lines to the netlists written from the floorplan and clock tree databases of both
+slice49 placements.
+
+* ECO 1 has 43 cells. The flip points were found again by flipping candidate nets where the two
+  sequences are equal. The level-1 insert compare again needs two terms, since its node mux reads
+  two terms of the compare, neither of which passes the other. A single flip, or a pair with the
+  compare's result, failed on up to 21 bits of ``g_stage[2].out_node``. The level-3 pop compare
+  now has a single flip point, but its sequence bits 2 and 3 and the insert compare's stored bit 2
+  exist on no net and are rebuilt from the bank words, the bypass and the pair select.
+* ECO 2 has 53 cells. The arrival term of the old scripts no longer exists as a net. The ECO now
+  clears the room term (no heap full or stamps exhausted, and not beyond the window) and the full
+  term, and forces the expiry's due term and the hold. The release decision reads the room term
+  through an inverter, which is given the base room term with the watermark case added. The input
+  FIFO's commit reads the hold through an OR3 of twelve loads, so that OR3 keeps the base hold and
+  the action enters behind it in both polarities. The four flops take the clock leaf, scan enable
+  and scan input of timeout bit 0 from the routed database (``net_of`` in ``eco/eco_edit.tcl``).
+
+The ECO 2 arrival term is late (about 1,130 ps at SS, from the window and ahead compares). With the
+action behind an AND3 and the forced terms' OR gates, placement estimates on the first slice49
+tree database gave -148.4 ps through the hold and the FIFO commit into ``u_input_fifo.level[2]``.
+With the action in the last gate of each forced term and the commit gate restructured as above,
+sizing alone (the routed repair's settings on estimates) reached -5.4 ps there. The core was then
+widened and the slice placed again, and on that tree database, where the base itself has only
++1.4 ps, the same form reached -31.7 ps. Taking the late terms into the expiry's due term in one
+OA31 brought it to -14.5 ps, which is left to the routed repair's rounds.
+
+Both stages were rehearsed on a copy of slice49's detailed route (``5_2_route.odb``, before the
+base's routed repair), ECO 2 on the rehearsal's ECO 1 result:
+
+===== ===== ============ =================== ==================== =================
+stage cells changed nets first pass, final   slack at the drivers through new cells
+===== ===== ============ =================== ==================== =================
+ECO 1 43    834 (+38)    1,851, 0 violations -60.9 ps             -92.1 ps
+ECO 2 53    911 (+29)    2,409, 0 violations -87.9 ps             -122.3 ps
+===== ===== ============ =================== ==================== =================
+
+These are setup figures at SS on the stage's own extraction, on a base that had not been repaired
+(its worst path was -136.0 ps after ECO 1), so they only show that both scripts run and route
+cleanly on the new database. Sign-off's ``equiv`` and ``frozen`` checks on the rehearsal's ECO 2
+database (a copy of ``signoff/tre_slice_eco2.toml`` pointing at it, out folder
+``build/signoff/ecoredo_reh_eco2``) both passed: equivalence with the ECO 2 RTL on 6 of 6 items,
+and frozen with 659 registers' logic changed and 4 new clock sinks.
+
+The base's routed repair was still running at the end of this work (``slice49`` round 1 at setup
+-126.9 ps and hold -22.6 ps, round 2 at -86.8 ps and -29.8 ps), so ``build/tre_slice/final.odb``
+of slice49 did not exist, and ``make slice-eco1`` and ``make slice-eco2`` were not run. The
+sign-off runs of ``signoff/tre_slice_eco1.toml`` and ``signoff/tre_slice_eco2.toml`` on the ECO
+databases were not run either. In their place both stages were run on a copy of the base after its
+first repair round (``5_route.odb``, filled and extracted), ECO 2 on that ECO 1 result, each
+without the repair rounds and finishing steps that ``eco/rules.mk`` adds. Sign-off then judged
+equivalence, frozen, parasitics and slack on each, with copies of the configurations that point at
+these databases and at the base copy as ``frozen.start``.
+
+===================== ============ ============ ==================================================
+figure                ECO 1        ECO 1 + 2    note
+===================== ============ ============ ==================================================
+cells added           43           96           ECO 2 adds 53, four of them flops
+cells moved           0            0            legalization moved only new cells
+nets rerouted         800          1,623
+changed nets routed   841 (+41)    928 (+18)    0 violations after the router's passes
+setup at SS           -126.9 ps    -218.5 ps    base after its first repair round: -126.9 ps
+setup at FF           +274.1 ps    +204.5 ps
+hold at FF            -21.5 ps     -26.7 ps     base after its first repair round: -22.6 ps
+hold at SS            +16.6 ps     +17.3 ps
+equiv, frozen         pass         pass         659 registers' logic and 4 clock sinks allowed
+===================== ============ ============ ==================================================
+
+Out folders: ``build/signoff/ecoredo_reh_r1_eco1`` and ``build/signoff/ecoredo_reh_r1_eco2``
+(``--only equiv,frozen,parasitics,slack``). ECO 1 adds nothing to the base's misses: its worst
+setup path (``flow_write_enable`` to ``p2_egress_word[6]``) and its one hold miss
+(``capture_node[46]`` to the scan input of ``p2_expect[10]``) are the base's own, and the stage put
+the paths through the new cells at -56.5 ps. ECO 2 is 91.6 ps worse than the base at SS::
+
+    fail setup/func/SS: -0.21854 ns (at least 0), u_context_pipeline.flow_write_enable$_SDFF_PN0_/QN
+         to u_input_fifo.credits_owed[2]$_SDFF_PP0_/D; 253 of 17291 endpoints miss
+
+The path runs from the window compare (``_41729_``, 1,334 ps) through ``eco2_ahead_here`` and
+``eco2_action_inv`` into ``eco2_commit_n``, a NAND2x1 that now drives the eleven loads of the
+FIFO commit's OR3 (13.6 fF, 152.6 ps of slew, 74.5 ps). The script now places a NAND2x2 there. The
+routed repair's rounds, which size these cells, were not run on either database, so the figures
+above are the stages' own and not those of ``make slice-eco1`` and ``make slice-eco2``.
+
+Open
+~~~~
+
+* Run ``make -o slice-final slice-eco1`` and ``make -o slice-eco1 slice-eco2`` in the slice49
+  clone once its ``final.odb`` exists, then both sign-off configurations. The slice's own repair
+  must close first, since its misses carry into both revisions.
+* ECO 2's late arrival term leaves the most work to the repair. If sizing stops short, the next
+  step is to take the action into the FIFO's commit loads one gate later, as done for the hold.
