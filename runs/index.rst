@@ -78,6 +78,8 @@ slice49         080b813   global route      --       --        --        58     
 slice49         d2424b8   global route      -136.5   -33,158   repaired  0         --     --           slice_route_49
 slice49         d2424b8   routed repair     -71.4    -5,180    -42.3     --        --     --           slice_route_49
 slice49         400d87f   global route      -33.0    -1,120    repaired  0         --     --           slice_route_49
+slice49_eco1    5caa65d   ECO stage         -126.9   --        -21.5     --        0      43 cells     eco_1_2
+slice49_eco2    5caa65d   ECO stage         -218.5   --        -26.7     --        0      96 cells     eco_1_2
 top_7d          ab6520f   clock tree        --       --        repaired  --        --     --           top_cts_7
 top_7d          ab6520f   global route      -12.5    --        repaired  0         --     --           top_cts_7
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========

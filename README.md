@@ -87,8 +87,9 @@ Open (each in signoff/pending with its figure):
   back (flow/scripts/setup_retap.tcl). Its routed repair rounds do not converge: after routing,
   round 1 left setup -126.9 ps and round 2 -86.8 ps, on the context pipeline's control fanout
   nets, which the routed repair cannot buffer; buffering them before detailed routing is the next
-  step. Both ECO scripts are derived again for its netlist (eco/derive/eco_cells.py) and wait for
-  it.
+  step. Both ECO scripts are derived again for its netlist (eco/derive/eco_cells.py), proved
+  equivalent and rehearsed on its first repaired round (43 and 96 cells); the ECO rows of the
+  table above are still those of `slice48j`.
 - Top: six clock tree trials (runs/top_cts_7.rst) found why the port registers are late (the
   ungated tree's northern leaves, with no earlier leaf nearby) and kept only the retap's aim at
   the mean of all registers. The top must be rebuilt on the new slice's views.
