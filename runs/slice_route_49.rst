@@ -84,6 +84,7 @@ routed repair round            setup ps      hold ps        note
 detailed route                 -30.4         +3.2           flow's extraction
 1 (73 registers on 21 twins)   -126.9        -22.6          one slow fanout net
 2 (22 registers on 11 twins)   -86.8         -29.8          -41.8 ps on estimates
+3 (79 registers on 31 twins)   -47.8         -13.8          -65.0 ps on estimates
 ============================== ============= ============== ==========================
 
 After the second round the worst paths start at ``p1_valid`` and ``flow_write_enable``, whose

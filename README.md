@@ -59,7 +59,7 @@ runs/slice_route_48j.rst, runs/top_route_5.rst, runs/top_grid_4.rst, runs/eco_1_
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | slice 27 of 30 (90%) and 17 of 20 (85%); coverage passes at both levels | sign-off `--only` runs at ad67d6c |
 | ECO 1 | at most 300 cells added or moved; equivalent; signed off | 109 added, 9 moved (118), 84 resized; setup +4.3 ps at SS, hold +9.0 ps at FF; recorded sign-off OPEN with 25 checks passing, only the wide run's four rows open | `slice48j_eco1` third attempt, 2841926 |
 | ECO 2 | as ECO 1 | on ECO 1: 175 added, 19 moved for both (194), 176 resized; setup +6.8 ps at SS, hold +7.4 ps at FF; recorded sign-off OPEN with 25 checks passing, only the wide run's four rows open | `slice48j_eco2` third attempt, ca7a835 |
-| CI | about 20 minutes | 711 s on a clean clone with an empty HOME, beside a slice run | d2424b8 |
+| CI | about 20 minutes | 865 s on a clean clone with an empty HOME, beside a slice run | 2e3e967 |
 
 ## Status
 
@@ -74,7 +74,7 @@ Closed:
   and the routed repair judges slew and port budgets on extracted parasitics.
 - The top's grid: no M6 width or V7 enclosure marker left on the floorplan grid, IR estimated at
   2.14% and 2.11%.
-- CI on a clean clone in under 12 minutes (711 s, commit d2424b8).
+- CI on a clean clone in under 15 minutes (865 s, commit 2e3e967).
 
 Open (each in signoff/pending with its figure):
 
@@ -85,7 +85,7 @@ Open (each in signoff/pending with its figure):
   overflow), repair at global route again (setup -136.5 ps there without it) and, in the routed
   repair, late twins of clock leaves for registers whose failing setup paths sizing cannot win
   back (flow/scripts/setup_retap.tcl). Its routed repair rounds do not converge: after routing,
-  round 1 left setup -126.9 ps and round 2 -86.8 ps, on the context pipeline's control fanout
+  round 1 left setup -126.9 ps, round 2 -86.8 ps and round 3 -47.8 ps, on the context pipeline's control fanout
   nets, which the routed repair cannot buffer; buffering them before detailed routing is the next
   step. Both ECO scripts are derived again for its netlist (eco/derive/eco_cells.py), proved
   equivalent and rehearsed on its first repaired round (43 and 96 cells); the ECO rows of the
@@ -130,7 +130,7 @@ It runs `signoff run --only lock,design,bench`, coverage and the mutation check 
 the four-state reset check, the slice flow through global placement with its stage gates, the
 floorplan and scan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed
 slice and on the top's netlist, and the two ECO copies' bench, all in one parallel make. On a
-clean clone at commit d2424b8 it took 711 s (under 12 minutes) on 15 cores shared with a slice run.
+clean clone at commit 2e3e967 it took 865 s (under 15 minutes) on 15 cores shared with a slice run.
 
 Other targets: `make model` (Murphi models, outside CI), `make cases` (bench inputs from the
 reference model), `make port-trace` (port comparison of the survivor edits), `make slice-final`
