@@ -85,6 +85,7 @@ detailed route                 -30.4         +3.2           flow's extraction
 1 (73 registers on 21 twins)   -126.9        -22.6          one slow fanout net
 2 (22 registers on 11 twins)   -86.8         -29.8          -41.8 ps on estimates
 3 (79 registers on 31 twins)   -47.8         -13.8          -65.0 ps on estimates
+4 (25 registers on 11 twins)   -59.0         -2.9           5 slow nets
 ============================== ============= ============== ==========================
 
 After the second round the worst paths start at ``p1_valid`` and ``flow_write_enable``, whose
@@ -93,4 +94,7 @@ context bank's read gate, ``p1_due_at_end`` and ``p2_count``. Routing the change
 45 ps against the repair's estimates. The routed repair sizes cells but adds no buffers on routed
 nets (flow/scripts/slice_repair.tcl), so these nets call for buffering before detailed routing.
 
+The rounds do not converge: each one routes its changed nets at a cost that the next one's sizing
+only partly wins back, and setup moves between -47.8 and -86.8 ps after routing. No finished
+database exists, so nothing of slice49 is signed off and the ECO stages did not run on it.
 

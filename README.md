@@ -85,7 +85,7 @@ Open (each in signoff/pending with its figure):
   overflow), repair at global route again (setup -136.5 ps there without it) and, in the routed
   repair, late twins of clock leaves for registers whose failing setup paths sizing cannot win
   back (flow/scripts/setup_retap.tcl). Its routed repair rounds do not converge: after routing,
-  round 1 left setup -126.9 ps, round 2 -86.8 ps and round 3 -47.8 ps, on the context pipeline's control fanout
+  rounds 1 to 4 left setup -126.9, -86.8, -47.8 and -59.0 ps, on the context pipeline's control fanout
   nets, which the routed repair cannot buffer; buffering them before detailed routing is the next
   step. Both ECO scripts are derived again for its netlist (eco/derive/eco_cells.py), proved
   equivalent and rehearsed on its first repaired round (43 and 96 cells); the ECO rows of the
