@@ -117,12 +117,109 @@ proc neighbour_cells { block cells } {
   return [dict values $found]
 }
 
+# Cells of the start state by row: the row's lower edge maps to a list of {xMin xMax name}.
+proc row_index { block state } {
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || ![dict exists $state [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y [row_height $block]} {
+      dict lappend rows $y [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+  }
+  return $rows
+}
+
+proc row_height { block } {
+  return [[[lindex [$block getRows] 0] getSite] getHeight]
+}
+
+# True when the cell's box, at its size now, overlaps no other cell of the start state and stays
+# inside a placement row and outside every placement blockage and macro halo.
+proc fits_in_place { block rows inst } {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y [row_height $block]} {
+    if {![dict exists $rows $y]} {
+      return 0
+    }
+    foreach other [dict get $rows $y] {
+      lassign $other x0 x1 other_name
+      if {$other_name ne $name && $x1 > [$box xMin] && $x0 < [$box xMax]} {
+        return 0
+      }
+    }
+  }
+  set inside 0
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    if {[$r yMin] == [$box yMin] && [$r xMin] <= [$box xMin] && [$r xMax] >= [$box xMax]} {
+      set inside 1
+      break
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  foreach blockage [$block getBlockages] {
+    set b [$blockage getBBox]
+    if {[$b xMax] > [$box xMin] && [$b xMin] < [$box xMax] && [$b yMax] > [$box yMin] && [$b yMin] < [$box yMax]} {
+      return 0
+    }
+  }
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set m [$macro getBBox]
+    set halo [$macro getHalo]
+    set hx0 [$m xMin]; set hy0 [$m yMin]; set hx1 [$m xMax]; set hy1 [$m yMax]
+    if {$halo ne "NULL"} {
+      set hx0 [expr {$hx0 - [$halo xMin]}]
+      set hy0 [expr {$hy0 - [$halo yMin]}]
+      set hx1 [expr {$hx1 + [$halo xMax]}]
+      set hy1 [expr {$hy1 + [$halo yMax]}]
+    }
+    if {$hx1 > [$box xMin] && $hx0 < [$box xMax] && $hy1 > [$box yMin] && $hy0 < [$box yMax]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Gives a resized cell its former master in the threshold flavour that it has now, or its former
+# master when that flavour has no such size.
+proc former_size { inst old_master } {
+  set pattern {^(.*)_ASAP7_75t_(L|R|SL)$}
+  set target $old_master
+  if {[regexp $pattern $old_master -> old_base] &&
+      [regexp $pattern [[$inst getMaster] getName] -> new_base flavour]} {
+    set candidate ${old_base}_ASAP7_75t_$flavour
+    if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
+      set target $candidate
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $target]
+}
+
 # PLACEMENT
 # Cells that kept their master and place are locked, so that legalization moves only new and
 # resized ones and leaves the other nets' wires on their pins. A threshold swap stays in place.
-proc place_changed_cells { block state } {
+# With in_place set (after an ECO, whose frozen placement allows no cell of the start database to
+# move), a resized cell is locked too: it keeps its place when its new size overlaps no other
+# cell there, and otherwise takes its former size in its new threshold flavour. Locking only the
+# cells that kept their master let legalization move 8 cells of the base database around 24
+# upsized ones (ECO 1 on slice50, first repair round).
+proc place_changed_cells { block state {in_place 0} } {
   set locked {}
   set placed 0
+  set kept 0
+  set reverted 0
+  if {$in_place} {
+    set rows [row_index $block $state]
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} {
@@ -137,8 +234,22 @@ proc place_changed_cells { block state } {
         lappend locked $inst
         continue
       }
+      if {$in_place && $location eq [$inst getLocation]} {
+        if {[fits_in_place $block $rows $inst]} {
+          incr kept
+        } else {
+          former_size $inst $master
+          incr reverted
+        }
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        continue
+      }
     }
     incr placed
+  }
+  if {$in_place} {
+    puts "Resized cells kept in place: $kept, given their former size: $reverted"
   }
   detailed_placement
   foreach inst $locked {

@@ -177,7 +177,8 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_re
 est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10
 
-place_changed_cells $block $state
+# After an ECO, resized cells keep their place (flow/scripts/route_changed_nets.tcl).
+place_changed_cells $block $state $eco
 global_route -end_incremental -allow_congestion
 route_changed_nets [changed_nets $block $state] $::env(REPORTS_DIR)/5_4_repair_drc_$round.rpt
 
