@@ -132,8 +132,8 @@ top-route: top-cts
 	$(call flow_scan_logs,tre_top,5_)
 	cp $(call flow_results,tre_top)/5_route.odb build/tre_top/routed.odb
 
-top-final: top-route
-	$(call flow_make,tre_top) finish
+top-final: top-repair
+	$(call flow_make,tre_top) do-finish do-gds
 	$(call flow_scan_logs,tre_top,6_)
 	cp $(call flow_results,tre_top)/6_final.odb build/tre_top/final.odb
 	cp $(call flow_results,tre_top)/6_final.gds build/tre_top/final.gds
@@ -141,15 +141,19 @@ top-final: top-route
 top-clean:
 	rm -rf build/tre_top
 
-# TOP ROUTED REPAIR (outside the chain)
-# The slice's repair rounds on the top's routing, with its clock items judged on extraction as well
-# (TRE_ROUTED_CLOCK_REPAIR in flow/tre_top/config.mk). Its first run (top_6 on top_5's routing,
-# runs/top_route_6.rst) left setup, hold and port skew worse than it found them, so top-final does
-# not run it. After it, finish with the flow's do-finish and do-gds targets, as the slice does.
+# TOP ROUTED REPAIR
+# The slice's repair rounds on the top's routing, for hold and routed slew only
+# (TRE_REPAIR_HOLD_ONLY in flow/tre_top/config.mk), then the slice's clock pin stage. Sign-off of
+# run top_8, routed without this stage, missed hold by 9.7 ps at FF on 32 endpoints and clock slew
+# on 5 register pins (runs/top_route_8.rst). The rounds' first form, with setup repair and clock
+# net splitting, left setup, hold and port skew worse than it found them (run top_6,
+# runs/top_route_6.rst). As on the slice, the finishing steps are called by their do- targets.
 .PHONY: top-repair
 
 top-repair: top-route
 	$(call repair_rounds,tre_top,$(call flow_make,tre_top),,tre_top)
+	$(call flow_make,tre_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_pin_repair.tcl \
+	  RUN_LOG_NAME_STEM=5_4_clock
 	$(call flow_scan_logs,tre_top,5_4_)
 	cp $(call flow_results,tre_top)/5_route.odb build/tre_top/repaired.odb
 

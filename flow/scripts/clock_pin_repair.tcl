@@ -1,4 +1,4 @@
-# CLOCK PIN SLEW ON THE ROUTED SLICE
+# CLOCK PIN SLEW ON A ROUTED LEVEL
 # Sign-off allows 60 ps of clock slew at TT at every register. In run slice50 one flop of a flow
 # register leaf sat 16 um past the leaf's other loads and reached 80.4 ps at TT after the repair
 # rounds had met timing, which do not judge clock pins. This stage reads the last round's
@@ -6,6 +6,8 @@
 # leaf of the same clock gate within 12 um whose arrival is within 10 ps of its own, or else
 # buffers the pin halfway to its leaf's driver, and routes the changed nets. The session has SS
 # and FF only. The pins read a few ps slower at SS than at TT, so the limit is taken at SS.
+# The top runs the stage after its hold rounds (flow/rules.mk, top-repair): run top_8 left 5 register
+# clock pins over the limit at TT, worst 164.4 ps (runs/top_route_8.rst).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 remove_fillers

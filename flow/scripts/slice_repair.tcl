@@ -133,12 +133,12 @@ global_route -start_incremental
 # registers' mean at SS against 53.3 ps (run slice48i), where the estimates had them within 10 ps.
 # On the extracted parasitics, a port register near the limit moves to a nearby leaf nearer the
 # mean.
-# The top judges its port registers against the mean of all registers and splits slow clock
-# nets instead (flow/scripts/routed_clock_repair.tcl).
-set clock_repair [expr {[info exists ::env(TRE_ROUTED_CLOCK_REPAIR)] && $::env(TRE_ROUTED_CLOCK_REPAIR) == 1}]
-if {$clock_repair} {
-  source $::env(TRE_SCRIPTS)/routed_clock_repair.tcl
-} elseif {!$eco} {
+# With TRE_REPAIR_HOLD_ONLY (the top), the rounds repair hold and routed slew only: sign-off of
+# run top_8 passed setup, port skew and electrical, and missed hold by 9.7 ps at FF on 32
+# endpoints, while an earlier form of the rounds for the top, with setup repair and clock net
+# splitting, had left it worse than it found it (run top_6, runs/top_route_6.rst).
+set hold_only [expr {[info exists ::env(TRE_REPAIR_HOLD_ONLY)] && $::env(TRE_REPAIR_HOLD_ONLY) == 1}]
+if {!$eco && !$hold_only} {
   set port_register_routed 1
   source $::env(TRE_SCRIPTS)/port_register_retap.tcl
 }
@@ -172,10 +172,12 @@ repair_timing -hold -hold_margin $hold_margin
 # placement estimates.
 # Pins are not swapped, as in the flow's own repair (SKIP_PIN_SWAP), because each swap reroutes
 # a net that repair judged on its old route, and the ECO scripts name the base cells' pins.
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
-  -skip_gate_cloning -skip_last_gasp -skip_pin_swap
-est::set_parasitics_src placement
-repair_design -slew_margin 10 -cap_margin 10
+if {!$hold_only} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -skip_last_gasp -skip_pin_swap
+  est::set_parasitics_src placement
+  repair_design -slew_margin 10 -cap_margin 10
+}
 
 # After an ECO, resized cells keep their place (flow/scripts/route_changed_nets.tcl).
 place_changed_cells $block $state $eco
@@ -206,10 +208,6 @@ set hold_slack [sta::worst_slack -min]
 set slow [llength [slow_drivers $slew_limit_ps]]
 puts [format "Routed repair, round %d: setup %.1f ps, hold %.1f ps, %d nets past %.0f ps of slew" \
   $round $setup_slack $hold_slack $slow $slew_limit_ps]
-set clocks_met 1
-if {$clock_repair} {
-  set clocks_met [clock_items_after $block $port_registers $port_tolerance_ps $clock_slew_limit_ps]
-}
 set status [open $::env(RESULTS_DIR)/5_4_repair.status w]
-puts $status [expr {$setup_slack >= 0 && $hold_slack >= 0 && $slow == 0 && $clocks_met ? "met" : "open"}]
+puts $status [expr {$setup_slack >= 0 && $hold_slack >= 0 && $slow == 0 ? "met" : "open"}]
 close $status
