@@ -189,6 +189,28 @@ proc fits_in_place { block rows inst } {
   return 1
 }
 
+# Cells of the start state that have a new master other than a threshold swap, in their old place,
+# and no longer fit there.
+proc resized_misfits { block state } {
+  set rows [row_index $block $state]
+  set misfits {}
+  dict for {name before} $state {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![$inst isPlaced]} {
+      continue
+    }
+    lassign $before master location
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [inst_nets $inst]]
+    if {$master eq [lindex $now 0] || $location ne [$inst getLocation] || [threshold_swap $before $now]} {
+      continue
+    }
+    if {![fits_in_place $block $rows $inst]} {
+      lappend misfits $inst
+    }
+  }
+  return $misfits
+}
+
 # Gives a resized cell its former master in the threshold flavour that it has now, or its former
 # master when that flavour has no such size.
 proc former_size { inst old_master } {
