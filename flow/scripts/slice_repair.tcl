@@ -25,11 +25,15 @@ source $::env(TRE_SCRIPTS)/route_changed_nets.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Drivers of the signal nets on which some load's slew passes limit_ps, on the parasitics loaded.
-proc slow_drivers {limit_ps} {
+# With cells_only set, only the kit's cells' pins count: at the top, every load over the limit
+# after the first round of run top_9 was a slice input pin, whose Liberty sets no slew limit, and a
+# buffer put beside a BUFx16f driver of such a net took setup from +28.6 ps to -109.5 ps at SS.
+proc slow_drivers {limit_ps {cells_only 0}} {
   set drivers {}
   foreach pin [get_pins -hierarchical -filter "direction == input" *] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $limit_ps} continue
+    if {$cells_only && [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
     set db_net [sta::sta_to_db_net $net]
@@ -153,7 +157,7 @@ set slew_limit_ps 320.0
 set slew_target_ps [expr {0.9 * $slew_limit_ps}]
 set resized 0
 set buffered 0
-foreach driver [slow_drivers $slew_target_ps] {
+foreach driver [slow_drivers $slew_target_ps $hold_only] {
   if {[stronger_driver $driver]} {
     incr resized
   } else {
@@ -226,7 +230,7 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
-set slow [llength [slow_drivers $slew_limit_ps]]
+set slow [llength [slow_drivers $slew_limit_ps $hold_only]]
 puts [format "Routed repair, round %d: setup %.1f ps, hold %.1f ps, %d nets past %.0f ps of slew" \
   $round $setup_slack $hold_slack $slow $slew_limit_ps]
 set status [open $::env(RESULTS_DIR)/5_4_repair.status w]
