@@ -189,56 +189,20 @@ proc fits_in_place { block rows inst } {
   return 1
 }
 
-# Cells of the start state that have a new master other than a threshold swap, in their old place,
-# and no longer fit there.
-proc resized_misfits { block state } {
-  set rows [row_index $block $state]
-  set misfits {}
-  dict for {name before} $state {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![$inst isPlaced]} {
-      continue
-    }
-    lassign $before master location
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [inst_nets $inst]]
-    if {$master eq [lindex $now 0] || $location ne [$inst getLocation] || [threshold_swap $before $now]} {
-      continue
-    }
-    if {![fits_in_place $block $rows $inst]} {
-      lappend misfits $inst
-    }
-  }
-  return $misfits
-}
-
-# Gives a resized cell its former master in the threshold flavour that it has now, or its former
-# master when that flavour has no such size.
-proc former_size { inst old_master } {
-  set pattern {^(.*)_ASAP7_75t_(L|R|SL)$}
-  set target $old_master
-  if {[regexp $pattern $old_master -> old_base] &&
-      [regexp $pattern [[$inst getMaster] getName] -> new_base flavour]} {
-    set candidate ${old_base}_ASAP7_75t_$flavour
-    if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
-      set target $candidate
-    }
-  }
-  $inst swapMaster [[ord::get_db] findMaster $target]
-}
-
 # PLACEMENT
 # Cells that kept their master and place are locked, so that legalization moves only new and
 # resized ones and leaves the other nets' wires on their pins. A threshold swap stays in place.
-# With in_place set (after an ECO, whose frozen placement allows no cell of the start database to
-# move), a resized cell is locked too: it keeps its place when its new size overlaps no other
-# cell there, and otherwise takes its former size in its new threshold flavour. Locking only the
-# cells that kept their master let legalization move 8 cells of the base database around 24
-# upsized ones (ECO 1 on slice50, first repair round).
+# With in_place set (after an ECO, whose frozen placement names every cell of the start database
+# that moves), a resized cell that overlaps no other cell at its new size is locked in its place
+# too, and only the others move. ECO 1 on slice50 moved 8 of the 24 cells that its first repair
+# round upsized. Giving such cells their former size instead, and repairing setup again around
+# them, left the round at -34.6 ps and the next at -15.3 ps after routing, where moving them had
+# reached +11.4 ps.
 proc place_changed_cells { block state {in_place 0} } {
   set locked {}
   set placed 0
   set kept 0
-  set reverted 0
+  set moving 0
   if {$in_place} {
     set rows [row_index $block $state]
   }
@@ -259,19 +223,17 @@ proc place_changed_cells { block state {in_place 0} } {
       if {$in_place && $location eq [$inst getLocation]} {
         if {[fits_in_place $block $rows $inst]} {
           incr kept
-        } else {
-          former_size $inst $master
-          incr reverted
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+          continue
         }
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-        continue
+        incr moving
       }
     }
     incr placed
   }
   if {$in_place} {
-    puts "Resized cells kept in place: $kept, given their former size: $reverted"
+    puts "Resized cells kept in place: $kept, placed again: $moving"
   }
   detailed_placement
   foreach inst $locked {

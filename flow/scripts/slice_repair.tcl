@@ -176,35 +176,14 @@ repair_timing -hold -hold_margin $hold_margin
 # placement estimates.
 # Pins are not swapped, as in the flow's own repair (SKIP_PIN_SWAP), because each swap reroutes
 # a net that repair judged on its old route, and the ECO scripts name the base cells' pins.
-# After an ECO, a resized cell that does not fit in its place takes its former size and is held,
-# and setup is repaired again around it, in at most three passes. Given their former size after a
-# single pass, 8 of the 16 cells that the first round of ECO 1 on slice50 resized took the round
-# from +20.1 ps on estimates to -34.6 ps after routing.
 if {!$hold_only} {
-  set held {}
-  for {set pass 1} {1} {incr pass} {
-    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
-      -skip_gate_cloning -skip_last_gasp -skip_pin_swap
-    if {!$eco || $pass == 3} break
-    set misfits [resized_misfits $block $state]
-    if {![llength $misfits]} break
-    foreach inst $misfits {
-      former_size $inst [lindex [dict get $state [$inst getName]] 0]
-      if {![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-      }
-    }
-    puts "Setup repair, pass $pass: [llength $misfits] resized cells do not fit in place, given their former size"
-  }
-  foreach inst $held {
-    $inst setDoNotTouch 0
-  }
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -skip_last_gasp -skip_pin_swap
   est::set_parasitics_src placement
   repair_design -slew_margin 10 -cap_margin 10
 }
 
-# After an ECO, resized cells keep their place (flow/scripts/route_changed_nets.tcl).
+# After an ECO, a resized cell keeps its place where it fits (flow/scripts/route_changed_nets.tcl).
 place_changed_cells $block $state $eco
 global_route -end_incremental -allow_congestion
 route_changed_nets [changed_nets $block $state] $::env(REPORTS_DIR)/5_4_repair_drc_$round.rpt
