@@ -45,8 +45,9 @@ global route's 17,555 hold buffers.
 Sign-off
 --------
 
-The recorded sign-off run (started at commit e898882) passes port register skew for the first
-time, with setup, LVS, IR, the bench, gate-level simulation and the mutants. It misses:
+The recorded sign-off run (started at commit e898882) did not finish: the session ended while its
+DRC check ran, so it gave no verdict and wrote no row to runs/signoff.csv. Of the checks that
+ended, it passes port register skew for the first time, with setup, LVS, IR, the bench, gate-level simulation and the mutants. It misses:
 
     fail hold/func/FF: -0.009742 ns (at least 0), rows[2].u_row_merge.side_queue[0].u_egress.g_entry[4].stored[13]$_DFF_P_/QN to rows[2].u_row_merge.row_egress_word[13]$_DFFE_PP_/D; 32 of 16029 endpoints miss
     fail slew/func/TT: 164.44 ps (at most 60), rows[3].u_row_merge.side_queue[0].u_egress.write_pointer[1]$_SDFFE_PN0P_/CLK; 5 of 7551 pins over

@@ -42,18 +42,18 @@ runs/eco_1_2.rst.
 | clk_ref | 156.25 MHz, one synchronized tick | crossings pass at both levels | `slice50`; `top_5` |
 | slice equivalence, RTL comparison, DRC, LVS, routing | pass, clean | pass | `slice50` |
 | slice hold buffers | a fraction of one per flop | 1,317 for 8,188 flops, 953 of them at the tree | `slice50` |
-| slice clock slew at registers | 60 ps at TT | clocks check passes (80.4 ps on one pin before the clock pin stage) | `slice50` |
-| slice slew | 320 ps | 278.8 ps at SS | `slice48j` |
-| port register skew | 53.3 ps at SS | slice 30.6 ps on 202 registers; top 65.9 ps on 101 of 182 (46.6 ps on the tree's estimates) | `slice48j`; `top_5` |
+| slice clock slew at registers | 60 ps at TT | 49.1 ps worst (80.4 ps on one pin before the clock pin stage) | `slice50` |
+| slice slew | 320 ps | 314.3 ps at SS | `slice50` |
+| port register skew | 53.3 ps at SS | slice 42.5 ps; top 65.9 ps on 101 of 182 (46.6 ps on the tree's estimates) | `slice50`; `top_5` |
 | slice clock insertion | about 250 ps at SS | 405.3 ps mean, spread 132.9 ps | `slice50` (make own-clock-insertion-slice) |
 | banks ahead of register leaves | 80 ps heap, 60 ps context, within 20 ps | 75.9 ps on average | `slice50` |
 | sift compare margin | 80 ps | 140.4 ps after routing | `slice50` |
-| IR drop | 2.4% top, 0.6% slice, 3% summed per rail | slice 0.27% VDD, 0.28% VSS (1.95 mV, fed at the top grid's 1,638 landings); top 2.00% (14.0 mV) at the bumps; summed under 2.3% | `slice48j`; `top_5` |
+| IR drop | 2.4% top, 0.6% slice, 3% summed per rail | slice 0.22% VDD, 0.21% VSS (1.55 mV, fed at the top grid's 1,638 landings); top 2.00% (14.0 mV) at the bumps; summed under 2.3% | `slice50`; `top_5` |
 | top DRC, LVS, routing, equivalence | clean, pass | DRC 0 on the deck's 370 of 1,848 windows (2,444 on `top_2`), LVS, routing and equivalence pass | `top_5` |
 | top clock slew at registers | 60 ps at TT | 139.2 ps on 62 of 7,551 pins | `top_5` |
 | Vt mix | SLVT at most 32% | slice 15.2% (`slice50`); engine 13.1% of the 346,509 standard cells that scripts/vt_mix.py counts | `slice48j`; `top_5` (make own-vt-mix-top, eb59b65) |
 | slice utilization, scan shift | 46% at the start; every chain flushed | 46.2%; 4 chains, 8,188 flops, 0 errors | `slice50` |
-| slice power | -- | 33.9 mW (banks 25.4 mW, typical-only views) | `slice48j` |
+| slice power | -- | 34.4 mW (banks 25.4 mW, typical-only views) | `slice50` |
 | channels, layers | at most 12 um; slice M1-M5, top to M7, M8-M9 power | 12 um; as required | `top_5`, `slice48j` |
 | throughput, latency | one descriptor per cycle, in-order within 16 cycles | 1.000 descriptors and 1.000 slice in-order words per cycle, 0.508 heap operations per cycle, latency 15 cycles | bench, 19024e4 |
 | cells and macros | about 208,000 and 80 | 276,458 cells at all levels as placed (43,573 at the top) and 80 macros | `top_5` sign-off |
