@@ -59,15 +59,18 @@ reason = "the output word's slice field is zero at the slice and filled in by th
 # from the RTL (_59363_, _55222_, _55206_, _55867_, _56494_, _56944_, _58534_ and _58046_ drive them),
 # so the list below names the registers whose logic the new cells reach, as the check prints them: the
 # heap's sift and pop results. The routed repair after the ECO stage resizes cells and adds hold buffers,
-# which the logic item allows.
+# which the logic item allows. A resized cell that no longer fits in its place moves, and the placement
+# item names those cells, as eco/derive/moved_cells.tcl lists them for the final database.
 [frozen]
 start = "build/tre_slice/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 except = ["u_heap_engine.free_index*", "u_heap_engine.root_pending_valid", "u_heap_engine.pop_root*",
           "u_heap_engine.g_level*.u_level.pending_valid", "u_heap_engine.g_level*.u_level.read_address*",
           "u_heap_engine.g_level*.u_level.read_enable*", "u_heap_engine.g_level*.u_level.write_data*",
-          "u_heap_engine.g_stage*.u_stage.out_index*", "u_heap_engine.g_stage*.u_stage.out_node*"]
-reason = "ECO 1 inverts the stamp term of the key compare, so that on one sequence the later arrival ranks first; each compare's result is inverted by eco1_* cells where the two sequences are equal, which changes the next state of the heap's stage, pending, write, read and root registers listed"
+          "u_heap_engine.g_stage*.u_stage.out_index*", "u_heap_engine.g_stage*.u_stage.out_node*",
+          "_40746_", "_54966_", "_55033_", "place6156", "place6183", "place7227",
+          "u_flow_registers.g_flow[42].stored_min_seq[1]$_DFF_P_"]
+reason = "ECO 1 inverts the stamp term of the key compare, so that on one sequence the later arrival ranks first; each compare's result is inverted by eco1_* cells where the two sequences are equal, which changes the next state of the heap's stage, pending, write, read and root registers listed; the routed repair after the stage resized cells on the compares' paths in their places, and the seven named last, which no longer fitted where they were, were placed again beside them (run slice50_eco1 of commit ea7aee1, listed by eco/derive/moved_cells.tcl), which the ECO's goal counts as moved"
 
 [[goal]]
 figure = "eco_cells"

@@ -1,0 +1,38 @@
+Top run top_9: routed hold rounds and clock pin stage on top_8
+===============================================================
+
+``top_9`` starts from the detailed route of ``top_8`` (runs/top_route_8.rst, slice50's views) and
+runs the top's routed repair (``top-repair`` in flow/rules.mk): the slice's repair rounds for hold
+and routed slew only (``TRE_REPAIR_HOLD_ONLY`` in flow/tre_top/config.mk), then the slice's clock
+pin stage (flow/scripts/clock_pin_repair.tcl), then the flow's ``do-finish`` and ``do-gds``. It ran
+in a clean clone at eight threads, by ``make -o top-route FLOW_CORES=8 top-repair``, then
+``top-final`` and ``top-views`` with the earlier targets left out (``-o``).
+
+First attempt (commit 2d984fb)
+------------------------------
+
+The first round's extraction of ``top_8``'s routing read setup +28.6 ps and hold -11.9 ps (sign-off
+of ``top_8``: hold -9.7 ps at FF). Its slew step found 94 drivers of nets over 288 ps (90% of the
+kit's 320 ps), resized 86 and put a BUFx4 beside 8, and the hold repair inserted 332 buffers on 184
+endpoints. The route of the 6,578 changed nets stopped once on DRT-1231 at
+``u_north_merge.row_queue[3].u_release.g_entry[4].stored[11]/SI``, ripped up that flop's nets and
+ended with 0 violations after 1 h 40 min, and the round closed at:
+
+    Routed repair, round 1: setup -109.5 ps, hold 8.7 ps, 80 nets past 320 ps of slew
+
+The worst path runs from ``scan_in[2]`` through one of the new BUFx4 (``repair_1_slew_1``), which
+took the 52.5 fF net to ``slices[0].u_slice/scan_in[2]`` from a BUFx16f and reached that pin with
+908.7 ps of slew and 299.0 ps of wire delay. All of the first 30 loads over 320 ps, listed from
+the round's database and extraction, were slice input pins (``scan_in``, ``age_time`` and
+``dsp_data`` of slices 0 to 3), for which the slice's Liberty sets no slew limit; sign-off's
+electrical check passed on ``top_8``. These are the nets that the rounds' first form found on
+``top_6`` (signoff/pending, own_top_repair_slew). The run was stopped after that round.
+
+The rounds now judge routed slew only at the kit's cells' pins when they repair hold only
+(commit af609d7), and the run began again from ``top_8``'s detailed route.
+
+Second attempt (commit af609d7)
+-------------------------------
+
+The first round's slew step resized 2 drivers and buffered none, and the hold repair inserted 207
+buffers on 183 endpoints (6,225 changed nets, with the nets of their neighbours).
