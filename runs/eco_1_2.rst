@@ -405,3 +405,33 @@ The repair round locks every cell that keeps its master and place, so the 24 ups
 legalized again and 8 of them moved. The repair must size within each cell's footprint, or leave
 a cell whose larger size does not fit in place, and the stage then run again. ECO 2 was started
 on this database and was still in its stage at the last landing.
+
+ECO 1 on slice50, in place
+--------------------------
+
+The repair rounds after an ECO now lock a resized cell in its place when its new size overlaps no
+other cell there, and only the others are placed again (``place_changed_cells`` in
+flow/scripts/route_changed_nets.tcl). Two other forms were tried on the stage's database first and
+stopped:
+
+================================ ============================================ ====================
+form (commit)                    round                                        setup, hold after
+                                                                              routing
+================================ ============================================ ====================
+misfits take their former size   1: 16 resized, 8 in place, 8 given back      -34.6 ps, -4.1 ps
+(6fe7a25)                        their size
+misfits held at their former     2: setup repaired again around 6, then 2     -15.3 ps, +9.0 ps
+size, setup repaired again       held cells; repair itself ended at -17.4 ps
+(4b08f79)
+misfits move by themselves       1: 8 in place, 8 placed again                +4.9 ps, +9.6 ps
+(ea7aee1)
+================================ ============================================ ====================
+
+``make -o slice-final FLOW_CORES=4 slice-eco1`` then ran the stage and the rounds again in the
+slice50 clone at commit ea7aee1. The first round met setup and hold on the flow's extraction and
+routed 0 violations, so no second round ran. Of the base cells, 7 now stand elsewhere (8 were
+placed again and one came back to its own place); eco/derive/moved_cells.tcl lists them for the
+frozen section's except list of signoff/tre_slice_eco1.toml, and ``signoff run --only frozen``
+passes with them named (out folder eco1_51_frozen). A first list that wrote each bracket as a
+one-character wildcard failed the check ("1 frozen.except names that match no change"), since
+the list takes names as the check prints them.
