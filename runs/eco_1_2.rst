@@ -435,3 +435,12 @@ frozen section's except list of signoff/tre_slice_eco1.toml, and ``signoff run -
 passes with them named (out folder eco1_51_frozen). A first list that wrote each bracket as a
 one-character wildcard failed the check ("1 frozen.except names that match no change"), since
 the list takes names as the check prints them.
+
+The recorded sign-off run of ``signoff/tre_slice_eco1.toml`` (-j 3, started at commit b3c4e0e,
+out folder eco1_51_rec) ends SIGNOFF PASS with 29 checks passing: frozen (ports, pins, outline,
+clock tree, logic and placement unchanged but for the listed registers and the 7 moved cells),
+equivalence and the RTL comparison against the ECO 1 RTL, slack in both modes and three corners
+(setup +4.9 ps at SS, +225.0 ps at TT, +310.0 ps at FF; hold +9.1 ps at FF, +23.8 ps at SS),
+clocks (48.4 ps of clock slew, port skew 42.4 ps), electrical, DRC, LVS, routing, IR (0.22%),
+power (34.4 mW), bench, coverage, gate-level simulation, mutants and the ECO's goal. Its figures:
+71 cells added, 7 moved, 33 resized, ``eco_cells`` 78 against 300, 1,857 nets rerouted.

@@ -24,16 +24,16 @@ tre_slice_eco1,bench_slice_inorder_per_cycle,1
 tre_slice_eco1,cell_area_um2,6053.7
 tre_slice_eco1,core_area_um2,16336.6
 tre_slice_eco1,die_area_um2,16642.7
-tre_slice_eco1,eco_cells,79
+tre_slice_eco1,eco_cells,78
 tre_slice_eco1,excepted_endpoints,0
 tre_slice_eco1,exceptions,2
-tre_slice_eco1,hold_slack_ns,0.00789
+tre_slice_eco1,hold_slack_ns,0.009111
 tre_slice_eco1,period_ns,1.0666
-tre_slice_eco1,power_mw,34.4106
-tre_slice_eco1,setup_slack_ns,0.011435
+tre_slice_eco1,power_mw,34.4124
+tre_slice_eco1,setup_slack_ns,0.004884
 tre_slice_eco1,synth_cells,34572
 tre_slice_eco1,timed_endpoints,34768
-tre_slice_eco1,wire_length_um,320778
+tre_slice_eco1,wire_length_um,320794
 tre_slice_eco2,bench_cycles,9684
 tre_slice_eco2,bench_descriptors_per_cycle,1
 tre_slice_eco2,bench_heap_ops_per_cycle,0.508

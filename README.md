@@ -58,7 +58,7 @@ runs/eco_1_2.rst.
 | throughput, latency | one descriptor per cycle, in-order within 16 cycles | 1.000 descriptors and 1.000 slice in-order words per cycle, 0.508 heap operations per cycle, latency 15 cycles | bench, 19024e4 |
 | cells and macros | about 208,000 and 80 | 276,458 cells at all levels as placed (43,573 at the top) and 80 macros | `top_5` sign-off |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | slice 27 of 30 (90%) and 17 of 20 (85%); coverage passes at both levels | sign-off `--only` runs at ad67d6c |
-| ECO 1 | at most 300 cells added or moved; equivalent; signed off | on `slice50`: 79 added or moved (43 ECO cells, 25 hold buffers, 8 base cells moved by the repair's legalization); setup +11.4 ps at SS, hold +7.9 ps at FF; recorded sign-off FAIL on frozen placement only, 28 checks passing | `slice50_eco1`, 0386f03 |
+| ECO 1 | at most 300 cells added or moved; equivalent; signed off | on `slice50`: 78 added or moved (43 ECO cells and the repair's hold buffers, 71 added; 7 resized base cells that no longer fitted in place moved), 33 resized; setup +4.9 ps at SS, hold +9.1 ps at FF; recorded sign-off **SIGNOFF PASS**, 29 checks | `slice50_eco1`, run at ea7aee1, signed off at b3c4e0e |
 | ECO 2 | as ECO 1 | on ECO 1: 175 added, 19 moved for both (194), 176 resized; setup +6.8 ps at SS, hold +7.4 ps at FF; recorded sign-off OPEN with 25 checks passing, only the wide run's four rows open | `slice48j_eco2` third attempt, ca7a835 |
 | CI | about 20 minutes | 891 s on a clean clone with an empty HOME, beside the top's sign-off and an ECO stage | 2413147 |
 
