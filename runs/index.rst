@@ -94,6 +94,7 @@ slice50         168ff03   sign-off          +1.6     --        +7.5      --     
 top_8           133ea09   clock tree        --       --        -139.7    --        --     --           top_route_8
 top_8           133ea09   global route      -53.4    -175.3    repaired  0         --     --           top_route_8
 top_8           133ea09   detailed route    --       --        --        0         0      --           top_route_8
+top_9           af609d7   routed repair     --       --        --        --        --     --           top_route_9
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========
 
 \* Metal and via rules of the top's grid; the trial slice GDS, streamed from an unplaced floorplan,

@@ -36,3 +36,15 @@ Second attempt (commit af609d7)
 
 The first round's slew step resized 2 drivers and buffered none, and the hold repair inserted 207
 buffers on 183 endpoints (6,225 changed nets, with the nets of their neighbours).
+Its route of the 6,225 changed nets stopped on DRT-1231 at the same scan input in its third pass,
+ripped up that flop's nets and began again. In its second try the session was stopped by the
+kernel's out-of-memory killer (29.5 GB resident) while ECO 1's sign-off run and ECO 2's stage ran
+beside it, after 1 h 25 min.
+
+Third attempt (commit af609d7)
+------------------------------
+
+Started again from ``top_8``'s detailed route with the same inputs, it repeated the first round's
+repair (207 hold buffers, 6,225 changed nets) and was paused before its detailed route while ECO 2's
+repair rounds ran, since both routes together pass the machine's 47 GB. It had not finished a round
+at this landing, so the top has no repaired database yet and its sign-off has not been run again.

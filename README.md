@@ -20,20 +20,22 @@ which removes the tie limit that failed the wide run. On that RTL the bench, cov
 checks pass at both levels and both ECO benches pass (commit ad67d6c).
 
 The slice (`tre_slice`) was rebuilt from that RTL in a clean clone (run `slice50`,
-runs/slice_route_50.rst), and its recorded sign-off run at commit 168ff03 ends SIGNOFF PASS (28
-checks passing). The top (`tre_top`) was rebuilt on `slice50`'s views (run `top_8`,
-runs/top_route_8.rst) and misses sign-off on hold (-9.7 ps at FF) and clock slew on 5 pins. ECO 1
-was rebuilt on `slice50` and fails only the frozen placement check, and ECO 2 was running at the
-last landing. The top figures in the table are still those of `top_5` and the ECO 2 figures those
-of `slice48j`, built from the RTL before the stamp change. Release 1.0 (doc/release.rst) went out from those databases and is not signed off.
+runs/slice_route_50.rst), and its recorded sign-off run at commit 168ff03 ends **SIGNOFF PASS** (28
+checks passing). ECO 1 on `slice50` (run `slice50_eco1`, commit ea7aee1, runs/eco_1_2.rst) ends
+**SIGNOFF PASS** in its recorded run at commit b3c4e0e (29 checks). ECO 2 on that database was in
+its repair rounds at this landing (stage -85.8 ps, first round -44.6 ps at SS), so the ECO 2 row
+is still that of `slice48j`. The top (`tre_top`) was rebuilt on `slice50`'s views (run `top_8`,
+runs/top_route_8.rst); its routed hold stage (run `top_9`, runs/top_route_9.rst) has not finished,
+and the top figures in the table are still those of `top_5`, built on `slice48j`'s views. Release
+1.0 (doc/release.rst) went out from the `slice48j` and `top_5` databases and is not signed off.
 
 Each row names its run. The slice rows of run `slice50` (commits f72d54c to 18cb43d) come from its
 recorded sign-off run (`signoff run signoff/tre_slice.toml --record`, runs/signoff.csv), and the
 rows still naming `slice48j` were not measured again. Top figures come from run
 `top_5` (commits 3609a19 to 842919a), built on the views of `slice48j` and the power grid of run
 `top_grid_4` (commit 7f6737a), and its recorded sign-off runs (verdict SIGNOFF OPEN). Records:
-runs/slice_route_50.rst, runs/top_route_5.rst, runs/top_route_8.rst, runs/top_grid_4.rst,
-runs/eco_1_2.rst.
+runs/slice_route_50.rst, runs/top_route_5.rst, runs/top_route_8.rst, runs/top_route_9.rst,
+runs/top_grid_4.rst, runs/eco_1_2.rst.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -77,6 +79,10 @@ Closed:
   limit. Its recorded sign-off run ends SIGNOFF PASS: timing in both modes and three corners,
   clock slew, port skew, equivalence, RTL comparison, DRC, LVS, routing, power, IR, bench,
   coverage and mutants all pass.
+- ECO 1 on `slice50` (runs/eco_1_2.rst): the repair rounds after an ECO keep each resized cell
+  in its place where its new size fits, and the 7 cells that did not fit are named in the frozen
+  section of signoff/tre_slice_eco1.toml (eco/derive/moved_cells.tcl). Its recorded sign-off run
+  ends SIGNOFF PASS: 78 cells added or moved against 300, setup +4.9 ps at SS, hold +9.1 ps at FF.
 - The top's grid: no M6 width or V7 enclosure marker left on the floorplan grid, IR estimated at
   2.14% and 2.11%.
 - CI on a clean clone in under 15 minutes (891 s, commit 2413147).
@@ -84,17 +90,20 @@ Closed:
 Open (each in signoff/pending with its figure):
 
 - Top (`top_8` on `slice50`'s views, runs/top_route_8.rst): routed with 0 violations, with the
-  port register feed and 17,555 hold buffers. Its recorded sign-off (started at e898882) passes
-  port register skew, setup, gate-level simulation, LVS, IR and the bench, and misses hold by
-  9.7 ps at FF on 32 endpoints (row merge side queue to row_egress_word) and clock slew on 5 of
-  7,551 register clock pins (worst 164.4 ps at TT). A routed stage with the slice's clock pin
-  repair and a hold repair is the next step; its detailed route needs about 28 GB, which the ECO
-  runs left no room for. The top rows of the table above are still those of `top_5`, and flat
-  timing has not been run on `top_8`.
-- ECOs: ECO 1 on `slice50` passes every check but frozen placement, where its repair round
-  moved 8 upsized base cells (runs/eco_1_2.rst); the repair must size in place and the stage run
-  again. ECO 2 was still running on that database at the last landing. Both ECO databases of
-  `slice48j` hold HB4xp67 hold cells that the flow leaves out; `slice50` holds none.
+  port register feed and 17,555 hold buffers. Its sign-off run (started at e898882) did not finish,
+  and of its checks that ended it passed port register skew, setup, gate-level simulation, LVS, IR
+  and the bench, and missed hold by 9.7 ps at FF on 32 endpoints and clock slew on 5 of 7,551
+  register clock pins (worst 164.4 ps at TT). The top's routed repair is now part of its chain
+  (`top-repair`: hold rounds, then the slice's clock pin stage). Its run `top_9`
+  (runs/top_route_9.rst) has not finished a round: the first attempt buffered drivers of slice
+  input nets and lost 138 ps of setup (fixed at af609d7), the second was stopped by the machine's
+  memory limit beside the ECO stages, and the third was paused at this landing. Each round's
+  detailed route takes about 50 minutes and 30 GB, and twice stopped on a pin without access
+  (DRT-1231) and began again. The top rows of the table above are still those of `top_5`, and
+  flat timing has not been run on `top_8`.
+- ECO 2 on `slice50`: its stage reached -85.8 ps at SS and its first repair round -44.6 ps after
+  routing (hold +6.4 ps); the later rounds were running at this landing. The ECO 2 row is still
+  that of `slice48j`.
 - Slice: register insertion and cell counts over the plan's estimates (38,813 cells routed,
   34,845 after synthesis). `slice50` reused `slice49`'s synthesis and placement (flow at commit
   ab6520f) and ran its later stages at the commits that changed them, so no build of one commit
