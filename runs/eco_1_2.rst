@@ -444,3 +444,30 @@ equivalence and the RTL comparison against the ECO 1 RTL, slack in both modes an
 clocks (48.4 ps of clock slew, port skew 42.4 ps), electrical, DRC, LVS, routing, IR (0.22%),
 power (34.4 mW), bench, coverage, gate-level simulation, mutants and the ECO's goal. Its figures:
 71 cells added, 7 moved, 33 resized, ``eco_cells`` 78 against 300, 1,857 nets rerouted.
+
+ECO 2 on slice50
+----------------
+
+``make -o slice-eco1 -o slice-final FLOW_CORES=4 slice-eco2`` ran at commit ea7aee1 on the signed-off
+ECO 1 database. The stage placed and routed ECO 2's 53 cells with 0 violations at -85.8 ps at SS
+(-84.2 ps in an earlier try on the first ECO 1 database). The repair rounds do not close it:
+
+===== ========================= ========================== =====================================
+round repair on estimates       after routing              changes
+===== ========================= ========================== =====================================
+1     -85.8 to -36.7 ps         -44.6 ps, hold +6.4 ps     278 cells resized (20 in place, 28
+                                                           placed again), 5 hold buffers
+2     -44.6 to -44.9 ps         stopped                    69 cells resized, no gain
+===== ========================= ========================== =====================================
+
+The worst path after the first round, read on its database and extraction, runs from the context
+bank's read data through the ahead compare's carry chain (MAJx2 gates) to the XNOR ``_41729_``
+at 1,211.5 ps, then through ``eco2_expiry_due`` (OA31x2, 54.6 ps, five loads), the base NAND2
+``_41434_``, the FIFO commit's OR3 ``_44693_`` and its twelve-load buffer into
+``u_context_pipeline.p2_egress_word[37]`` (-44.6 ps). Every gate on it is already SLVT, so sizing
+and threshold swaps have nothing left, and the rounds may not buffer on a routed database (RSZ-0074,
+flow/scripts/slice_repair.tcl). The OA31 takes the late compare on its first OR input, and the
+base path had +1.6 ps at sign-off, so any gate that ECO 2 puts behind that compare costs about its
+own delay. The rounds were stopped after the second; closing ECO 2 needs its logic restructured
+so that the watermark case enters behind the late compare (for example in the NAND2's other input
+or the commit gate), derived and proved as the first time. That has not been done.

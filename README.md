@@ -22,9 +22,9 @@ checks pass at both levels and both ECO benches pass (commit ad67d6c).
 The slice (`tre_slice`) was rebuilt from that RTL in a clean clone (run `slice50`,
 runs/slice_route_50.rst), and its recorded sign-off run at commit 168ff03 ends **SIGNOFF PASS** (28
 checks passing). ECO 1 on `slice50` (run `slice50_eco1`, commit ea7aee1, runs/eco_1_2.rst) ends
-**SIGNOFF PASS** in its recorded run at commit b3c4e0e (29 checks). ECO 2 on that database was in
-its repair rounds at this landing (stage -85.8 ps, first round -44.6 ps at SS), so the ECO 2 row
-is still that of `slice48j`. The top (`tre_top`) was rebuilt on `slice50`'s views (run `top_8`,
+**SIGNOFF PASS** in its recorded run at commit b3c4e0e (29 checks). ECO 2 on that database does not
+close: its repair rounds stop at -44.6 ps at SS on a path through the ECO's own gate behind a late
+compare, so the ECO 2 row is still that of `slice48j`. The top (`tre_top`) was rebuilt on `slice50`'s views (run `top_8`,
 runs/top_route_8.rst); its routed hold stage (run `top_9`, runs/top_route_9.rst) has not finished,
 and the top figures in the table are still those of `top_5`, built on `slice48j`'s views. Release
 1.0 (doc/release.rst) went out from the `slice48j` and `top_5` databases and is not signed off.
@@ -102,8 +102,10 @@ Open (each in signoff/pending with its figure):
   (DRT-1231) and began again. The top rows of the table above are still those of `top_5`, and
   flat timing has not been run on `top_8`.
 - ECO 2 on `slice50`: its stage reached -85.8 ps at SS and its first repair round -44.6 ps after
-  routing (hold +6.4 ps); the later rounds were running at this landing. The ECO 2 row is still
-  that of `slice48j`.
+  routing (hold +6.4 ps); a second round gained nothing, since the worst path (the ahead compare's
+  XNOR through the ECO's OA31 into the egress word) is SLVT throughout and the rounds may not
+  buffer. The ECO's logic must be restructured so that the watermark case enters behind the late
+  compare (runs/eco_1_2.rst). The ECO 2 row is still that of `slice48j`.
 - Slice: register insertion and cell counts over the plan's estimates (38,813 cells routed,
   34,845 after synthesis). `slice50` reused `slice49`'s synthesis and placement (flow at commit
   ab6520f) and ran its later stages at the commits that changed them, so no build of one commit
