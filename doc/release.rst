@@ -77,6 +77,9 @@ release is built again from it: the slice first (run ``slice49``, runs/slice_rou
 both ECO stages and the top on the new slice's views.
 
 On that RTL the slice is signed off (run ``slice50``, runs/slice_route_50.rst, SIGNOFF PASS at
-commit 168ff03). The top built on its views (run ``top_8``, runs/top_route_8.rst) misses hold by
-9.7 ps at FF and clock slew on 5 pins, and ECO 1 on it fails only frozen placement
-(runs/eco_1_2.rst). No new release is cut until both levels and both ECOs are signed off.
+commit 168ff03), and so is ECO 1 on it (run ``slice50_eco1``, runs/eco_1_2.rst, SIGNOFF PASS at
+commit b3c4e0e). ECO 2 on that database stops 44.6 ps short of setup at SS after its repair rounds,
+on a path through its own gate behind a late compare, and needs its logic restructured. The top
+built on the slice's views (run ``top_8``, runs/top_route_8.rst) misses hold by 9.7 ps at FF and
+clock slew on 5 pins; its routed hold stage (run ``top_9``, runs/top_route_9.rst) has not finished.
+No new release is cut until both levels and both ECOs are signed off.
