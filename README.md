@@ -62,7 +62,7 @@ runs/top_grid_4.rst, runs/eco_1_2.rst.
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | slice 27 of 30 (90%) and 17 of 20 (85%); coverage passes at both levels | sign-off `--only` runs at ad67d6c |
 | ECO 1 | at most 300 cells added or moved; equivalent; signed off | on `slice50`: 78 added or moved (43 ECO cells and the repair's hold buffers, 71 added; 7 resized base cells that no longer fitted in place moved), 33 resized; setup +4.9 ps at SS, hold +9.1 ps at FF; recorded sign-off **SIGNOFF PASS**, 29 checks | `slice50_eco1`, run at ea7aee1, signed off at b3c4e0e |
 | ECO 2 | as ECO 1 | on ECO 1: 175 added, 19 moved for both (194), 176 resized; setup +6.8 ps at SS, hold +7.4 ps at FF; recorded sign-off OPEN with 25 checks passing, only the wide run's four rows open | `slice48j_eco2` third attempt, ca7a835 |
-| CI | about 20 minutes | 891 s on a clean clone with an empty HOME, beside the top's sign-off and an ECO stage | 2413147 |
+| CI | about 20 minutes | 848 s on a clean clone with an empty HOME, beside the top's routed repair | 33b55e9 |
 
 ## Status
 
@@ -85,7 +85,7 @@ Closed:
   ends SIGNOFF PASS: 78 cells added or moved against 300, setup +4.9 ps at SS, hold +9.1 ps at FF.
 - The top's grid: no M6 width or V7 enclosure marker left on the floorplan grid, IR estimated at
   2.14% and 2.11%.
-- CI on a clean clone in under 15 minutes (891 s, commit 2413147).
+- CI on a clean clone in under 15 minutes (848 s, commit 33b55e9).
 
 Open (each in signoff/pending with its figure):
 
