@@ -469,5 +469,15 @@ and threshold swaps have nothing left, and the rounds may not buffer on a routed
 flow/scripts/slice_repair.tcl). The OA31 takes the late compare on its first OR input, and the
 base path had +1.6 ps at sign-off, so any gate that ECO 2 puts behind that compare costs about its
 own delay. The rounds were stopped after the second; closing ECO 2 needs its logic restructured
-so that the watermark case enters behind the late compare (for example in the NAND2's other input
-or the commit gate), derived and proved as the first time. That has not been done.
+so that the watermark case enters behind the late compare, derived and proved as the first time.
+
+In the ECO 1 netlist the base due term ``_41432_`` (AO211, net ``_20550_``) does not read the
+compare at all; ECO 2 makes it ``due_base & (XNOR | ahead5 | not_taken)``, so the compare's XNOR
+now reaches the five loads of ``_20550_``: the NAND2 ``_41434_`` (whose output feeds the OR3
+``_44693_`` of the egress word and two buffers), ``_41440_``, ``_42300_``, ``_42365_`` and the
+buffer ``place5994``. For the NAND2 load the identity
+``!(due_base & T & B) = !(due_base & B) | !T`` lets the NAND2 keep the base term and the OR3's
+output take ``!T = NOR3(XNOR, ahead5, not_taken)`` in an OR2 behind it, which by the gate delays
+of the path above would end about 24 ps ahead of the egress word's required time before routing.
+The other loads' paths (``p2_expect[25]`` is fourth worst at -41.3 ps) were not read. This
+restructure has not been written or proved.
