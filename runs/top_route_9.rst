@@ -55,7 +55,6 @@ Clock pins ahead of the clock pin stage
 The clock pin stage's selection was read, without edits, on ``top_8``'s final database with the
 SS parasitics of its sign-off run: 7 register clock pins pass its 55 ps at SS (5 pass 60 ps at TT
 in sign-off), worst ``rows[3].u_row_merge.side_queue[0].u_egress.write_pointer[1]`` at 166.5 ps on
-a two-pin net from the BUFx16f ``wire7633``. Four of them hang on the BUFx12f and BUFx16f
-repeaters (``wire7627``, ``wire7632``, ``wire7633``) that carry the clock to the port registers,
-and two on split leaves. None has a leaf of the same source within 12 um and 10 ps, so the stage
+a two-pin net from the BUFx16f ``wire7633``. Five of them hang on three BUFx12f and BUFx16f
+repeaters of the clock (``wire7627``, ``wire7632``, ``wire7633``), and two on split leaves. None has a leaf of the same source within 12 um and 10 ps, so the stage
 would buffer all 7 halfway to their drivers.
