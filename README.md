@@ -24,8 +24,8 @@ runs/slice_route_50.rst), and its recorded sign-off run at commit 168ff03 ends *
 checks passing). ECO 1 on `slice50` (run `slice50_eco1`, commit ea7aee1, runs/eco_1_2.rst) ends
 **SIGNOFF PASS** in its recorded run at commit b3c4e0e (29 checks). ECO 2 on that database does not
 close: its repair rounds stop at -44.6 ps at SS on a path through the ECO's own gate behind a late
-compare, so the ECO 2 row is still that of `slice48j`. The top (`tre_top`) was rebuilt on `slice50`'s views (run `top_8`,
-runs/top_route_8.rst); its routed hold stage (run `top_9`, runs/top_route_9.rst) has not finished,
+compare, so the ECO 2 row still gives `slice48j`'s figures beside that miss. The top (`tre_top`)
+was rebuilt on `slice50`'s views (run `top_8`, runs/top_route_8.rst); its routed hold stage (run `top_9`, runs/top_route_9.rst) has not finished,
 and the top figures in the table are still those of `top_5`, built on `slice48j`'s views. Release
 1.0 (doc/release.rst) went out from the `slice48j` and `top_5` databases and is not signed off.
 
@@ -61,7 +61,7 @@ runs/top_grid_4.rst, runs/eco_1_2.rst.
 | cells and macros | about 208,000 and 80 | 276,458 cells at all levels as placed (43,573 at the top) and 80 macros | `top_5` sign-off |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | slice 27 of 30 (90%) and 17 of 20 (85%); coverage passes at both levels | sign-off `--only` runs at ad67d6c |
 | ECO 1 | at most 300 cells added or moved; equivalent; signed off | on `slice50`: 78 added or moved (43 ECO cells and the repair's hold buffers, 71 added; 7 resized base cells that no longer fitted in place moved), 33 resized; setup +4.9 ps at SS, hold +9.1 ps at FF; recorded sign-off **SIGNOFF PASS**, 29 checks | `slice50_eco1`, run at ea7aee1, signed off at b3c4e0e |
-| ECO 2 | as ECO 1 | on ECO 1: 175 added, 19 moved for both (194), 176 resized; setup +6.8 ps at SS, hold +7.4 ps at FF; recorded sign-off OPEN with 25 checks passing, only the wide run's four rows open | `slice48j_eco2` third attempt, ca7a835 |
+| ECO 2 | as ECO 1 | on `slice50_eco1`: stage -85.8 ps, repair rounds stop at -44.6 ps at SS, hold +6.4 ps, not signed off; on the RTL before the stamp change (`slice48j`): 194 added or moved for both ECOs, setup +6.8 ps, hold +7.4 ps, recorded sign-off OPEN on the wide run's four rows only | `slice50_eco2`, ea7aee1; `slice48j_eco2`, ca7a835 |
 | CI | about 20 minutes | 848 s on a clean clone with an empty HOME, beside the top's routed repair | 33b55e9 |
 
 ## Status
