@@ -94,7 +94,7 @@ slice50         168ff03   sign-off          +1.6     --        +7.5      --     
 top_8           133ea09   clock tree        --       --        -139.7    --        --     --           top_route_8
 top_8           133ea09   global route      -53.4    -175.3    repaired  0         --     --           top_route_8
 top_8           133ea09   detailed route    --       --        --        0         0      --           top_route_8
-top_9           af609d7   routed repair     --       --        --        --        --     --           top_route_9
+top_9           af609d7   routed repair     -13.7    -13.7     +6.0      --        0      --           top_route_9
 slice50_eco1    ea7aee1   routed repair     +4.9     0         +9.6      --        0      78 cells     eco_1_2
 slice50_eco1    b3c4e0e   sign-off          +4.9     0         +9.1      --        0      78 cells     eco_1_2
 slice50_eco2    ea7aee1   ECO stage         -85.8    --        +9.8      --        0      --           eco_1_2

@@ -45,9 +45,26 @@ Third attempt (commit af609d7)
 ------------------------------
 
 Started again from ``top_8``'s detailed route with the same inputs, it repeated the first round's
-repair (207 hold buffers, 6,225 changed nets) and was paused before its detailed route while ECO 2's
-repair rounds ran, since both routes together pass the machine's 47 GB. It had not finished a round
-at this landing, so the top has no repaired database yet and its sign-off has not been run again.
+repair (207 hold buffers, 6,225 changed nets) and was paused during its detailed route while ECO 2's
+repair rounds ran, since both routes together pass the machine's 47 GB. Resumed, the route stopped
+on DRT-1231 at the same scan input once more, began again and ended with 0 violations (6,229 nets
+routed, 324 others rerouted). The round closed at:
+
+    Routed repair, round 1: setup -13.7 ps, hold 6.0 ps, 0 nets past 320 ps of slew
+
+Hold is met on the round's extraction (from -11.9 ps). Setup misses on one endpoint (TNS -13.7 ps):
+
+    scan_in[1] (in, 1,467.7 ps) -> wire2647 BUFx16f (1,491.5 ps), 47.8 fF
+      -> slices[0].u_slice/scan_in[1]: 234.9 ps of wire, 708.8 ps of slew, arrival 1,726.4 ps
+    required 1,712.8 ps, slack -13.7 ps (SS, func)
+
+The route of that long net from the port to slice 0's pin, already the worst path at ``top_8``'s
+global route, lost about 42 ps against the extraction of ``top_8``'s routing, and no size of its
+BUFx16f driver is larger, so the net needs a repeater. Rounds 2 to 6 changed nothing, since the
+rounds repair only hold and slew at the top, and ``top-repair`` stopped after the sixth
+(``REPAIR FAILED``); a round that changes nothing should end the loop. The clock pin stage has
+therefore not run. The round's database stays in the run's work folder; the top has no repaired
+database that passes, and its sign-off has not been run again.
 
 Clock pins ahead of the clock pin stage
 ---------------------------------------

@@ -95,11 +95,13 @@ Open (each in signoff/pending with its figure):
   and the bench, and missed hold by 9.7 ps at FF on 32 endpoints and clock slew on 5 of 7,551
   register clock pins (worst 164.4 ps at TT). The top's routed repair is now part of its chain
   (`top-repair`: hold rounds, then the slice's clock pin stage). Its run `top_9`
-  (runs/top_route_9.rst) has not finished a round: the first attempt buffered drivers of slice
-  input nets and lost 138 ps of setup (fixed at af609d7), the second was stopped by the machine's
-  memory limit beside the ECO stages, and the third was paused at this landing. Each round's
-  detailed route takes about 50 minutes and 30 GB, and twice stopped on a pin without access
-  (DRT-1231) and began again. The top rows of the table above are still those of `top_5`, and
+  (runs/top_route_9.rst): the first attempt buffered drivers of slice input nets and lost 138 ps
+  of setup (fixed at af609d7), the second was stopped by the machine's memory limit beside the ECO
+  stages, and the third met hold (+6.0 ps on the round's extraction) but left setup -13.7 ps on
+  the long net from `scan_in[1]` to slice 0's pin, which needs a repeater; the rounds repair hold
+  only, so `top-repair` failed after five rounds that changed nothing, and the clock pin stage has
+  not run. Each round's detailed route takes about 50 minutes and 30 GB, and every time it stopped
+  once on a pin without access (DRT-1231) and began again. The top rows of the table above are still those of `top_5`, and
   flat timing has not been run on `top_8`.
 - ECO 2 on `slice50`: its stage reached -85.8 ps at SS and its first repair round -44.6 ps after
   routing (hold +6.4 ps); a second round gained nothing, since the worst path (the ahead compare's
