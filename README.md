@@ -101,13 +101,13 @@ Open (each in signoff/pending with its figure):
   the long net from `scan_in[1]` to slice 0's pin, which needs a repeater; the rounds repair hold
   only, so `top-repair` failed after five rounds that changed nothing, and the clock pin stage has
   not run. Each round's detailed route takes about 50 minutes and 30 GB, and every time it stopped
-  once on a pin without access (DRT-1231) and began again. The top rows of the table above are still those of `top_5`, and
-  flat timing has not been run on `top_8`.
+  once on a pin without access (DRT-1231) and began again. The top rows of the table above are
+  still those of `top_5`, and flat timing has not been run on `top_8`.
 - ECO 2 on `slice50`: its stage reached -85.8 ps at SS and its first repair round -44.6 ps after
   routing (hold +6.4 ps); a second round gained nothing, since the worst path (the ahead compare's
   XNOR through the ECO's OA31 into the egress word) is SLVT throughout and the rounds may not
   buffer. The ECO's logic must be restructured so that the watermark case enters behind the late
-  compare (runs/eco_1_2.rst). The ECO 2 row is still that of `slice48j`.
+  compare (runs/eco_1_2.rst). The ECO 2 row gives these figures beside those of `slice48j`.
 - Slice: register insertion and cell counts over the plan's estimates (38,813 cells routed,
   34,845 after synthesis). `slice50` reused `slice49`'s synthesis and placement (flow at commit
   ab6520f) and ran its later stages at the commits that changed them, so no build of one commit
