@@ -59,6 +59,8 @@ slice-route: slice-cts
 # Up to six rounds run, each in a session of its own, until setup, hold and slew are met after
 # routing. Run slice48j met setup in its third round and its input hold in a fourth. A clean build
 # (run slice_clean1) was still 12.3 ps short after four, with later rounds' margins of 10 ps.
+# A round that changed nothing ends the stage as failed, since the next would read the same
+# database (run top_9 ran five such rounds).
 # $(1) is the work folder's level (build/$(1)), $(2) the make call that runs the flow there, $(3)
 # extra variables: an ECO's rounds (TRE_REPAIR_ECO=1) all start from the stage's own routed
 # database, and $(4) the design's name in the flow's folders (tre_slice unless given).
@@ -68,8 +70,11 @@ define repair_rounds
 	    RUN_LOG_NAME_STEM=5_4_extract_$$round TRE_REPAIR_ROUND=$$round $(3); \
 	  $(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_repair.tcl \
 	    RUN_LOG_NAME_STEM=5_4_repair_$$round TRE_REPAIR_ROUND=$$round $(3); \
-	  grep -q '^met$$' build/$(1)/results/asap7/$(or $(4),tre_slice)/base/5_4_repair.status && break; \
-	done
+	  status=$$(cat build/$(1)/results/asap7/$(or $(4),tre_slice)/base/5_4_repair.status); \
+	  test "$$status" = met && break; \
+	  if test "$$status" = unchanged; then echo "Repair round $$round changed nothing"; exit 1; fi; \
+	done; \
+	test "$$status" = met
 endef
 
 # The rounds do not judge clock pins, so a stage of its own repairs their slew on the result.

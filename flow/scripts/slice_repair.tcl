@@ -89,6 +89,44 @@ proc driver_buffer {inst name} {
     -buffer_name $name -net_name ${name}_out
 }
 
+# Puts a repeater halfway along a long net into a slice's input pin, on an L from the driver, first
+# along the driver's row and then along the pin's column, and moves the pin onto the repeater's
+# output. Detailed placement takes the repeater to the nearest free site.
+proc pin_repeater {block pin name} {
+  set net [$pin getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne ""} {
+    lassign [$driver getAvgXY] found driver_x driver_y
+  } else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set driver_x [$box xCenter]
+    set driver_y [$box yCenter]
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set across [expr {abs($pin_x - $driver_x)}]
+  set half [expr {($across + abs($pin_y - $driver_y)) / 2}]
+  if {$half <= $across} {
+    set x [expr {$driver_x + ($pin_x > $driver_x ? $half : -$half)}]
+    set y $driver_y
+  } else {
+    set x $pin_x
+    set y [expr {$driver_y + ($pin_y > $driver_y ? 1 : -1) * ($half - $across)}]
+  }
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
+  set repeater_net [odb::dbNet_create $block ${name}_out]
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $repeater_net
+  $pin disconnect
+  $pin connect $repeater_net
+  $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+  $repeater setPlacementStatus PLACED
+}
+
 set ::clock_tree_built 1
 source $::env(TRE_SDC)
 set_propagated_clock [all_clocks]
@@ -167,6 +205,45 @@ foreach driver [slow_drivers $slew_target_ps $hold_only] {
 }
 puts "Drivers of slow routed nets: $resized resized, $buffered buffered"
 
+# LONG NETS INTO SLICE PINS
+# Top rounds repair no setup. In run top_9 the first round met hold and left one endpoint at
+# -13.7 ps at SS, the scan_in[1] net into slice 0, with 234.9 ps of wire after a BUFx16f over about
+# 280 um. A slice input pin under the setup margin whose net has one load more than 100 um from
+# its driver gets a repeater halfway along. This runs ahead of hold repair, which then judges the
+# faster net.
+set repeaters 0
+if {$hold_only} {
+  set micron [$block getDbUnitsPerMicron]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                      -slack_max $setup_margin] {
+    set endpoint [get_property $path_end endpoint]
+    set cell [get_cells -quiet -of_objects $endpoint]
+    if {$cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm [get_property $endpoint lib_pin_name]]
+    set net [$pin getNet]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} continue
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set far 0
+    foreach other [$net getITerms] {
+      lassign [$other getAvgXY] found x y
+      set far [expr {max($far, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    foreach other [$net getBTerms] {
+      set box [$other getBBox]
+      set far [expr {max($far, abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y))}]
+    }
+    if {$far < 100 * $micron} continue
+    pin_repeater $block $pin repair_${round}_repeater_$repeaters
+    puts [format "Setup %.1f ps at %s, %.1f um from its driver: repeater repair_%d_repeater_%d" \
+      [get_property $path_end slack] [get_full_name $endpoint] \
+      [expr {$far / double($micron)}] $round $repeaters]
+    incr repeaters
+  }
+  puts "Repeaters on long nets into slice pins: $repeaters"
+}
+
 # HOLD AND SETUP
 repair_timing -hold -hold_margin $hold_margin
 
@@ -186,7 +263,8 @@ if {!$hold_only} {
 # After an ECO, a resized cell keeps its place where it fits (flow/scripts/route_changed_nets.tcl).
 place_changed_cells $block $state $eco
 global_route -end_incremental -allow_congestion
-route_changed_nets [changed_nets $block $state] $::env(REPORTS_DIR)/5_4_repair_drc_$round.rpt
+set changed [changed_nets $block $state]
+route_changed_nets $changed $::env(REPORTS_DIR)/5_4_repair_drc_$round.rpt
 
 # FILL
 filler_placement $::env(FILL_CELLS)
@@ -212,6 +290,14 @@ set hold_slack [sta::worst_slack -min]
 set slow [llength [slow_drivers $slew_limit_ps $hold_only]]
 puts [format "Routed repair, round %d: setup %.1f ps, hold %.1f ps, %d nets past %.0f ps of slew" \
   $round $setup_slack $hold_slack $slow $slew_limit_ps]
+# A round that changed nothing leaves the next one the same database, so the rounds stop there.
+# Run top_9 ran five such rounds after its first.
 set status [open $::env(RESULTS_DIR)/5_4_repair.status w]
-puts $status [expr {$setup_slack >= 0 && $hold_slack >= 0 && $slow == 0 ? "met" : "open"}]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slow == 0} {
+  puts $status met
+} elseif {[llength $changed] == 0} {
+  puts $status unchanged
+} else {
+  puts $status open
+}
 close $status
