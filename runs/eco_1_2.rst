@@ -481,3 +481,52 @@ output take ``!T = NOR3(XNOR, ahead5, not_taken)`` in an OR2 behind it, which by
 of the path above would end about 24 ps ahead of the egress word's required time before routing.
 The other loads' paths (``p2_expect[25]`` is fourth worst at -41.3 ps) were not read. This
 restructure has not been written or proved.
+
+ECO 2 on slice50: why the first round's result stands
+-----------------------------------------------------
+
+The first round's database was finished (``do-finish``, ``do-gds``) as it stood and judged by
+``signoff/tre_slice_eco2.toml``. The 27 cells that the round placed again, with ECO 1's 7, are
+named in the frozen section's except list (eco/derive/moved_cells.tcl, 34 cells).
+
+The recorded sign-off run (-j 3, commit d6a3473, out folder eco2_50_rec) ends SIGNOFF OPEN with
+28 checks passing and only setup at SS in the func mode open, under its pending row:
+
+    fail setup/func/SS: -0.044594 ns (at least 0), u_context_pipeline.u_context_bank.u_macro/rdata_out[2]
+         to u_context_pipeline.p2_egress_word[37]$_DFFE_PP_/D; 33 of 17291 endpoints miss, by 0.5864 ns in all
+
+============================ =============================================
+figure (both ECOs, vs base)  slice50_eco2
+============================ =============================================
+cells added, moved, resized  129, 34, 263 (``eco_cells`` 163 against 300)
+nets rerouted                3,402
+setup, func                  -44.6 ps SS, +172.7 ps TT, +271.7 ps FF
+setup, shift                 +5,677.7 ps SS
+hold                         +8.0 ps FF, +22.0 ps SS
+clock slew, port skew        48.5 ps at TT, 42.5 ps at SS
+IR, power                    0.22% VDD, 0.21% VSS; 34.4 mW
+frozen, equivalence, DRC,    pass (equivalence with the ECO 2 RTL on 6 of 6
+LVS, bench, mutants          items)
+============================ =============================================
+
+The restructure that the earlier reading proposed was worked through on the round's database and
+extraction before it was written, and it cannot close the miss:
+
+* ``eco2_expiry_due`` must settle by 1,221.5 ps at SS for its worst load (slack -44.6 ps at
+  1,266.1 ps), and the ahead compare's XNOR ``_41729_`` reaches it at 1,211.5 ps. The gate's other
+  late inputs, ``_21101_`` and the not-taken term, fail by 16.6 and 38.1 ps through it. Any gate
+  between these terms and the due net costs more than the 10 ps that is left.
+* Behind the due net the base broadcasts the term at once. Its five loads are the NAND2
+  ``_41434_`` (into a BUFx6f of 28 loads, a BUFx16f and the OR3 ``_44693_``, whose BUFx6f has 12),
+  the AND3 ``_42365_`` (a BUFx6f of 7 loads and two more), the AND3 ``_42300_`` (a BUFx3 of 10),
+  the AND2 ``_41440_`` (a BUFx12f and an AND3) and the BUFx2 ``place5994`` (12). The 33 endpoints
+  that miss (egress word bits, ``p2_expect`` and ``egress_push``) lie behind these buffers, so the
+  action would have to enter about 100 gates past them, each derived and proved again. The OR2
+  behind the OR3 proposed above serves only one of the NAND2's three loads.
+* Every gate on the worst path is SLVT already, and the second round's sizing gained nothing.
+
+The cause is the RTL patch. The watermark action takes the expiry path in the arrival's own cycle,
+so the egress word and the next expected sequence now wait for the ahead and window compares,
+which the base path reaches with +1.6 ps to spare. The fix is a functional change to eco/eco2: hold
+the arrival as now and take the forced pop from a registered decision one cycle later, out of the
+compares' cycle, with the bench and doc/interface.rst to match. It has not been made.

@@ -100,6 +100,7 @@ slice50_eco1    b3c4e0e   sign-off          +4.9     0         +9.1      --     
 slice50_eco2    ea7aee1   ECO stage         -85.8    --        +9.8      --        0      --           eco_1_2
 slice50_eco2    ea7aee1   routed repair     -44.6    -586.4    +6.4      --        0      --           eco_1_2
 slice50_eco2    ea7aee1   routed repair 2   -44.9    --        --        --        --     --           eco_1_2
+slice50_eco2    d6a3473   sign-off          -44.6    -586.4    +8.0      --        0      16,643       eco_1_2
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========
 
 \* Metal and via rules of the top's grid; the trial slice GDS, streamed from an unplaced floorplan,

@@ -39,19 +39,19 @@ tre_slice_eco2,bench_descriptors_per_cycle,1
 tre_slice_eco2,bench_heap_ops_per_cycle,0.508
 tre_slice_eco2,bench_inorder_latency_cycles,15
 tre_slice_eco2,bench_slice_inorder_per_cycle,1
-tre_slice_eco2,cell_area_um2,5967.56
-tre_slice_eco2,core_area_um2,16032.8
+tre_slice_eco2,cell_area_um2,6062.35
+tre_slice_eco2,core_area_um2,16336.6
 tre_slice_eco2,die_area_um2,16642.7
-tre_slice_eco2,eco_cells,194
+tre_slice_eco2,eco_cells,163
 tre_slice_eco2,excepted_endpoints,0
 tre_slice_eco2,exceptions,2
-tre_slice_eco2,hold_slack_ns,0.00739
+tre_slice_eco2,hold_slack_ns,0.008031
 tre_slice_eco2,period_ns,1.0666
-tre_slice_eco2,power_mw,33.8896
-tre_slice_eco2,setup_slack_ns,0.006799
-tre_slice_eco2,synth_cells,34617
-tre_slice_eco2,timed_endpoints,34588
-tre_slice_eco2,wire_length_um,312927
+tre_slice_eco2,power_mw,34.4365
+tre_slice_eco2,setup_slack_ns,-0.044594
+tre_slice_eco2,synth_cells,34313
+tre_slice_eco2,timed_endpoints,34784
+tre_slice_eco2,wire_length_um,321705
 tre_top,bench_cycles,9684
 tre_top,bench_descriptors_per_cycle,1
 tre_top,bench_heap_ops_per_cycle,0.508
