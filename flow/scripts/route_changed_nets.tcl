@@ -281,8 +281,15 @@ proc access_point_failures {} {
 # INCREMENTAL ROUTE
 # Removes the wires of the given nets and routes them again, leaving every other net's wires in
 # place. Fails on an unrouted net or a violation the detailed router leaves.
+# A net given twice is taken once. The clock pin stage on run top_9 gave the old clock net of each
+# buffered pin twice, and the global router stopped on a segmentation fault in findNets.
 proc route_changed_nets { nets drc_report } {
   set block [ord::get_db_block]
+  set unique {}
+  foreach net $nets {
+    dict set unique [$net getName] $net
+  }
+  set nets [dict values $unique]
   set names {}
   foreach net $nets {
     set wire [$net getWire]
