@@ -75,3 +75,71 @@ in sign-off), worst ``rows[3].u_row_merge.side_queue[0].u_egress.write_pointer[1
 a two-pin net from the BUFx16f ``wire7633``. Five of them hang on three BUFx12f and BUFx16f
 repeaters of the clock (``wire7627``, ``wire7632``, ``wire7633``), and two on split leaves. None has a leaf of the same source within 12 um and 10 ps, so the stage
 would buffer all 7 halfway to their drivers.
+
+Round 2 and the clock pin stage (commits 408a8d4 and 7e846be)
+-------------------------------------------------------------
+
+The top's rounds now put a repeater halfway along a long net into a slice input pin when that pin
+is a setup endpoint under the 20 ps margin and the net's one load is more than 100 um from its
+driver, ahead of hold repair (flow/scripts/slice_repair.tcl). The rounds also stop, as failed, at a
+round that changed nothing. Round 1 takes no repeater on ``top_8``'s routing (its worst endpoint
+is +28.6 ps), so the third attempt's round-1 database is the round-1 result of the new scripts as
+well, and the run went on from it in the same clone with rounds 2 and on, eight threads as before.
+
+Round 2 read the round-1 extraction and placed one BUFx16f (``repair_2_repeater_0``) at
+(84.5, 802.7) um in the spine, halfway along the 275.6 um from ``wire2647`` to
+``slices[0].u_slice/scan_in[1]``. Hold repair found nothing under its 5 ps margin. The route of the
+225 changed nets (with their neighbours' nets) passed 876, 598, 889, 598, 595 and 1 violations and
+ended with 0 after 78 minutes (230 nets routed, 260 others rerouted), and the round met:
+
+    Routed repair, round 2: setup 22.6 ps, hold 5.5 ps, 0 nets past 320 ps of slew
+
+The clock pin stage then buffered the 7 register clock pins over 55 ps at SS (worst
+``rows[3].u_row_merge.side_queue[0].u_egress.write_pointer[1]`` at 166.6 ps), each halfway to its
+driver, and stopped on a segmentation fault in the global router (``grt::GlobalRouter::findNets``).
+The stage hands the incremental route the old clock net of each buffered pin twice, once as a net
+of the new buffer and once as the pin's old net; on the slice the same stage had buffered 2 pins
+without harm. The route now takes each net once (commit 7e846be), and the stage ran again on the
+round-2 database.
+
+Clock pin stage and finish (commit 7e846be)
+-------------------------------------------
+
+The stage ran again on the round-2 database, at eight threads, in a side folder with the
+committed scripts (and one printed line that counted the nets given twice, 274 for 267). It buffered
+the same 7 pins, routed 267 nets with 0 violations (1,256, 530 and 514 violations in the first
+passes, 86 other nets rerouted) and closed at:
+
+    Clock pin stage: setup 21.9 ps, hold 5.7 ps, 0 register clock pins over 55 ps at SS
+
+Its database and extraction were copied into the run's folder, where ``top-final`` (``do-finish``,
+``do-gds``) and ``top-views`` ran with the earlier targets left out. runs/top_9_routed.png shows the
+routed top (scripts/draw_layout.py at 1 pixel per um).
+
+Sign-off
+--------
+
+The recorded sign-off run of ``signoff/tre_top.toml`` (-j 8, commit 6eaf01b, out folder top9_rec,
+on the views and GDS of ``slice50``) ends **SIGNOFF PASS** with 29 checks passing, among them
+slack in both modes and three corners, clocks, electrical, DRC (258 rules, 0 markers), LVS,
+routing, equivalence, IR, power, the bench, gate-level simulation, mutants and the level item on
+the slice's recorded PASS.
+
+======================== ================================ ====================================
+figure                   top_8 (sign-off, not finished)   top_9 (sign-off)
+======================== ================================ ====================================
+setup, func              met                              +18.8 ps SS, +86.7 ps TT, +124.7 ps FF
+setup, shift             met                              +4,964.6 ps SS
+hold                     -9.7 ps FF on 32 endpoints       +6.9 ps FF, +20.1 ps SS
+clock slew at registers  164.4 ps at TT on 5 pins         49.4 ps at TT, 0 of 7,551 over
+port register skew       pass                             23.8 ps at SS
+IR                       pass                             2.03% VDD, 2.02% VSS (14.2 mV)
+power                    --                               284.5 mW (TT, workload run)
+DRC, LVS                 not finished                     0 markers, pass
+placed cells (top)       43,144 routed                    43,451; 278,922 at all levels
+======================== ================================ ====================================
+
+The worst setup path is now ``scan_in[3]`` into ``slices[0].u_slice/scan_in[3]`` (+18.8 ps), a net
+of the same kind as the one that round 2 repeated, which round 2 read above its 20 ps margin.
+Hold is worst inside ``u_north_merge`` at FF. Flat timing across the hierarchy, an own check, is
+run on this sign-off's parasitics and the slice's (signoff/pending, own_flat_timing).
