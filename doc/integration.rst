@@ -362,3 +362,15 @@ their sign-off and are held open only by the function item below. The open items
 * Cell counts. Both levels are well above the planned estimates.
 * Views. The top's constraints set the input driving cell in every session, so the engine's
   Liberty still counts a BUFx4 delay on its input arcs.
+
+The databases built since on the current RTL change several of these items. The slice (``slice50``),
+ECO 1 on it and the engine built on its views (``top_9``) are each signed off, and none of them
+holds an HB4xp67 delay cell. In ``top_9`` hold, port register skew and clock slew pass (hold
++6.9 ps at FF, 23.8 ps of port skew, 49.4 ps of clock slew). Two items stay open there:
+
+* Slice input edges. Flat timing of ``top_9`` finds setup -110.7 ps at SS inside slices 0, 2, 4
+  and 7 behind ``scan_in`` and ``age_time`` pins that long top nets reach with slow edges, and hold
+  -2.8 ps at FF at ``age_time_q`` of slices 0 and 4. The slice's Liberty does not model an input's
+  slew, so an integrator must keep the edge at each slice pin sharp.
+* ECO 2 on ``slice50`` misses setup by 44.6 ps at SS; the watermark decision must leave the ahead
+  compare's cycle (runs/eco_1_2.rst).

@@ -78,8 +78,10 @@ both ECO stages and the top on the new slice's views.
 
 On that RTL the slice is signed off (run ``slice50``, runs/slice_route_50.rst, SIGNOFF PASS at
 commit 168ff03), and so is ECO 1 on it (run ``slice50_eco1``, runs/eco_1_2.rst, SIGNOFF PASS at
-commit b3c4e0e). ECO 2 on that database stops 44.6 ps short of setup at SS after its repair rounds,
-on a path through its own gate behind a late compare, and needs its logic restructured. The top
-built on the slice's views (run ``top_8``, runs/top_route_8.rst) misses hold by 9.7 ps at FF and
-clock slew on 5 pins; its routed hold stage (run ``top_9``, runs/top_route_9.rst) has not finished.
-No new release is cut until both levels and both ECOs are signed off.
+commit b3c4e0e). The top built on the slice's views and repaired after routing (run ``top_9``,
+runs/top_route_9.rst) is signed off as well (SIGNOFF PASS at commit 6eaf01b: setup +18.8 ps at SS,
+hold +6.9 ps at FF, IR 2.03%). ECO 2 on the ECO 1 database stops 44.6 ps short of setup at SS
+after its repair rounds, and its recorded run (commit d6a3473) is SIGNOFF OPEN on that miss alone:
+the watermark action waits for a late compare in the arrival's own cycle, and closing it needs a
+change to the ECO's RTL (runs/eco_1_2.rst). No new release is cut until both levels and both ECOs
+are signed off and ``make signoff`` has run from a clean checkout.

@@ -141,5 +141,36 @@ placed cells (top)       43,144 routed                    43,451; 278,922 at all
 
 The worst setup path is now ``scan_in[3]`` into ``slices[0].u_slice/scan_in[3]`` (+18.8 ps), a net
 of the same kind as the one that round 2 repeated, which round 2 read above its 20 ps margin.
-Hold is worst inside ``u_north_merge`` at FF. Flat timing across the hierarchy, an own check, is
-run on this sign-off's parasitics and the slice's (signoff/pending, own_flat_timing).
+Hold is worst inside ``u_north_merge`` at FF.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.py`` read this sign-off's parasitics with those of ``slice50``'s sign-off
+(out folder build/own/flat_timing_top9) and fails in three of its four sessions:
+
+================= ======================================= =====================================
+session           top_5 on slice48j                       top_9 on slice50
+================= ======================================= =====================================
+func SS           setup -158.3 ps, hold -32.3 ps          setup -110.7 ps (TNS -204.8 ps), hold +20.1 ps
+func FF, shift FF hold -40.8 ps                           hold -2.8 ps (TNS -7.6 ps), setup +42.4 ps
+shift SS          --                                      pass
+================= ======================================= =====================================
+
+The five setup endpoints are inside the slices behind their input pins::
+
+    slices[0].u_slice/u_egress_queue.u_fifo.g_entry[4].stored[73]$_DFF_P_/SI   -110.65
+    slices[0].u_slice/u_head_match.u_fifo.g_entry[2].stored[10]$_DFF_P_/SI      -46.89
+    slices[4].u_slice/u_head_match.u_fifo.g_entry[2].stored[10]$_DFF_P_/SI      -25.35
+    slices[2].u_slice/u_flow_registers.g_flow[12].stored_age_stamp[8]$_DFF_P_/SI -9.13
+    slices[7].u_slice/age_time_q[10]$_DFF_P_/D                                   -6.63
+
+These are the scan chains' first flops and an ``age_time`` capture register, reached over the long
+top nets into ``scan_in`` and ``age_time`` pins. The top's own sign-off times these nets to the pin
+on the slice's Liberty, which does not model the pins' input slew, and the slow edge (up to about
+700 ps at SS on such nets) costs its delay inside the slice. The hold misses are at
+``age_time_q[14]`` and ``[9]`` of slices 4 and 0 at FF, where the top's sign-off has +6.9 ps or
+more. The slices' registers sit -17.9 to +8.4 ps from the top's at SS, so the tree itself is
+matched. The fix, not yet made, is a repeater on every long net into a slice input pin whose slew
+passes the kit's 320 ps (the rounds now repeat only a net under the setup margin) and a larger hold
+margin at slice input pins in the top's rounds.

@@ -10,7 +10,7 @@ markers where data never came and freed buffer handles on a 17-bit release bus. 
 
 The picture is the routed slice of run `slice50` (commit 18cb43d): banks in grey with their pin
 edge in red, scan flops blue, logic orange, buffers green, clock gates magenta, ports on the west
-edge. Fillers and taps are left white. runs/top_5_routed.png shows the routed top of run `top_5`.
+edge. Fillers and taps are left white. runs/top_9_routed.png shows the routed top of run `top_9`.
 
 ## Targets and results
 
@@ -22,46 +22,46 @@ checks pass at both levels and both ECO benches pass (commit ad67d6c).
 The slice (`tre_slice`) was rebuilt from that RTL in a clean clone (run `slice50`,
 runs/slice_route_50.rst), and its recorded sign-off run at commit 168ff03 ends **SIGNOFF PASS** (28
 checks passing). ECO 1 on `slice50` (run `slice50_eco1`, commit ea7aee1, runs/eco_1_2.rst) ends
-**SIGNOFF PASS** in its recorded run at commit b3c4e0e (29 checks). ECO 2 on that database does not
-close: its repair rounds stop at -44.6 ps at SS on a path through the ECO's own gate behind a late
-compare, so the ECO 2 row still gives `slice48j`'s figures beside that miss. The top (`tre_top`)
-was rebuilt on `slice50`'s views (run `top_8`, runs/top_route_8.rst); its routed hold stage (run `top_9`, runs/top_route_9.rst) has not finished,
-and the top figures in the table are still those of `top_5`, built on `slice48j`'s views. Release
-1.0 (doc/release.rst) went out from the `slice48j` and `top_5` databases and is not signed off.
+**SIGNOFF PASS** in its recorded run at commit b3c4e0e (29 checks). ECO 2 on that database ends
+**SIGNOFF OPEN** in its recorded run at commit d6a3473, with setup at SS (-44.6 ps) its only open
+check: the watermark action waits for a late compare in the arrival's own cycle, and closing it
+needs a change to the ECO's RTL. The top (`tre_top`) was rebuilt on `slice50`'s views (run `top_8`),
+and its routed repair (run `top_9`, runs/top_route_9.rst) met timing and clock slew; its recorded
+sign-off run at commit 6eaf01b ends **SIGNOFF PASS** (29 checks). Release 1.0 (doc/release.rst)
+went out from the `slice48j` and `top_5` databases, before these runs, and is not signed off.
 
 Each row names its run. The slice rows of run `slice50` (commits f72d54c to 18cb43d) come from its
 recorded sign-off run (`signoff run signoff/tre_slice.toml --record`, runs/signoff.csv), and the
-rows still naming `slice48j` were not measured again. Top figures come from run
-`top_5` (commits 3609a19 to 842919a), built on the views of `slice48j` and the power grid of run
-`top_grid_4` (commit 7f6737a), and its recorded sign-off runs (verdict SIGNOFF OPEN). Records:
-runs/slice_route_50.rst, runs/top_route_5.rst, runs/top_route_8.rst, runs/top_route_9.rst,
-runs/top_grid_4.rst, runs/eco_1_2.rst.
+top rows of run `top_9` (routed as `top_8` at commit 133ea09, repaired at commits af609d7 to
+7e846be) from its recorded run at 6eaf01b, on the power grid of run `top_grid_4` (commit 7f6737a).
+Records: runs/slice_route_50.rst, runs/top_route_8.rst, runs/top_route_9.rst, runs/top_grid_4.rst,
+runs/eco_1_2.rst.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clk_core | 937.5 MHz (1,066.6 ps) at SS with 5% OCV, setup uncertainty 32 ps | slice +1.6 ps, shift +5,677.2 ps; top +45.8 ps, TNS 0, shift +4,899.7 ps | `slice50`, 18cb43d; `top_5`, 842919a |
-| hold | >= 0 at SS and FF, uncertainty 8 ps | slice +7.5 ps at FF, +26.6 ps at SS, both modes; top -26.4 ps at FF, -8.5 ps at SS (u_spine_down.lower_data[8] to slice 0's dsp_data[8], 35 endpoints at FF) | `slice50`; `top_5` |
-| clk_ref | 156.25 MHz, one synchronized tick | crossings pass at both levels | `slice50`; `top_5` |
+| clk_core | 937.5 MHz (1,066.6 ps) at SS with 5% OCV, setup uncertainty 32 ps | slice +1.6 ps, shift +5,677.2 ps; top +18.8 ps, TNS 0, shift +4,964.6 ps | `slice50`, 18cb43d; `top_9`, 6eaf01b |
+| hold | >= 0 at SS and FF, uncertainty 8 ps | slice +7.5 ps at FF, +26.6 ps at SS, both modes; top +6.9 ps at FF, +20.1 ps at SS, both modes | `slice50`; `top_9` |
+| clk_ref | 156.25 MHz, one synchronized tick | crossings pass at both levels | `slice50`; `top_9` |
 | slice equivalence, RTL comparison, DRC, LVS, routing | pass, clean | pass | `slice50` |
 | slice hold buffers | a fraction of one per flop | 1,317 for 8,188 flops, 953 of them at the tree | `slice50` |
 | slice clock slew at registers | 60 ps at TT | 49.1 ps worst (80.4 ps on one pin before the clock pin stage) | `slice50` |
 | slice slew | 320 ps | 314.3 ps at SS | `slice50` |
-| port register skew | 53.3 ps at SS | slice 42.5 ps; top 65.9 ps on 101 of 182 (46.6 ps on the tree's estimates) | `slice50`; `top_5` |
+| port register skew | 53.3 ps at SS | slice 42.5 ps; top 23.8 ps, 0 of 182 over | `slice50`; `top_9` |
 | slice clock insertion | about 250 ps at SS | 405.3 ps mean, spread 132.9 ps | `slice50` (make own-clock-insertion-slice) |
 | banks ahead of register leaves | 80 ps heap, 60 ps context, within 20 ps | 75.9 ps on average | `slice50` |
 | sift compare margin | 80 ps | 140.4 ps after routing | `slice50` |
-| IR drop | 2.4% top, 0.6% slice, 3% summed per rail | slice 0.22% VDD, 0.21% VSS (1.55 mV, fed at the top grid's 1,638 landings); top 2.00% (14.0 mV) at the bumps; summed under 2.3% | `slice50`; `top_5` |
-| top DRC, LVS, routing, equivalence | clean, pass | DRC 0 on the deck's 370 of 1,848 windows (2,444 on `top_2`), LVS, routing and equivalence pass | `top_5` |
-| top clock slew at registers | 60 ps at TT | 139.2 ps on 62 of 7,551 pins | `top_5` |
-| Vt mix | SLVT at most 32% | slice 15.2% (`slice50`); engine 13.1% of the 346,509 standard cells that scripts/vt_mix.py counts | `slice48j`; `top_5` (make own-vt-mix-top, eb59b65) |
+| IR drop | 2.4% top, 0.6% slice, 3% summed per rail | slice 0.22% VDD, 0.21% VSS (1.55 mV, fed at the top grid's 1,638 landings); top 2.03% VDD, 2.02% VSS (14.2 mV) at the bumps; summed 2.25% and 2.23% | `slice50`; `top_9` |
+| top DRC, LVS, routing, equivalence | clean, pass | DRC 0 (258 rules on the deck's 370 sampled windows), LVS, routing and equivalence pass | `top_9` |
+| top clock slew at registers | 60 ps at TT | 49.4 ps worst, 0 of 7,551 pins over | `top_9` |
+| Vt mix | SLVT at most 32% | slice 15.2%; engine 13.7% of the 353,875 standard cells that scripts/vt_mix.py counts | `slice50`; `top_9` (make own-vt-mix-top, 1de2ca0) |
 | slice utilization, scan shift | 46% at the start; every chain flushed | 46.2%; 4 chains, 8,188 flops, 0 errors | `slice50` |
-| slice power | -- | 34.4 mW (banks 25.4 mW, typical-only views) | `slice50` |
-| channels, layers | at most 12 um; slice M1-M5, top to M7, M8-M9 power | 12 um; as required | `top_5`, `slice48j` |
+| power | -- | slice 34.4 mW (banks 25.4 mW, typical-only views); engine 284.5 mW | `slice50`; `top_9` |
+| channels, layers | at most 12 um; slice M1-M5, top to M7, M8-M9 power | 12 um; as required | `top_9`, `slice50` |
 | throughput, latency | one descriptor per cycle, in-order within 16 cycles | 1.000 descriptors and 1.000 slice in-order words per cycle, 0.508 heap operations per cycle, latency 15 cycles | bench, 19024e4 |
-| cells and macros | about 208,000 and 80 | 276,458 cells at all levels as placed (43,573 at the top) and 80 macros | `top_5` sign-off |
+| cells and macros | about 208,000 and 80 | 278,922 cells at all levels as placed (43,451 at the top) and 80 macros | `top_9` sign-off |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | slice 27 of 30 (90%) and 17 of 20 (85%); coverage passes at both levels | sign-off `--only` runs at ad67d6c |
 | ECO 1 | at most 300 cells added or moved; equivalent; signed off | on `slice50`: 78 added or moved (43 ECO cells and the repair's hold buffers, 71 added; 7 resized base cells that no longer fitted in place moved), 33 resized; setup +4.9 ps at SS, hold +9.1 ps at FF; recorded sign-off **SIGNOFF PASS**, 29 checks | `slice50_eco1`, run at ea7aee1, signed off at b3c4e0e |
-| ECO 2 | as ECO 1 | on `slice50_eco1`: stage -85.8 ps, repair rounds stop at -44.6 ps at SS, hold +6.4 ps, not signed off; on the RTL before the stamp change (`slice48j`): 194 added or moved for both ECOs, setup +6.8 ps, hold +7.4 ps, recorded sign-off OPEN on the wide run's four rows only | `slice50_eco2`, ea7aee1; `slice48j_eco2`, ca7a835 |
+| ECO 2 | as ECO 1 | on `slice50_eco1`: 163 added or moved for both ECOs (129 added, 34 moved), 263 resized; setup -44.6 ps at SS on 33 endpoints, hold +8.0 ps at FF; recorded sign-off **SIGNOFF OPEN**, 28 checks passing, setup at SS open | `slice50_eco2`, run at ea7aee1, sign-off at d6a3473 |
 | CI | about 20 minutes | 848 s on a clean clone with an empty HOME, beside the top's routed repair | 33b55e9 |
 
 ## Status
@@ -83,35 +83,34 @@ Closed:
   in its place where its new size fits, and the 7 cells that did not fit are named in the frozen
   section of signoff/tre_slice_eco1.toml (eco/derive/moved_cells.tcl). Its recorded sign-off run
   ends SIGNOFF PASS: 78 cells added or moved against 300, setup +4.9 ps at SS, hold +9.1 ps at FF.
-- The top's grid: no M6 width or V7 enclosure marker left on the floorplan grid, IR estimated at
-  2.14% and 2.11%.
+- The top on `slice50`'s views (run `top_9`, runs/top_route_9.rst): the routed repair's rounds
+  met hold (+6.0 ps) in round 1, and round 2 put a repeater halfway along the 276 um net from
+  `scan_in[1]` to slice 0 (setup from -13.7 to +22.6 ps); the clock pin stage then buffered the 7
+  register clock pins over the limit. Its recorded sign-off run ends SIGNOFF PASS: setup +18.8 ps
+  at SS, hold +6.9 ps at FF, clock slew 49.4 ps, port skew 23.8 ps, IR 2.03% and 2.02%, DRC 0,
+  LVS, equivalence, bench, gate-level simulation and mutants.
+- The top's grid: no M6 width or V7 enclosure marker left on the floorplan grid.
 - CI on a clean clone in under 15 minutes (848 s, commit 33b55e9).
 
 Open (each in signoff/pending with its figure):
 
-- Top (`top_8` on `slice50`'s views, runs/top_route_8.rst): routed with 0 violations, with the
-  port register feed and 17,555 hold buffers. Its sign-off run (started at e898882) did not finish,
-  and of its checks that ended it passed port register skew, setup, gate-level simulation, LVS, IR
-  and the bench, and missed hold by 9.7 ps at FF on 32 endpoints and clock slew on 5 of 7,551
-  register clock pins (worst 164.4 ps at TT). The top's routed repair is now part of its chain
-  (`top-repair`: hold rounds, then the slice's clock pin stage). Its run `top_9`
-  (runs/top_route_9.rst): the first attempt buffered drivers of slice input nets and lost 138 ps
-  of setup (fixed at af609d7), the second was stopped by the machine's memory limit beside the ECO
-  stages, and the third met hold (+6.0 ps on the round's extraction) but left setup -13.7 ps on
-  the long net from `scan_in[1]` to slice 0's pin, which needs a repeater; the rounds repair hold
-  only, so `top-repair` failed after five rounds that changed nothing, and the clock pin stage has
-  not run. Each round's detailed route takes about 50 minutes and 30 GB, and every time it stopped
-  once on a pin without access (DRT-1231) and began again. The top rows of the table above are
-  still those of `top_5`, and flat timing has not been run on `top_8`.
-- ECO 2 on `slice50`: its stage reached -85.8 ps at SS and its first repair round -44.6 ps after
-  routing (hold +6.4 ps); a second round gained nothing, since the worst path (the ahead compare's
-  XNOR through the ECO's OA31 into the egress word) is SLVT throughout and the rounds may not
-  buffer. The ECO's logic must be restructured so that the watermark case enters behind the late
-  compare (runs/eco_1_2.rst). The ECO 2 row gives these figures beside those of `slice48j`.
-- Slice: register insertion and cell counts over the plan's estimates (38,813 cells routed,
-  34,845 after synthesis). `slice50` reused `slice49`'s synthesis and placement (flow at commit
-  ab6520f) and ran its later stages at the commits that changed them, so no build of one commit
-  from an empty folder has reached sign-off.
+- ECO 2 on `slice50` (runs/eco_1_2.rst): setup -44.6 ps at SS on 33 endpoints after the first
+  repair round, and a second round gained nothing. The watermark action takes the expiry path in
+  the arrival's own cycle, so the due term waits for the ahead compare, which reaches it 10 ps
+  before its required time, and every failing endpoint lies behind the base's buffers of that
+  term. Three forms of the ECO's logic were tried; the fix is a change to the ECO's RTL that takes
+  the forced pop from a registered decision one cycle later. Its recorded sign-off is OPEN on
+  this row only.
+- Flat timing across the hierarchy (scripts/flat_timing.py) on the sign-off parasitics of
+  `top_9` and `slice50` fails: setup -110.7 ps at SS on 5 endpoints inside slices 0, 2, 4 and 7,
+  behind scan and `age_time` pins that long top nets reach with slow edges, which the slice's
+  Liberty does not model, and hold -2.8 ps at FF on 4 `age_time_q` registers of slices 0 and 4
+  (from -158.3 and -40.8 ps on `top_5`). The fix is a repeater on every such net and a larger hold
+  margin at slice input pins in the top's rounds.
+- Slice and top: register insertion and cell counts over the plan's estimates (38,813 cells routed
+  in the slice, 34,845 after synthesis; 23,196 after synthesis at the top). `slice50` reused
+  `slice49`'s synthesis and placement (flow at commit ab6520f) and ran its later stages at the
+  commits that changed them, so no build of one commit from an empty folder has reached sign-off.
 - Release 1.0 (doc/release.rst) went out from the recorded runs of `slice48j`, `top_5` and both
   ECOs and is not signed off. `make signoff` from a clean checkout has not been run.
 
