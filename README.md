@@ -62,7 +62,7 @@ runs/eco_1_2.rst.
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | slice 27 of 30 (90%) and 17 of 20 (85%); coverage passes at both levels | sign-off `--only` runs at ad67d6c |
 | ECO 1 | at most 300 cells added or moved; equivalent; signed off | on `slice50`: 78 added or moved (43 ECO cells and the repair's hold buffers, 71 added; 7 resized base cells that no longer fitted in place moved), 33 resized; setup +4.9 ps at SS, hold +9.1 ps at FF; recorded sign-off **SIGNOFF PASS**, 29 checks | `slice50_eco1`, run at ea7aee1, signed off at b3c4e0e |
 | ECO 2 | as ECO 1 | on `slice50_eco1`: 163 added or moved for both ECOs (129 added, 34 moved), 263 resized; setup -44.6 ps at SS on 33 endpoints, hold +8.0 ps at FF; recorded sign-off **SIGNOFF OPEN**, 28 checks passing, setup at SS open | `slice50_eco2`, run at ea7aee1, sign-off at d6a3473 |
-| CI | about 20 minutes | 848 s on a clean clone with an empty HOME, beside the top's routed repair | 33b55e9 |
+| CI | about 20 minutes | 698 s on a clean clone with an empty HOME and environment, beside a slice's routed repair | 1de2ca0 |
 
 ## Status
 
@@ -90,7 +90,7 @@ Closed:
   at SS, hold +6.9 ps at FF, clock slew 49.4 ps, port skew 23.8 ps, IR 2.03% and 2.02%, DRC 0,
   LVS, equivalence, bench, gate-level simulation and mutants.
 - The top's grid: no M6 width or V7 enclosure marker left on the floorplan grid.
-- CI on a clean clone in under 15 minutes (848 s, commit 33b55e9).
+- CI on a clean clone in under 12 minutes (698 s, commit 1de2ca0).
 
 Open (each in signoff/pending with its figure):
 
@@ -124,12 +124,12 @@ It runs `signoff run --only lock,design,bench`, coverage and the mutation check 
 the four-state reset check, the slice flow through global placement with its stage gates, the
 floorplan and scan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed
 slice and on the top's netlist, and the two ECO copies' bench, all in one parallel make. On a
-clean clone at commit 2413147 it took 891 s (under 15 minutes) on 15 cores shared with other runs.
+clean clone at commit 1de2ca0 it took 698 s on 15 cores shared with a slice route.
 
 Other targets: `make model` (Murphi models, outside CI), `make cases` (bench inputs from the
 reference model), `make port-trace` (port comparison of the survivor edits), `make slice-final`
-and `make top-final` (the flows, with the slice's routed repair in its chain), `make top-repair`
-(the top's routed repair, outside the chain, runs/top_route_6.rst), `make eco1` and
+and `make top-final` (the flows, each with its routed repair in its chain: `make slice-repair` and
+`make top-repair`, rounds and the clock pin stage), `make eco1` and
 `make eco2` (patched copies of the sources), `make slice-eco1` and `make slice-eco2` (the ECO
 stages on the routed slice), `make views` (hand-off views of the slice, the top and the slice after
 both ECOs), `make own-checks` (the own scripts on the final databases), `make signoff` (every
