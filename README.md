@@ -49,7 +49,7 @@ runs/eco_1_2.rst.
 | port register skew | 53.3 ps at SS | slice 42.5 ps; top 23.8 ps, 0 of 182 over | `slice50`; `top_9` |
 | slice clock insertion | about 250 ps at SS | 405.3 ps mean, spread 132.9 ps | `slice50` (make own-clock-insertion-slice) |
 | banks ahead of register leaves | 80 ps heap, 60 ps context, within 20 ps | 75.9 ps on average | `slice50` |
-| sift compare margin | 80 ps | 140.4 ps after routing | `slice50` |
+| sift compare margin | 80 ps | 29.2 ps at SS at the level-1 pop compare's result that ECO 1 inverts, 60.8 to 73.6 ps at three more (140.4 ps on the paths from the banks alone); missed | `slice50` (make own-sift-margin, 122969d) |
 | IR drop | 2.4% top, 0.6% slice, 3% summed per rail | slice 0.22% VDD, 0.21% VSS (1.55 mV, fed at the top grid's 1,638 landings); top 2.03% VDD, 2.02% VSS (14.2 mV) at the bumps; summed 2.25% and 2.23% | `slice50`; `top_9` |
 | top DRC, LVS, routing, equivalence | clean, pass | DRC 0 (258 rules on the deck's 370 sampled windows), LVS, routing and equivalence pass | `top_9` |
 | top clock slew at registers | 60 ps at TT | 49.4 ps worst, 0 of 7,551 pins over | `top_9` |
@@ -107,6 +107,10 @@ Open (each in signoff/pending with its figure):
   Liberty does not model, and hold -2.8 ps at FF on 4 `age_time_q` registers of slices 0 and 4
   (from -158.3 and -40.8 ps on `top_5`). The fix is a repeater on every such net and a larger hold
   margin at slice input pins in the top's rounds.
+- Sift compare margin: the own check now times the paths through each compare result that ECO 1
+  inverts, not only the paths from the banks, and fails on `slice50` at 29.2 ps at SS against
+  80 ps (the level-1 pop compare; three more at 60.8 to 73.6 ps). The base's repair closed timing
+  but kept no margin there, and ECO 1 closed only through its own repair rounds.
 - Slice and top: register insertion and cell counts over the plan's estimates (38,813 cells routed
   in the slice, 34,845 after synthesis; 23,196 after synthesis at the top). `slice50` reused
   `slice49`'s synthesis and placement (flow at commit ab6520f) and ran its later stages at the
