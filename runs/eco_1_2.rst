@@ -200,8 +200,9 @@ On ``slice48i`` the worst path ran through the equality term into the flip; with
 it runs through the base compare itself, whose result reaches the flip at 1,097.6 ps. The flip
 costs its own 77 ps and a slower edge into the next two stages. ``scripts/sift_margin.tcl`` keeps
 128.0 ps on the compare's path to the read address, but not on this path to level 2's write data,
-which is listed as a weakness of that check (pending row ``own_sift_margin_scope``). The next step
-is to fold the inversion into the compare's last gate, ahead of its fanout.
+which is listed as a weakness of that check (pending row ``own_sift_margin``; the check now times
+every compare result that ECO 1 inverts). The next step is to fold the inversion into the compare's
+last gate, ahead of its fanout.
 
 ECO 2 ran on the ECO 1 database of ``slice48j`` with the same driver names. Its first sign-off run
 failed on parasitics, power and IR: the four watermark flops had been created with plain brackets
