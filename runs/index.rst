@@ -91,6 +91,8 @@ slice50         e1bcda2   routed repair     +11.7    0         +7.7      --     
 slice50         0af751e   sign-off          +11.7    0         +7.3      --        0      6,044.4      slice_route_50
 slice50         18cb43d   clock pin stage   +1.6     0         +7.7      --        0      --           slice_route_50
 slice50         168ff03   sign-off          +1.6     --        +7.5      --        0      6,045.0      slice_route_50
+slice52         94bca0b   clock pin stage   +1.6     0         +7.7      --        0      --           slice_route_52
+slice52         94bca0b   sign-off          +1.6     0         +7.5      --        0      6,045.0      slice_route_52
 top_8           133ea09   clock tree        --       --        -139.7    --        --     --           top_route_8
 top_8           133ea09   global route      -53.4    -175.3    repaired  0         --     --           top_route_8
 top_8           133ea09   detailed route    --       --        --        0         0      --           top_route_8

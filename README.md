@@ -34,7 +34,7 @@ Each row names its run. The slice rows of run `slice50` (commits f72d54c to 18cb
 recorded sign-off run (`signoff run signoff/tre_slice.toml --record`, runs/signoff.csv), and the
 top rows of run `top_9` (routed as `top_8` at commit 133ea09, repaired at commits af609d7 to
 7e846be) from its recorded run at 6eaf01b, on the power grid of run `top_grid_4` (commit 7f6737a).
-Records: runs/slice_route_50.rst, runs/top_route_8.rst, runs/top_route_9.rst, runs/top_grid_4.rst,
+Records: runs/slice_route_50.rst, runs/slice_route_52.rst, runs/top_route_8.rst, runs/top_route_9.rst, runs/top_grid_4.rst,
 runs/eco_1_2.rst.
 
 | target | required | measured | run, commit |
@@ -89,6 +89,9 @@ Closed:
   register clock pins over the limit. Its recorded sign-off run ends SIGNOFF PASS: setup +18.8 ps
   at SS, hold +6.9 ps at FF, clock slew 49.4 ps, port skew 23.8 ps, IR 2.03% and 2.02%, DRC 0,
   LVS, equivalence, bench, gate-level simulation and mutants.
+- The slice rebuilds from one commit (run `slice52`, runs/slice_route_52.rst): built from an empty
+  folder in a clean clone, it gives `slice50`'s final netlist and SPEF exactly, and its sign-off
+  run ends SIGNOFF PASS.
 - The top's grid: no M6 width or V7 enclosure marker left on the floorplan grid.
 - CI on a clean clone in under 12 minutes (698 s, commit 1de2ca0).
 
@@ -111,10 +114,8 @@ Open (each in signoff/pending with its figure):
   inverts, not only the paths from the banks, and fails on `slice50` at 29.2 ps at SS against
   80 ps (the level-1 pop compare; three more at 60.8 to 73.6 ps). The base's repair closed timing
   but kept no margin there, and ECO 1 closed only through its own repair rounds.
-- Slice and top: register insertion and cell counts over the plan's estimates (38,813 cells routed
-  in the slice, 34,845 after synthesis; 23,196 after synthesis at the top). `slice50` reused
-  `slice49`'s synthesis and placement (flow at commit ab6520f) and ran its later stages at the
-  commits that changed them, so no build of one commit from an empty folder has reached sign-off.
+- Slice and top: register insertion and cell counts over the plan's estimates (38,803 cells
+  placed in the slice, 34,845 after synthesis; 23,196 after synthesis at the top).
 - Release 1.0 (doc/release.rst) went out from the recorded runs of `slice48j`, `top_5` and both
   ECOs and is not signed off. `make signoff` from a clean checkout has not been run.
 
