@@ -365,7 +365,8 @@ their sign-off and are held open only by the function item below. The open items
 
 The databases built since on the current RTL change several of these items. The slice (``slice50``),
 ECO 1 on it and the engine built on its views (``top_9``) are each signed off, and none of them
-holds an HB4xp67 delay cell. In ``top_9`` hold, port register skew and clock slew pass (hold
+holds an HB4xp67 delay cell. The slice rebuilds from an empty folder at one commit to the same
+netlist and parasitics (run ``slice52``). In ``top_9`` hold, port register skew and clock slew pass (hold
 +6.9 ps at FF, 23.8 ps of port skew, 49.4 ps of clock slew). Two items stay open there:
 
 * Slice input edges. Flat timing of ``top_9`` finds setup -110.7 ps at SS inside slices 0, 2, 4

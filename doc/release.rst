@@ -83,5 +83,7 @@ runs/top_route_9.rst) is signed off as well (SIGNOFF PASS at commit 6eaf01b: set
 hold +6.9 ps at FF, IR 2.03%). ECO 2 on the ECO 1 database stops 44.6 ps short of setup at SS
 after its repair rounds, and its recorded run (commit d6a3473) is SIGNOFF OPEN on that miss alone:
 the watermark action waits for a late compare in the arrival's own cycle, and closing it needs a
-change to the ECO's RTL (runs/eco_1_2.rst). No new release is cut until both levels and both ECOs
+change to the ECO's RTL (runs/eco_1_2.rst). The slice built from an empty folder at one commit
+(run ``slice52``, runs/slice_route_52.rst) reproduces ``slice50``'s netlist and parasitics and
+passes sign-off. No new release is cut until both levels and both ECOs
 are signed off and ``make signoff`` has run from a clean checkout.
