@@ -52,7 +52,7 @@ routed, 324 others rerouted). The round closed at:
 
     Routed repair, round 1: setup -13.7 ps, hold 6.0 ps, 0 nets past 320 ps of slew
 
-Hold is met on the round's extraction (from -11.9 ps). Setup misses on one endpoint (TNS -13.7 ps):
+Hold is met on the round's extraction (from -11.9 ps). Setup misses on one endpoint (TNS -13.7 ps)::
 
     scan_in[1] (in, 1,467.7 ps) -> wire2647 BUFx16f (1,491.5 ps), 47.8 fF
       -> slices[0].u_slice/scan_in[1]: 234.9 ps of wire, 708.8 ps of slew, arrival 1,726.4 ps
