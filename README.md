@@ -62,7 +62,7 @@ runs/eco_1_2.rst.
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | slice 27 of 30 (90%) and 17 of 20 (85%); coverage passes at both levels | sign-off `--only` runs at ad67d6c |
 | ECO 1 | at most 300 cells added or moved; equivalent; signed off | on `slice50`: 78 added or moved (43 ECO cells and the repair's hold buffers, 71 added; 7 resized base cells that no longer fitted in place moved), 33 resized; setup +4.9 ps at SS, hold +9.1 ps at FF; recorded sign-off **SIGNOFF PASS**, 29 checks | `slice50_eco1`, run at ea7aee1, signed off at b3c4e0e |
 | ECO 2 | as ECO 1 | on `slice50_eco1`: 163 added or moved for both ECOs (129 added, 34 moved), 263 resized; setup -44.6 ps at SS on 33 endpoints, hold +8.0 ps at FF; recorded sign-off **SIGNOFF OPEN**, 28 checks passing, setup at SS open | `slice50_eco2`, run at ea7aee1, sign-off at d6a3473 |
-| CI | about 20 minutes | 698 s on a clean clone with an empty HOME and environment, beside a slice's routed repair | 1de2ca0 |
+| CI | about 20 minutes | 681 s on a clean clone with an empty HOME and environment | 4f95ceb |
 
 ## Status
 
@@ -93,7 +93,7 @@ Closed:
   folder in a clean clone, it gives `slice50`'s final netlist and SPEF exactly, and its sign-off
   run ends SIGNOFF PASS.
 - The top's grid: no M6 width or V7 enclosure marker left on the floorplan grid.
-- CI on a clean clone in under 12 minutes (698 s, commit 1de2ca0).
+- CI on a clean clone in under 12 minutes (681 s, commit 4f95ceb).
 
 Open (each in signoff/pending with its figure):
 
@@ -129,7 +129,7 @@ It runs `signoff run --only lock,design,bench`, coverage and the mutation check 
 the four-state reset check, the slice flow through global placement with its stage gates, the
 floorplan and scan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed
 slice and on the top's netlist, and the two ECO copies' bench, all in one parallel make. On a
-clean clone at commit 1de2ca0 it took 698 s on 15 cores shared with a slice route.
+clean clone at commit 4f95ceb it took 681 s on 15 cores.
 
 Other targets: `make model` (Murphi models, outside CI), `make cases` (bench inputs from the
 reference model), `make port-trace` (port comparison of the survivor edits), `make slice-final`
