@@ -46,6 +46,25 @@ proc slow_drivers {limit_ps {cells_only 0}} {
   return [dict values $drivers]
 }
 
+# Slice input pins on signal nets whose slew passes limit_ps, on the parasitics loaded, as odb
+# pins. The slice's Liberty sets no slew limit on them.
+proc slow_slice_pins {limit_ps} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      set slew [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew ne "" && $slew > $limit_ps} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
 # Swaps a cell for the smallest size of its function and threshold with at least twice its drive,
 # or the strongest there is. Sizes that the flow leaves out (x1p, xp) never match.
 proc stronger_driver {inst} {
@@ -209,8 +228,16 @@ puts "Drivers of slow routed nets: $resized resized, $buffered buffered"
 # Top rounds repair no setup. In run top_9 the first round met hold and left one endpoint at
 # -13.7 ps at SS, the scan_in[1] net into slice 0, with 234.9 ps of wire after a BUFx16f over about
 # 280 um. A slice input pin under the setup margin whose net has one load more than 100 um from
-# its driver gets a repeater halfway along. This runs ahead of hold repair, which then judges the
-# faster net.
+# its driver gets a repeater halfway along.
+# The slice's Liberty does not model the slew at its inputs, so the top's own timing cannot see
+# what a slow edge costs behind the pin. Flat timing on run top_9 found -110.7 ps at SS inside
+# slice 0 behind its scan_in[3] pin, reached with 713.9 ps of slew, where the top's own timing on
+# the slice's view kept +36.3 ps. On top_9's routing 187 slice input pins passed 288 ps, up to
+# 862.8 ps, most of them dsp_data and age_time nets that one BUFx3 takes 250 um to four slices,
+# where a stronger driver does not help (the scan_in[3] net above has a BUFx16f). Every slice
+# input pin whose extracted slew passes the kit's limit less 10% therefore gets a repeater
+# halfway along its net as well, one for each such pin of a net.
+# Both run ahead of hold repair, which then judges the faster nets.
 set repeaters 0
 if {$hold_only} {
   set micron [$block getDbUnitsPerMicron]
@@ -241,10 +268,30 @@ if {$hold_only} {
       [expr {$far / double($micron)}] $round $repeaters]
     incr repeaters
   }
-  puts "Repeaters on long nets into slice pins: $repeaters"
+  set slew_repeaters 0
+  foreach pin [slow_slice_pins $slew_target_ps] {
+    set slew [get_property [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] slew_max]
+    pin_repeater $block $pin repair_${round}_repeater_$repeaters
+    puts [format "Slew %.1f ps at %s/%s: repeater repair_%d_repeater_%d" $slew \
+      [[$pin getInst] getName] [[$pin getMTerm] getName] $round $repeaters]
+    incr repeaters
+    incr slew_repeaters
+  }
+  puts "Repeaters on long nets into slice pins: $repeaters, $slew_repeaters of them for slew"
 }
 
 # HOLD AND SETUP
+# At the top, hold at a slice's input pins gets 10 ps more margin. Flat timing on run top_9 found
+# -2.8 ps at FF at age_time_q[14] and [9] of slices 4 and 0, where the top's own timing on the
+# slice's view had the top at +6.9 ps. A hold uncertainty at each slice's clock pin of 18 ps,
+# the constraints' 8 ps and 10 ps more, carries it for the rest of this session, so that the
+# round's figures and its end state count it too.
+if {$hold_only} {
+  set slice_clocks [get_pins -of_objects [get_cells -filter "ref_name == tre_slice" *] -filter "name == clk_core"]
+  set_clock_uncertainty -hold 18 $slice_clocks
+  puts "Hold uncertainty 18 ps at [llength $slice_clocks] slice clock pins"
+  report_checks -path_delay min -to [get_pins {slices[4].u_slice/age_time[14]}] -format full -digits 1
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # The resizer rebuilds an unchanged net's global route from the guides in the database, which the
@@ -288,6 +335,11 @@ report_tns -digits 1
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set slow [llength [slow_drivers $slew_limit_ps $hold_only]]
+if {$hold_only} {
+  set slow_slice [llength [slow_slice_pins $slew_limit_ps]]
+  puts "Slice input pins past $slew_limit_ps ps of slew: $slow_slice"
+  incr slow $slow_slice
+}
 puts [format "Routed repair, round %d: setup %.1f ps, hold %.1f ps, %d nets past %.0f ps of slew" \
   $round $setup_slack $hold_slack $slow $slew_limit_ps]
 # A round that changed nothing leaves the next one the same database, so the rounds stop there.
