@@ -195,6 +195,7 @@ COUNT = ["_14279_", "_21445_", "_23702_", "_23698_"]
 WRITE_DATA = ["_16950_", "_16947_", "_16933_", "_16925_"]
 RESPONSE_BITS = ["egress_word[37]", "egress_word[38]", "egress_word[39]", "egress_word[40]"]
 TIMEOUT0 = "u_config.timeout[0]$_SDFFE_PN0P_"
+HELD_LAST = "u_context_pipeline.held_last$_SDFF_PN0_"
 
 
 def eco2():
@@ -247,10 +248,28 @@ def eco2():
     open_reached = edits.cell("open_reached", "NOR2x1", {"A": clear, "B": "_20845_"})
     action_inverse = edits.cell("action_inv", "NAND2x2", {"A": ahead_here, "B": open_reached})
 
-    # The expiry's due term stays set only where the action is not taken, that is where the arrival
-    # is not ahead, is beyond the window, or the flow is closed or below its watermark.
-    not_taken = edits.cell("not_taken", "OR3x1", {"A": "_20951_", "B": clear, "C": "_20845_"})
-    edits.replace("_20550_", "expiry_due", "OA31x2", {"A1": "_20842_", "A2": "_21101_", "A3": not_taken, "B1": "base"})
+    # Forced pop
+    # The hold marks the arrival's retry (forced_pending), which any select other than the retry's
+    # clears, and the retry in the check stage (p1_forced) takes the expiry action. Both registers
+    # join the clock leaf and scan chain of held_last, ahead of it. The expiry's inverted due term
+    # (_20550_) gains the forced term behind its last gate, built from the terms that the base's own
+    # expiry term reads: the check stage not active, a count of 0, and the flow closed, pending or
+    # flushing. None of them waits for the ahead compare.
+    forced_qn = "eco2_forced_pending_qn"
+    p1_forced_qn = "eco2_p1_forced_qn"
+    keep_n = edits.cell("keep_n", "OR2x2", {"A": forced_qn, "B": "u_context_pipeline.select_valid"})
+    forced_next = edits.cell("forced_next", "AOI21x1", {"A1": action_inverse, "A2": keep_n, "B": "_07345_"})
+    pins = {"CLK": ("net_of", HELD_LAST, "CLK"), "D": forced_next, "SE": ("net_of", HELD_LAST, "SE"),
+            "SI": ("net_of", HELD_LAST, "SI"), "QN": forced_qn}
+    edits.cells.append(("u_context_pipeline.forced_pending$_SDFF_PN0_", "SDFHx1_ASAP7_75t_L", pins))
+    fifo_n = edits.cell("fifo_n", "INVx1", {"A": "_14335_"})
+    retry = edits.cell("retry", "NOR2x1", {"A": forced_qn, "B": fifo_n})
+    pins = {"CLK": ("net_of", HELD_LAST, "CLK"), "D": retry, "SE": ("net_of", HELD_LAST, "SE"),
+            "SI": forced_qn, "QN": p1_forced_qn}
+    edits.cells.append(("u_context_pipeline.p1_forced$_DFF_P_", "SDFHx1_ASAP7_75t_L", pins))
+    edits.rewires.append((HELD_LAST, "SI", p1_forced_qn))
+    forced_n = edits.cell("forced_n", "OR4x1", {"A": p1_forced_qn, "B": "_14219_", "C": "_14292_", "D": "_20354_"})
+    edits.replace("_20550_", "expiry_due", "AND2x2", {"A": "base", "B": forced_n})
 
     hold_base = edits.replace("_14294_", "hold", "AO21x2", {"A1": ahead_here, "A2": open_reached, "B": "base"})
 

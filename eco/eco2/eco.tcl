@@ -21,17 +21,21 @@ global_route -start_incremental
 # puts the watermark on the response word's sequence bits 0 to 3, where the base gives zeros.
 #
 # An ahead arrival that finds the count at or above a non-zero watermark neither inserts nor counts
-# as full (the room and full terms are cleared), and takes the expiry action and the hold instead.
-# The gates spliced are the response bits, the room, full and hold terms, the due term of the expiry
-# action, and both polarities of the input FIFO's commit. The release decision reads the room term
-# through an inverter, which is given the base room term with the watermark case added.
+# as full (the room and full terms are cleared), and is held. The hold marks its retry in a new
+# register, forced_pending, which the retry carries into the check stage as p1_forced, and there
+# the retry takes the expiry action (gap marker and forced pop) and is held again. Both registers
+# join the clock leaf and scan chain of held_last, ahead of it. The gates
+# spliced are the response bits, the room, full and hold terms, the expiry's inverted due term, and
+# both polarities of the input FIFO's commit. The release decision reads the room term through an
+# inverter, which is given the base room term with the watermark case added.
 #
-# The ahead and window terms arrive last, about 1,130 ps at SS. Behind an AND3 and the forced terms'
-# OR gates they missed setup by 148.4 ps on placement estimates, through the hold and the FIFO
-# commit's OR3 of twelve loads into u_input_fifo.level[2]. They now enter a NOR3 of their own and the
-# last gate of each forced term, and the commit's OR3 keeps the base hold with the action entering
-# behind it in both polarities. Sizing alone then came within 14.5 ps on the same kind of estimates,
-# on the expiry's due term, and the routed repair's rounds are left to close it.
+# The ahead and window terms arrive last, about 1,130 ps at SS. They enter a NOR3 of their own, which
+# feeds only the hold, the FIFO commit and the mark. The commit's OR3 keeps the base hold with the
+# action entering behind it in both polarities. The forced pop reads the mark and the terms that the
+# base's own expiry reads (check stage active, count not 0, flow open and neither pending nor
+# flushing), which settle early. Taken in the arrival's own cycle instead, the forced pop put the
+# ahead compare in front of the due term's broadcast, and three forms of it missed setup at SS by
+# 148.4, 31.7 and 44.6 ps (runs/eco_1_2.rst).
 
 # CELL LIST
 # Written by eco/derive/eco_cells.py from the synthesized netlist.
@@ -93,13 +97,20 @@ eco_cell {eco2_reached_here} AND2x2_ASAP7_75t_SL {A {net eco2_reached_out} B {pi
 eco_cell {eco2_ahead_here} NOR3x2_ASAP7_75t_SL {A {pin {_41988_} Y} B {pin {_41729_} Y} C {pin {_41838_} Y} Y {net eco2_ahead_here_out}}
 eco_cell {eco2_open_reached} NOR2x1_ASAP7_75t_SL {A {net eco2_clear_out} B {pin {_41732_} Y} Y {net eco2_open_reached_out}}
 eco_cell {eco2_action_inv} NAND2x2_ASAP7_75t_SL {A {net eco2_ahead_here_out} B {net eco2_open_reached_out} Y {net eco2_action_inv_out}}
-eco_cell {eco2_not_taken} OR3x1_ASAP7_75t_SL {A {pin {_41838_} Y} B {net eco2_clear_out} C {pin {_41732_} Y} Y {net eco2_not_taken_out}}
-eco_cell {eco2_expiry_due} OA31x2_ASAP7_75t_SL {A1 {pin {_41729_} Y} A2 {pin {_41988_} Y} A3 {net eco2_not_taken_out} B1 {net eco2_expiry_due_base} Y {spliced {_41432_} Y}}
+eco_cell {eco2_keep_n} OR2x2_ASAP7_75t_SL {A {net eco2_forced_pending_qn} B {pin {_34716_} Y} Y {net eco2_keep_n_out}}
+eco_cell {eco2_forced_next} AOI21x1_ASAP7_75t_SL {A1 {net eco2_action_inv_out} A2 {net eco2_keep_n_out} B {pin {reset_n$_DFF_P_} QN} Y {net eco2_forced_next_out}}
+eco_cell {u_context_pipeline.forced_pending$_SDFF_PN0_} SDFHx1_ASAP7_75t_L {CLK {net_of {u_context_pipeline.held_last$_SDFF_PN0_} CLK} D {net eco2_forced_next_out} SE {net_of {u_context_pipeline.held_last$_SDFF_PN0_} SE} SI {net_of {u_context_pipeline.held_last$_SDFF_PN0_} SI} QN {net eco2_forced_pending_qn}}
+eco_cell {eco2_fifo_n} INVx1_ASAP7_75t_SL {A {pin {_34611_} Y} Y {net eco2_fifo_n_out}}
+eco_cell {eco2_retry} NOR2x1_ASAP7_75t_SL {A {net eco2_forced_pending_qn} B {net eco2_fifo_n_out} Y {net eco2_retry_out}}
+eco_cell {u_context_pipeline.p1_forced$_DFF_P_} SDFHx1_ASAP7_75t_L {CLK {net_of {u_context_pipeline.held_last$_SDFF_PN0_} CLK} D {net eco2_retry_out} SE {net_of {u_context_pipeline.held_last$_SDFF_PN0_} SE} SI {net eco2_forced_pending_qn} QN {net eco2_p1_forced_qn}}
+eco_cell {eco2_forced_n} OR4x1_ASAP7_75t_SL {A {net eco2_p1_forced_qn} B {pin {_34493_} Y} C {pin {_34566_} Y} D {pin {_41236_} Y} Y {net eco2_forced_n_out}}
+eco_cell {eco2_expiry_due} AND2x2_ASAP7_75t_SL {A {net eco2_expiry_due_base} B {net eco2_forced_n_out} Y {spliced {_41432_} Y}}
 eco_cell {eco2_hold} AO21x2_ASAP7_75t_SL {A1 {net eco2_ahead_here_out} A2 {net eco2_open_reached_out} B {net eco2_hold_base} Y {spliced {_34568_} Y}}
 eco_cell {eco2_commit} AND2x2_ASAP7_75t_SL {A {net eco2_commit_base} B {net eco2_action_inv_out} Y {spliced {_34639_} Y}}
 eco_cell {eco2_commit_n} NAND2x2_ASAP7_75t_SL {A {net eco2_commit_base} B {net eco2_action_inv_out} Y {spliced {_34569_} Y}}
 eco_cell {eco2_release_room} OR2x2_ASAP7_75t_SL {A {net eco2_reached_here_out} B {net eco2_room_base} Y {net eco2_release_room_out}}
 eco_rewire {u_config.timeout[0]$_SDFFE_PN0P_} SI {net eco2_watermark_qn3}
+eco_rewire {u_context_pipeline.held_last$_SDFF_PN0_} SI {net eco2_p1_forced_qn}
 eco_rewire {_34569_} C {net eco2_hold_base}
 eco_rewire {_34639_} A {net eco2_commit_n_base}
 eco_rewire {_49588_} A {net eco2_release_room_out}

@@ -13,11 +13,11 @@
    logic arrival_full;
    logic arrival_insert;
 +  logic watermark_reached;
-+  logic arrival_watermark;  // expiry action for the flow, then a retry of the arrival
++  logic arrival_watermark;  // hold for a forced pop, taken by the retry of the arrival
  
    assign arrival = p1_active && p1_arrival;
    assign arrival_closed = arrival && !flow_open;
-@@ -388,8 +391,13 @@
+@@ -388,8 +391,38 @@
    assign arrival_in_order = arrival && flow_open && !pending && !flush && in_order;
    assign arrival_old = arrival && flow_open && !pending && !flush && wholly_old;
    assign arrival_beyond = arrival && flow_open && !pending && !flush && ahead && beyond_window;
@@ -26,23 +26,48 @@
 +  assign arrival_full = arrival && flow_open && !pending && !flush && ahead && !beyond_window && (heap_full || stamps_exhausted) && !watermark_reached;
 +  assign arrival_insert = arrival && flow_open && !pending && !flush && ahead && !beyond_window && !heap_full && !stamps_exhausted && !watermark_reached;
 +
-+  // The arrival is held and sent back to the FIFO, so that it is examined again once the forced pop and the
++  // The arrival is held and sent back to the FIFO. The forced pop is taken by its retry, from a registered
++  // decision, and the arrival is held again, so that it is examined once more after the forced pop and the
 +  // heads that it makes due have committed.
 +  assign watermark_reached = (watermark != '0) && (count >= watermark);
 +  assign arrival_watermark = arrival && flow_open && !pending && !flush && ahead && !beyond_window && watermark_reached;
++
++  // Forced pop decision
++  // A hold for the watermark marks the retry of the same arrival, which the FIFO offers again at the next
++  // select, and any other select drops the mark. Between the hold and a marked retry only the transaction
++  // selected in the hold's own cycle enters the check stage. For the same flow that can only be an expiry,
++  // since no pop of the flow is outstanding, and an expiry that pops leaves the flow pending, so the retry
++  // takes no forced pop and waits. Otherwise the retry meets the context that the held arrival met.
++  logic forced_pending;  // the next select is the marked retry of an arrival held for the watermark
++  logic p1_forced;       // the check stage holds that retry
++  logic forced_action;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      forced_pending <= 1'b0;
++    end else begin
++      forced_pending <= arrival_watermark || (forced_pending && !select_valid);
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    p1_forced <= forced_pending && select_fifo;
++  end
++
++  assign forced_action = p1_active && p1_forced && flow_open && (count != '0) && !pending && !flush;
  
    // Pop commit decision
    logic commit;
-@@ -422,7 +430,7 @@
+@@ -422,7 +455,7 @@
    logic expiry_action;  // gap marker up to the minimum key and a forced pop
  
    assign age = age_time - age_stamp;
 -  assign expiry_action = p1_active && p1_expiry && flow_open && (count != '0) && !pending && !flush && (timeout != '0) && (age >= timeout);
-+  assign expiry_action = (p1_active && p1_expiry && flow_open && (count != '0) && !pending && !flush && (timeout != '0) && (age >= timeout)) || arrival_watermark;
++  assign expiry_action = (p1_active && p1_expiry && flow_open && (count != '0) && !pending && !flush && (timeout != '0) && (age >= timeout)) || forced_action;
  
    // Configuration decision
    logic config_read;
-@@ -466,7 +474,7 @@
+@@ -466,7 +499,7 @@
    // Hold and retry
    logic hold;
  
