@@ -598,7 +598,10 @@ Case (ECO 2)                              Outcome
 Arrival at the watermark                  The arrival waits at the head of the slice's input FIFO until the
                                           forced pop and every head that it makes due have been popped, and
                                           is then examined again. The whole slice input waits behind it, as
-                                          for an arrival that meets a due head.
+                                          for an arrival that meets a due head. The forced pop is taken when
+                                          the slice next takes the arrival from its FIFO, two cycles after it
+                                          was first held at the earliest. If a pop commit or an expiry is
+                                          taken first, the arrival is examined again from rule 1 instead.
 Another arrival of the flow right         It waits behind the first and is examined after it has been
 behind it                                 inserted or otherwise handled, against the count that the first
                                           left. Each may take the action in turn.

@@ -847,15 +847,25 @@ ECO 2
   read at 0x0002 like ``TIMEOUT``.
 * In the check stage, an ahead arrival within the window to an open flow that
   is neither pending nor flushing, with a watermark other than 0 and a count at
-  or above it, raises the expiry action: the gap marker ``[E, minimum key)``,
-  ``E`` moved to the minimum key, the pending bit set and a pop queued. The
-  arrival itself is held and enters again once the pending bit clears, on the
-  base's hold-and-retry path. It neither inserts nor is released as full in
-  that pass.
-* The arrival already holds its egress and issue entries, so the gap marker
-  and the forced pop need no new reservation.
+  or above it, is held, on the base's hold-and-retry path, and marks its retry
+  in a register (``forced_pending``). It neither inserts nor is released as
+  full in that pass.
+* The FIFO offers the held arrival at the next select. If that select takes
+  it, the retry enters the check stage marked (``p1_forced``) and raises the
+  expiry action: the gap marker ``[E, minimum key)``, ``E`` moved to the
+  minimum key, the pending bit set and a pop queued. The retry meets the
+  watermark again and is held again, and enters once more after the pending
+  bit clears. Any other select drops the mark, and the arrival is then
+  examined afresh when it enters. The forced pop so comes two cycles after
+  the first hold at the earliest.
+* The retry holds its egress and issue entries, so the gap marker and the
+  forced pop need no new reservation.
 * The count compare (4 bits) sits beside the 32-bit subtracts of the context
-  loop, whose bank path binds, and adds two gates to the action and the hold.
+  loop, whose bank path binds, and adds two gates to the hold. The forced pop
+  reads the mark and the terms that the base's expiry reads, never the
+  32-bit compares. Taken in the arrival's own cycle instead, it put the ahead
+  compare in front of the expiry's due term, which missed setup at SS by
+  44.6 ps on a routed slice after repair (runs/eco_1_2.rst).
 
 Cell estimates, until the scripts have run on a routed slice:
 
@@ -863,8 +873,8 @@ Cell estimates, until the scripts have run on a routed slice:
 Revision  Change                                                Cells
 ========= ===================================================== ==========
 ECO 1     inverted stamp term in seven compares                 7 to 40
-ECO 2     4 flops with their enable and reset, address decode,  40 to 70
-          read mux, count compare, action, hold and gating
+ECO 2     6 flops with their enable and reset, address decode,  40 to 70
+          read mux, compare, mark, action, hold and gating
 ========= ===================================================== ==========
 
 Verification and sign-off
