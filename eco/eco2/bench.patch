@@ -11,7 +11,7 @@
          self.commands = []
 --- a/model/tre_watermark_cases.py
 +++ b/model/tre_watermark_cases.py
-@@ -0,0 +1,281 @@
+@@ -0,0 +1,317 @@
 +import argparse
 +import os
 +import sys
@@ -41,6 +41,7 @@
 +    mixed(case)
 +    for slice_index in SLICES:
 +        watermark_exhausted(case, slice_index)
++        base_rules_first(case, slice_index)
 +    return case
 +
 +
@@ -276,6 +277,41 @@
 +    case.seg(slice_index, flow, base + 40700, 100)
 +    assert [node.stamp for node in state.heap] == [0]
 +    case.read(slice_index, flow, m.FLOW_STATUS)
++    case.write(slice_index, 0, m.WATERMARK, 0)
++    finish(case, slice_index, [flow])
++
++
++def base_rules_first(case, slice_index, flow=10, closed_flow=15):
++    """Arrivals that rules 1 to 4 settle take no watermark action, however full the heap."""
++    case.write(slice_index, 0, m.WATERMARK, 0)
++    base = spaced(case, slice_index, flow, 4)
++    case.write(slice_index, 0, m.WATERMARK, 3)
++
++    # Beyond the window, at the limit, at a programmed window and furthest ahead
++    case.seg(slice_index, flow, base + m.WINDOW_LIMIT, 100)
++    case.write(slice_index, 0, m.WINDOW, 0x800)
++    case.seg(slice_index, flow, base + 0x800, 100)
++    case.seg(slice_index, flow, base + m.HALF - 1, 100)
++    case.read(slice_index, flow, m.FLOW_STATUS)
++
++    # Wholly old, ending at E and furthest before
++    case.seg(slice_index, flow, base - 300, 100)
++    case.seg(slice_index, flow, base - 100, 100)
++    case.seg(slice_index, flow, base + m.HALF, 100)
++    case.read(slice_index, flow, m.FLOW_STATUS)
++
++    # Clipped in order, then just inside the window, which takes the action
++    case.seg(slice_index, flow, base - 50, 150)
++    case.seg(slice_index, flow, case.expect(slice_index, flow) + 0x7FF, 100)
++    case.read(slice_index, flow, m.FLOW_STATUS)
++    case.write(slice_index, 0, m.WINDOW, m.WINDOW_LIMIT)
++
++    # Closed right behind residents at the watermark
++    closed_base = spaced(case, slice_index, closed_flow, 3)
++    case.close(slice_index, closed_flow)
++    for offset in (600, m.WINDOW_LIMIT, -300, 0):
++        case.seg(slice_index, closed_flow, closed_base + offset, 100)
++    case.open(slice_index, closed_flow, closed_base)
 +    case.write(slice_index, 0, m.WATERMARK, 0)
 +    finish(case, slice_index, [flow])
 +
