@@ -257,7 +257,9 @@ def eco2():
     # flushing. None of them waits for the ahead compare.
     forced_qn = "eco2_forced_pending_qn"
     p1_forced_qn = "eco2_p1_forced_qn"
-    keep_n = edits.cell("keep_n", "OR2x2", {"A": forced_qn, "B": "u_context_pipeline.select_valid"})
+    # The select's own buffers are gone from the routed database, so its inverse (_14421_) is read.
+    select = edits.cell("select", "INVx1", {"A": "_14421_"})
+    keep_n = edits.cell("keep_n", "OR2x2", {"A": forced_qn, "B": select})
     forced_next = edits.cell("forced_next", "AOI21x1", {"A1": action_inverse, "A2": keep_n, "B": "_07345_"})
     pins = {"CLK": ("net_of", HELD_LAST, "CLK"), "D": forced_next, "SE": ("net_of", HELD_LAST, "SE"),
             "SI": ("net_of", HELD_LAST, "SI"), "QN": forced_qn}

@@ -97,7 +97,8 @@ eco_cell {eco2_reached_here} AND2x2_ASAP7_75t_SL {A {net eco2_reached_out} B {pi
 eco_cell {eco2_ahead_here} NOR3x2_ASAP7_75t_SL {A {pin {_41988_} Y} B {pin {_41729_} Y} C {pin {_41838_} Y} Y {net eco2_ahead_here_out}}
 eco_cell {eco2_open_reached} NOR2x1_ASAP7_75t_SL {A {net eco2_clear_out} B {pin {_41732_} Y} Y {net eco2_open_reached_out}}
 eco_cell {eco2_action_inv} NAND2x2_ASAP7_75t_SL {A {net eco2_ahead_here_out} B {net eco2_open_reached_out} Y {net eco2_action_inv_out}}
-eco_cell {eco2_keep_n} OR2x2_ASAP7_75t_SL {A {net eco2_forced_pending_qn} B {pin {_34716_} Y} Y {net eco2_keep_n_out}}
+eco_cell {eco2_select} INVx1_ASAP7_75t_SL {A {pin {_34713_} Y} Y {net eco2_select_out}}
+eco_cell {eco2_keep_n} OR2x2_ASAP7_75t_SL {A {net eco2_forced_pending_qn} B {net eco2_select_out} Y {net eco2_keep_n_out}}
 eco_cell {eco2_forced_next} AOI21x1_ASAP7_75t_SL {A1 {net eco2_action_inv_out} A2 {net eco2_keep_n_out} B {pin {reset_n$_DFF_P_} QN} Y {net eco2_forced_next_out}}
 eco_cell {u_context_pipeline.forced_pending$_SDFF_PN0_} SDFHx1_ASAP7_75t_L {CLK {net_of {u_context_pipeline.held_last$_SDFF_PN0_} CLK} D {net eco2_forced_next_out} SE {net_of {u_context_pipeline.held_last$_SDFF_PN0_} SE} SI {net_of {u_context_pipeline.held_last$_SDFF_PN0_} SI} QN {net eco2_forced_pending_qn}}
 eco_cell {eco2_fifo_n} INVx1_ASAP7_75t_SL {A {pin {_34611_} Y} Y {net eco2_fifo_n_out}}
