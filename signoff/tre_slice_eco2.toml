@@ -56,7 +56,8 @@ reason = "the output word's slice field is zero at the slice and filled in by th
 # ECO
 # ECO 2 is built on top of ECO 1 and is judged against the base database, so its figures count the cells of both.
 # The cells it adds are named eco2_*, and the four watermark flops keep their RTL names, on the clock leaf of
-# timeout bit 0 and ahead of it in its scan chain. Ports, pins, outline, macros, clock tree and placement stay
+# timeout bit 0 and ahead of it in its scan chain. The two flops of the forced pop's mark (forced_pending and
+# p1_forced) keep theirs too, on the clock leaf of held_last and ahead of it in its scan chain. Ports, pins, outline, macros, clock tree and placement stay
 # as they are. The base terms that ECO 2 splices have no names from the RTL (_51113_, _51102_, _51091_,
 # _51083_, _41730_, _49579_, _41432_, _34568_, _34569_ and _34639_ drive them, and _34569_, _34639_ and _49588_
 # read new inputs), so the list below names the registers whose logic the new cells reach, as the check prints
@@ -71,6 +72,7 @@ except = ["u_heap_engine.free_index*", "u_heap_engine.root_pending_valid", "u_he
           "u_heap_engine.g_level*.u_level.read_enable*", "u_heap_engine.g_level*.u_level.write_data*",
           "u_heap_engine.g_stage*.u_stage.out_index*", "u_heap_engine.g_stage*.u_stage.out_node*",
           "u_config.watermark*", "u_config.timeout*0*",
+          "u_context_pipeline.forced_pending*", "u_context_pipeline.p1_forced*",
           "u_context_pipeline.count_full", "u_context_pipeline.egress_push", "u_context_pipeline.held_last",
           "u_context_pipeline.issue_pop", "u_context_pipeline.issue_push", "u_context_pipeline.release_push",
           "u_context_pipeline.flow_write_age_stamp*", "u_context_pipeline.flow_write_min_seq*",
@@ -79,12 +81,9 @@ except = ["u_heap_engine.free_index*", "u_heap_engine.root_pending_valid", "u_he
           "u_context_pipeline.p2_pending", "u_egress_queue.u_fifo.g_entry*.stored*",
           "u_input_fifo.commit_pointer*", "u_input_fifo.credits_owed*", "u_input_fifo.issue_pointer*",
           "u_input_fifo.level*", "u_input_fifo.unissued*",
-          "_34622_", "_34633_", "_40746_", "_41434_", "_41440_", "_42295_", "_42296_", "_44695_", "_44699_",
-          "_44704_", "_44770_", "_44893_", "_44898_", "_44902_", "_44910_", "_44919_", "_44923_", "_44939_",
-          "_54966_", "_55033_", "hold8471", "hold8584", "hold8600", "place5924", "place5925", "place5969",
-          "place5971", "place6156", "place6183", "place6230", "place6468", "place6691", "place7227",
-          "u_flow_registers.g_flow[42].stored_min_seq[1]$_DFF_P_"]
-reason = "ECO 1 inverts the stamp term of the key compare (the heap registers listed); ECO 2 adds the WATERMARK register (u_config.watermark*, on an existing clock leaf and scan chain, which moves timeout bit 0's scan input), its read on the response word, and the expiry action and hold of an arrival at the watermark, which change the next state of the check stage's context, count and output registers, the egress queue entries and the input FIFO's pointers listed; the routed repair's rounds after each stage resized cells on the changed paths, and the 34 cells named last, 7 of ECO 1 and 27 of ECO 2, no longer fitted where they were and were placed again beside them (run slice50_eco2 of commit ea7aee1, first repair round, listed by eco/derive/moved_cells.tcl), which the ECO's goal counts as moved"
+          "_34622_", "_34633_", "_40746_", "_41654_", "_43920_", "_54966_", "_55033_", "place6156", "place6183",
+          "place6230", "place6691", "place7227", "u_flow_registers.g_flow[42].stored_min_seq[1]$_DFF_P_"]
+reason = "ECO 1 inverts the stamp term of the key compare (the heap registers listed); ECO 2 adds the WATERMARK register (u_config.watermark*, on an existing clock leaf and scan chain, which moves timeout bit 0's scan input), its read on the response word, the hold of an arrival at the watermark, and the mark of its retry (forced_pending and p1_forced, on held_last's clock leaf and scan chain, which moves held_last's scan input), whose expiry action changes the next state of the check stage's context, count and output registers, the egress queue entries and the input FIFO's pointers listed; the routed repair's rounds after each stage resized cells on the changed paths, and the 13 cells named last, 7 of ECO 1 and 6 of ECO 2, no longer fitted where they were and were placed again beside them (run slice50_eco2r of commit 68f3087, first repair round, listed by eco/derive/moved_cells.tcl), which the ECO's goal counts as moved"
 
 [[goal]]
 figure = "eco_cells"
