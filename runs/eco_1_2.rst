@@ -531,3 +531,59 @@ so the egress word and the next expected sequence now wait for the ahead and win
 which the base path reaches with +1.6 ps to spare. The fix is a functional change to eco/eco2: hold
 the arrival as now and take the forced pop from a registered decision one cycle later, out of the
 compares' cycle, with the bench and doc/interface.rst to match. It has not been made.
+
+ECO 2 on slice50: forced pop from a registered decision (run slice50_eco2r)
+---------------------------------------------------------------------------
+
+The ECO's RTL now holds an arrival at the watermark without acting on it, and marks its retry in
+a new register, ``forced_pending``, which any other select clears. The FIFO offers the held
+arrival at the next select, and the marked retry (``p1_forced``) takes the expiry action and is
+held again (commit 385ab3c, doc/plan.rst and doc/interface.rst). The forced pop reads the mark and
+the terms that the base's expiry reads, so the ahead compare now feeds only the hold, the FIFO
+commit and the mark's D input. The outcomes at the ports are those of the table above, with the
+forced pop two cycles after the first hold at the earliest. The bench passes on the new RTL, and a
+directed case for arrivals beyond the window, wholly old and clipped at or above the watermark
+(commit e0fd007) catches the mutant that survived on ``beyond_window`` in the watermark term
+(survivor 101 of the earlier runs).
+
+In gates the stage keeps ECO 2's register, read, compare, room, full, hold and commit cells, and
+replaces the OA31 on the due term with an AND2 whose other input is an OR4 of ``p1_forced``'s
+QN and the base's inactive, zero-count and closed-or-pending terms. The two new scan flops join
+``held_last``'s leaf and chain ahead of it. The first try of the stage stopped on
+``cell _34716_ not found``: the select's buffers of synthesis are gone from the routed database,
+so the mark reads the select's inverse (``_34713_``) through a new inverter (commit 68f3087).
+
+``make -o slice-eco2-synth -o slice-eco1 -o slice-final FLOW_CORES=8 slice-eco2`` then ran in a
+clean clone on the signed-off ECO 1 database. The stage placed 60 new cells and routed 993 nets
+with 0 violations in 16 minutes. It read -75.3 ps at SS on placement of the new nets, now on the
+hold's path into the input FIFO's pointers (``eco2_hold``, a BUFx2 of 14 loads and RVT gates
+behind it), not on the due term. The first repair round met setup and hold on the flow's
+extraction in 19 minutes (76 cells resized, 59 of them to a faster threshold, 12 hold buffers, 6
+resized cells kept in place and 6 placed again, 742 nets routed with 0 violations):
+
+    Routed repair, round 1: setup 10.0 ps, hold 8.2 ps, 0 nets past 320 ps of slew
+
+The recorded sign-off run of ``signoff/tre_slice_eco2.toml`` (-j 6, commit 3b485ef, out folder
+eco2r_rec) ends SIGNOFF PASS with 29 checks passing, and the pending row of ECO 2's setup is
+removed.
+
+============================ ======================== ===========================
+figure (both ECOs, vs base)  slice50_eco2 (d6a3473)   slice50_eco2r (3b485ef)
+============================ ======================== ===========================
+verdict                      OPEN, setup at SS        PASS
+cells added, moved, resized  129, 34, 263             143, 13, 96
+``eco_cells`` (limit 300)    163                      156
+nets rerouted                3,402                    3,156
+setup, func                  -44.6 ps SS, +271.7 FF   +10.0 ps SS, +222.6 TT, +311.3 FF
+setup, shift                 +5,677.7 ps SS           +5,678.6 ps SS
+hold                         +8.0 ps FF, +22.0 SS     +9.6 ps FF, +22.1 SS
+clock slew, port skew        48.5 ps, 42.5 ps         49.7 ps at TT, 41.5 ps at SS
+IR, power                    0.22%, 0.21%; 34.4 mW    0.22% VDD, 0.21% VSS; 34.4 mW
+mutants (all, control)       26 of 30, 16 of 20       26 of 30, 17 of 20
+============================ ======================== ===========================
+
+The worst setup path now runs from ``p1_forward_two`` to ``p2_egress_word[57]``, a base path. The
+frozen section names the two new flops and the 13 cells that the ECOs' repair rounds placed again
+(7 of ECO 1, 6 of ECO 2). The mutation check's survivors are the base's listed ones (8, 26, 28,
+90, 98, 107) and survivor 30, an inverted bit of flow 15's stamp counter, which the earlier ECO 2
+runs had too.

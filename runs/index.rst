@@ -100,12 +100,18 @@ top_9           af609d7   routed repair     -13.7    -13.7     +6.0      --     
 top_9           408a8d4   routed repair 2   +22.6    0         +5.5      --        0      --           top_route_9
 top_9           7e846be   clock pin stage   +21.9    0         +5.7      --        0      --           top_route_9
 top_9           6eaf01b   sign-off          +18.8    0         +6.9      --        0      --           top_route_9
+top_10          62d1b5e   routed repair 3   +42.5    0         +4.7      --        0      --           top_route_10
+top_10          62d1b5e   routed repair 5   +42.6    0         +5.2      --        0      --           top_route_10
+top_10          68f3087   sign-off          +42.6    0         +8.6      --        0      --           top_route_10
 slice50_eco1    ea7aee1   routed repair     +4.9     0         +9.6      --        0      78 cells     eco_1_2
 slice50_eco1    b3c4e0e   sign-off          +4.9     0         +9.1      --        0      78 cells     eco_1_2
 slice50_eco2    ea7aee1   ECO stage         -85.8    --        +9.8      --        0      --           eco_1_2
 slice50_eco2    ea7aee1   routed repair     -44.6    -586.4    +6.4      --        0      --           eco_1_2
 slice50_eco2    ea7aee1   routed repair 2   -44.9    --        --        --        --     --           eco_1_2
 slice50_eco2    d6a3473   sign-off          -44.6    -586.4    +8.0      --        0      163 cells    eco_1_2
+slice50_eco2r   68f3087   ECO stage         -75.3    --        +4.0      --        0      --           eco_1_2
+slice50_eco2r   68f3087   routed repair     +10.0    0         +8.2      --        0      --           eco_1_2
+slice50_eco2r   3b485ef   sign-off          +10.0    0         +9.6      --        0      156 cells    eco_1_2
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========
 
 \* Metal and via rules of the top's grid; the trial slice GDS, streamed from an unplaced floorplan,

@@ -39,35 +39,35 @@ tre_slice_eco2,bench_descriptors_per_cycle,1
 tre_slice_eco2,bench_heap_ops_per_cycle,0.508
 tre_slice_eco2,bench_inorder_latency_cycles,15
 tre_slice_eco2,bench_slice_inorder_per_cycle,1
-tre_slice_eco2,cell_area_um2,6062.35
+tre_slice_eco2,cell_area_um2,6062.42
 tre_slice_eco2,core_area_um2,16336.6
 tre_slice_eco2,die_area_um2,16642.7
-tre_slice_eco2,eco_cells,163
+tre_slice_eco2,eco_cells,156
 tre_slice_eco2,excepted_endpoints,0
 tre_slice_eco2,exceptions,2
-tre_slice_eco2,hold_slack_ns,0.008031
+tre_slice_eco2,hold_slack_ns,0.00963
 tre_slice_eco2,period_ns,1.0666
-tre_slice_eco2,power_mw,34.4365
-tre_slice_eco2,setup_slack_ns,-0.044594
-tre_slice_eco2,synth_cells,34313
-tre_slice_eco2,timed_endpoints,34784
-tre_slice_eco2,wire_length_um,321705
+tre_slice_eco2,power_mw,34.4337
+tre_slice_eco2,setup_slack_ns,0.009956
+tre_slice_eco2,synth_cells,34612
+tre_slice_eco2,timed_endpoints,34792
+tre_slice_eco2,wire_length_um,321831
 tre_top,bench_cycles,9684
 tre_top,bench_descriptors_per_cycle,1
 tre_top,bench_heap_ops_per_cycle,0.508
 tre_top,bench_inorder_latency_cycles,15
 tre_top,bench_slice_inorder_per_cycle,1
-tre_top,cell_area_um2,6079.71
+tre_top,cell_area_um2,6153.1
 tre_top,core_area_um2,174356
 tre_top,die_area_um2,176671
 tre_top,excepted_endpoints,30
 tre_top,exceptions,8
-tre_top,hold_slack_ns,0.006941
+tre_top,hold_slack_ns,0.008644
 tre_top,max_delays_ns,11.0666
 tre_top,multicycles,3
 tre_top,period_ns,1.0666
-tre_top,power_mw,284.484
-tre_top,setup_slack_ns,0.018826
+tre_top,power_mw,284.808
+tre_top,setup_slack_ns,0.042568
 tre_top,synth_cells,23196
 tre_top,timed_endpoints,32276
-tre_top,wire_length_um,379092
+tre_top,wire_length_um,390894
