@@ -11,7 +11,7 @@
          self.commands = []
 --- a/model/tre_watermark_cases.py
 +++ b/model/tre_watermark_cases.py
-@@ -0,0 +1,317 @@
+@@ -0,0 +1,333 @@
 +import argparse
 +import os
 +import sys
@@ -42,6 +42,8 @@
 +    for slice_index in SLICES:
 +        watermark_exhausted(case, slice_index)
 +        base_rules_first(case, slice_index)
++    for slice_index in SLICES:
++        tie_order(case, slice_index)
 +    return case
 +
 +
@@ -313,6 +315,20 @@
 +        case.seg(slice_index, closed_flow, closed_base + offset, 100)
 +    case.open(slice_index, closed_flow, closed_base)
 +    case.write(slice_index, 0, m.WATERMARK, 0)
++    finish(case, slice_index, [flow])
++
++
++def tie_order(case, slice_index, flow=15, other=13):
++    """Three arrivals of one sequence, queued behind an earlier insert, leave latest first."""
++    base = case.expect(slice_index, flow)
++
++    # Another flow's segment separates the inserts, so that each reads the stamp counter from its register
++    # rather than from the write stage.
++    for offset, length in ((600, 100), (200, 300), (200, 100), (200, 200)):
++        case.seg(slice_index, flow, base + offset, length)
++        case.seg(slice_index, other, case.expect(slice_index, other), 64)
++    case.seg(slice_index, flow, base, 200)
++    case.read(slice_index, flow, m.FLOW_STATUS)
 +    finish(case, slice_index, [flow])
 +
 +
