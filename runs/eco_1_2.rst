@@ -586,4 +586,7 @@ The worst setup path now runs from ``p1_forward_two`` to ``p2_egress_word[57]``,
 frozen section names the two new flops and the 13 cells that the ECOs' repair rounds placed again
 (7 of ECO 1, 6 of ECO 2). The mutation check's survivors are the base's listed ones (8, 26, 28,
 90, 98, 107) and survivor 30, an inverted bit of flow 15's stamp counter, which the earlier ECO 2
-runs had too.
+runs had too. After the recorded run, the watermark stimulus gained three arrivals of one
+sequence on flow 15 behind an earlier insert, which must leave latest first (commit c590c07). The
+inverted bit swaps two of them, and a run of the mutation check alone on that commit catches
+27 of 30 (survivors 8, 26 and 28 left) and 17 of 20 control mutants.
