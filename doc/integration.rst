@@ -364,14 +364,20 @@ their sign-off and are held open only by the function item below. The open items
   Liberty still counts a BUFx4 delay on its input arcs.
 
 The databases built since on the current RTL change several of these items. The slice (``slice50``),
-ECO 1 on it and the engine built on its views (``top_9``) are each signed off, and none of them
-holds an HB4xp67 delay cell. The slice rebuilds from an empty folder at one commit to the same
-netlist and parasitics (run ``slice52``). In ``top_9`` hold, port register skew and clock slew pass (hold
-+6.9 ps at FF, 23.8 ps of port skew, 49.4 ps of clock slew). Two items stay open there:
+both ECOs on it (``slice50_eco1`` and ``slice50_eco2r``) and the engine built on its views
+(``top_10``) are each signed off, and none of them holds an HB4xp67 delay cell. The slice rebuilds
+from an empty folder at one commit to the same netlist and parasitics (run ``slice52``). In
+``top_10`` hold, port register skew and clock slew pass (hold +8.6 ps at FF, 23.8 ps of port skew,
+49.4 ps of clock slew), and every slice input pin is reached with less than 320 ps of slew. One
+item stays open there:
 
-* Slice input edges. Flat timing of ``top_9`` finds setup -110.7 ps at SS inside slices 0, 2, 4
-  and 7 behind ``scan_in`` and ``age_time`` pins that long top nets reach with slow edges, and hold
-  -2.8 ps at FF at ``age_time_q`` of slices 0 and 4. The slice's Liberty does not model an input's
-  slew, so an integrator must keep the edge at each slice pin sharp.
-* ECO 2 on ``slice50`` misses setup by 44.6 ps at SS; the watermark decision must leave the ahead
-  compare's cycle (runs/eco_1_2.rst).
+* Slice clock variation. Flat timing of ``top_10`` finds setup -18.1 ps at SS in the func mode on
+  two chain flops' scan inputs inside slices 4 and 0, where the engine's own timing on the slice's
+  Liberty keeps +42.6 ps. The flat timer derates the clock insertion inside each slice by the
+  OCV, which the slice's Liberty does not carry, so an integrator should keep about 60 ps of
+  setup margin at slice input pins beyond what the Liberty shows (the difference on those two
+  paths). The slice's Liberty does not
+  model an input's slew either, so the edge at each slice pin must stay sharp.
+
+ECO 2 adds six scan flops to the slice: the four ``WATERMARK`` bits ahead of ``timeout`` bit 0 in
+its chain, and ``forced_pending`` and ``p1_forced`` ahead of ``held_last`` in its chain.

@@ -78,12 +78,12 @@ both ECO stages and the top on the new slice's views.
 
 On that RTL the slice is signed off (run ``slice50``, runs/slice_route_50.rst, SIGNOFF PASS at
 commit 168ff03), and so is ECO 1 on it (run ``slice50_eco1``, runs/eco_1_2.rst, SIGNOFF PASS at
-commit b3c4e0e). The top built on the slice's views and repaired after routing (run ``top_9``,
-runs/top_route_9.rst) is signed off as well (SIGNOFF PASS at commit 6eaf01b: setup +18.8 ps at SS,
-hold +6.9 ps at FF, IR 2.03%). ECO 2 on the ECO 1 database stops 44.6 ps short of setup at SS
-after its repair rounds, and its recorded run (commit d6a3473) is SIGNOFF OPEN on that miss alone:
-the watermark action waits for a late compare in the arrival's own cycle, and closing it needs a
-change to the ECO's RTL (runs/eco_1_2.rst). The slice built from an empty folder at one commit
+commit b3c4e0e). ECO 2 now takes its forced pop from a registered decision, and on the ECO 1
+database (run ``slice50_eco2r``) it is signed off too (SIGNOFF PASS at commit 3b485ef: setup
++10.0 ps at SS, hold +9.6 ps at FF, 156 cells added or moved). The top built on the slice's views
+and repaired after routing (run ``top_10``, runs/top_route_10.rst) is signed off as well (SIGNOFF
+PASS at commit 68f3087: setup +42.6 ps at SS, hold +8.6 ps at FF, IR 2.03%). Flat timing across the
+hierarchy still misses setup by 18.1 ps at SS. The slice built from an empty folder at one commit
 (run ``slice52``, runs/slice_route_52.rst) reproduces ``slice50``'s netlist and parasitics and
-passes sign-off. No new release is cut until both levels and both ECOs
-are signed off and ``make signoff`` has run from a clean checkout.
+passes sign-off. No new release is cut until flat timing passes and ``make signoff`` has run from
+a clean checkout; the flows alone take longer than a working session.
