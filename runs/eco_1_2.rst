@@ -590,3 +590,11 @@ runs had too. After the recorded run, the watermark stimulus gained three arriva
 sequence on flow 15 behind an earlier insert, which must leave latest first (commit c590c07). The
 inverted bit swaps two of them, and a run of the mutation check alone on that commit catches
 27 of 30 (survivors 8, 26 and 28 left) and 17 of 20 control mutants.
+
+Scan chains of both ECOs
+------------------------
+
+``make own-scan-shift-eco1`` and ``make own-scan-shift-eco2`` trace and flush every chain of the
+final ECO databases (scripts/scan_shift.py, commit of this record). Both pass with 0 errors. ECO 1
+adds no flop (4 chains of 2,047, 8,188 flops); ECO 2's six flops land in chain 1, which grows to
+2,053 (8,194 flops, 2,153 shift cycles).

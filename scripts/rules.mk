@@ -10,8 +10,9 @@ top_signoff = build/signoff/tre_top
 # verdict of its own, so a check never ends silently.
 run_check = timeout $(2) $(3) || { status=$$?; [ $$status -ne 124 ] || echo "$(1) FAIL (time-out after $(2) s)"; exit 1; }
 
-OWN_CHECKS = own-sift-margin own-scan-shift-slice own-scan-shift-top own-reset-xcheck own-vt-mix-slice own-vt-mix-top \
-	own-utilization own-clock-insertion-slice own-clock-insertion-top own-flat-timing
+OWN_CHECKS = own-sift-margin own-scan-shift-slice own-scan-shift-eco1 own-scan-shift-eco2 own-scan-shift-top \
+	own-reset-xcheck own-vt-mix-slice own-vt-mix-top own-utilization own-clock-insertion-slice own-clock-insertion-top \
+	own-flat-timing
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -24,6 +25,15 @@ own-sift-margin:
 own-scan-shift-slice:
 	$(call run_check,SCAN SHIFT,1800,$(PYTHON) scripts/scan_shift.py build/tre_slice/final.odb \
 		--top tre_slice --work $(OWN_WORK)/scan_shift_slice)
+
+# Each ECO's new flops join existing chains, which are flushed on its final database.
+own-scan-shift-eco1:
+	$(call run_check,SCAN SHIFT,1800,$(PYTHON) scripts/scan_shift.py build/tre_slice_eco1/final.odb \
+		--top tre_slice --work $(OWN_WORK)/scan_shift_eco1)
+
+own-scan-shift-eco2:
+	$(call run_check,SCAN SHIFT,1800,$(PYTHON) scripts/scan_shift.py build/tre_slice_eco2/final.odb \
+		--top tre_slice --work $(OWN_WORK)/scan_shift_eco2)
 
 # The top's chains 0 to 3 run through all eight slices, about 16,000 flops, so this run is long.
 own-scan-shift-top:
