@@ -595,6 +595,6 @@ Scan chains of both ECOs
 ------------------------
 
 ``make own-scan-shift-eco1`` and ``make own-scan-shift-eco2`` trace and flush every chain of the
-final ECO databases (scripts/scan_shift.py, commit of this record). Both pass with 0 errors. ECO 1
+final ECO databases (scripts/scan_shift.py, run at commit cc5d4b9). Both pass with 0 errors. ECO 1
 adds no flop (4 chains of 2,047, 8,188 flops); ECO 2's six flops land in chain 1, which grows to
 2,053 (8,194 flops, 2,153 shift cycles).
