@@ -64,7 +64,7 @@ runs/top_route_10.rst, runs/top_grid_4.rst, runs/eco_1_2.rst.
 | ECO 1 | at most 300 cells added or moved; equivalent; signed off | on `slice50`: 78 added or moved (43 ECO cells and the repair's hold buffers, 71 added; 7 resized base cells that no longer fitted in place moved), 33 resized; setup +4.9 ps at SS, hold +9.1 ps at FF; recorded sign-off **SIGNOFF PASS**, 29 checks | `slice50_eco1`, run at ea7aee1, signed off at b3c4e0e |
 | ECO 2 | as ECO 1 | on `slice50_eco1`: 156 added or moved for both ECOs (143 added, 13 moved), 96 resized; setup +10.0 ps at SS, +311.3 ps at FF, hold +9.6 ps at FF, +22.1 ps at SS; recorded sign-off **SIGNOFF PASS**, 29 checks | `slice50_eco2r`, run at 68f3087, signed off at 3b485ef |
 | flat timing (own) | both modes at SS and FF | setup -18.1 ps at SS in func on 2 scan inputs inside slices 4 and 0; hold +5.3 ps at FF; shift passes; missed | `top_10` and `slice50` (scripts/flat_timing.py) |
-| CI | about 20 minutes | 681 s on a clean clone with an empty HOME and environment | 4f95ceb |
+| CI | about 20 minutes | 682 s on a clean clone with an empty HOME and environment | f4d1e9e |
 
 ## Status
 
@@ -101,7 +101,7 @@ Closed:
   folder in a clean clone, it gives `slice50`'s final netlist and SPEF exactly, and its sign-off
   run ends SIGNOFF PASS.
 - The top's grid: no M6 width or V7 enclosure marker left on the floorplan grid.
-- CI on a clean clone in under 12 minutes (681 s, commit 4f95ceb).
+- CI on a clean clone in under 12 minutes (682 s, commit f4d1e9e).
 
 Open (each in signoff/pending with its figure):
 
@@ -133,7 +133,7 @@ It runs `signoff run --only lock,design,bench`, coverage and the mutation check 
 the four-state reset check, the slice flow through global placement with its stage gates, the
 floorplan and scan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed
 slice and on the top's netlist, and the two ECO copies' bench, all in one parallel make. On a
-clean clone at commit 4f95ceb it took 681 s on 15 cores.
+clean clone at commit f4d1e9e it took 682 s on 15 cores.
 
 Other targets: `make model` (Murphi models, outside CI), `make cases` (bench inputs from the
 reference model), `make port-trace` (port comparison of the survivor edits), `make slice-final`
