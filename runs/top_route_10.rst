@@ -75,10 +75,12 @@ endpoints (from -110.7 ps on five):
 Both are scan inputs of chain flops. The first path leaves slice 3's chain 0 and crosses the die
 to slice 4 through a BUFx6f, four BUFx3 of about 90 ps each and a round-4 repeater; the second
 comes from the ``scan_in[2]`` port through two BUFx2 hold buffers. Their edges at the slice pins
-are now sharp. What remains is the on-chip variation on each slice's own clock tree: the flat
-timer derates the roughly 450 ps of insertion inside the launching and capturing slices by 5% on
-both sides, while the slice's Liberty gives fixed figures, so the top's own timing keeps
-+42.6 ps where flat timing finds -18.1 ps. The rounds repair no setup at the top, so nothing
-asked for a stronger buffer on these nets. The next step is a setup margin at the slice input
-pins in the top's rounds of about that derate, with the weak buffers on such nets sized up. It
-has not been made.
+are now sharp. What remains sits in the slice's view. Its setup arc at ``scan_in[0]`` is a
+scalar -238.5 ps at SS, while the flat path from that pin of slice 4 gives 147.5 ps of data
+(late), 22.7 ps of library setup and 357.2 ps of clock insertion inside the slice (early), that is
+-187.0 ps: the view is 51.5 ps kinder. About 40 ps of that is the 5% OCV on the capture clock's
+insertion, which the view appears to take at its late value. The top's own timing therefore keeps
+about +34 ps at this pin where flat timing finds -18.1 ps, and the rounds, which repair no setup
+at the top, had no reason to strengthen the four BUFx3 on the net. The next step is a slice view
+whose setup arcs take the capture clock early (or a setup margin at slice pins of that size in
+the top's rounds), with the weak buffers on such nets sized up. It has not been made.
