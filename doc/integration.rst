@@ -373,10 +373,10 @@ item stays open there:
 
 * Slice clock variation. Flat timing of ``top_10`` finds setup -18.1 ps at SS in the func mode on
   two chain flops' scan inputs inside slices 4 and 0, where the engine's own timing on the slice's
-  Liberty keeps +42.6 ps. The flat timer derates the clock insertion inside each slice by the
-  OCV, which the slice's Liberty does not carry, so an integrator should keep about 60 ps of
-  setup margin at slice input pins beyond what the Liberty shows (the difference on those two
-  paths). The slice's Liberty does not
+  Liberty keeps +42.6 ps. The slice's Liberty views are written without the timing derates, so
+  they carry no OCV on the slice's own clock insertion and paths, which flat timing derates. An
+  integrator should keep about 60 ps of setup and hold margin at slice pins beyond what the
+  Liberty shows (the gap found on those two paths). The slice's Liberty does not
   model an input's slew either, so the edge at each slice pin must stay sharp.
 
 ECO 2 adds six scan flops to the slice: the four ``WATERMARK`` bits ahead of ``timeout`` bit 0 in

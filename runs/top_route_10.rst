@@ -78,9 +78,15 @@ comes from the ``scan_in[2]`` port through two BUFx2 hold buffers. Their edges a
 are now sharp. What remains sits in the slice's view. Its setup arc at ``scan_in[0]`` is a
 scalar -238.5 ps at SS, while the flat path from that pin of slice 4 gives 147.5 ps of data
 (late), 22.7 ps of library setup and 357.2 ps of clock insertion inside the slice (early), that is
--187.0 ps: the view is 51.5 ps kinder. About 40 ps of that is the 5% OCV on the capture clock's
-insertion, which the view appears to take at its late value. The top's own timing therefore keeps
+-187.0 ps: the view is 51.5 ps kinder. The view writer (``write_timing_model``) leaves the
+constraints' timing derates out: a slow view written with both derates set to 1.0 is identical,
+byte for byte, to the delivered one. So the slice's views carry no OCV on the slice's own clock
+insertion and data paths, and the top's timing derates only its own wires and cells. About 40 ps
+of the gap above is the 5% on the capture insertion, the rest on the data path, and the
+launching slice adds its share on the clock-to-output arc. The top's own timing therefore keeps
 about +34 ps at this pin where flat timing finds -18.1 ps, and the rounds, which repair no setup
-at the top, had no reason to strengthen the four BUFx3 on the net. The next step is a slice view
-whose setup arcs take the capture clock early (or a setup margin at slice pins of that size in
-the top's rounds), with the weak buffers on such nets sized up. It has not been made.
+at the top, had no reason to strengthen the four BUFx3 on the net. The next step is a setup and
+hold uncertainty at each slice's clock pin in constraints/tre_top.sdc for the OCV that the views
+leave out (about 5% of the slice's insertion and path on each side, some 50 to 60 ps), which
+makes the top's rounds and sign-off see these paths, with the weak buffers on them sized up. It
+has not been made.

@@ -109,9 +109,9 @@ Open (each in signoff/pending with its figure):
   `top_10` and `slice50` fails setup by 18.1 ps at SS in the func mode, on two scan inputs of
   chain flops inside slices 4 and 0, and passes hold (+5.3 ps at FF) and the shift mode (from
   -110.7 and -2.8 ps on `top_9`). The edges at the slice pins are sharp now; what remains is the
-  5% OCV that flat timing puts on the slices' own clock trees, which the slice's Liberty does not
-  carry. The next step is a setup margin at slice input pins in the top's rounds with the weak
-  buffers on those nets sized up.
+  5% OCV on the slices' own clock trees and paths, which the slice's Liberty views leave out (the
+  view writer ignores the timing derates). The next step is a setup and hold uncertainty at each
+  slice's clock pin in the top's constraints for it, with the weak buffers on those nets sized up.
 - Sift compare margin: the own check now times the paths through each compare result that ECO 1
   inverts, not only the paths from the banks, and fails on `slice50` at 29.2 ps at SS against
   80 ps (the level-1 pop compare; three more at 60.8 to 73.6 ps). The base's repair closed timing
