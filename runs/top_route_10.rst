@@ -89,4 +89,6 @@ at the top, had no reason to strengthen the four BUFx3 on the net. The next step
 hold uncertainty at each slice's clock pin in constraints/tre_top.sdc for the OCV that the views
 leave out (about 5% of the slice's insertion and path on each side, some 50 to 60 ps), which
 makes the top's rounds and sign-off see these paths, with the weak buffers on them sized up. It
-has not been made.
+has not been made. On ``top_10``'s routing and the flow's extraction, 40 ps more setup uncertainty
+at the slice clock pins leaves setup at +2.5 ps at SS, and 55 ps more at -12.5 ps on 3 endpoints,
+so the repair it asks for is small.
