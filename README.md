@@ -119,9 +119,10 @@ Open (each in signoff/pending with its figure):
 - Slice and top: register insertion and cell counts over the plan's estimates (38,803 cells
   placed in the slice, 34,845 after synthesis; 23,196 after synthesis at the top).
 - Release 1.0 (doc/release.rst) went out from the recorded runs of `slice48j`, `top_5` and both
-  ECOs and is not signed off. `make signoff` from a clean checkout has not been run: the flows
-  alone take longer than a working session (the slice's from an empty folder took about 7 h 45 min
-  in run `slice52`), so it cannot run to its end in one.
+  ECOs and is not signed off. `make signoff` from a clean checkout has not been run: its parts
+  take longer than a working session together (about 3 h of tool time for the slice's flow in run
+  `slice52`, some 5 h for the top's with its rounds, 40 min for each ECO, about 3 h for the four
+  sign-off runs and up to 3 h for the top's scan shift check), so it cannot run to its end in one.
 
 ## Building and testing
 
