@@ -39,6 +39,29 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_*]
 set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeregfile_*]
 set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeregfile_*]
 
+# SLICE VIEWS
+# The slice's timing views carry no OCV. The view writer leaves the timing derates out: a slow view
+# written with both derates at 1.0 is identical to the delivered one. A path captured in a slice
+# therefore misses the late derate on its data path inside the slice and the early derate on the
+# slice's clock insertion (about 357 ps at SS), and a path launched in another slice misses the
+# late derate on that slice's insertion and clock-to-output path. Flat timing of run top_10 found
+# the view's setup arc 51.5 ps kinder than the flat path at one slice input pin, and -18.1 ps at SS
+# where the top's own timing kept +34 ps; on run top_9 it found hold 9.7 ps short of the top's own
+# figure at FF (runs/top_route_10.rst). Each slice's clock pin therefore carries 60 ps more setup
+# uncertainty and 10 ps more hold uncertainty than the other clock pins, about 5% of the slice's
+# insertion and path on each side. Where the slice is not read as its view but as its netlist,
+# as in flat timing (scripts/flat_timing.py), the derates above reach the slice's own cells and
+# the slice clock pins are hierarchical, so this applies only where the slice's Liberty is read.
+if {[llength [get_lib_cells -quiet */tre_slice]] > 0} {
+  set slice_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == tre_slice" *] \
+                          -filter "name == clk_core"]
+  if {[llength $slice_clock_pins] != 8} {
+    error "[llength $slice_clock_pins] slice clock pins found, 8 expected"
+  }
+  set_clock_uncertainty -setup 92 $slice_clock_pins
+  set_clock_uncertainty -hold 18 $slice_clock_pins
+}
+
 # PORT ENVIRONMENT
 # Timing views are written without a driving cell, because the view writer adds its delay to every arc.
 if {![info exists ::env(TRE_TIMING_VIEW)]} {

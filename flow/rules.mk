@@ -147,12 +147,13 @@ top-clean:
 	rm -rf build/tre_top
 
 # TOP ROUTED REPAIR
-# The slice's repair rounds on the top's routing, for hold and routed slew only
-# (TRE_REPAIR_HOLD_ONLY in flow/tre_top/config.mk), then the slice's clock pin stage. Sign-off of
-# run top_8, routed without this stage, missed hold by 9.7 ps at FF on 32 endpoints and clock slew
-# on 5 register pins (runs/top_route_8.rst). The rounds' first form, with setup repair and clock
-# net splitting, left setup, hold and port skew worse than it found them (run top_6,
-# runs/top_route_6.rst). As on the slice, the finishing steps are called by their do- targets.
+# The slice's repair rounds on the top's routing, for hold, routed slew, the nets into slice pins
+# and setup by sizing alone (TRE_REPAIR_TOP in flow/tre_top/config.mk), then the slice's clock pin
+# stage. Sign-off of run top_8, routed without this stage, missed hold by 9.7 ps at FF on 32
+# endpoints and clock slew on 5 register pins (runs/top_route_8.rst). The rounds' first form, with
+# port register retapping, clock net splitting and setup repair, left setup, hold and port skew
+# worse than it found them (run top_6, runs/top_route_6.rst). As on the slice, the finishing steps
+# are called by their do- targets.
 .PHONY: top-repair
 
 top-repair: top-route

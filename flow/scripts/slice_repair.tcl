@@ -194,12 +194,13 @@ global_route -start_incremental
 # registers' mean at SS against 53.3 ps (run slice48i), where the estimates had them within 10 ps.
 # On the extracted parasitics, a port register near the limit moves to a nearby leaf nearer the
 # mean.
-# With TRE_REPAIR_HOLD_ONLY (the top), the rounds repair hold and routed slew only: sign-off of
-# run top_8 passed setup, port skew and electrical, and missed hold by 9.7 ps at FF on 32
-# endpoints, while an earlier form of the rounds for the top, with setup repair and clock net
-# splitting, had left it worse than it found it (run top_6, runs/top_route_6.rst).
-set hold_only [expr {[info exists ::env(TRE_REPAIR_HOLD_ONLY)] && $::env(TRE_REPAIR_HOLD_ONLY) == 1}]
-if {!$eco && !$hold_only} {
+# With TRE_REPAIR_TOP (the top), the rounds repair hold, routed slew and the nets into slice pins,
+# and setup by sizing alone: sign-off of run top_8 passed setup, port skew and electrical, and
+# missed hold by 9.7 ps at FF on 32 endpoints, while an earlier form of the rounds for the top,
+# with port register retapping, clock net splitting and setup repair with placement estimates for
+# slew, had left it worse than it found it (run top_6, runs/top_route_6.rst).
+set top_level [expr {[info exists ::env(TRE_REPAIR_TOP)] && $::env(TRE_REPAIR_TOP) == 1}]
+if {!$eco && !$top_level} {
   set port_register_routed 1
   source $::env(TRE_SCRIPTS)/port_register_retap.tcl
 }
@@ -214,7 +215,7 @@ set slew_limit_ps 320.0
 set slew_target_ps [expr {0.9 * $slew_limit_ps}]
 set resized 0
 set buffered 0
-foreach driver [slow_drivers $slew_target_ps $hold_only] {
+foreach driver [slow_drivers $slew_target_ps $top_level] {
   if {[stronger_driver $driver]} {
     incr resized
   } else {
@@ -225,7 +226,7 @@ foreach driver [slow_drivers $slew_target_ps $hold_only] {
 puts "Drivers of slow routed nets: $resized resized, $buffered buffered"
 
 # LONG NETS INTO SLICE PINS
-# Top rounds repair no setup. In run top_9 the first round met hold and left one endpoint at
+# In run top_9 the first round met hold and left one endpoint at
 # -13.7 ps at SS, the scan_in[1] net into slice 0, with 234.9 ps of wire after a BUFx16f over about
 # 280 um. A slice input pin under the setup margin whose net has one load more than 100 um from
 # its driver gets a repeater halfway along.
@@ -239,7 +240,7 @@ puts "Drivers of slow routed nets: $resized resized, $buffered buffered"
 # halfway along its net as well, one for each such pin of a net.
 # Both run ahead of hold repair, which then judges the faster nets.
 set repeaters 0
-if {$hold_only} {
+if {$top_level} {
   set micron [$block getDbUnitsPerMicron]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
                       -slack_max $setup_margin] {
@@ -281,16 +282,15 @@ if {$hold_only} {
 }
 
 # HOLD AND SETUP
-# At the top, hold at a slice's input pins gets 10 ps more margin. Flat timing on run top_9 found
-# -2.8 ps at FF at age_time_q[14] and [9] of slices 4 and 0, where the top's own timing on the
-# slice's view had the top at +6.9 ps. A hold uncertainty at each slice's clock pin of 18 ps,
-# the constraints' 8 ps and 10 ps more, carries it for the rest of this session, so that the
-# round's figures and its end state count it too.
-if {$hold_only} {
-  set slice_clocks [get_pins -of_objects [get_cells -filter "ref_name == tre_slice" *] -filter "name == clk_core"]
-  set_clock_uncertainty -hold 18 $slice_clocks
-  puts "Hold uncertainty 18 ps at [llength $slice_clocks] slice clock pins"
-  report_checks -path_delay min -to [get_pins {slices[4].u_slice/age_time[14]}] -format full -digits 1
+# At the top, the constraints give each slice's clock pin 60 ps more setup and 10 ps more hold
+# uncertainty, for the OCV that the slice's views leave out (constraints/tre_top.sdc, slice views).
+# Flat timing of run top_10 found -18.1 ps at SS on the scan inputs of two slices, behind a net of
+# four BUFx3 across the die, where the top's own timing kept +34 ps and its rounds had no setup
+# to repair. There setup is repaired first, by sizing alone (see below), and hold after it, which
+# keeps the setup it finds.
+if {$top_level} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -skip_last_gasp -skip_pin_swap
 }
 repair_timing -hold -hold_margin $hold_margin
 
@@ -300,7 +300,7 @@ repair_timing -hold -hold_margin $hold_margin
 # placement estimates.
 # Pins are not swapped, as in the flow's own repair (SKIP_PIN_SWAP), because each swap reroutes
 # a net that repair judged on its old route, and the ECO scripts name the base cells' pins.
-if {!$hold_only} {
+if {!$top_level} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -skip_last_gasp -skip_pin_swap
   est::set_parasitics_src placement
@@ -334,8 +334,8 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
-set slow [llength [slow_drivers $slew_limit_ps $hold_only]]
-if {$hold_only} {
+set slow [llength [slow_drivers $slew_limit_ps $top_level]]
+if {$top_level} {
   set slow_slice [llength [slow_slice_pins $slew_limit_ps]]
   puts "Slice input pins past $slew_limit_ps ps of slew: $slow_slice"
   incr slow $slow_slice

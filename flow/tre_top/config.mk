@@ -71,9 +71,10 @@ export POST_CTS_TCL = $(TRE_SCRIPTS)/top_post_cts.tcl
 # judged from estimates, and 35 pins over the slew limit (run top_2). Repair aims past both. A
 # 40 ps hold margin put 14,245 endpoints under repair and ran out of buffers in a trial.
 export HOLD_SLACK_MARGIN = 20
-# The routed repair rounds repair hold and routed slew only; the clock pin stage after them takes
-# the register clock pins' slew (flow/rules.mk, top-repair).
-export TRE_REPAIR_HOLD_ONLY = 1
+# The routed repair rounds repair hold, routed slew and the nets into slice pins, and setup by
+# sizing alone; the clock pin stage after them takes the register clock pins' slew (flow/rules.mk,
+# top-repair).
+export TRE_REPAIR_TOP = 1
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 
