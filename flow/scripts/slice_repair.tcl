@@ -288,8 +288,13 @@ if {$top_level} {
 # four BUFx3 across the die, where the top's own timing kept +34 ps and its rounds had no setup
 # to repair. There setup is repaired first, by sizing alone (see below), and hold after it, which
 # keeps the setup it finds.
+# The top's setup margin is 40 ps. With the uncertainty in place, flat timing of run top_11 still
+# found -0.01 ps at SS on the chain hop from slice 3's scan_out[0] to a scan input inside slice 4,
+# where the top's own timing had +25.6 ps after a round with a 20 ps margin: the flat path reaches
+# the first top buffer on that net 51 ps later than the slice's view and the top's extraction
+# have it (runs/top_route_11.rst, flat timing).
 if {$top_level} {
-  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
+  repair_timing -setup -setup_margin 40 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -skip_last_gasp -skip_pin_swap
 }
 repair_timing -hold -hold_margin $hold_margin
