@@ -82,8 +82,11 @@ commit b3c4e0e). ECO 2 now takes its forced pop from a registered decision, and 
 database (run ``slice50_eco2r``) it is signed off too (SIGNOFF PASS at commit 3b485ef: setup
 +10.0 ps at SS, hold +9.6 ps at FF, 156 cells added or moved). The top built on the slice's views
 and repaired after routing (run ``top_10``, runs/top_route_10.rst) is signed off as well (SIGNOFF
-PASS at commit 68f3087: setup +42.6 ps at SS, hold +8.6 ps at FF, IR 2.03%). Flat timing across the
-hierarchy still misses setup by 18.1 ps at SS. The slice built from an empty folder at one commit
+PASS at commit 68f3087: setup +42.6 ps at SS, hold +8.6 ps at FF, IR 2.03%), and so is its next
+run with the slices' missing OCV as uncertainty at their clock pins (run ``top_11``,
+runs/top_route_11.rst, SIGNOFF PASS at commit fcf6860: setup +21.4 ps at SS, hold +8.3 ps at FF).
+Flat timing across the hierarchy still misses setup by 0.01 ps at SS on one chain hop between
+slices. The slice built from an empty folder at one commit
 (run ``slice52``, runs/slice_route_52.rst) reproduces ``slice50``'s netlist and parasitics and
 passes sign-off. No new release is cut until flat timing passes and ``make signoff`` has run from
 a clean checkout; the flows alone take longer than a working session.
