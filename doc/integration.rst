@@ -365,22 +365,25 @@ their sign-off and are held open only by the function item below. The open items
 
 The databases built since on the current RTL change several of these items. The slice (``slice50``),
 both ECOs on it (``slice50_eco1`` and ``slice50_eco2r``) and the engine built on its views
-(``top_10``, and ``top_11`` after it) are each signed off, and none of them holds an HB4xp67 delay
+(``top_10`` and, after it, ``top_11`` and ``top_12``) are each signed off, and none of them holds an HB4xp67 delay
 cell. The slice rebuilds from an empty folder at one commit to the same netlist and parasitics
-(run ``slice52``). In ``top_11`` hold, port register skew and clock slew pass (hold +8.3 ps at
-FF, 23.7 ps of port skew, 49.4 ps of clock slew), and every slice input pin is reached with less
-than 320 ps of slew. One item stays open there:
+(run ``slice52``). In ``top_12`` hold, port register skew and clock slew pass (hold +8.3 ps at
+FF, 23.8 ps of port skew, 49.4 ps of clock slew), every slice input pin is reached with less
+than 320 ps of slew, and flat timing across the hierarchy passes (setup +1.6 ps at SS, hold
++5.7 ps at FF). What an integrator must keep:
 
 * Slice clock variation. The slice's Liberty views are written without the timing derates, so
   they carry no OCV on the slice's own clock insertion and paths, which flat timing derates. The
   top's constraints (constraints/tre_top.sdc, slice views) therefore give each slice's
   ``clk_core`` pin 92 ps of setup and 18 ps of hold uncertainty, 60 ps and 10 ps more than the
   other clock pins, and the top's written constraints (``tre_top_func.sdc``) carry them. An
-  integrator who times the engine with the slice's Liberty should keep them. With them, flat
-  timing of ``top_11`` still finds -0.01 ps at SS on the scan chain hop from slice 3 to slice 4,
-  where the engine's own timing keeps +25.6 ps: on the net that crosses slice 3's edge, the flat
-  path is 51 ps slower than the view and the top's extraction make it. The slice's Liberty does
-  not model an input's slew either, so the edge at each slice pin must stay sharp.
+  integrator who times the engine with the slice's Liberty should keep them. On ``top_11`` flat
+  timing still found -0.01 ps at SS on the scan chain hop from slice 3 to slice 4, where the
+  engine's own timing kept +25.6 ps: on the net that crosses slice 3's edge, the flat path is
+  51 ps slower than the view and the top's extraction make it, a gap whose cause is not settled.
+  ``top_12``'s rounds size the nets into slice pins to a 40 ps setup margin, and flat timing
+  passes on it. The slice's Liberty does not model an input's slew either, so the edge at each
+  slice pin must stay sharp.
 
 ECO 2 adds six scan flops to the slice: the four ``WATERMARK`` bits ahead of ``timeout`` bit 0 in
 its chain, and ``forced_pending`` and ``p1_forced`` ahead of ``held_last`` in its chain.

@@ -57,17 +57,17 @@ tre_top,bench_descriptors_per_cycle,1
 tre_top,bench_heap_ops_per_cycle,0.508
 tre_top,bench_inorder_latency_cycles,15
 tre_top,bench_slice_inorder_per_cycle,1
-tre_top,cell_area_um2,6154.57
+tre_top,cell_area_um2,6154.77
 tre_top,core_area_um2,174356
 tre_top,die_area_um2,176671
 tre_top,excepted_endpoints,30
 tre_top,exceptions,8
-tre_top,hold_slack_ns,0.008342
+tre_top,hold_slack_ns,0.008341
 tre_top,max_delays_ns,11.0666
 tre_top,multicycles,3
 tre_top,period_ns,1.0666
 tre_top,power_mw,284.81
-tre_top,setup_slack_ns,0.021402
+tre_top,setup_slack_ns,0.037234
 tre_top,synth_cells,23196
 tre_top,timed_endpoints,32276
-tre_top,wire_length_um,390920
+tre_top,wire_length_um,390930

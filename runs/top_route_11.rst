@@ -60,7 +60,7 @@ figure                   top_10 (68f3087)          top_11 (fcf6860)
 ======================== ========================= =========================
 setup, func              +42.6 ps SS, +145.4 TT,   +21.4 ps SS, +99.1 TT, +139.5 FF
                          +194.8 FF                 (``scan_in[3]`` into slice 0)
-setup, shift             +4,948.3 ps SS            +5,488.1 ps SS
+setup, shift             +4,948.3 ps SS            +4,948.4 ps SS
 hold                     +8.6 ps FF, +20.1 SS      +8.3 ps FF, +20.3 SS
 clock slew, port skew    49.4 ps, 23.8 ps          49.4 ps at TT, 23.7 ps at SS
 IR                       2.03%, 2.02%              2.03% VDD, 2.02% VSS

@@ -10,7 +10,7 @@ markers where data never came and freed buffer handles on a 17-bit release bus. 
 
 The picture is the routed slice of run `slice50` (commit 18cb43d): banks in grey with their pin
 edge in red, scan flops blue, logic orange, buffers green, clock gates magenta, ports on the west
-edge. Fillers and taps are left white. runs/top_11_routed.png shows the routed top of run `top_11`.
+edge. Fillers and taps are left white. runs/top_12_routed.png shows the routed top of run `top_12`.
 
 ## Targets and results
 
@@ -28,45 +28,45 @@ its recorded run at commit 3b485ef (29 checks). The top (`tre_top`) was rebuilt 
 (run `top_8`), repaired (run `top_9`, runs/top_route_9.rst), and given repeaters on every slow net
 into a slice pin and more hold margin there (run `top_10`, runs/top_route_10.rst), then given
 the slices' missing OCV as clock uncertainty at their clock pins in its constraints and repaired
-for it (run `top_11`, runs/top_route_11.rst); its recorded sign-off run at commit fcf6860 ends
-**SIGNOFF PASS** (29 checks). Flat timing across the hierarchy still fails, by 0.01 ps at SS on
-one chain hop between slices. Release 1.0 (doc/release.rst) went out from the `slice48j` and `top_5`
+for it (run `top_11`, runs/top_route_11.rst), and given a wider setup margin on the scan nets
+into slices (run `top_12`, runs/top_route_12.rst); its recorded sign-off run at commit ede1510
+ends **SIGNOFF PASS** (29 checks), and flat timing across the hierarchy passes on it. Release 1.0 (doc/release.rst) went out from the `slice48j` and `top_5`
 databases, before these runs, and is not signed off.
 
 Each row names its run. The slice rows of run `slice50` (commits f72d54c to 18cb43d) come from its
 recorded sign-off run (`signoff run signoff/tre_slice.toml --record`, runs/signoff.csv), and the
-top rows of run `top_11` (routed as `top_8` at commit 133ea09, repaired at commits af609d7 to
-fcf6860) from its recorded run at fcf6860, on the power grid of run `top_grid_4` (commit 7f6737a).
+top rows of run `top_12` (routed as `top_8` at commit 133ea09, repaired at commits af609d7 to
+ede1510) from its recorded run at ede1510, on the power grid of run `top_grid_4` (commit 7f6737a).
 Records: runs/slice_route_50.rst, runs/slice_route_52.rst, runs/top_route_8.rst, runs/top_route_9.rst,
-runs/top_route_10.rst, runs/top_route_11.rst, runs/top_grid_4.rst, runs/eco_1_2.rst.
+runs/top_route_10.rst, runs/top_route_11.rst, runs/top_route_12.rst, runs/top_grid_4.rst, runs/eco_1_2.rst.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clk_core | 937.5 MHz (1,066.6 ps) at SS with 5% OCV, setup uncertainty 32 ps | slice +1.6 ps, shift +5,677.2 ps; top +21.4 ps (92 ps of uncertainty at the slice clock pins), TNS 0, shift +5,488.1 ps | `slice50`, 18cb43d; `top_11`, fcf6860 |
-| hold | >= 0 at SS and FF, uncertainty 8 ps | slice +7.5 ps at FF, +26.6 ps at SS, both modes; top +8.3 ps at FF, +20.3 ps at SS, both modes (18 ps at the slice clock pins) | `slice50`; `top_11` |
-| clk_ref | 156.25 MHz, one synchronized tick | crossings pass at both levels | `slice50`; `top_11` |
+| clk_core | 937.5 MHz (1,066.6 ps) at SS with 5% OCV, setup uncertainty 32 ps | slice +1.6 ps, shift +5,677.2 ps; top +37.2 ps (92 ps of uncertainty at the slice clock pins), TNS 0, shift +4,952.2 ps | `slice50`, 18cb43d; `top_12`, ede1510 |
+| hold | >= 0 at SS and FF, uncertainty 8 ps | slice +7.5 ps at FF, +26.6 ps at SS, both modes; top +8.3 ps at FF, +20.1 ps at SS, both modes (18 ps at the slice clock pins) | `slice50`; `top_12` |
+| clk_ref | 156.25 MHz, one synchronized tick | crossings pass at both levels | `slice50`; `top_12` |
 | slice equivalence, RTL comparison, DRC, LVS, routing | pass, clean | pass | `slice50` |
 | slice hold buffers | a fraction of one per flop | 1,317 for 8,188 flops, 953 of them at the tree | `slice50` |
 | slice clock slew at registers | 60 ps at TT | 49.1 ps worst (80.4 ps on one pin before the clock pin stage) | `slice50` |
 | slice slew | 320 ps | 314.3 ps at SS | `slice50` |
-| port register skew | 53.3 ps at SS | slice 42.5 ps; top 23.7 ps, 0 of 182 over | `slice50`; `top_11` |
+| port register skew | 53.3 ps at SS | slice 42.5 ps; top 23.8 ps, 0 of 182 over | `slice50`; `top_12` |
 | slice clock insertion | about 250 ps at SS | 405.3 ps mean, spread 132.9 ps | `slice50` (make own-clock-insertion-slice) |
 | banks ahead of register leaves | 80 ps heap, 60 ps context, within 20 ps | 75.9 ps on average | `slice50` |
 | sift compare margin | 80 ps | 29.2 ps at SS at the level-1 pop compare's result that ECO 1 inverts, 60.8 to 73.6 ps at three more (140.4 ps on the paths from the banks alone); missed | `slice50` (make own-sift-margin, 122969d) |
-| IR drop | 2.4% top, 0.6% slice, 3% summed per rail | slice 0.22% VDD, 0.21% VSS (1.55 mV, fed at the top grid's 1,638 landings); top 2.03% VDD, 2.02% VSS (14.2 mV) at the bumps; summed 2.25% and 2.23% | `slice50`; `top_11` |
-| top DRC, LVS, routing, equivalence | clean, pass | DRC 0 (258 rules on the deck's 370 sampled windows), LVS, routing and equivalence pass | `top_11` |
-| top clock slew at registers | 60 ps at TT | 49.4 ps worst, 0 of 7,551 pins over | `top_11` |
+| IR drop | 2.4% top, 0.6% slice, 3% summed per rail | slice 0.22% VDD, 0.21% VSS (1.55 mV, fed at the top grid's 1,638 landings); top 2.03% VDD, 2.02% VSS (14.2 mV) at the bumps; summed 2.25% and 2.23% | `slice50`; `top_12` |
+| top DRC, LVS, routing, equivalence | clean, pass | DRC 0 (258 rules on the deck's 370 sampled windows), LVS, routing and equivalence pass | `top_12` |
+| top clock slew at registers | 60 ps at TT | 49.4 ps worst, 0 of 7,551 pins over | `top_12` |
 | Vt mix | SLVT at most 32% | slice 15.2%; engine 13.7% of the 354,106 standard cells that scripts/vt_mix.py counts | `slice50`; `top_10` (make own-vt-mix-top, 52717b9) |
 | slice utilization, scan shift | 46% at the start; every chain flushed | 46.2%; 4 chains, 8,188 flops, 0 errors; ECO 1 the same, ECO 2 8,194 flops (chain 1 of 2,053), 0 errors | `slice50`; `slice50_eco1`, `slice50_eco2r` (make own-scan-shift-eco1, own-scan-shift-eco2) |
-| power | -- | slice 34.4 mW (banks 25.4 mW, typical-only views); engine 284.8 mW | `slice50`; `top_11` |
+| power | -- | slice 34.4 mW (banks 25.4 mW, typical-only views); engine 284.8 mW | `slice50`; `top_12` |
 | channels, layers | at most 12 um; slice M1-M5, top to M7, M8-M9 power | 12 um; as required | `top_10`, `slice50` |
 | throughput, latency | one descriptor per cycle, in-order within 16 cycles | 1.000 descriptors and 1.000 slice in-order words per cycle, 0.508 heap operations per cycle, latency 15 cycles | bench, 19024e4 |
-| cells and macros | about 208,000 and 80 | 278,922 cells at all levels as sign-off counts them (43,682 placed at the top) and 80 macros | `top_10` sign-off |
+| cells and macros | about 208,000 and 80 | 278,922 cells at all levels as sign-off counts them (43,685 placed at the top) and 80 macros | `top_12` sign-off |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | slice 27 of 30 (90%) and 17 of 20 (85%); coverage passes at both levels | sign-off `--only` runs at ad67d6c |
 | ECO 1 | at most 300 cells added or moved; equivalent; signed off | on `slice50`: 78 added or moved (43 ECO cells and the repair's hold buffers, 71 added; 7 resized base cells that no longer fitted in place moved), 33 resized; setup +4.9 ps at SS, hold +9.1 ps at FF; recorded sign-off **SIGNOFF PASS**, 29 checks | `slice50_eco1`, run at ea7aee1, signed off at b3c4e0e |
 | ECO 2 | as ECO 1 | on `slice50_eco1`: 156 added or moved for both ECOs (143 added, 13 moved), 96 resized; setup +10.0 ps at SS, +311.3 ps at FF, hold +9.6 ps at FF, +22.1 ps at SS; recorded sign-off **SIGNOFF PASS**, 29 checks | `slice50_eco2r`, run at 68f3087, signed off at 3b485ef |
-| flat timing (own) | both modes at SS and FF | setup -0.01 ps at SS in func on 1 scan input inside slice 4 (chain hop from slice 3); hold +5.4 ps at FF; shift passes; missed (-18.1 ps on `top_10`) | `top_11` and `slice50` (scripts/flat_timing.py) |
-| CI | about 20 minutes | 682 s on a clean clone with an empty HOME and environment | f4d1e9e |
+| flat timing (own) | both modes at SS and FF | PASS: setup +1.6 ps at SS (the slice's own worst path), hold +5.7 ps at FF, shift passes (-18.1 ps on `top_10`, -0.01 ps on `top_11`) | `top_12` and `slice50` (scripts/flat_timing.py) |
+| CI | about 20 minutes | 734 s on a clean clone with an empty HOME and environment | a9872d7 |
 
 ## Status
 
@@ -98,24 +98,21 @@ Closed:
   pins had reached up to 862.8 ps), and give slice pins 10 ps more hold margin. Run `top_11`
   (runs/top_route_11.rst) adds 60 ps of setup and 10 ps of hold uncertainty at each slice clock
   pin to the top's constraints, for the OCV that the slice's views leave out, and its rounds size
-  for setup too. Its recorded sign-off run ends SIGNOFF PASS: setup +21.4 ps at SS, hold +8.3 ps
-  at FF, clock slew 49.4 ps, port skew 23.7 ps, IR 2.03% and 2.02%, DRC 0, LVS, equivalence,
-  bench, gate-level simulation and mutants.
+  for setup too; run `top_12` (runs/top_route_12.rst) gives that sizing a 40 ps margin. Its
+  recorded sign-off run ends SIGNOFF PASS: setup +37.2 ps at SS, hold +8.3 ps at FF, clock slew
+  49.4 ps, port skew 23.8 ps, IR 2.03% and 2.02%, DRC 0, LVS, equivalence, bench, gate-level
+  simulation and mutants.
+- Flat timing across the hierarchy (scripts/flat_timing.py) on the sign-off parasitics of
+  `top_12` and `slice50` passes in both modes at SS and FF: setup +1.6 ps at SS, the slice's own
+  worst path, and hold +5.7 ps at FF.
 - The slice rebuilds from one commit (run `slice52`, runs/slice_route_52.rst): built from an empty
   folder in a clean clone, it gives `slice50`'s final netlist and SPEF exactly, and its sign-off
   run ends SIGNOFF PASS.
 - The top's grid: no M6 width or V7 enclosure marker left on the floorplan grid.
-- CI on a clean clone in under 12 minutes (682 s, commit f4d1e9e).
+- CI on a clean clone in about 12 minutes (734 s, commit a9872d7).
 
 Open (each in signoff/pending with its figure):
 
-- Flat timing across the hierarchy (scripts/flat_timing.py) on the sign-off parasitics of
-  `top_11` and `slice50` fails setup by 0.01 ps at SS in the func mode on one endpoint, the chain
-  hop from slice 3's `scan_out[0]` to a scan flop inside slice 4, and passes hold (+5.4 ps at FF)
-  and the shift mode (from -18.1 ps on `top_10`). The top's own timing keeps +25.6 ps there; the
-  flat path reaches the first top buffer on the net that crosses slice 3's edge 51 ps later than
-  the top's timing on the slice's view. A further round with a 40 ps setup margin for the top's
-  sizing step is the next run (`top_12`).
 - Sift compare margin: the own check now times the paths through each compare result that ECO 1
   inverts, not only the paths from the banks, and fails on `slice50` at 29.2 ps at SS against
   80 ps (the level-1 pop compare; three more at 60.8 to 73.6 ps). The base's repair closed timing
@@ -138,7 +135,7 @@ It runs `signoff run --only lock,design,bench`, coverage and the mutation check 
 the four-state reset check, the slice flow through global placement with its stage gates, the
 floorplan and scan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed
 slice and on the top's netlist, and the two ECO copies' bench, all in one parallel make. On a
-clean clone at commit f4d1e9e it took 682 s on 15 cores.
+clean clone at commit a9872d7 it took 734 s on 15 cores, beside a detailed route of eight threads.
 
 Other targets: `make model` (Murphi models, outside CI), `make cases` (bench inputs from the
 reference model), `make port-trace` (port comparison of the survivor edits), `make slice-final`
