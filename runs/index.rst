@@ -108,6 +108,7 @@ top_11          fcf6860   routed repair 7   +21.0    0         +5.2      --     
 top_11          fcf6860   sign-off          +21.4    0         +8.3      --        0      --           top_route_11
 top_12          ede1510   routed repair 8   +40.1    0         +3.9      --        0      --           top_route_12
 top_12          ede1510   sign-off          +37.2    0         +8.3      --        0      --           top_route_12
+rel2            ede1510   clock pin stage   +1.6     0         +7.7      --        0      --           release_rel2
 slice50_eco1    ea7aee1   routed repair     +4.9     0         +9.6      --        0      78 cells     eco_1_2
 slice50_eco1    b3c4e0e   sign-off          +4.9     0         +9.1      --        0      78 cells     eco_1_2
 slice50_eco2    ea7aee1   ECO stage         -85.8    --        +9.8      --        0      --           eco_1_2

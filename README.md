@@ -56,7 +56,7 @@ runs/top_route_10.rst, runs/top_route_11.rst, runs/top_route_12.rst, runs/top_gr
 | IR drop | 2.4% top, 0.6% slice, 3% summed per rail | slice 0.22% VDD, 0.21% VSS (1.55 mV, fed at the top grid's 1,638 landings); top 2.03% VDD, 2.02% VSS (14.2 mV) at the bumps; summed 2.25% and 2.23% | `slice50`; `top_12` |
 | top DRC, LVS, routing, equivalence | clean, pass | DRC 0 (258 rules on the deck's 370 sampled windows), LVS, routing and equivalence pass | `top_12` |
 | top clock slew at registers | 60 ps at TT | 49.4 ps worst, 0 of 7,551 pins over | `top_12` |
-| Vt mix | SLVT at most 32% | slice 15.2%; engine 13.7% of the 354,106 standard cells that scripts/vt_mix.py counts | `slice50`; `top_10` (make own-vt-mix-top, 52717b9) |
+| Vt mix | SLVT at most 32% | slice 15.2%; engine 13.7% of the 354,109 standard cells that scripts/vt_mix.py counts | `slice50`; `top_12` (make own-vt-mix-top, a191764) |
 | slice utilization, scan shift | 46% at the start; every chain flushed | 46.2%; 4 chains, 8,188 flops, 0 errors; ECO 1 the same, ECO 2 8,194 flops (chain 1 of 2,053), 0 errors | `slice50`; `slice50_eco1`, `slice50_eco2r` (make own-scan-shift-eco1, own-scan-shift-eco2) |
 | power | -- | slice 34.4 mW (banks 25.4 mW, typical-only views); engine 284.8 mW | `slice50`; `top_12` |
 | channels, layers | at most 12 um; slice M1-M5, top to M7, M8-M9 power | 12 um; as required | `top_10`, `slice50` |
@@ -120,10 +120,15 @@ Open (each in signoff/pending with its figure):
 - Slice and top: register insertion and cell counts over the plan's estimates (38,803 cells
   placed in the slice, 34,845 after synthesis; 23,196 after synthesis at the top).
 - Release 1.0 (doc/release.rst) went out from the recorded runs of `slice48j`, `top_5` and both
-  ECOs and is not signed off. `make signoff` from a clean checkout has not been run: its parts
-  take longer than a working session together (about 3 h of tool time for the slice's flow in run
-  `slice52`, some 5 h for the top's with its rounds, 40 min for each ECO, about 3 h for the four
-  sign-off runs and up to 3 h for the top's scan shift check), so it cannot run to its end in one.
+  ECOs and is not signed off. `make signoff` from a clean checkout has not run to its end: its
+  parts take longer than a working session together (about 3 h of tool time for the slice's flow
+  in run `slice52`, some 5 h for the top's with its rounds, 40 min for each ECO, about 3 h for
+  the four sign-off runs and up to 3 h for the top's scan shift check). Its steps have started
+  in one clean clone (run `rel2`, runs/release_rel2.rst: synthesis to route at commit fcf6860,
+  later steps at ede1510, which changes only the top's part of the repair script), each later
+  step with the earlier ones marked done: the slice's build from an empty folder gives `slice50`'s final netlist and
+  SPEF exactly (as `slice52` did), and the ECO stages, the slice's sign-off and the top's flow
+  were running when this was written. Nothing of that run is recorded yet.
 
 ## Building and testing
 
