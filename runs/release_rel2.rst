@@ -25,5 +25,10 @@ final netlist       identical to ``slice50``'s (``6_final.v``, same checksum); f
                     identical but for its date line
 =================== ===================================================================
 
-The rounds give the figures of run ``slice52`` (runs/slice_route_52.rst) round for round. The
-slice's sign-off, both ECO stages and the top's flow were running when this record was written.
+The rounds give the figures of run ``slice52`` (runs/slice_route_52.rst) round for round.
+
+The slice's sign-off step (``make signoff-slice``, that is ``signoff run signoff/tre_slice.toml``
+from the clone, its default out folder, commit ede1510) ends **SIGNOFF PASS** with 29 checks
+passing, among them ``lock`` and ``record``, whose 19 figures all match ``slice50``'s recorded
+row in runs/signoff.csv (setup +1.6 ps at SS, hold +7.5 ps at FF). Both ECO stages and the
+top's flow were running when this record was written.

@@ -126,9 +126,10 @@ Open (each in signoff/pending with its figure):
   the four sign-off runs and up to 3 h for the top's scan shift check). Its steps have started
   in one clean clone (run `rel2`, runs/release_rel2.rst: synthesis to route at commit fcf6860,
   later steps at ede1510, which changes only the top's part of the repair script), each later
-  step with the earlier ones marked done: the slice's build from an empty folder gives `slice50`'s final netlist and
-  SPEF exactly (as `slice52` did), and the ECO stages, the slice's sign-off and the top's flow
-  were running when this was written. Nothing of that run is recorded yet.
+  step with the earlier ones marked done: the slice's build from an empty folder gives `slice50`'s
+  final netlist and SPEF exactly (as `slice52` did), and its sign-off step ends SIGNOFF PASS with
+  all 19 recorded figures matching `slice50`'s. The ECO stages and the top's flow were running
+  when this was written.
 
 ## Building and testing
 
