@@ -57,7 +57,7 @@ runs/top_route_10.rst, runs/top_route_11.rst, runs/top_route_12.rst, runs/top_gr
 | top DRC, LVS, routing, equivalence | clean, pass | DRC 0 (258 rules on the deck's 370 sampled windows), LVS, routing and equivalence pass | `top_12` |
 | top clock slew at registers | 60 ps at TT | 49.4 ps worst, 0 of 7,551 pins over | `top_12` |
 | Vt mix | SLVT at most 32% | slice 15.2%; engine 13.7% of the 354,109 standard cells that scripts/vt_mix.py counts | `slice50`; `top_12` (make own-vt-mix-top, a191764) |
-| slice utilization, scan shift | 46% at the start; every chain flushed | 46.2%; 4 chains, 8,188 flops, 0 errors; ECO 1 the same, ECO 2 8,194 flops (chain 1 of 2,053), 0 errors | `slice50`; `slice50_eco1`, `slice50_eco2r` (make own-scan-shift-eco1, own-scan-shift-eco2) |
+| slice utilization, scan shift | 46% at the start; every chain flushed | 46.2%; 4 chains, 8,188 flops, 0 errors; ECO 1 the same, ECO 2 8,194 flops (chain 1 of 2,053), 0 errors; engine 5 chains, 73,050 flops (4 of 16,376 and 7,546), 0 errors in 16,476 shift cycles | `slice50`; `slice50_eco1`, `slice50_eco2r` (make own-scan-shift-eco1, own-scan-shift-eco2); `top_12` (make own-scan-shift-top, a191764) |
 | power | -- | slice 34.4 mW (banks 25.4 mW, typical-only views); engine 284.8 mW | `slice50`; `top_12` |
 | channels, layers | at most 12 um; slice M1-M5, top to M7, M8-M9 power | 12 um; as required | `top_10`, `slice50` |
 | throughput, latency | one descriptor per cycle, in-order within 16 cycles | 1.000 descriptors and 1.000 slice in-order words per cycle, 0.508 heap operations per cycle, latency 15 cycles | bench, 19024e4 |
