@@ -47,16 +47,16 @@ check-mutants-top:
 
 # EARLY SIGN-OFF
 check-early-slice: slice-place
-	$(SIGNOFF) run signoff/tre_slice.toml --early build/tre_slice/placed.odb --out build/signoff/early_slice
+	$(SIGNOFF) run signoff/tre_slice.toml --early build/tre_slice_frozen/placed.odb --out build/signoff/early_slice
 
 check-early-top: top-synth
 	$(SIGNOFF) run signoff/tre_top.toml --early build/tre_top/synth.v --out build/signoff/early_top
 
 check-utilization-placed: slice-place
-	$(OPENROAD_PYTHON) scripts/utilization.py build/tre_slice/synth.odb build/tre_slice/floorplan.odb build/tre_slice/placed.odb
+	$(OPENROAD_PYTHON) scripts/utilization.py build/tre_slice_frozen/synth.odb build/tre_slice_frozen/floorplan.odb build/tre_slice_frozen/placed.odb
 
 check-vt-placed: slice-place
-	$(PYTHON) scripts/vt_mix.py build/tre_slice/placed.odb
+	$(PYTHON) scripts/vt_mix.py build/tre_slice_frozen/placed.odb
 
 check-physical: slice-check-floorplan check-utilization-placed check-vt-placed check-early-slice check-early-top
 

@@ -89,8 +89,26 @@ proc eco_cell { name master_name connections } {
   return $inst
 }
 
-proc eco_rewire { inst pin ref } {
+# With a driver given, the pin must still read that driver's signal, directly or through buffers that
+# the flow inserted, since a repair may have swapped like pins.
+proc eco_rewire { inst pin ref {old ""} } {
   set iterm [eco_iterm $inst $pin]
+  if {$old ne ""} {
+    set expected [eco_net $old]
+    set net [$iterm getNet]
+    while {$net ne "NULL" && $net ne $expected} {
+      set source ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set source [$candidate getInst]
+        }
+      }
+      if {$source eq "" || ![string match BUF* [[$source getMaster] getName]]} {
+        error "pin $inst/$pin does not read [lindex $old 1]/[lindex $old 2]"
+      }
+      set net [[$source findITerm A] getNet]
+    }
+  }
   $iterm disconnect
   $iterm connect [eco_net $ref]
 }

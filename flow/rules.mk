@@ -21,34 +21,68 @@ flow_logs = build/$(1)/logs/asap7/$(1)/base
 flow_scan_logs = grep -H -E "\[WARNING STA-[0-9]+\] .*'[^']*' not found\." $(call flow_logs,$(1))/$(2)*.log; test $$? -eq 1
 
 # SLICE
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-repair slice-final slice-views slice-clean
+# The slice is laid out from its frozen netlist, which is synthesized from rtl/ with the issue slot
+# change (eco/issue_slots/rtl.patch) taken back, in build/tre_slice_frozen. The change is an ECO on that
+# routed database, whose result in build/tre_slice is the base slice that sign-off, the top and both
+# ECOs read.
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-repair slice-frozen-final \
+	slice-slots-synth slice-final slice-views slice-clean
 
-slice-synth:
-	$(call flow_make,tre_slice) synth
-	cp $(call flow_results,tre_slice)/1_synth.odb build/tre_slice/synth.odb
-	cp $(call flow_results,tre_slice)/1_2_yosys.v build/tre_slice/synth.v
-	grep -E 'Chip area|cells$$' build/tre_slice/reports/asap7/tre_slice/base/synth_stat.txt | tail -2
+frozen = build/tre_slice_frozen
+frozen_results = $(frozen)/results/asap7/tre_slice/base
+frozen_logs = $(frozen)/logs/asap7/tre_slice/base
+frozen_rtl = $(CURDIR)/$(frozen)/rtl/common/tre_pkg.sv \
+	$(filter-out %/tre_pkg.sv,$(sort $(wildcard $(CURDIR)/$(frozen)/rtl/common/*.sv))) \
+	$(sort $(wildcard $(CURDIR)/$(frozen)/rtl/slice/*.sv))
+
+# Every call names the frozen sources, because the flow's own makefile would otherwise compare its
+# synthesis with rtl/ and synthesize that instead.
+frozen_make = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/tre_slice/config.mk \
+	WORK_HOME=$(CURDIR)/$(frozen) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	VERILOG_FILES='$(frozen_rtl)'
+
+frozen_scan_logs = grep -H -E "\[WARNING STA-[0-9]+\] .*'[^']*' not found\." $(frozen_logs)/$(1)*.log; test $$? -eq 1
+
+# The copy is made again only when a source or the patch changes, so that the flow keeps its synthesis.
+SLICE_SOURCES = $(wildcard rtl/common/*.sv rtl/slice/*.sv) eco/issue_slots/rtl.patch
+
+$(frozen)/rtl/copied: $(SLICE_SOURCES)
+	rm -rf $(frozen)/rtl
+	mkdir -p $(frozen)
+	cp -r rtl $(frozen)/rtl
+	patch -R -p1 --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(frozen) < eco/issue_slots/rtl.patch \
+		|| { echo "ERROR: eco/issue_slots/rtl.patch does not come out of $(frozen)/rtl"; exit 1; }
+	touch $@
+
+slice-synth: $(frozen)/rtl/copied
+	$(frozen_make) synth
+	cp $(frozen_results)/1_synth.odb $(frozen)/synth.odb
+	cp $(frozen_results)/1_2_yosys.v $(frozen)/synth.v
+	grep -E 'Chip area|cells$$' $(frozen)/reports/asap7/tre_slice/base/synth_stat.txt | tail -2
 
 slice-floorplan: slice-synth
-	$(call flow_make,tre_slice) floorplan
-	$(call flow_scan_logs,tre_slice,2_)
-	cp $(call flow_results,tre_slice)/2_floorplan.odb build/tre_slice/floorplan.odb
+	$(frozen_make) floorplan
+	$(call frozen_scan_logs,2_)
+	cp $(frozen_results)/2_floorplan.odb $(frozen)/floorplan.odb
 
 slice-place: slice-floorplan
-	$(call flow_make,tre_slice) place
-	$(call flow_scan_logs,tre_slice,3_)
-	cp $(call flow_results,tre_slice)/3_place.odb build/tre_slice/placed.odb
-	cp $(call flow_results,tre_slice)/3_place.sdc build/tre_slice/placed.sdc
+	$(frozen_make) place
+	$(call frozen_scan_logs,3_)
+	cp $(frozen_results)/3_place.odb $(frozen)/placed.odb
+	cp $(frozen_results)/3_place.sdc $(frozen)/placed.sdc
 
 slice-cts: slice-place
-	$(call flow_make,tre_slice) cts
-	$(call flow_scan_logs,tre_slice,4_)
-	cp $(call flow_results,tre_slice)/4_cts.odb build/tre_slice/cts.odb
+	$(frozen_make) cts
+	$(call frozen_scan_logs,4_)
+	cp $(frozen_results)/4_cts.odb $(frozen)/cts.odb
 
 slice-route: slice-cts
-	$(call flow_make,tre_slice) route
-	$(call flow_scan_logs,tre_slice,5_)
-	cp $(call flow_results,tre_slice)/5_route.odb build/tre_slice/routed.odb
+	$(frozen_make) route
+	$(call frozen_scan_logs,5_)
+	cp $(frozen_results)/5_route.odb $(frozen)/routed.odb
 
 # ROUTED REPAIR
 # The last hold and setup misses are repaired on the routed database, and only the changed nets
@@ -79,33 +113,42 @@ endef
 
 # The rounds do not judge clock pins, so a stage of its own repairs their slew on the result.
 slice-repair: slice-route
-	$(call repair_rounds,tre_slice,$(call flow_make,tre_slice),)
-	$(call flow_make,tre_slice) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_pin_repair.tcl \
-	  RUN_LOG_NAME_STEM=5_4_clock
-	$(call flow_scan_logs,tre_slice,5_4_)
-	cp $(call flow_results,tre_slice)/5_route.odb build/tre_slice/repaired.odb
+	$(call repair_rounds,tre_slice_frozen,$(frozen_make),)
+	$(frozen_make) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_pin_repair.tcl RUN_LOG_NAME_STEM=5_4_clock
+	$(call frozen_scan_logs,5_4_)
+	cp $(frozen_results)/5_route.odb $(frozen)/repaired.odb
 
-slice-final: slice-repair
-	$(call flow_make,tre_slice) do-finish do-gds
-	$(call flow_scan_logs,tre_slice,6_)
-	cp $(call flow_results,tre_slice)/6_final.odb build/tre_slice/final.odb
-	cp $(call flow_results,tre_slice)/6_final.gds build/tre_slice/final.gds
+slice-frozen-final: slice-repair
+	$(frozen_make) do-finish do-gds
+	$(call frozen_scan_logs,6_)
+	cp $(frozen_results)/6_final.odb $(frozen)/final.odb
+	cp $(frozen_results)/6_final.sdc $(frozen)/final.sdc
+	cp $(frozen_results)/6_final.gds $(frozen)/final.gds
+
+# ISSUE SLOT ECO
+# The base slice's netlist for the equivalence check is rtl/ as it stands, synthesized in the ECO's
+# own work folder. The stage itself is the ECOs' (eco/rules.mk).
+slice-slots-synth:
+	$(call flow_make,tre_slice) synth
+	cp $(call flow_results,tre_slice)/1_2_yosys.v build/tre_slice/synth.v
+
+slice-final: slice-slots-synth slice-frozen-final
+	$(call eco_stage,tre_slice,$(frozen)/final.odb,$(frozen)/final.sdc,issue_slots)
 
 # The top's layout reads the typical view as well.
 slice-views: slice-final
-	cp $(call flow_results,tre_slice)/6_final.spef build/tre_slice/final.spef
 	$(call level_views,tre_slice,tre_slice)
 	$(call view_session,tre_slice,tre_slice,write_views.tcl,views_typical) TRE_VIEW_CORNER=typical
 	test -s build/tre_slice/views/tre_slice_typical.lib
 
 slice-clean:
-	rm -rf build/tre_slice
+	rm -rf build/tre_slice build/tre_slice_frozen
 
 # FLOORPLAN AND SCAN TARGETS
 .PHONY: slice-check-floorplan
 
 slice-check-floorplan: slice-place
-	openroad -python -exit -no_init -no_splash scripts/check_floorplan.py build/tre_slice/placed.odb flow/tre_slice/config.mk
+	openroad -python -exit -no_init -no_splash scripts/check_floorplan.py $(frozen)/placed.odb flow/tre_slice/config.mk
 
 # TOP
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean

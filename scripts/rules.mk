@@ -51,8 +51,9 @@ own-vt-mix-top:
 	$(call run_check,VT MIX,900,$(PYTHON) scripts/vt_mix.py build/tre_top/final.odb 'build/tre_slice/final.odb*8')
 
 own-utilization:
-	$(call run_check,UTILIZATION,900,$(OPENROAD_PYTHON) scripts/utilization.py build/tre_slice/synth.odb \
-		build/tre_slice/floorplan.odb build/tre_slice/placed.odb build/tre_slice/cts.odb build/tre_slice/final.odb)
+	$(call run_check,UTILIZATION,900,$(OPENROAD_PYTHON) scripts/utilization.py build/tre_slice_frozen/synth.odb \
+		build/tre_slice_frozen/floorplan.odb build/tre_slice_frozen/placed.odb build/tre_slice_frozen/cts.odb \
+		build/tre_slice/final.odb)
 
 own-clock-insertion-slice:
 	$(call run_check,CLOCK INSERTION,1800,env CLOCK_DB=build/tre_slice/final.odb \

@@ -290,6 +290,33 @@ def eco2():
     return edits
 
 
+# ISSUE SLOTS
+# A pop slot counts as free for the step slot being staged when the count is below four or a commit
+# is taken in the staging cycle, so the eligibility terms of the eight issue entries read the count's
+# top bit through an OR with the commit take. The term that the expiry and FIFO selects share, with
+# no commit offered, egress and release room and the issue claim below eight, also passes when an
+# insert is issued in the same cycle.
+POP_SLOT_FREE = "u_issue_queue.pop_slot_free"
+COMMIT_TAKE = "_15193_"
+ELIGIBLE = [("_37897_", "A"), ("_38078_", "A"), ("_38711_", "A1"), ("_38622_", "A"),
+            ("_38402_", "A1"), ("_38514_", "A1"), ("_38125_", "A"), ("_38222_", "B")]
+SHARED_SELECT = "_14331_"
+ISSUE_FIRE = "_10905_"
+OP_POP_N = "_00153_"
+NO_COMMIT = "_10187_"
+QUEUE_ROOM = "_14330_"
+
+
+def issue_slots():
+    edits = Edits("slots", "SL")
+    free = edits.cell("pop_free", "OR2x2", {"A": POP_SLOT_FREE, "B": COMMIT_TAKE})
+    for inst, pin in ELIGIBLE:
+        edits.rewires.append((inst, pin, free, POP_SLOT_FREE))
+    room = edits.cell("issue_room", "AND4x1", {"A": ISSUE_FIRE, "B": OP_POP_N, "C": NO_COMMIT, "D": QUEUE_ROOM})
+    edits.replace(SHARED_SELECT, "issue_select", "OR2x2", {"A": "base", "B": room})
+    return edits
+
+
 # TCL
 def tcl_name(name):
     return "{%s}" % name.replace("[", "\\[").replace("]", "\\]") if "watermark" in name else "{%s}" % name
@@ -327,8 +354,10 @@ def emit(edits, drivers):
             else:
                 connections.append("%s %s" % (pin, reference(signal)))
         lines.append("eco_cell %s %s {%s}" % (tcl_name(name), master, " ".join(connections)))
-    for inst, pin, signal in edits.rewires:
-        lines.append("eco_rewire %s %s %s" % (tcl_name(inst), pin, reference(signal)))
+    # A rewire that names the load's old signal checks it on the database first.
+    for inst, pin, signal, *old in edits.rewires:
+        check = " {pin {%s} %s}" % driver(old[0]) if old else ""
+        lines.append("eco_rewire %s %s %s%s" % (tcl_name(inst), pin, reference(signal), check))
     splice_drivers = " ".join("{%s} %s" % spliced[net] for net, new in edits.splices)
     return ["set drivers {%s}" % splice_drivers] + lines
 
@@ -350,10 +379,12 @@ def main():
     parser.add_argument("netlist", help="synthesized netlist (1_2_yosys.v) or one written from the database")
     parser.add_argument("--eco1", default="eco/eco1/eco.tcl")
     parser.add_argument("--eco2", default="eco/eco2/eco.tcl")
+    parser.add_argument("--slots", default="eco/issue_slots/eco.tcl")
     args = parser.parse_args()
     drivers = read_drivers(args.netlist)
     rewrite(args.eco1, emit(eco1(), drivers))
     rewrite(args.eco2, emit(eco2(), drivers))
+    rewrite(args.slots, emit(issue_slots(), drivers))
 
 
 if __name__ == "__main__":

@@ -64,6 +64,7 @@ module tre_context_pipeline #(
   input  logic [3:0]  release_level,
   input  logic [3:0]  issue_level,
   input  logic [2:0]  pops_outstanding,
+  input  logic        insert_issued,  // an insert leaves the issue queue in this cycle
   output logic        egress_push,
   output logic [79:0] egress_word,
   output logic        release_push,
@@ -159,7 +160,9 @@ module tre_context_pipeline #(
   assign issue_claimed = 5'(issue_level) + 5'(pops_outstanding) + 5'(p1_valid) + 5'(p2_issue_push);
   assign egress_free = (egress_claimed < 6'(EGRESS_DEPTH));
   assign release_free = (release_claimed < 5'(RELEASE_DEPTH));
-  assign issue_free = (issue_claimed < 5'(ISSUE_DEPTH));
+  // The claim never passes ISSUE_DEPTH. An insert issued now leaves its entry at the edge from
+  // which a transaction selected now first counts, so that transaction may have the entry.
+  assign issue_free = (issue_claimed < 5'(ISSUE_DEPTH)) || insert_issued;
 
   // Source priority
   // A configuration write in the check stage keeps the FIFO out for one cycle, so the

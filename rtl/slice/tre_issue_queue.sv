@@ -40,7 +40,9 @@ module tre_issue_queue #(
   logic [3:0]       push_position;
   logic [DEPTH-1:0] from_staged;
 
-  assign pop_slot_free = (pops_outstanding < 3'(POP_SLOTS));
+  // The count never passes POP_SLOTS. A commit taken now frees its slot at the edge before the
+  // step slot that this cycle stages for, so that slot may take a pop.
+  assign pop_slot_free = (pops_outstanding < 3'(POP_SLOTS)) || commit_take;
 
   // ELIGIBLE ENTRIES
   always_comb begin

@@ -152,6 +152,7 @@ module tre_slice (
   logic [63:0] issue_node;
   logic [3:0]  issue_level;
   logic [2:0]  pops_outstanding;
+  logic        insert_issued;
 
   tre_issue_queue #(
     .FLOWS    (FLOWS),
@@ -175,6 +176,8 @@ module tre_slice (
     .op_flow         (op_flow),
     .op_node         (op_node)
   );
+
+  assign insert_issued = op_valid && !op_pop;
 
   // PER-FLOW REGISTERS
   logic        flow_write_enable;
@@ -323,6 +326,7 @@ module tre_slice (
     .release_level         (release_level),
     .issue_level           (issue_level),
     .pops_outstanding      (pops_outstanding),
+    .insert_issued         (insert_issued),
     .egress_push           (egress_push),
     .egress_word           (egress_word),
     .release_push          (release_push),
