@@ -175,7 +175,8 @@ output credit. A write returns nothing.
 
 Address bit 13 selects a top register, in which case the slice and flow fields
 are ignored. Otherwise the access goes to the slice named in the descriptor,
-and within it bit 12 selects a register of the named flow. Every address is
+and within it bit 12 selects a register of the named flow. For a slice register
+(address bit 12 clear) the flow field is ignored. Every address is
 decoded in full. A write to an unmapped address is ignored and a read of one
 returns 0.
 
@@ -184,7 +185,7 @@ Address     Name              Access                    Reset     Meaning
 =========== ================= ========================= ========= ==============================================
 0x2000      ``PRESCALE``      read, write               0         ``age_time`` advances once every
                                                                   ``PRESCALE`` + 1 ticks (16 bits)
-0x2001      ``AGE_TIME``      read                      0         current ``age_time`` (16 bits)
+0x2001      ``AGE_TIME``      read, a write is ignored  0         current ``age_time`` (16 bits)
 0x2002      ``BAD_KIND``      read, a write clears      0         kind 3 descriptors (16 bits, saturating)
 0x0000      ``TIMEOUT``       read, write               0         aging timeout in ``age_time`` steps
                                                                   (16 bits), 0 turns aging off
@@ -207,6 +208,8 @@ Register details:
 
 * A register narrower than 32 bits takes the low bits of the write data and
   reads back zero-extended.
+* A new ``PRESCALE`` acts from the next tick, which advances ``age_time`` if
+  ``PRESCALE`` or more ticks have passed since the last advance.
 * ``WINDOW`` reads back as written, but a value above 0x100000 acts as
   0x100000 (1 MiB).
 * The four slice counters are 32 bits wide and wrap. A write of any data clears
@@ -322,15 +325,26 @@ expired flow:
 2. sets ``E = root.S``,
 3. pops the due heads as above, which delivers the root.
 
-The engine acts on an expired flow within ``2 x FLOWS + 16`` cycles of the
-condition becoming true. A testbench that predicts exactly must allow that
-window and send no descriptor of the flow inside it. Because the age is taken
-modulo 2^16, the condition holds for only ``(2^16 - TIMEOUT) x (PRESCALE + 1)``
-ticks, and an expiry is certain only when that time is longer than the window.
+The engine acts on an expired flow within ``2 x FLOWS + 16`` cycles, plus two
+cycles for every pop that the slice's heap makes in that time. The time counts
+from the cycle in which ``AGE_TIME`` takes the value that makes the condition
+true, since the slices see ``age_time`` a few cycles later. The second term is
+the wait for a free heap issue entry, which a flow popping a chain holds until
+its last pop commits, while the heap issues at most one pop every two cycles.
+The bound holds while the output has credit, because an expiry needs room in
+its slice's egress queue. Acting means that the expiry takes its place in the
+flow's order: a descriptor of the flow transferred after the bound is examined
+after the expiry, and the gap marker may still leave later, behind other words.
+A testbench that predicts exactly must allow the bound and send no descriptor
+of the flow before it has passed. Because the age is taken modulo 2^16, the
+condition holds for only ``(2^16 - TIMEOUT) x (PRESCALE + 1)`` ticks, and an
+expiry is certain only when that time is longer than the bound.
 
 ``age_time`` is a 16-bit count in the top. A tick is one period of ``clk_ref``
 divided by two (12.8 ns), and ``age_time`` adds 1 every ``PRESCALE + 1`` ticks.
 The first tick after any reset may come up to one tick period early or late.
+``clk_ref`` may stop at any time, and ``age_time`` then holds until it runs
+again.
 
 Open and close
 --------------
@@ -346,10 +360,14 @@ not counted. Then:
 Configuration accesses
 ----------------------
 
+Top register accesses and kind 3 descriptors take effect in input order, as
+they leave the top's input skid, where a top access can wait behind a
+descriptor for a slice without dispatch credit.
+
 A write to a slice register (address bit 12 clear) acts on every descriptor of
 the slice received after it, and on none before it. A read of a slice counter
 includes every release decided by descriptors received before it, apart from
-wholly old heads whose pops are still outstanding in other flows, which may or
+wholly old heads whose pops are still outstanding in any flow, which may or
 may not be counted yet.
 
 A read or write of a flow register waits until that flow has no due head
@@ -475,7 +493,7 @@ Figure                      Bound    Measured as
                                      is transferred and the cycle in which its word is on ``out_data``,
                                      with no contention for the output and credits available.
 ``slice_inorder_per_cycle`` >= 1.0   As ``descriptors_per_cycle``, with every descriptor of the phase in
-                                     order and addressed to one slice.
+                                     order, addressed to one slice, and making no head due.
 ``heap_ops_per_cycle``      >= 0.5   Heap inserts plus pops that the rules make for the phase's
                                      descriptors, over the cycles from its first to its last transfer.
                                      All traffic goes to one slice, out of order, over at least 16 flows

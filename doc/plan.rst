@@ -58,7 +58,7 @@ Top units
   one cycle before rows 3 and 4. Each slice has its own register next to its
   pins. ``age_time`` and the row credits travel the same way.
 * Merges. A row merge beside each slice row joins the west and east slices'
-  egress and release streams through queues of 8 per slice stream. A north
+  egress and release streams through queues of 5 per slice stream. A north
   merge joins the four row streams and the top's own read responses onto
   ``out_*`` and ``rel_*``, round-robin, so each slice gets an eighth of the
   output under full contention. Its row queues hold 4 words for rows 1 and 2
@@ -164,7 +164,7 @@ Slice units
 * Aging scanner over a shadow of each flow's age stamp and armed bit, in
   registers.
 * Egress queue of 16 entries and release queue of 8, in registers, with
-  credits to the row merge (8 each).
+  credits to the row merge (5 each).
 * Configuration registers: ``TIMEOUT``, ``WINDOW`` and the four counters.
 
 ``FLOWS`` is 48. It was set after the first synthesis (see the cell counts),
@@ -558,8 +558,8 @@ point between rows 1 and 2, one between rows 0 and 1 and one between rows 2
 and 3, and a tap between the two slice pins of each row, so that every slice
 sits behind the same buffers. Whichever of the trunk and the top's tree is
 early is then delayed at its root until the top's registers arrive within
-10 ps of the slice pins plus the slice's insertion, taken as the middle of
-the slow view's ``min_clock_tree_path`` and ``max_clock_tree_path``.
+10 ps of the slice pins plus the slice's insertion, taken as the slow
+view's ``max_clock_tree_path``, the registers' insertion.
 
 The spine's wiring is the down bus (about 100 wires) and four row streams of
 about 100 wires each on the way up, about 520 north-south wires at its north
@@ -614,8 +614,8 @@ Clocking
   stitched again after the tree, with the flops of each clock leaf
   consecutive. A slice has four chains, and
   the top chains them in series through the eight slices (chains 0 to 3) with
-  its own flops on chain 4. The reset synchronizers are the only registers
-  outside the chains.
+  its own flops on chain 4. The reset synchronizers and the ``clk_ref``
+  divider are the only registers outside the chains.
 * Slice timing views are written one corner to a session, from an SDC without
   ``set_driving_cell``. Flat timing across the hierarchy checks the result.
 
