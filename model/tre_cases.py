@@ -309,6 +309,14 @@ def workload(flows):
         case.seg(6, flow, offsets[0], lengths[0], attrs=last)
     case.sync()
 
+    # One slice, out of order, with pops in bursts
+    # Chains of two on sixteen flows, then chains of four, wholly old chains and root ties on every open flow
+    open_flows = [flow for flow in range(flows) if (6, flow) not in closed]
+    pop_bursts(case, 6, range(16), ((10, 10), (20, 10), (0, 20)), rounds=2)
+    pop_bursts(case, 6, open_flows, ((10, 10), (20, 10), (30, 10), (40, 10), (0, 10)), rounds=1)
+    pop_bursts(case, 6, open_flows, ((10, 10), (20, 10), (30, 10), (0, 40)), rounds=1)
+    pop_bursts(case, 6, open_flows, ((10, 10), (10, 20), (0, 10)), rounds=1)
+
     # One flow at line rate with one swap
     start = case.expect(2, 7)
     for index in range(320):
@@ -322,6 +330,31 @@ def workload(flows):
         case.read_counters(slice_index)
     case.sync()
     return case
+
+
+def pop_bursts(case, slice_index, flow_list, passes, rounds, warmup=1):
+    """Rounds of one pass over the flows in turn for each (offset, length), the last pass making every resident due.
+
+    Offsets count from the flow's expected sequence at the start of the round. The warm-up rounds go ahead of
+    the marked window, so that the window opens with the issue queue as full as it closes. From an empty queue
+    a window this short reads high.
+    """
+    part = case.model.slices[slice_index]
+    total = rounds * len(passes) * len(flow_list)
+    index = -warmup * len(passes) * len(flow_list)
+    for _ in range(warmup + rounds):
+        bases = {flow: case.expect(slice_index, flow) for flow in flow_list}
+        for offset, length in passes:
+            for flow in flow_list:
+                attrs = 0
+                if index == 0:
+                    attrs = ATTR_MARK_START | (FIG_HEAP_OPS << 4)
+                if index == total - 1:
+                    attrs = ATTR_MARK_END | (FIG_HEAP_OPS << 4)
+                case.seg(slice_index, flow, bases[flow] + offset, length, attrs=attrs)
+                index += 1
+        assert not any(part.flows[flow].heap for flow in flow_list)
+    case.sync()
 
 
 def fill_holes(case):

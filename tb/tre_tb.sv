@@ -120,12 +120,15 @@ module tre_tb;
   longint marked_cycle = 0;
 
   // FIGURE WINDOWS
+  localparam int FIG_HEAP_OPS = 2;
+  string figure_names [3] = '{"descriptors_per_cycle", "slice_inorder_per_cycle", "heap_ops_per_cycle"};
+  real figure_bounds [3] = '{1.0, 1.0, 0.5};
   logic window_active [3] = '{1'b0, 1'b0, 1'b0};
-  logic window_done [3] = '{1'b0, 1'b0, 1'b0};
   longint window_start [3] = '{0, 0, 0};
-  longint window_end [3] = '{0, 0, 0};
   longint window_accepts [3] = '{0, 0, 0};
   longint window_ops [3] = '{0, 0, 0};
+  int window_count [3] = '{0, 0, 0};
+  real window_worst [3] = '{0.0, 0.0, 0.0};  // lowest rate over the closed windows
 
   // CLOCK GENERATION
   initial begin
@@ -291,12 +294,23 @@ module tre_tb;
     end
     if (offer_attrs[3] && window_active[figure]) begin
       window_active[figure] = 1'b0;
-      window_done[figure] = 1'b1;
-      window_end[figure] = cycle;
+      close_window(figure);
     end
     if (offer_attrs[1]) begin
       probe_pending[word[22:6]] = 1'b1;
       probe_cycle[word[22:6]] = cycle;
+    end
+  endfunction
+
+  function automatic void close_window(input int figure);
+    longint cycles = cycle - window_start[figure] + 1;
+    real rate = real'(figure == FIG_HEAP_OPS ? window_ops[figure] : window_accepts[figure]) / real'(cycles);
+    $display("NOTE %s window %0d: %0.3f over %0d cycles", figure_names[figure], window_count[figure], rate, cycles);
+    if (window_count[figure] == 0 || rate < window_worst[figure]) window_worst[figure] = rate;
+    window_count[figure]++;
+    if (rate < figure_bounds[figure]) begin
+      fail($sformatf("%s window %0d is %0.3f, below its bound of %0.1f", figure_names[figure], window_count[figure] - 1,
+                     rate, figure_bounds[figure]));
     end
   endfunction
 
@@ -613,18 +627,12 @@ module tre_tb;
 
   // FIGURES
   task automatic report_figures();
-    string names [3] = '{"descriptors_per_cycle", "slice_inorder_per_cycle", "heap_ops_per_cycle"};
-    real bounds [3] = '{1.0, 1.0, 0.5};
-    real rate;
     for (int index = 0; index < 3; index++) begin
-      if (window_active[index]) fail($sformatf("figure window %s never closed", names[index]));
-      if (window_done[index]) begin
-        rate = real'(index == 2 ? window_ops[index] : window_accepts[index]);
-        rate = rate / real'(window_end[index] - window_start[index] + 1);
-        $display("FIGURE %s %0.3f", names[index], rate);
-        if (rate < bounds[index]) fail($sformatf("%s is %0.3f, below its bound of %0.1f", names[index], rate, bounds[index]));
+      if (window_active[index]) fail($sformatf("figure window %s never closed", figure_names[index]));
+      if (window_count[index] != 0) begin
+        $display("FIGURE %s %0.3f", figure_names[index], window_worst[index]);
       end else if (test_name == "workload") begin
-        fail($sformatf("workload run measured no %s", names[index]));
+        fail($sformatf("workload run measured no %s", figure_names[index]));
       end
     end
     if (probes_seen != 0) begin
