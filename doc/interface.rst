@@ -500,7 +500,8 @@ Figure                      Bound    Measured as
                                      in turn so that no arrival meets its own flow's due head.
 =========================== ======== ======================================================================
 
-Each figure is printed as a line ``FIGURE name value``, the ratios with three
+A figure that several phases measure is the lowest of them. Each figure is
+printed as a line ``FIGURE name value``, the ratios with three
 decimals.
 
 Slice ports

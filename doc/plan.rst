@@ -228,8 +228,10 @@ issue         level + pops outstanding + check stage +           below 8  expiry
 ============= ================================================== ======== =======================
 
 A pop commit needs no issue entry, because the pop that produced it keeps one
-(pops outstanding) until the commit enters. An expiry needs one egress entry,
-since its root leaves in its own pop commit.
+(pops outstanding) until the commit enters. An insert that issues in the select
+cycle leaves its entry at the edge from which the selected transaction first
+counts, so the issue queue also has room in that cycle. An expiry needs one
+egress entry, since its root leaves in its own pop commit.
 
 Check
 -----
@@ -415,8 +417,12 @@ between them.
 
 The issue queue holds 8 operations in age order. In the cycle before each step
 cycle it stages the oldest entry whose flow is not busy and has no older entry
-of its own, so a flow's operations issue in order. A pop issues only while
-fewer than 4 pops are outstanding, which is the room in head match. The queue
+of its own, so a flow's operations issue in order. A pop is staged only while fewer
+than 4 pops are outstanding, which is the room in head match. A pop whose
+commit is taken in the staging cycle no longer counts, because its result
+leaves head match at the next edge, before the step cycle. A pop slot then
+turns over in 8 cycles (issue in c, result in c+5, commit taken in c+7, next
+issue in c+8), so the four slots carry one pop in every step cycle. The queue
 never issues a pop to an empty heap or an insert to a full one, because the
 count in the context decides both.
 
@@ -938,12 +944,17 @@ Model      Size                                                   States        
 ========== ====================================================== ============== ======
 message    sequence space of 16, window of 3, heap of 2 nodes,    4,898,300      28 s
            two opens, stamps 0 to 2 (counter to 3)
-pipeline   two flows, heap of 3 positions (levels 0 and 1 stand   13,968,664     166 s
+pipeline   two flows, heap of 3 positions (levels 0 and 1 stand   14,638,946     126 s
            for all four), input FIFO of 2, queues of 3, stamps
            0 to 2, an expiry at any time it is allowed
 ========== ====================================================== ============== ======
 
 Levels 2 and 3, the full queue depths and the timing of aging are left out.
+The heap's next operation is chosen from the state at the start of each step
+cycle, as the staging register holds it, and an insert issued in a cycle
+leaves its issue entry to the transaction selected then. At this size the
+issue queue never fills, so that last rule is not tested by the model: with
+every queued insert counted as leaving, it still finds no overrun.
 
 The models found the following, and the design holds each:
 
@@ -987,10 +998,11 @@ pipeline     ``FAULT_NO_RESERVE``    egress queue overrun
 Status
 ------
 
-At ``FLOWS`` = 48 the ten bench runs pass on the RTL with the 6-bit stamp
-counter (commit 1a9f5eb), with ``descriptors_per_cycle`` 1.000,
-``slice_inorder_per_cycle`` 1.000, ``heap_ops_per_cycle`` 0.508 and
-``inorder_latency_cycles`` 15. Before that change the mutant check caught 90%
+At ``FLOWS`` = 48 the ten bench runs pass on the RTL with the issue slot
+change (commit 7178549), with ``descriptors_per_cycle`` 1.000,
+``slice_inorder_per_cycle`` 1.000, ``heap_ops_per_cycle`` 0.502 (the lowest
+of the workload's five heap phases, the four with pops in bursts at 0.502 to
+0.504) and ``inorder_latency_cycles`` 15. Before the 6-bit stamp counter the mutant check caught 90%
 and 85% of the slice's draws and 93.3% and 95% of the top's, and the runs
 reached 100% of the RTL's lines and 99.7% of its branches (397 of 398), the
 branch not taken being the old counter's saturation at 31. Coverage and

@@ -355,12 +355,12 @@ end;
 -- HEAP ISSUE
 
 -- One operation enters every two cycles, the oldest whose flow is free. A pop
--- enters only when head match has room for its result.
-procedure heap_issue();
+-- enters only when head match has room for its result. The choice is made
+-- from the state at the start of the cycle, as the staging register holds it,
+-- so a commit taken in the cycle before frees the room.
+function issue_choice(): 0..ISSUE_DEPTH;
 var chosen: 0..ISSUE_DEPTH;
-var slot: 0..IN_FLIGHT;
 var pop_in_flight: boolean;
-var f: Flow;
 begin
   pop_in_flight := exists i: 0..IN_FLIGHT-1 do flight[i].valid & flight[i].kind = OP_POP end;
   chosen := ISSUE_DEPTH;
@@ -372,7 +372,13 @@ begin
       endif;
     endif;
   end;
+  return chosen;
+end;
 
+procedure heap_issue(chosen: 0..ISSUE_DEPTH);
+var slot: 0..IN_FLIGHT;
+var f: Flow;
+begin
   for g: Flow do
     if busy[g] > 0 then busy[g] := busy[g] - 1; endif;
   end;
@@ -577,6 +583,8 @@ end;
 procedure cycle(send: 0..FLOWS*STREAM; egress_credit: boolean; release_credit: boolean; expire: 0..FLOWS);
 var reserved: 0..3;
 var room: boolean;
+var chosen: 0..ISSUE_DEPTH;
+var insert_leaving: boolean;
 var next: Check;
 var from_fifo: boolean;
 var next_write: Write;
@@ -588,6 +596,18 @@ begin
   if egress_credit then egress_count := egress_count - 1; endif;
   if release_credit then release_count := release_count - 1; endif;
 
+  -- staged heap operation
+  -- An insert that issues in this cycle leaves its issue entry for the
+  -- transaction selected now.
+  chosen := ISSUE_DEPTH;
+  if !odd_cycle | FAULT_EVERY_CYCLE then
+    chosen := issue_choice();
+  endif;
+  insert_leaving := chosen < ISSUE_DEPTH;
+  if insert_leaving then
+    insert_leaving := issue[chosen].kind = OP_INSERT;
+  endif;
+
   -- arbitration and context read
   undefine next;
   next.valid := false;
@@ -598,7 +618,7 @@ begin
   endif;
   room := egress_count + reserved < EGRESS_DEPTH
         & release_count + reserved < RELEASE_DEPTH
-        & issue_count + reserved < ISSUE_DEPTH;
+        & (issue_count + reserved < ISSUE_DEPTH | insert_leaving);
   if room then
     if result_valid then
       next.valid := true;
@@ -645,7 +665,7 @@ begin
   -- heap engine, then the write stage
   heap_step();
   if !odd_cycle | FAULT_EVERY_CYCLE then
-    heap_issue();
+    heap_issue(chosen);
   else
     for g: Flow do
       if busy[g] > 0 then busy[g] := busy[g] - 1; endif;

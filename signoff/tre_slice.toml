@@ -51,3 +51,26 @@ load_ff = 5.0
 what = "constant_output"
 names = ["egr_data[75]", "egr_data[76]", "egr_data[77]"]
 reason = "the output word's slice field is zero at the slice and filled in by the top's row merge"
+
+# ISSUE SLOT ECO
+# The base slice is the frozen layout (build/tre_slice_frozen) with the issue slot change, an ECO that adds
+# three cells named slots_*. Ports, pins, outline, macros, clock tree and placement stay as they are. The
+# pop count's top bit reaches the eight entries' eligibility terms through slots_pop_free, and the term
+# that the expiry and FIFO selects share (driven by _34607_) through slots_issue_select, so the list below
+# names the registers whose logic the new cells reach, as the check prints them: the issue queue's staged
+# operation, the check stage, the input FIFO's issue pointer, the aging scanner's request and the context
+# bank's read gate. The routed repair after the stage resizes cells and adds hold buffers, which the logic
+# item allows.
+[frozen]
+start = "build/tre_slice_frozen/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+except = ["u_issue_queue.staged_*", "u_issue_queue.op_*", "u_context_pipeline.p1_*",
+          "u_context_pipeline.config_write_address*", "u_context_pipeline.flow_check_flow*",
+          "u_context_pipeline.u_context_bank.u_read_gate*", "u_input_fifo.issue_pointer*",
+          "u_input_fifo.unissued*", "u_aging_scanner.request_flow*", "u_aging_scanner.scan_flow*"]
+reason = "the issue slot change frees a pop slot for the step slot staged in the cycle its commit is taken and an issue entry for a transaction selected in the cycle its insert issues, which changes the next state of the staged operation, the check stage, the input FIFO's issue pointer, the aging scanner's request and the context bank's read gate"
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300
