@@ -954,7 +954,9 @@ The heap's next operation is chosen from the state at the start of each step
 cycle, as the staging register holds it, and an insert issued in a cycle
 leaves its issue entry to the transaction selected then. At this size the
 issue queue never fills, so that last rule is not tested by the model: with
-every queued insert counted as leaving, it still finds no overrun.
+every queued insert counted as leaving, it still finds no overrun. The
+testbench does test it. With a pop's issue counted as leaving too, the
+workload, heap, aging and random runs fail.
 
 The models found the following, and the design holds each:
 
