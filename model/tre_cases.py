@@ -1062,10 +1062,35 @@ def credit(flows):
     fill_holes(case)
     case.sync(timeout=6000)
     case.credit(CREDIT_AT_ONCE)
+
+    # Pop chains on many flows behind a full egress queue
+    chain_flows = range(32, 48)
+    stalled_pops(case, 4, chain_flows, CREDIT_WITHHOLD, 200, outs=16)
+    stalled_pops(case, 4, chain_flows, CREDIT_SLOW, 12)
+
     for slice_index in (0, 1, 4, 7):
         case.read_counters(slice_index)
     case.sync()
     return case
+
+
+def stalled_pops(case, slice_index, flow_list, mode, cycles, outs=NO_CHECK, depth=4):
+    """Chains of residents on every flow, each made due by one fill, the fills sent back to back under short credit.
+
+    Pops of different flows are still waiting in the issue queue when the egress queue fills and commits stop.
+    Head match then holds a result for every pop slot until credit returns.
+    """
+    bases = {flow: case.expect(slice_index, flow) for flow in flow_list}
+    for flow in flow_list:
+        for k in range(depth, 0, -1):
+            case.seg(slice_index, flow, bases[flow] + 100 * k, 100)
+    case.idle(2 * depth * len(flow_list) + 16)
+
+    case.credit(mode, cycles, outs)
+    for flow in flow_list:
+        case.seg(slice_index, flow, bases[flow], 100)
+    case.sync()
+    case.credit(CREDIT_AT_ONCE)
 
 
 def flows_case(flows):
