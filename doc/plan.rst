@@ -825,6 +825,18 @@ ECO 1. Each copy's reference model runs with its revision switched on and
 writes that copy's cases again, so the frozen sources still rebuild the base.
 A patch that does not apply without fuzz stops make.
 
+The issue slot change (see Changes after freeze) came after the slice was laid
+out, so it is an ECO on the routed slice too, and ``rtl/`` holds the changed
+RTL. make copies ``rtl/`` to ``build/tre_slice_frozen``, takes
+``eco/issue_slots/rtl.patch`` back out of the copy and lays out that frozen
+netlist. ``eco/issue_slots/eco.tcl`` then adds three cells on the routed
+database: an OR of the pop count's top bit with the commit take, which the
+eight entries' eligibility terms read, and an AND and an OR that let the
+select term shared by expiries and FIFO descriptors pass when an insert
+issues. The result in ``build/tre_slice`` is the base slice that sign-off, the
+top and both revisions read. Its sign-off configuration has a ``[frozen]``
+table against the frozen database and the same goal of 300 cells.
+
 On the routed slice each revision becomes a script that adds or moves at most
 300 cells. Macros, pins, grid and tree stay as they are, so the clock leaves
 keep fanout headroom for the few new flops, which join existing scan chains.
@@ -1077,6 +1089,16 @@ One change removes the stamp limit of root order:
   one in the write stage. The new term in the arrival decision is the
   forwarded counter's top bit ANDed with a nonzero count, placed beside the
   count-is-15 term.
+
+One change lets the heap take one operation in every step cycle when pops come
+in bursts:
+
+* The issue queue stages a pop when a pop slot's commit is taken in the staging
+  cycle (``rtl/slice/tre_issue_queue.sv``), and the select finds room in the
+  issue queue when an insert issues in the select cycle
+  (``rtl/slice/tre_context_pipeline.sv``). Each pop slot then turns over in 8
+  cycles, and the workload's pop-burst phases measure 0.502 heap operations
+  per cycle. The change is an ECO of three cells (see ECOs).
 
 Cell counts
 ===========
