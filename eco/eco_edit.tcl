@@ -89,6 +89,13 @@ proc eco_cell { name master_name connections } {
   return $inst
 }
 
+# The new cell drives the net of the old one, which is removed.
+proc eco_substitute { inst pin name master_name connections } {
+  set net [eco_iterm $inst $pin getNet]
+  odb::dbInst_destroy [eco_find_inst $inst]
+  eco_cell $name $master_name [concat $connections [list Y [list net [$net getName]]]]
+}
+
 # With a driver given, the pin must still read that driver's signal, directly or through buffers that
 # the flow inserted, since a repair may have swapped like pins.
 proc eco_rewire { inst pin ref {old ""} } {

@@ -54,21 +54,23 @@ reason = "the output word's slice field is zero at the slice and filled in by th
 
 # ISSUE SLOT ECO
 # The base slice is the frozen layout (build/tre_slice_frozen) with the issue slot change, an ECO that adds
-# three cells named slots_*. Ports, pins, outline, macros, clock tree and placement stay as they are. The
-# pop count's top bit reaches the eight entries' eligibility terms through slots_pop_free, and the term
-# that the expiry and FIFO selects share (driven by _34607_) through slots_issue_select, so the list below
-# names the registers whose logic the new cells reach, as the check prints them: the issue queue's staged
-# operation, the check stage, the input FIFO's issue pointer, the aging scanner's request and the context
-# bank's read gate. The routed repair after the stage resizes cells and adds hold buffers, which the logic
-# item allows.
+# seven cells named slots_* and puts an AND3 (slots_issue_select) in place of the AND4 _34607_, the
+# term that the expiry and FIFO selects share. Ports, pins, outline, macros, clock tree and placement
+# stay as they are. The change reaches the eligibility terms of the eight issue entries, the issue fire
+# (_51414_ drives it) and the staged operation's hold (_48133_ reads it), so the list below names the
+# registers whose logic the new cells reach, as the check prints them: the issue queue, the heap
+# engine's entry and busy history, the check stage, the input FIFO's issue pointer, the aging scanner's
+# request and the context bank's read gate. The routed repair after the stage resizes cells and adds
+# hold buffers, which the logic item allows.
 [frozen]
 start = "build/tre_slice_frozen/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-except = ["u_issue_queue.staged_*", "u_issue_queue.op_*", "u_context_pipeline.p1_*",
+except = ["_34607_", "u_issue_queue.*", "u_heap_engine.root_read_*", "u_heap_engine.stage_valid*",
+          "u_heap_engine.u_busy.history_valid*", "u_heap_engine.u_capture_gate*", "u_context_pipeline.p1_*",
           "u_context_pipeline.config_write_address*", "u_context_pipeline.flow_check_flow*",
           "u_context_pipeline.u_context_bank.u_read_gate*", "u_input_fifo.issue_pointer*",
-          "u_input_fifo.unissued*", "u_aging_scanner.request_flow*", "u_aging_scanner.scan_flow*"]
-reason = "the issue slot change frees a pop slot for the step slot staged in the cycle its commit is taken and an issue entry for a transaction selected in the cycle its insert issues, which changes the next state of the staged operation, the check stage, the input FIFO's issue pointer, the aging scanner's request and the context bank's read gate"
+          "u_input_fifo.unissued*", "u_aging_scanner.request_flow*"]
+reason = "the issue slot change stages a pop while head match offers a commit, fires it only with a pop slot free, and gives an issue entry to a transaction selected in the cycle its insert issues, which changes the next state of the issue queue, the heap engine's entry, the check stage, the input FIFO's issue pointer, the aging scanner's request and the context bank's read gate; the shared select term's AND4 _34607_ is removed for an AND3"
 
 [[goal]]
 figure = "eco_cells"

@@ -42,6 +42,7 @@ class Edits:
         self.cells = []
         self.splices = []
         self.rewires = []
+        self.substitutes = []
 
     def cell(self, tag, master, pins):
         name = "%s_%s" % (self.prefix, tag)
@@ -291,29 +292,44 @@ def eco2():
 
 
 # ISSUE SLOTS
-# A pop slot counts as free for the step slot being staged when the count is below four or a commit
-# is taken in the staging cycle, so the eligibility terms of the eight issue entries read the count's
-# top bit through an OR with the commit take. The term that the expiry and FIFO selects share, with
-# no commit offered, egress and release room and the issue claim below eight, also passes when an
-# insert is issued in the same cycle.
+# A pop is staged while a pop slot is free or head match offers a commit, so the eligibility terms of
+# the eight issue entries read the pop count's top bit through an OR with a new decode of head match's
+# level. The issue fire passes a pop only with the count below four, and the staged operation is kept
+# in a step slot unless it fires, where the base kept it only for a busy flow. An insert is issued when a staged
+# insert meets the step slot, which the new NOR3 takes from the three registers, and it lets the issue
+# claim pass. The term that the expiry and FIFO selects share (no commit offered, egress and release
+# room, issue claim) is rebuilt as an AND3 around the new claim term, in place of its AND4.
 POP_SLOT_FREE = "u_issue_queue.pop_slot_free"
-COMMIT_TAKE = "_15193_"
+HEAD_LEVEL_N = ["_00055_", "_00860_", "_00162_"]
 ELIGIBLE = [("_37897_", "A"), ("_38078_", "A"), ("_38711_", "A1"), ("_38622_", "A"),
             ("_38402_", "A1"), ("_38514_", "A1"), ("_38125_", "A"), ("_38222_", "B")]
-SHARED_SELECT = "_14331_"
 ISSUE_FIRE = "_10905_"
+FLOW_BUSY = "_10904_"
+STAGED_HOLD = ("_48133_", "A2")
+STAGED_VALID_N = "_00152_"
+ISSUE_SLOT_N = "_00163_"
+OP_POP = "op_pop"
 OP_POP_N = "_00153_"
+ISSUE_LEVEL3_N = "_00027_"
+ISSUE_CLAIM_LOW = "_14322_"
 NO_COMMIT = "_10187_"
 QUEUE_ROOM = "_14330_"
+SHARED_SELECT = "_14331_"
 
 
 def issue_slots():
     edits = Edits("slots", "SL")
-    free = edits.cell("pop_free", "OR2x2", {"A": POP_SLOT_FREE, "B": COMMIT_TAKE})
+    offered = edits.cell("commit_offered", "NAND3x1", dict(zip("ABC", HEAD_LEVEL_N)))
+    free = edits.cell("pop_free", "OR2x2", {"A": POP_SLOT_FREE, "B": offered})
     for inst, pin in ELIGIBLE:
         edits.rewires.append((inst, pin, free, POP_SLOT_FREE))
-    room = edits.cell("issue_room", "AND4x1", {"A": ISSUE_FIRE, "B": OP_POP_N, "C": NO_COMMIT, "D": QUEUE_ROOM})
-    edits.replace(SHARED_SELECT, "issue_select", "OR2x2", {"A": "base", "B": room})
+    edits.replace(ISSUE_FIRE, "fire", "OA21x2", {"A1": OP_POP_N, "A2": POP_SLOT_FREE, "B": "base"})
+    kept = edits.cell("staged_kept", "INVx1", {"A": ISSUE_FIRE})
+    edits.rewires.append(STAGED_HOLD + (kept, FLOW_BUSY))
+    issued = edits.cell("insert_issued", "NOR3x1", {"A": STAGED_VALID_N, "B": ISSUE_SLOT_N, "C": OP_POP})
+    claim = edits.cell("issue_claim", "AO21x2", {"A1": ISSUE_LEVEL3_N, "A2": ISSUE_CLAIM_LOW, "B": issued})
+    edits.substitutes.append((SHARED_SELECT, "slots_issue_select", "AND3x2_ASAP7_75t_SL",
+                              {"A": claim, "B": NO_COMMIT, "C": QUEUE_ROOM}))
     return edits
 
 
@@ -354,6 +370,11 @@ def emit(edits, drivers):
             else:
                 connections.append("%s %s" % (pin, reference(signal)))
         lines.append("eco_cell %s %s {%s}" % (tcl_name(name), master, " ".join(connections)))
+    # A substitute takes over the net of a cell that it removes.
+    for net, name, master, pins in edits.substitutes:
+        old = driver(net)
+        connections = " ".join("%s %s" % (pin, reference(signal)) for pin, signal in pins.items())
+        lines.append("eco_substitute {%s} %s %s %s {%s}" % (old + (tcl_name(name), master, connections)))
     # A rewire that names the load's old signal checks it on the database first.
     for inst, pin, signal, *old in edits.rewires:
         check = " {pin {%s} %s}" % driver(old[0]) if old else ""

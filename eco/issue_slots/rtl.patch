@@ -1,6 +1,6 @@
 --- a/rtl/slice/tre_context_pipeline.sv
 +++ b/rtl/slice/tre_context_pipeline.sv
-@@ -64,6 +64,7 @@ module tre_context_pipeline #(
+@@ -64,6 +64,7 @@
    input  logic [3:0]  release_level,
    input  logic [3:0]  issue_level,
    input  logic [2:0]  pops_outstanding,
@@ -8,7 +8,7 @@
    output logic        egress_push,
    output logic [79:0] egress_word,
    output logic        release_push,
-@@ -159,7 +160,9 @@ module tre_context_pipeline #(
+@@ -159,7 +160,9 @@
    assign issue_claimed = 5'(issue_level) + 5'(pops_outstanding) + 5'(p1_valid) + 5'(p2_issue_push);
    assign egress_free = (egress_claimed < 6'(EGRESS_DEPTH));
    assign release_free = (release_claimed < 5'(RELEASE_DEPTH));
@@ -21,20 +21,59 @@
    // A configuration write in the check stage keeps the FIFO out for one cycle, so the
 --- a/rtl/slice/tre_issue_queue.sv
 +++ b/rtl/slice/tre_issue_queue.sv
-@@ -40,7 +40,9 @@ module tre_issue_queue #(
+@@ -14,6 +14,7 @@
+   input  logic [63:0]      push_node,
+   output logic [3:0]       level,
+   output logic [2:0]       pops_outstanding,  // issued pops whose commit has not entered
++  input  logic             commit_valid,
+   input  logic             commit_take,
+   // heap engine
+   input  logic             issue_slot,
+@@ -21,7 +22,8 @@
+   output logic             op_valid,
+   output logic             op_pop,
+   output logic [5:0]       op_flow,
+-  output logic [63:0]      op_node
++  output logic [63:0]      op_node,
++  output logic             insert_issued
+ );
+ 
+   logic             entry_pop  [DEPTH];
+@@ -37,10 +39,14 @@
+   logic             choice_valid;
+   logic [2:0]       choice_index;
+   logic             pop_slot_free;
++  logic             pop_room;
    logic [3:0]       push_position;
    logic [DEPTH-1:0] from_staged;
  
 -  assign pop_slot_free = (pops_outstanding < 3'(POP_SLOTS));
-+  // The count never passes POP_SLOTS. A commit taken now frees its slot at the edge before the
-+  // step slot that this cycle stages for, so that slot may take a pop.
-+  assign pop_slot_free = (pops_outstanding < 3'(POP_SLOTS)) || commit_take;
++  // A pop is staged while a commit is offered, because a commit offered in the staging cycle is
++  // normally taken there and frees its slot for the step slot. The step slot checks the count
++  // again, so head match never holds more than POP_SLOTS results.
++  assign pop_slot_free = (pops_outstanding < 3'(POP_SLOTS)) || commit_valid;
  
    // ELIGIBLE ENTRIES
    always_comb begin
+@@ -71,9 +77,14 @@
+   end
+ 
+   // STAGE REGISTER
+-  assign fire = staged_valid && issue_slot && !flow_busy[op_flow];
++  assign pop_room = !op_pop || (pops_outstanding < 3'(POP_SLOTS));
++  assign fire = staged_valid && issue_slot && !flow_busy[op_flow] && pop_room;
+   assign op_valid = fire;
+ 
++  // A staged entry's flow was free in the staging cycle and stays free in the step slot, so a
++  // staged insert always issues.
++  assign insert_issued = staged_valid && issue_slot && !op_pop;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       staged_valid <= 1'b0;
 --- a/rtl/slice/tre_slice.sv
 +++ b/rtl/slice/tre_slice.sv
-@@ -152,6 +152,7 @@ module tre_slice (
+@@ -152,6 +152,7 @@
    logic [63:0] issue_node;
    logic [3:0]  issue_level;
    logic [2:0]  pops_outstanding;
@@ -42,16 +81,24 @@
  
    tre_issue_queue #(
      .FLOWS    (FLOWS),
-@@ -176,6 +177,8 @@ module tre_slice (
-     .op_node         (op_node)
+@@ -167,13 +168,15 @@
+     .push_node       (issue_node),
+     .level           (issue_level),
+     .pops_outstanding(pops_outstanding),
++    .commit_valid    (commit_valid),
+     .commit_take     (commit_take),
+     .issue_slot      (issue_slot),
+     .flow_busy       (flow_busy),
+     .op_valid        (op_valid),
+     .op_pop          (op_pop),
+     .op_flow         (op_flow),
+-    .op_node         (op_node)
++    .op_node         (op_node),
++    .insert_issued   (insert_issued)
    );
  
-+  assign insert_issued = op_valid && !op_pop;
-+
    // PER-FLOW REGISTERS
-   logic        flow_write_enable;
-   logic [5:0]  flow_write_flow;
-@@ -323,6 +326,7 @@ module tre_slice (
+@@ -323,6 +326,7 @@
      .release_level         (release_level),
      .issue_level           (issue_level),
      .pops_outstanding      (pops_outstanding),

@@ -14,6 +14,7 @@ module tre_issue_queue #(
   input  logic [63:0]      push_node,
   output logic [3:0]       level,
   output logic [2:0]       pops_outstanding,  // issued pops whose commit has not entered
+  input  logic             commit_valid,
   input  logic             commit_take,
   // heap engine
   input  logic             issue_slot,
@@ -21,7 +22,8 @@ module tre_issue_queue #(
   output logic             op_valid,
   output logic             op_pop,
   output logic [5:0]       op_flow,
-  output logic [63:0]      op_node
+  output logic [63:0]      op_node,
+  output logic             insert_issued
 );
 
   logic             entry_pop  [DEPTH];
@@ -37,12 +39,14 @@ module tre_issue_queue #(
   logic             choice_valid;
   logic [2:0]       choice_index;
   logic             pop_slot_free;
+  logic             pop_room;
   logic [3:0]       push_position;
   logic [DEPTH-1:0] from_staged;
 
-  // The count never passes POP_SLOTS. A commit taken now frees its slot at the edge before the
-  // step slot that this cycle stages for, so that slot may take a pop.
-  assign pop_slot_free = (pops_outstanding < 3'(POP_SLOTS)) || commit_take;
+  // A pop is staged while a commit is offered, because a commit offered in the staging cycle is
+  // normally taken there and frees its slot for the step slot. The step slot checks the count
+  // again, so head match never holds more than POP_SLOTS results.
+  assign pop_slot_free = (pops_outstanding < 3'(POP_SLOTS)) || commit_valid;
 
   // ELIGIBLE ENTRIES
   always_comb begin
@@ -73,8 +77,13 @@ module tre_issue_queue #(
   end
 
   // STAGE REGISTER
-  assign fire = staged_valid && issue_slot && !flow_busy[op_flow];
+  assign pop_room = !op_pop || (pops_outstanding < 3'(POP_SLOTS));
+  assign fire = staged_valid && issue_slot && !flow_busy[op_flow] && pop_room;
   assign op_valid = fire;
+
+  // A staged entry's flow was free in the staging cycle and stays free in the step slot, so a
+  // staged insert always issues.
+  assign insert_issued = staged_valid && issue_slot && !op_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

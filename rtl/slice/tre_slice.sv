@@ -168,16 +168,16 @@ module tre_slice (
     .push_node       (issue_node),
     .level           (issue_level),
     .pops_outstanding(pops_outstanding),
+    .commit_valid    (commit_valid),
     .commit_take     (commit_take),
     .issue_slot      (issue_slot),
     .flow_busy       (flow_busy),
     .op_valid        (op_valid),
     .op_pop          (op_pop),
     .op_flow         (op_flow),
-    .op_node         (op_node)
+    .op_node         (op_node),
+    .insert_issued   (insert_issued)
   );
-
-  assign insert_issued = op_valid && !op_pop;
 
   // PER-FLOW REGISTERS
   logic        flow_write_enable;
