@@ -230,7 +230,9 @@ issue         level + pops outstanding + check stage +           below 8  expiry
 A pop commit needs no issue entry, because the pop that produced it keeps one
 (pops outstanding) until the commit enters. An insert that issues in the select
 cycle leaves its entry at the edge from which the selected transaction first
-counts, so the issue queue also has room in that cycle. An expiry needs one
+counts, so the issue queue also has room in that cycle. That term comes from
+the stage register and the step cycle alone, since a staged insert always
+issues. An expiry needs one
 egress entry, since its root leaves in its own pop commit.
 
 Check
@@ -417,12 +419,16 @@ between them.
 
 The issue queue holds 8 operations in age order. In the cycle before each step
 cycle it stages the oldest entry whose flow is not busy and has no older entry
-of its own, so a flow's operations issue in order. A pop is staged only while fewer
-than 4 pops are outstanding, which is the room in head match. A pop whose
-commit is taken in the staging cycle no longer counts, because its result
-leaves head match at the next edge, before the step cycle. A pop slot then
-turns over in 8 cycles (issue in c, result in c+5, commit taken in c+7, next
-issue in c+8), so the four slots carry one pop in every step cycle. The queue
+of its own, so a flow's operations issue in order. A pop issues only while
+fewer than 4 pops are outstanding, which is the room in head match, and the
+step cycle checks that count. A pop is staged while fewer than 4 are
+outstanding or head match offers a commit, because a commit offered in the
+staging cycle is normally taken there and its result leaves head match before
+the step cycle. A pop slot then turns over in 8 cycles (issue in c, result in
+c+5, commit offered and taken in c+7, next issue in c+8), so the four slots
+carry one pop in every step cycle. A staged pop whose commit was not taken
+waits in the stage register for the next step cycle. The commit take itself
+arrives too late at SS to enter the issue choice. The queue
 never issues a pop to an empty heap or an insert to a full one, because the
 count in the context decides both.
 
@@ -829,11 +835,12 @@ The issue slot change (see Changes after freeze) came after the slice was laid
 out, so it is an ECO on the routed slice too, and ``rtl/`` holds the changed
 RTL. make copies ``rtl/`` to ``build/tre_slice_frozen``, takes
 ``eco/issue_slots/rtl.patch`` back out of the copy and lays out that frozen
-netlist. ``eco/issue_slots/eco.tcl`` then adds three cells on the routed
-database: an OR of the pop count's top bit with the commit take, which the
-eight entries' eligibility terms read, and an AND and an OR that let the
-select term shared by expiries and FIFO descriptors pass when an insert
-issues. The result in ``build/tre_slice`` is the base slice that sign-off, the
+netlist. ``eco/issue_slots/eco.tcl`` then edits the routed database with
+eight cells: a decode of head match's level ORed with the pop count's top bit,
+which the eight entries' eligibility terms read, a gate on the issue fire and
+an inverter of it for the stage register's hold, and the issued-insert term,
+which enters the issue claim of the select term shared by expiries and FIFO
+descriptors. That term's AND4 is replaced by an AND3. The result in ``build/tre_slice`` is the base slice that sign-off, the
 top and both revisions read. Its sign-off configuration has a ``[frozen]``
 table against the frozen database and the same goal of 300 cells.
 
@@ -968,7 +975,8 @@ leaves its issue entry to the transaction selected then. At this size the
 issue queue never fills, so that last rule is not tested by the model: with
 every queued insert counted as leaving, it still finds no overrun. The
 testbench does test it. With a pop's issue counted as leaving too, the
-workload, heap, aging and random runs fail.
+workload, heap, credit, aging and random runs fail, and with the step cycle's
+check of the pop count left out, the heap and credit runs fail.
 
 The models found the following, and the design holds each:
 
@@ -1093,12 +1101,12 @@ One change removes the stamp limit of root order:
 One change lets the heap take one operation in every step cycle when pops come
 in bursts:
 
-* The issue queue stages a pop when a pop slot's commit is taken in the staging
-  cycle (``rtl/slice/tre_issue_queue.sv``), and the select finds room in the
-  issue queue when an insert issues in the select cycle
+* The issue queue stages a pop while head match offers a commit and issues it
+  only with a pop slot free (``rtl/slice/tre_issue_queue.sv``), and the select
+  finds room in the issue queue when an insert issues in the select cycle
   (``rtl/slice/tre_context_pipeline.sv``). Each pop slot then turns over in 8
   cycles, and the workload's pop-burst phases measure 0.502 heap operations
-  per cycle. The change is an ECO of three cells (see ECOs).
+  per cycle. The change is an ECO of eight cells (see ECOs).
 
 Cell counts
 ===========
