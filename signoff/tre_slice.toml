@@ -59,20 +59,20 @@ reason = "the output word's slice field is zero at the slice and filled in by th
 # stay as they are. The change reaches the eligibility terms of the eight issue entries, the issue fire
 # (_51414_ drives it) and the staged operation's hold (_48133_ reads it), so the list below names the
 # registers whose logic the new cells reach, as the check prints them: the issue queue, the heap
-# engine's entry and busy history, the check stage, the input FIFO's issue pointer, the aging scanner's
-# request and the context bank's read gate. The routed repair after the stage resizes cells and adds
+# engine's entry, capture registers and busy history, the check stage, the input FIFO's issue pointer,
+# the aging scanner's request and scan, and the context bank behind its read gate. The routed repair after the stage resizes cells and adds
 # hold buffers, which the logic item allows. A resized cell that no longer fits in its place moves, and
 # the last four names are those cells, as eco/derive/moved_cells.tcl lists them for the final database.
 [frozen]
 start = "build/tre_slice_frozen/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 except = ["_34607_", "u_issue_queue.*", "u_heap_engine.root_read_*", "u_heap_engine.stage_valid*",
-          "u_heap_engine.u_busy.history_valid*", "u_heap_engine.u_capture_gate*", "u_context_pipeline.p1_*",
+          "u_heap_engine.u_busy.history_valid*", "u_heap_engine.capture_*", "u_context_pipeline.p1_*",
           "u_context_pipeline.config_write_address*", "u_context_pipeline.flow_check_flow*",
-          "u_context_pipeline.u_context_bank.u_read_gate*", "u_input_fifo.issue_pointer*",
-          "u_input_fifo.unissued*", "u_aging_scanner.request_flow*",
+          "u_context_pipeline.u_context_bank.u_macro*", "u_input_fifo.issue_pointer*",
+          "u_input_fifo.unissued*", "u_aging_scanner.*",
           "_40746_", "place7227", "place7230", "u_flow_registers.g_flow[42].stored_min_seq[1]$_DFF_P_"]
-reason = "the issue slot change stages a pop while head match offers a commit, fires it only with a pop slot free, and gives an issue entry to a transaction selected in the cycle its insert issues, which changes the next state of the issue queue, the heap engine's entry, the check stage, the input FIFO's issue pointer, the aging scanner's request and the context bank's read gate; the shared select term's AND4 _34607_ is removed for an AND3; the routed repair after the stage resized cells on the changed paths in their places, and the four named last, which no longer fitted where they were, were placed again beside them (run slice54_slots of commit 1f81c58, listed by eco/derive/moved_cells.tcl), which the goal counts as moved"
+reason = "the issue slot change stages a pop while head match offers a commit, fires it only with a pop slot free, and gives an issue entry to a transaction selected in the cycle its insert issues, which changes the next state of the issue queue, the heap engine's entry, capture and busy registers, the check stage, the input FIFO's issue pointer, the aging scanner and the context bank's read; the shared select term's AND4 _34607_ is removed for an AND3; the routed repair after the stage resized cells on the changed paths in their places, and the four named last, which no longer fitted where they were, were placed again beside them (run slice54_slots of commit 1f81c58, listed by eco/derive/moved_cells.tcl), which the goal counts as moved"
 
 [[goal]]
 figure = "eco_cells"
