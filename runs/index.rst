@@ -118,6 +118,12 @@ slice50_eco2    d6a3473   sign-off          -44.6    -586.4    +8.0      --     
 slice50_eco2r   68f3087   ECO stage         -75.3    --        +4.0      --        0      --           eco_1_2
 slice50_eco2r   68f3087   routed repair     +10.0    0         +8.2      --        0      --           eco_1_2
 slice50_eco2r   3b485ef   sign-off          +10.0    0         +9.6      --        0      156 cells    eco_1_2
+slice54         70a25ef   clock pin stage   +1.6     0         +7.7      --        0      --           slice_slots_54
+slice54_slots   aa91281   ECO stage         -231.9   --        +3.0      --        0      --           slice_slots_54
+slice54_slots   1f81c58   ECO stage         +2.1     --        +7.7      --        0      --           slice_slots_54
+slice54_slots   1f81c58   routed repair     +3.6     0         +8.6      --        0      --           slice_slots_54
+slice54_slots   9da4c18   sign-off          +3.6     --        +8.6      --        0      35 cells     slice_slots_54
+slice54_slots   73b79b0   sign-off          +3.6     --        +8.6      --        0      35 cells     slice_slots_54
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========
 
 \* Metal and via rules of the top's grid; the trial slice GDS, streamed from an unplaced floorplan,

@@ -1,21 +1,22 @@
 name,figure,value
-tre_slice,bench_cycles,9684
+tre_slice,bench_cycles,13572
 tre_slice,bench_descriptors_per_cycle,1
-tre_slice,bench_heap_ops_per_cycle,0.508
+tre_slice,bench_heap_ops_per_cycle,0.502
 tre_slice,bench_inorder_latency_cycles,15
 tre_slice,bench_slice_inorder_per_cycle,1
-tre_slice,cell_area_um2,6044.96
+tre_slice,cell_area_um2,6047.77
 tre_slice,core_area_um2,16336.6
 tre_slice,die_area_um2,16642.7
+tre_slice,eco_cells,35
 tre_slice,excepted_endpoints,0
 tre_slice,exceptions,2
-tre_slice,hold_slack_ns,0.007538
+tre_slice,hold_slack_ns,0.008558
 tre_slice,period_ns,1.0666
-tre_slice,power_mw,34.4046
-tre_slice,setup_slack_ns,0.00156
-tre_slice,synth_cells,34835
+tre_slice,power_mw,36.0708
+tre_slice,setup_slack_ns,0.003635
+tre_slice,synth_cells,34840
 tre_slice,timed_endpoints,34768
-tre_slice,wire_length_um,320607
+tre_slice,wire_length_um,320769
 tre_slice_eco1,bench_cycles,9684
 tre_slice_eco1,bench_descriptors_per_cycle,1
 tre_slice_eco1,bench_heap_ops_per_cycle,0.508

@@ -8,65 +8,63 @@ markers where data never came and freed buffer handles on a 17-bit release bus. 
 
 ![Routed slice](doc/images/tre_slice_routed.png)
 
-The picture is the routed slice of run `slice50` (commit 18cb43d): banks in grey with their pin
-edge in red, scan flops blue, logic orange, buffers green, clock gates magenta, ports on the west
-edge. Fillers and taps are left white. runs/top_12_routed.png shows the routed top of run `top_12`.
+The picture is the routed base slice of run `slice54_slots` (commit 73b79b0): banks in grey with
+their pin edge in red, scan flops blue, logic orange, buffers green, clock gates magenta, ports on
+the west edge. Fillers and taps are left white. runs/top_12_routed.png shows the routed top of run
+`top_12`.
 
 ## Targets and results
 
-The RTL changed after freeze: the per-flow stamp counter runs to 32 and an ahead arrival is
-released once a flow's 32 stamps are used (commit baeef0f, doc/plan.rst, Changes after freeze),
-which removes the tie limit that failed the wide run. On that RTL the bench, coverage and mutation
-checks pass at both levels and both ECO benches pass (commit ad67d6c).
+The slice is laid out from its frozen netlist, and later RTL changes are ECOs on the routed
+database. make builds the frozen layout in `build/tre_slice_frozen` from `rtl/` with
+`eco/issue_slots/rtl.patch` taken back, and the issue slot ECO (`eco/issue_slots/eco.tcl`) turns
+it into the base slice in `build/tre_slice`, which sign-off, the top and both customer ECOs read
+(doc/plan.rst, ECOs). The issue slot change lets the heap take one operation in every step cycle
+when pops come in bursts (0.451 heap operations per cycle before it, 0.502 after).
 
-The slice (`tre_slice`) was rebuilt from that RTL in a clean clone (run `slice50`,
-runs/slice_route_50.rst), and its recorded sign-off run at commit 168ff03 ends **SIGNOFF PASS** (28
-checks passing). ECO 1 on `slice50` (run `slice50_eco1`, commit ea7aee1, runs/eco_1_2.rst) ends
-**SIGNOFF PASS** in its recorded run at commit b3c4e0e (29 checks). ECO 2, with its forced pop now
-taken from a registered decision, on that database (run `slice50_eco2r`) ends **SIGNOFF PASS** in
-its recorded run at commit 3b485ef (29 checks). The top (`tre_top`) was rebuilt on `slice50`'s views
-(run `top_8`), repaired (run `top_9`, runs/top_route_9.rst), and given repeaters on every slow net
-into a slice pin and more hold margin there (run `top_10`, runs/top_route_10.rst), then given
-the slices' missing OCV as clock uncertainty at their clock pins in its constraints and repaired
-for it (run `top_11`, runs/top_route_11.rst), and given a wider setup margin on the scan nets
-into slices (run `top_12`, runs/top_route_12.rst); its recorded sign-off run at commit ede1510
-ends **SIGNOFF PASS** (29 checks), and flat timing across the hierarchy passes on it. Release 1.0 (doc/release.rst) went out from the `slice48j` and `top_5`
-databases, before these runs, and is not signed off.
+The base slice (run `slice54_slots`, runs/slice_slots_54.rst) ends **SIGNOFF PASS** in its
+recorded run at commit 73b79b0 (29 checks). Its frozen layout (run `slice54`) gives the final
+netlist of run `slice50` exactly.
 
-Each row names its run. The slice rows of run `slice50` (commits f72d54c to 18cb43d) come from its
-recorded sign-off run (`signoff run signoff/tre_slice.toml --record`, runs/signoff.csv), and the
-top rows of run `top_12` (routed as `top_8` at commit 133ea09, repaired at commits af609d7 to
-ede1510) from its recorded run at ede1510, on the power grid of run `top_grid_4` (commit 7f6737a).
-Records: runs/slice_route_50.rst, runs/slice_route_52.rst, runs/top_route_8.rst, runs/top_route_9.rst,
-runs/top_route_10.rst, runs/top_route_11.rst, runs/top_route_12.rst, runs/top_grid_4.rst, runs/eco_1_2.rst.
+ECO 1, ECO 2 and the top were signed off on `slice50`, before the issue slot change: ECO 1
+(`slice50_eco1`) at commit b3c4e0e, ECO 2 (`slice50_eco2r`) at 3b485ef and the top (`top_12`, on
+`slice50`'s views) at ede1510, each **SIGNOFF PASS**. Those rows below are of the old base. ECO 1
+on the new base (run `slice54_eco1`) was in its routed repair when this was written, and ECO 2 and
+the top follow it, so neither revision nor the top is signed off on the current base yet.
+Release 1.0 (doc/release.rst) went out from the `slice48j` and `top_5` databases and is not
+signed off.
+
+Slice rows come from the recorded sign-off run of `slice54_slots` (runs/signoff.csv) unless they
+name another run; top rows from the recorded run of `top_12` at ede1510, on the power grid of run
+`top_grid_4` (commit 7f6737a). Records: runs/slice_slots_54.rst, runs/slice_route_50.rst,
+runs/eco_1_2.rst, runs/top_route_8.rst to runs/top_route_12.rst, runs/top_grid_4.rst.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clk_core | 937.5 MHz (1,066.6 ps) at SS with 5% OCV, setup uncertainty 32 ps | slice +1.6 ps, shift +5,677.2 ps; top +37.2 ps (92 ps of uncertainty at the slice clock pins), TNS 0, shift +4,952.2 ps | `slice50`, 18cb43d; `top_12`, ede1510 |
-| hold | >= 0 at SS and FF, uncertainty 8 ps | slice +7.5 ps at FF, +26.6 ps at SS, both modes; top +8.3 ps at FF, +20.1 ps at SS, both modes (18 ps at the slice clock pins) | `slice50`; `top_12` |
-| clk_ref | 156.25 MHz, one synchronized tick | crossings pass at both levels | `slice50`; `top_12` |
-| slice equivalence, RTL comparison, DRC, LVS, routing | pass, clean | pass | `slice50` |
-| slice hold buffers | a fraction of one per flop | 1,317 for 8,188 flops, 953 of them at the tree | `slice50` |
-| slice clock slew at registers | 60 ps at TT | 49.1 ps worst (80.4 ps on one pin before the clock pin stage) | `slice50` |
-| slice slew | 320 ps | 314.3 ps at SS | `slice50` |
-| port register skew | 53.3 ps at SS | slice 42.5 ps; top 23.8 ps, 0 of 182 over | `slice50`; `top_12` |
-| slice clock insertion | about 250 ps at SS | 405.3 ps mean, spread 132.9 ps | `slice50` (make own-clock-insertion-slice) |
-| banks ahead of register leaves | 80 ps heap, 60 ps context, within 20 ps | 75.9 ps on average | `slice50` |
-| sift compare margin | 80 ps | 29.2 ps at SS at the level-1 pop compare's result that ECO 1 inverts, 60.8 to 73.6 ps at three more (140.4 ps on the paths from the banks alone); missed | `slice50` (make own-sift-margin, 122969d) |
-| IR drop | 2.4% top, 0.6% slice, 3% summed per rail | slice 0.22% VDD, 0.21% VSS (1.55 mV, fed at the top grid's 1,638 landings); top 2.03% VDD, 2.02% VSS (14.2 mV) at the bumps; summed 2.25% and 2.23% | `slice50`; `top_12` |
+| clk_core | 937.5 MHz (1,066.6 ps) at SS with 5% OCV, setup uncertainty 32 ps | slice +3.6 ps, shift +5,680.7 ps; top +37.2 ps (92 ps of uncertainty at the slice clock pins), TNS 0, shift +4,952.2 ps | `slice54_slots`, 73b79b0; `top_12`, ede1510 |
+| hold | >= 0 at SS and FF, uncertainty 8 ps | slice +8.6 ps at FF, +21.9 ps at SS, both modes; top +8.3 ps at FF, +20.1 ps at SS, both modes (18 ps at the slice clock pins) | `slice54_slots`; `top_12` |
+| clk_ref | 156.25 MHz, one synchronized tick | crossings pass at both levels | `slice54_slots`; `top_12` |
+| slice equivalence, RTL comparison, frozen table, DRC, LVS, routing | pass, clean | pass; the issue slot ECO adds or moves 35 cells against the ECOs' 300 | `slice54_slots` |
+| slice clock slew at registers | 60 ps at TT | 48.4 ps worst, 0 of 8,188 pins over | `slice54_slots` |
+| slice slew | 320 ps | 268.4 ps at SS | `slice54_slots` |
+| port register skew | 53.3 ps at SS | slice 41.6 ps; top 23.8 ps, 0 of 182 over | `slice54_slots`; `top_12` |
+| slice clock insertion | about 250 ps at SS | 404.7 ps mean, spread 131.6 ps | `slice54_slots` (make own-clock-insertion-slice) |
+| banks ahead of register leaves | 80 ps heap, 60 ps context, within 20 ps | 75.7 ps on average | `slice54_slots` |
+| sift compare margin | 80 ps | 32.6 ps at SS; missed | `slice54_slots` (make own-sift-margin) |
+| IR drop | 2.4% top, 0.6% slice, 3% summed per rail | slice 0.26% VDD, 0.24% VSS (1.79 mV, fed at the top grid's 1,638 landings); top 2.03% VDD, 2.02% VSS (14.2 mV) at the bumps; summed 2.29% and 2.26% | `slice54_slots`; `top_12` |
 | top DRC, LVS, routing, equivalence | clean, pass | DRC 0 (258 rules on the deck's 370 sampled windows), LVS, routing and equivalence pass | `top_12` |
 | top clock slew at registers | 60 ps at TT | 49.4 ps worst, 0 of 7,551 pins over | `top_12` |
-| Vt mix | SLVT at most 32% | slice 15.2%; engine 13.7% of the 354,109 standard cells that scripts/vt_mix.py counts | `slice50`; `top_12` (make own-vt-mix-top, a191764) |
-| slice utilization, scan shift | 46% at the start; every chain flushed | 46.2%; 4 chains, 8,188 flops, 0 errors; ECO 1 the same, ECO 2 8,194 flops (chain 1 of 2,053), 0 errors; engine 5 chains, 73,050 flops (4 of 16,376 and 7,546), 0 errors in 16,476 shift cycles | `slice50`; `slice50_eco1`, `slice50_eco2r` (make own-scan-shift-eco1, own-scan-shift-eco2); `top_12` (make own-scan-shift-top, a191764) |
-| power | -- | slice 34.4 mW (banks 25.4 mW, typical-only views); engine 284.8 mW | `slice50`; `top_12` |
-| channels, layers | at most 12 um; slice M1-M5, top to M7, M8-M9 power | 12 um; as required | `top_10`, `slice50` |
-| throughput, latency | one descriptor per cycle, in-order within 16 cycles | 1.000 descriptors and 1.000 slice in-order words per cycle, 0.508 heap operations per cycle, latency 15 cycles | bench, 19024e4 |
+| Vt mix | SLVT at most 32% | slice 15.2% of 38,833 cells; engine 13.7% of 354,109 (with `slice50`) | `slice54_slots`; `top_12` (make own-vt-mix-top, a191764) |
+| slice utilization, scan shift | 46% at the start; every chain flushed | 46.2%; engine 5 chains, 73,050 flops, 0 errors in 16,476 shift cycles; ECO 1 and ECO 2 on `slice50`, 0 errors | `slice54_slots` (make own-utilization); `top_12`, `slice50_eco1`, `slice50_eco2r` |
+| power | -- | slice 36.1 mW on the longer workload run (banks from typical-only views); engine 284.8 mW | `slice54_slots`; `top_12` |
+| channels, layers | at most 12 um; slice M1-M5, top to M7, M8-M9 power | 12 um; as required | `top_10`, `slice54_slots` |
+| throughput, latency | one descriptor per cycle, one heap operation every two cycles, in-order within 16 cycles | 1.000 descriptors and 1.000 slice in-order words per cycle, 0.502 heap operations per cycle (lowest of five phases), latency 15 cycles | bench, 73b79b0 |
 | cells and macros | about 208,000 and 80 | 278,922 cells at all levels as sign-off counts them (43,685 placed at the top) and 80 macros | `top_12` sign-off |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% | slice 27 of 30 (90%) and 17 of 20 (85%); coverage passes at both levels | sign-off `--only` runs at ad67d6c |
-| ECO 1 | at most 300 cells added or moved; equivalent; signed off | on `slice50`: 78 added or moved (43 ECO cells and the repair's hold buffers, 71 added; 7 resized base cells that no longer fitted in place moved), 33 resized; setup +4.9 ps at SS, hold +9.1 ps at FF; recorded sign-off **SIGNOFF PASS**, 29 checks | `slice50_eco1`, run at ea7aee1, signed off at b3c4e0e |
-| ECO 2 | as ECO 1 | on `slice50_eco1`: 156 added or moved for both ECOs (143 added, 13 moved), 96 resized; setup +10.0 ps at SS, +311.3 ps at FF, hold +9.6 ps at FF, +22.1 ps at SS; recorded sign-off **SIGNOFF PASS**, 29 checks | `slice50_eco2r`, run at 68f3087, signed off at 3b485ef |
-| flat timing (own) | both modes at SS and FF | PASS: setup +1.6 ps at SS (the slice's own worst path), hold +5.7 ps at FF, shift passes (-18.1 ps on `top_10`, -0.01 ps on `top_11`) | `top_12` and `slice50` (scripts/flat_timing.py) |
-| CI | about 20 minutes | 734 s on a clean clone with an empty HOME and environment | a9872d7 |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | slice 27 of 30 (90%) and 17 of 20 (85%); coverage passes at both levels | `slice54_slots` sign-off; CI at 3ff2f14 |
+| ECO 1 | at most 300 cells added or moved; equivalent; signed off | on `slice50`: 78 added or moved, setup +4.9 ps at SS, hold +9.1 ps at FF, **SIGNOFF PASS**; on `slice54_slots`: running | `slice50_eco1`, b3c4e0e |
+| ECO 2 | as ECO 1 | on `slice50_eco1`: 156 added or moved for both ECOs, setup +10.0 ps at SS, hold +9.6 ps at FF, **SIGNOFF PASS**; on the new base: not run | `slice50_eco2r`, 3b485ef |
+| flat timing (own) | both modes at SS and FF | PASS on `top_12` and `slice50`: setup +1.6 ps at SS, hold +5.7 ps at FF; not run on the new base | scripts/flat_timing.py |
+| CI | about 20 minutes | 942 s on a clean clone with an empty HOME and environment, beside a slice route | 3ff2f14 |
 
 ## Status
 
@@ -74,62 +72,27 @@ Closed:
 
 - The specification, review table, Murphi models, reference model, testbench and own checks. RTL
   frozen at 9b827b5, with the later changes listed in doc/plan.rst (Changes after freeze), the
-  last being the 6-bit stamp counters (commit baeef0f).
-- The slice's physical build on the current RTL (`slice50`, runs/slice_route_50.rst): the
-  context bank's read capture registers move onto late leaf twins before repair
-  (flow/scripts/read_capture_retap.tcl), which took the detailed route from -30.4 ps
-  (`slice49`) to -0.3 ps; the routed repair met timing in three rounds, and a clock pin stage
-  after them (flow/scripts/clock_pin_repair.tcl) cleared the one register clock pin over the
-  limit. Its recorded sign-off run ends SIGNOFF PASS: timing in both modes and three corners,
-  clock slew, port skew, equivalence, RTL comparison, DRC, LVS, routing, power, IR, bench,
-  coverage and mutants all pass.
-- ECO 1 on `slice50` (runs/eco_1_2.rst): the repair rounds after an ECO keep each resized cell
-  in its place where its new size fits, and the 7 cells that did not fit are named in the frozen
-  section of signoff/tre_slice_eco1.toml (eco/derive/moved_cells.tcl). Its recorded sign-off run
-  ends SIGNOFF PASS: 78 cells added or moved against 300, setup +4.9 ps at SS, hold +9.1 ps at FF.
-- ECO 2 on `slice50` (run `slice50_eco2r`, runs/eco_1_2.rst): the ECO's RTL now holds an
-  arrival at the watermark and takes the forced pop from a registered mark on its retry, so the
-  ahead compare no longer feeds the expiry's due term. One repair round met timing, and the
-  recorded sign-off run ends SIGNOFF PASS: 156 cells added or moved against 300, setup +10.0 ps
-  at SS, hold +9.6 ps at FF.
-- The top on `slice50`'s views (runs `top_9` and `top_10`, runs/top_route_9.rst and
-  runs/top_route_10.rst): the routed repair's rounds met hold, put a repeater halfway along the
-  net of every slice input pin over 288 ps of slew (214 in three rounds of `top_10`, where 187
-  pins had reached up to 862.8 ps), and give slice pins 10 ps more hold margin. Run `top_11`
-  (runs/top_route_11.rst) adds 60 ps of setup and 10 ps of hold uncertainty at each slice clock
-  pin to the top's constraints, for the OCV that the slice's views leave out, and its rounds size
-  for setup too; run `top_12` (runs/top_route_12.rst) gives that sizing a 40 ps margin. Its
-  recorded sign-off run ends SIGNOFF PASS: setup +37.2 ps at SS, hold +8.3 ps at FF, clock slew
-  49.4 ps, port skew 23.8 ps, IR 2.03% and 2.02%, DRC 0, LVS, equivalence, bench, gate-level
-  simulation and mutants.
-- Flat timing across the hierarchy (scripts/flat_timing.py) on the sign-off parasitics of
-  `top_12` and `slice50` passes in both modes at SS and FF: setup +1.6 ps at SS, the slice's own
-  worst path, and hold +5.7 ps at FF.
-- The slice rebuilds from one commit (run `slice52`, runs/slice_route_52.rst): built from an empty
-  folder in a clean clone, it gives `slice50`'s final netlist and SPEF exactly, and its sign-off
-  run ends SIGNOFF PASS.
-- The top's grid: no M6 width or V7 enclosure marker left on the floorplan grid.
-- CI on a clean clone in about 12 minutes (734 s, commit a9872d7).
+  last being the issue slot change (commit 1f81c58), which is an ECO on the routed slice.
+- The base slice (`slice54_slots`, runs/slice_slots_54.rst): the frozen layout rebuilt from one
+  commit gives `slice50`'s final netlist, the issue slot ECO adds seven cells and replaces one,
+  one repair round met timing, and the recorded sign-off run ends SIGNOFF PASS.
+- ECO 1 and ECO 2 on `slice50` and the top on `slice50`'s views (runs/eco_1_2.rst,
+  runs/top_route_12.rst): each recorded sign-off ends SIGNOFF PASS, and flat timing passes. These
+  are of the base before the issue slot change.
+- CI on a clean clone (942 s, commit 3ff2f14).
 
 Open (each in signoff/pending with its figure):
 
-- Sift compare margin: the own check now times the paths through each compare result that ECO 1
-  inverts, not only the paths from the banks, and fails on `slice50` at 29.2 ps at SS against
-  80 ps (the level-1 pop compare; three more at 60.8 to 73.6 ps). The base's repair closed timing
-  but kept no margin there, and ECO 1 closed only through its own repair rounds.
-- Slice and top: register insertion and cell counts over the plan's estimates (38,803 cells
-  placed in the slice, 34,845 after synthesis; 23,196 after synthesis at the top).
-- Release 1.0 (doc/release.rst) went out from the recorded runs of `slice48j`, `top_5` and both
-  ECOs and is not signed off. `make signoff` from a clean checkout has not run to its end: its
-  parts take longer than a working session together (about 3 h of tool time for the slice's flow
-  in run `slice52`, some 5 h for the top's with its rounds, 40 min for each ECO, about 3 h for
-  the four sign-off runs and up to 3 h for the top's scan shift check). Its steps have started
-  in one clean clone (run `rel2`, runs/release_rel2.rst: synthesis to route at commit fcf6860,
-  later steps at ede1510, which changes only the top's part of the repair script), each later
-  step with the earlier ones marked done: the slice's build from an empty folder gives `slice50`'s
-  final netlist and SPEF exactly (as `slice52` did), and its sign-off step ends SIGNOFF PASS with
-  all 19 recorded figures matching `slice50`'s. The ECO stages and the top's flow were running
-  when this was written.
+- ECO 1, ECO 2 and the top on the new base slice: the ECO stages and the top's flow are to run
+  and be signed off again, then the own scripts (scan shift of the ECOs and of the engine, Vt mix
+  and clock insertion of the top, flat timing). The scripts and figures of the earlier revisions
+  stay as recorded at the commits above.
+- Sift compare margin: the own check fails at 32.6 ps at SS against 80 ps on `slice54_slots` (29.2
+  ps on `slice50`); the base's repair closed timing but kept no margin there.
+- Slice and top: register insertion and cell counts over the plan's estimates (38,833 cells
+  placed in the slice, 34,840 after synthesis; 23,196 after synthesis at the top).
+- Release: `make signoff` from a clean checkout has not run to its end, and release 1.0
+  (doc/release.rst) is not signed off.
 
 ## Building and testing
 
@@ -141,10 +104,11 @@ It runs `signoff run --only lock,design,bench`, coverage and the mutation check 
 the four-state reset check, the slice flow through global placement with its stage gates, the
 floorplan and scan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed
 slice and on the top's netlist, and the two ECO copies' bench, all in one parallel make. On a
-clean clone at commit a9872d7 it took 734 s on 15 cores, beside a detailed route of eight threads.
+clean clone at commit 3ff2f14 it took 942 s on 15 cores, at low priority beside a slice route of eight threads.
 
 Other targets: `make model` (Murphi models, outside CI), `make cases` (bench inputs from the
-reference model), `make port-trace` (port comparison of the survivor edits), `make slice-final`
+reference model), `make port-trace` (port comparison of the survivor edits), `make slice-frozen-final`
+(the frozen slice layout), `make slice-final` (the base slice, the issue slot ECO on it)
 and `make top-final` (the flows, each with its routed repair in its chain: `make slice-repair` and
 `make top-repair`, rounds and the clock pin stage), `make eco1` and
 `make eco2` (patched copies of the sources), `make slice-eco1` and `make slice-eco2` (the ECO
