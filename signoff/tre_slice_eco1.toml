@@ -68,9 +68,8 @@ except = ["u_heap_engine.free_index*", "u_heap_engine.root_pending_valid", "u_he
           "u_heap_engine.g_level*.u_level.pending_valid", "u_heap_engine.g_level*.u_level.read_address*",
           "u_heap_engine.g_level*.u_level.read_enable*", "u_heap_engine.g_level*.u_level.write_data*",
           "u_heap_engine.g_stage*.u_stage.out_index*", "u_heap_engine.g_stage*.u_stage.out_node*",
-          "_40746_", "_54966_", "_55033_", "place6156", "place6183", "place7227",
-          "u_flow_registers.g_flow[42].stored_min_seq[1]$_DFF_P_"]
-reason = "ECO 1 inverts the stamp term of the key compare, so that on one sequence the later arrival ranks first; each compare's result is inverted by eco1_* cells where the two sequences are equal, which changes the next state of the heap's stage, pending, write, read and root registers listed; the routed repair after the stage resized cells on the compares' paths in their places, and the seven named last, which no longer fitted where they were, were placed again beside them (run slice50_eco1 of commit ea7aee1, listed by eco/derive/moved_cells.tcl), which the ECO's goal counts as moved"
+          "_43920_", "_54966_", "_55033_", "place6183"]
+reason = "ECO 1 inverts the stamp term of the key compare, so that on one sequence the later arrival ranks first; each compare's result is inverted by eco1_* cells where the two sequences are equal, which changes the next state of the heap's stage, pending, write, read and root registers listed; the routed repair after the stage resized cells on the compares' paths in their places, and the four named last, which no longer fitted where they were, were placed again beside them (run slice54_eco1 of commit 40ed857, listed by eco/derive/moved_cells.tcl), which the ECO's goal counts as moved"
 
 [[goal]]
 figure = "eco_cells"
