@@ -17,24 +17,24 @@ tre_slice,setup_slack_ns,0.003635
 tre_slice,synth_cells,34840
 tre_slice,timed_endpoints,34768
 tre_slice,wire_length_um,320769
-tre_slice_eco1,bench_cycles,9684
+tre_slice_eco1,bench_cycles,13572
 tre_slice_eco1,bench_descriptors_per_cycle,1
-tre_slice_eco1,bench_heap_ops_per_cycle,0.508
+tre_slice_eco1,bench_heap_ops_per_cycle,0.502
 tre_slice_eco1,bench_inorder_latency_cycles,15
 tre_slice_eco1,bench_slice_inorder_per_cycle,1
-tre_slice_eco1,cell_area_um2,6053.7
+tre_slice_eco1,cell_area_um2,6054.45
 tre_slice_eco1,core_area_um2,16336.6
 tre_slice_eco1,die_area_um2,16642.7
-tre_slice_eco1,eco_cells,78
+tre_slice_eco1,eco_cells,52
 tre_slice_eco1,excepted_endpoints,0
 tre_slice_eco1,exceptions,2
-tre_slice_eco1,hold_slack_ns,0.009111
+tre_slice_eco1,hold_slack_ns,0.006705
 tre_slice_eco1,period_ns,1.0666
-tre_slice_eco1,power_mw,34.4124
-tre_slice_eco1,setup_slack_ns,0.004884
-tre_slice_eco1,synth_cells,34572
+tre_slice_eco1,power_mw,36.1028
+tre_slice_eco1,setup_slack_ns,0.011888
+tre_slice_eco1,synth_cells,34426
 tre_slice_eco1,timed_endpoints,34768
-tre_slice_eco1,wire_length_um,320794
+tre_slice_eco1,wire_length_um,322986
 tre_slice_eco2,bench_cycles,9684
 tre_slice_eco2,bench_descriptors_per_cycle,1
 tre_slice_eco2,bench_heap_ops_per_cycle,0.508

@@ -1,0 +1,47 @@
+ECO 1 and ECO 2 on the base slice with the issue slot change
+============================================================
+
+Both customer ECOs run again on the base slice of run ``slice54_slots`` (runs/slice_slots_54.rst),
+by their unchanged scripts: the issue slot ECO adds cells named ``slots_*`` and removes one, and
+none of the cells or nets that ``eco/eco1/eco.tcl`` and ``eco/eco2/eco.tcl`` name. Their patches
+apply to ``rtl/`` with offsets only, and both ECO benches pass on it (``make check-function-eco1
+check-function-eco2``).
+
+ECO 1
+-----
+
+Run ``slice54_eco1`` (``make slice-eco1`` at commit 40ed857, eight threads):
+
+============================== ============= ============= ======================================
+stage                          setup ps      hold ps       changes
+============================== ============= ============= ======================================
+ECO stage                      -60.5         +8.6          43 cells added, 838 nets routed,
+                                                           0 violations
+repair round 1                 +11.9         +8.0          35 resized (20 threshold swaps), 2 hold
+                                                           buffers, 4 cells placed again, met
+============================== ============= ============= ======================================
+
+Figures are the flow's extraction at SS and FF. The four cells that the round placed again differ from those of
+``slice50_eco1``, so the frozen table of signoff/tre_slice_eco1.toml names the new four
+(eco/derive/moved_cells.tcl), and ``--only frozen,equiv`` passed before the recorded run.
+
+The recorded run of ``signoff/tre_slice_eco1.toml`` at commit c1442ef ends **SIGNOFF PASS** with
+29 checks passing:
+
+=============================== ================== ==================
+figure                          ``slice50_eco1``   ``slice54_eco1``
+=============================== ================== ==================
+setup at SS                     +4.9 ps            +11.9 ps
+hold at FF                      +9.1 ps            +6.7 ps
+``eco_cells`` (limit 300)       78                 52 (48 added, 4 moved)
+cells resized                   33                 25
+clock slew at TT                --                 49.2 ps
+port register skew at SS        --                 42.2 ps
+IR drop VDD, VSS                --                 0.26%, 0.24%
+=============================== ================== ==================
+
+ECO 2
+-----
+
+Run ``slice54_eco2`` (``make slice-eco2-views`` on ``slice54_eco1``) was in its repair rounds when
+this record was written.

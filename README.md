@@ -28,9 +28,11 @@ netlist of run `slice50` exactly.
 
 ECO 1, ECO 2 and the top were signed off on `slice50`, before the issue slot change: ECO 1
 (`slice50_eco1`) at commit b3c4e0e, ECO 2 (`slice50_eco2r`) at 3b485ef and the top (`top_12`, on
-`slice50`'s views) at ede1510, each **SIGNOFF PASS**. Those rows below are of the old base. ECO 1
-on the new base (run `slice54_eco1`) was in its routed repair when this was written, and ECO 2 and
-the top follow it, so neither revision nor the top is signed off on the current base yet.
+`slice50`'s views) at ede1510, each **SIGNOFF PASS**. On the new base, ECO 1 (run
+`slice54_eco1`, runs/eco_slots_54.rst) ends **SIGNOFF PASS** in its recorded run at commit c1442ef;
+ECO 2 (run `slice54_eco2`) and the top on the new slice views (run `top_13`) were running when this
+was written, so neither is signed off on the current base yet, and the ECO 2 and top rows below are
+of the old base.
 Release 1.0 (doc/release.rst) went out from the `slice48j` and `top_5` databases and is not
 signed off.
 
@@ -61,7 +63,7 @@ runs/eco_1_2.rst, runs/top_route_8.rst to runs/top_route_12.rst, runs/top_grid_4
 | throughput, latency | one descriptor per cycle, one heap operation every two cycles, in-order within 16 cycles | 1.000 descriptors and 1.000 slice in-order words per cycle, 0.502 heap operations per cycle (lowest of five phases), latency 15 cycles | bench, 73b79b0 |
 | cells and macros | about 208,000 and 80 | 278,922 cells at all levels as sign-off counts them (43,685 placed at the top) and 80 macros | `top_12` sign-off |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | slice 27 of 30 (90%) and 17 of 20 (85%); coverage passes at both levels | `slice54_slots` sign-off; CI at 3ff2f14 |
-| ECO 1 | at most 300 cells added or moved; equivalent; signed off | on `slice50`: 78 added or moved, setup +4.9 ps at SS, hold +9.1 ps at FF, **SIGNOFF PASS**; on `slice54_slots`: running | `slice50_eco1`, b3c4e0e |
+| ECO 1 | at most 300 cells added or moved; equivalent; signed off | on `slice54_slots`: 52 added or moved (48 added, 4 moved), 25 resized; setup +11.9 ps at SS, hold +6.7 ps at FF, IR 0.26%; **SIGNOFF PASS**, 29 checks | `slice54_eco1`, run at 40ed857, signed off at c1442ef |
 | ECO 2 | as ECO 1 | on `slice50_eco1`: 156 added or moved for both ECOs, setup +10.0 ps at SS, hold +9.6 ps at FF, **SIGNOFF PASS**; on the new base: not run | `slice50_eco2r`, 3b485ef |
 | flat timing (own) | both modes at SS and FF | PASS on `top_12` and `slice50`: setup +1.6 ps at SS, hold +5.7 ps at FF; not run on the new base | scripts/flat_timing.py |
 | CI | about 20 minutes | 942 s on a clean clone with an empty HOME and environment, beside a slice route | 3ff2f14 |
@@ -76,6 +78,8 @@ Closed:
 - The base slice (`slice54_slots`, runs/slice_slots_54.rst): the frozen layout rebuilt from one
   commit gives `slice50`'s final netlist, the issue slot ECO adds seven cells and replaces one,
   one repair round met timing, and the recorded sign-off run ends SIGNOFF PASS.
+- ECO 1 on the new base (`slice54_eco1`, runs/eco_slots_54.rst): one repair round met timing,
+  and the recorded sign-off run ends SIGNOFF PASS.
 - ECO 1 and ECO 2 on `slice50` and the top on `slice50`'s views (runs/eco_1_2.rst,
   runs/top_route_12.rst): each recorded sign-off ends SIGNOFF PASS, and flat timing passes. These
   are of the base before the issue slot change.
@@ -83,7 +87,7 @@ Closed:
 
 Open (each in signoff/pending with its figure):
 
-- ECO 1, ECO 2 and the top on the new base slice: the ECO stages and the top's flow are to run
+- ECO 2 and the top on the new base slice: the ECO 2 stage and the top's flow are to finish
   and be signed off again, then the own scripts (scan shift of the ECOs and of the engine, Vt mix
   and clock insertion of the top, flat timing). The scripts and figures of the earlier revisions
   stay as recorded at the commits above.
