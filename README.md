@@ -57,7 +57,7 @@ runs/eco_1_2.rst, runs/top_route_8.rst to runs/top_route_12.rst, runs/top_grid_4
 | top DRC, LVS, routing, equivalence | clean, pass | DRC 0 (258 rules on the deck's 370 sampled windows), LVS, routing and equivalence pass | `top_12` |
 | top clock slew at registers | 60 ps at TT | 49.4 ps worst, 0 of 7,551 pins over | `top_12` |
 | Vt mix | SLVT at most 32% | slice 15.2% of 38,833 cells; engine 13.7% of 354,109 (with `slice50`) | `slice54_slots`; `top_12` (make own-vt-mix-top, a191764) |
-| slice utilization, scan shift | 46% at the start; every chain flushed | 46.2%; engine 5 chains, 73,050 flops, 0 errors in 16,476 shift cycles; ECO 1 and ECO 2 on `slice50`, 0 errors | `slice54_slots` (make own-utilization); `top_12`, `slice50_eco1`, `slice50_eco2r` |
+| slice utilization, scan shift | 46% at the start; every chain flushed | 46.2%; slice 4 chains, 8,188 flops, 0 errors, ECO 1 the same; engine 5 chains, 73,050 flops, 0 errors in 16,476 shift cycles; ECO 2 on `slice50_eco1`, 0 errors | `slice54_slots` (make own-utilization, own-scan-shift-slice); `slice54_eco1` (make own-scan-shift-eco1); `top_12`, `slice50_eco2r` |
 | power | -- | slice 36.1 mW on the longer workload run (banks from typical-only views); engine 284.8 mW | `slice54_slots`; `top_12` |
 | channels, layers | at most 12 um; slice M1-M5, top to M7, M8-M9 power | 12 um; as required | `top_10`, `slice54_slots` |
 | throughput, latency | one descriptor per cycle, one heap operation every two cycles, in-order within 16 cycles | 1.000 descriptors and 1.000 slice in-order words per cycle, 0.502 heap operations per cycle (lowest of five phases), latency 15 cycles | bench, 73b79b0 |
