@@ -110,3 +110,17 @@ table then named. The next run (commit 9da4c18) failed on the frozen table alone
 that it did not list (the aging scanner, the heap engine's capture registers behind the issue
 fire's clock gate, and the context bank), and two clock gate names that match no change. Both
 were fixed in the table, and ``--only frozen`` passed before the recorded run.
+
+Rebuild at commit 4c1bd43
+-------------------------
+
+The machine's build folder was lost, so ``make slice-views`` ran again from an empty one at commit
+4c1bd43, eight threads, in 3 h 13 min (frozen layout 2 h 31 min, issue slot ECO and views 40
+min). Every step gave the figures above: detailed route -0.3 ps, repair rounds -52.0, -20.4 and
++11.7 ps, the ECO's round +3.6 ps setup and +8.6 ps hold. The frozen netlist has ``slice50``'s
+checksum again (``6_final.v``, d9b76c6e), and the base slice's final netlist has checksum
+3f1c07e7, which later rebuilds can be held to.
+
+A sign-off run of ``signoff/tre_slice.toml`` at 4c1bd43 (``--record -j 6``, 16 minutes) on the
+rebuilt database ends **SIGNOFF PASS** with 29 checks passing, and its 18 recorded figures are
+those written at 73b79b0, so runs/signoff.csv did not change.
