@@ -40,6 +40,12 @@ port register skew at SS        --                 42.2 ps
 IR drop VDD, VSS                --                 0.26%, 0.24%
 =============================== ================== ==================
 
+``make slice-eco1`` ran again at commit 4c1bd43 on the rebuilt base (runs/slice_slots_54.rst,
+Rebuild), eight threads, in 58 minutes: the stage and its round gave the figures above, and
+eco/derive/moved_cells.tcl finds the same four cells placed again. Its final netlist has checksum
+6cde33bc; no checksum was kept of the first run, so the sign-off at c1442ef is carried over on
+these figures, not on a byte comparison.
+
 ECO 2
 -----
 
