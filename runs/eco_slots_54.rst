@@ -49,5 +49,23 @@ these figures, not on a byte comparison.
 ECO 2
 -----
 
-Run ``slice54_eco2`` (``make slice-eco2-views`` on ``slice54_eco1``) was in its repair rounds when
-this record was written.
+Run ``slice54_eco2`` (``make slice-eco2-views`` on the rebuilt ``slice54_eco1``, commit 4c1bd43,
+eight threads; its first start was lost with the build folder in its first round):
+
+============================== ============= ============= ======================================
+stage                          setup ps      hold ps       changes
+============================== ============= ============= ======================================
+ECO stage                      -49.3         +2.0          60 cells placed (ECO 2), 0 route
+                                                           violations
+repair round 1                 -35.1         +5.4          34 resized (27 threshold swaps), 1
+                                                           hold and 3 slew buffers, 4 placed again
+repair round 2                 -25.8         +5.9          53 resized (27 threshold swaps), 1
+                                                           slew buffer, 11 placed again
+============================== ============= ============= ======================================
+
+The sizing of rounds 1 and 2 ended at +19.6 and +11.7 ps on its own estimate, and each routed
+result came out 45 to 55 ps worse. After round 2 the worst paths (read on a copy of its database
+and extraction) run from the context bank's read word through ECO 2's expiry term
+(``eco2_expiry_due``) and the check stage's output mux into ``p2_egress_word`` (-25.8 ps on bit
+57); three of its cells are still regular threshold. The rounds go on to at most six; this record
+is written while round 3 runs.

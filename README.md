@@ -33,8 +33,9 @@ ECO 1, ECO 2 and the top were signed off on `slice50`, before the issue slot cha
 The build folder was lost before ECO 2 and the top's flow on the new base had finished, and the
 chain ran again from an empty folder at commit 4c1bd43: the base slice and ECO 1 came out with the
 same figures, and the base's sign-off run at 4c1bd43 ends SIGNOFF PASS with the same recorded
-figures (runs/slice_slots_54.rst, Rebuild). ECO 2 (run `slice54_eco2`) and the top on the new slice
-views (run `top_13`) were running when this was written, so neither is signed off on the current
+figures (runs/slice_slots_54.rst, Rebuild). ECO 2 (run `slice54_eco2`, in its third repair round at
+-25.8 ps after the second, runs/eco_slots_54.rst) and the top on the new slice views (run `top_13`,
+in its detailed route) were running when this was written, so neither is signed off on the current
 base yet, and the ECO 2 and top rows below are of the old base.
 Release 1.0 (doc/release.rst) went out from the `slice48j` and `top_5` databases and is not
 signed off.
