@@ -81,9 +81,11 @@ except = ["u_heap_engine.free_index*", "u_heap_engine.root_pending_valid", "u_he
           "u_context_pipeline.p2_pending", "u_egress_queue.u_fifo.g_entry*.stored*",
           "u_input_fifo.commit_pointer*", "u_input_fifo.credits_owed*", "u_input_fifo.issue_pointer*",
           "u_input_fifo.level*", "u_input_fifo.unissued*",
-          "_34622_", "_34633_", "_40746_", "_41654_", "_43920_", "_54966_", "_55033_", "place6156", "place6183",
-          "place6230", "place6691", "place7227", "u_flow_registers.g_flow[42].stored_min_seq[1]$_DFF_P_"]
-reason = "ECO 1 inverts the stamp term of the key compare (the heap registers listed); ECO 2 adds the WATERMARK register (u_config.watermark*, on an existing clock leaf and scan chain, which moves timeout bit 0's scan input), its read on the response word, the hold of an arrival at the watermark, and the mark of its retry (forced_pending and p1_forced, on held_last's clock leaf and scan chain, which moves held_last's scan input), whose expiry action changes the next state of the check stage's context, count and output registers, the egress queue entries and the input FIFO's pointers listed; the routed repair's rounds after each stage resized cells on the changed paths, and the 13 cells named last, 7 of ECO 1 and 6 of ECO 2, no longer fitted where they were and were placed again beside them (run slice50_eco2r of commit 68f3087, first repair round, listed by eco/derive/moved_cells.tcl), which the ECO's goal counts as moved"
+          "_34622_", "_40730_", "_40731_", "_41606_", "_41659_", "_42690_", "_43869_", "_43881_",
+          "_43920_", "_44912_", "_54966_", "_55033_", "clone8259", "place5834", "place5844",
+          "place5969", "place6156", "place6183", "place6230", "place6697", "place7289", "place7423",
+          "place7913", "place7914", "rebuffer8248"]
+reason = "ECO 1 inverts the stamp term of the key compare (the heap registers listed); ECO 2 adds the WATERMARK register (u_config.watermark*, on an existing clock leaf and scan chain, which moves timeout bit 0's scan input), its read on the response word, the hold of an arrival at the watermark, and the mark of its retry (forced_pending and p1_forced, on held_last's clock leaf and scan chain, which moves held_last's scan input), whose expiry action changes the next state of the check stage's context, count and output registers, the egress queue entries and the input FIFO's pointers listed; the routed repair's rounds after each stage resized cells on the changed paths, and the 25 cells named last, 4 of ECO 1 and 21 of ECO 2, no longer fitted where they were and were placed again beside them (run slice54_eco2 of commit 4c1bd43, four repair rounds, listed by eco/derive/moved_cells.tcl against the base slice), which the ECO's goal counts as moved"
 
 [[goal]]
 figure = "eco_cells"
