@@ -61,11 +61,39 @@ repair round 1                 -35.1         +5.4          34 resized (27 thresh
                                                            hold and 3 slew buffers, 4 placed again
 repair round 2                 -25.8         +5.9          53 resized (27 threshold swaps), 1
                                                            slew buffer, 11 placed again
+repair round 3                 +2.1          -6.5          93 resized (71 threshold swaps), 8
+                                                           placed again
+repair round 4                 +3.8          +6.5          24 resized (11 threshold swaps), 1 hold
+                                                           buffer, 3 placed again, met
 ============================== ============= ============= ======================================
 
 The sizing of rounds 1 and 2 ended at +19.6 and +11.7 ps on its own estimate, and each routed
 result came out 45 to 55 ps worse. After round 2 the worst paths (read on a copy of its database
 and extraction) run from the context bank's read word through ECO 2's expiry term
 (``eco2_expiry_due``) and the check stage's output mux into ``p2_egress_word`` (-25.8 ps on bit
-57); three of its cells are still regular threshold. The rounds go on to at most six; this record
-is written while round 3 runs.
+57); three of its cells were still regular threshold. Round 3 swapped 71 thresholds and met
+setup, and its placing again cost 6.5 ps of hold at FF, which round 4's hold buffer repaired. The
+stage, four rounds, finishing and views took 2 h 20 min (07:58 to 10:17 on the machine's clock). The
+final netlist has checksum 8733557b.
+
+eco/derive/moved_cells.tcl finds 25 cells of the base slice placed again in the final database (4
+of them ECO 1's), which the frozen table of signoff/tre_slice_eco2.toml now names in place of
+``slice50_eco2r``'s 13, and ``--only frozen,equiv`` passed before the recorded run.
+
+The recorded run of ``signoff/tre_slice_eco2.toml`` at commit 9413b84 (``--record -j 6``, 15
+minutes) ends **SIGNOFF PASS** with 29 checks passing:
+
+=============================== ==================== ==================
+figure                          ``slice50_eco2r``    ``slice54_eco2``
+=============================== ==================== ==================
+setup at SS, FF                 +10.0 ps, +311.3 ps  +3.8 ps, +305.5 ps
+hold at FF, SS                  +9.6 ps, +22.1 ps    +5.8 ps, +24.1 ps
+``eco_cells`` (limit 300)       156                  140 (115 added, 25 moved)
+cells resized                   96                   205
+clock slew at TT                --                   48.3 ps
+port register skew at SS        --                   41.9 ps
+IR drop                         --                   0.26% (1.8 mV)
+=============================== ==================== ==================
+
+``make own-scan-shift-eco2`` on the final database (commit 9413b84) ends SCAN SHIFT PASS: 4
+chains, 8,194 flops, 0 errors in 2,153 shift cycles.

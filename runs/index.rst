@@ -124,9 +124,13 @@ slice54_slots   1f81c58   ECO stage         +2.1     --        +7.7      --     
 slice54_slots   1f81c58   routed repair     +3.6     0         +8.6      --        0      --           slice_slots_54
 slice54_slots   9da4c18   sign-off          +3.6     --        +8.6      --        0      35 cells     slice_slots_54
 slice54_slots   73b79b0   sign-off          +3.6     --        +8.6      --        0      35 cells     slice_slots_54
+slice54_slots   4c1bd43   sign-off          +3.6     --        +8.6      --        0      35 cells     slice_slots_54
 slice54_eco1    40ed857   ECO stage         -60.5    --        +8.6      --        0      --           eco_slots_54
 slice54_eco1    40ed857   routed repair     +11.9    0         +8.0      --        0      --           eco_slots_54
 slice54_eco1    c1442ef   sign-off          +11.9    --        +6.7      --        0      52 cells     eco_slots_54
+slice54_eco2    4c1bd43   ECO stage         -49.3    --        +2.0      --        0      --           eco_slots_54
+slice54_eco2    4c1bd43   routed repair 4   +3.8     0         +6.5      --        0      --           eco_slots_54
+slice54_eco2    9413b84   sign-off          +3.8     --        +5.8      --        0      140 cells    eco_slots_54
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========
 
 \* Metal and via rules of the top's grid; the trial slice GDS, streamed from an unplaced floorplan,

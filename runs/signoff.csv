@@ -35,24 +35,24 @@ tre_slice_eco1,setup_slack_ns,0.011888
 tre_slice_eco1,synth_cells,34426
 tre_slice_eco1,timed_endpoints,34768
 tre_slice_eco1,wire_length_um,322986
-tre_slice_eco2,bench_cycles,9684
+tre_slice_eco2,bench_cycles,13572
 tre_slice_eco2,bench_descriptors_per_cycle,1
-tre_slice_eco2,bench_heap_ops_per_cycle,0.508
+tre_slice_eco2,bench_heap_ops_per_cycle,0.502
 tre_slice_eco2,bench_inorder_latency_cycles,15
 tre_slice_eco2,bench_slice_inorder_per_cycle,1
-tre_slice_eco2,cell_area_um2,6062.42
+tre_slice_eco2,cell_area_um2,6065.5
 tre_slice_eco2,core_area_um2,16336.6
 tre_slice_eco2,die_area_um2,16642.7
-tre_slice_eco2,eco_cells,156
+tre_slice_eco2,eco_cells,140
 tre_slice_eco2,excepted_endpoints,0
 tre_slice_eco2,exceptions,2
-tre_slice_eco2,hold_slack_ns,0.00963
+tre_slice_eco2,hold_slack_ns,0.005794
 tre_slice_eco2,period_ns,1.0666
-tre_slice_eco2,power_mw,34.4337
-tre_slice_eco2,setup_slack_ns,0.009956
-tre_slice_eco2,synth_cells,34612
+tre_slice_eco2,power_mw,36.1353
+tre_slice_eco2,setup_slack_ns,0.003755
+tre_slice_eco2,synth_cells,34879
 tre_slice_eco2,timed_endpoints,34792
-tre_slice_eco2,wire_length_um,321831
+tre_slice_eco2,wire_length_um,324002
 tre_top,bench_cycles,9684
 tre_top,bench_descriptors_per_cycle,1
 tre_top,bench_heap_ops_per_cycle,0.508

@@ -29,14 +29,14 @@ netlist of run `slice50` exactly.
 ECO 1, ECO 2 and the top were signed off on `slice50`, before the issue slot change: ECO 1
 (`slice50_eco1`) at commit b3c4e0e, ECO 2 (`slice50_eco2r`) at 3b485ef and the top (`top_12`, on
 `slice50`'s views) at ede1510, each **SIGNOFF PASS**. On the new base, ECO 1 (run
-`slice54_eco1`, runs/eco_slots_54.rst) ends **SIGNOFF PASS** in its recorded run at commit c1442ef.
-The build folder was lost before ECO 2 and the top's flow on the new base had finished, and the
-chain ran again from an empty folder at commit 4c1bd43: the base slice and ECO 1 came out with the
-same figures, and the base's sign-off run at 4c1bd43 ends SIGNOFF PASS with the same recorded
-figures (runs/slice_slots_54.rst, Rebuild). ECO 2 (run `slice54_eco2`, in its third repair round at
--25.8 ps after the second, runs/eco_slots_54.rst) and the top on the new slice views (run `top_13`,
-in its detailed route) were running when this was written, so neither is signed off on the current
-base yet, and the ECO 2 and top rows below are of the old base.
+`slice54_eco1`, runs/eco_slots_54.rst) ends **SIGNOFF PASS** in its recorded run at commit c1442ef,
+and ECO 2 (run `slice54_eco2`, on it) in its recorded run at commit 9413b84. The build folder was
+lost before ECO 2 and the top's flow on the new base had finished, and the chain ran again from an
+empty folder at commit 4c1bd43: the base slice and ECO 1 came out with the same figures, and the
+base's sign-off run at 4c1bd43 ends SIGNOFF PASS with the same recorded figures
+(runs/slice_slots_54.rst, Rebuild). The top on the new slice views (run `top_13`) was in its first
+routed repair round, after a detailed route with 0 violations, when this was written, so it is not
+signed off on the current base yet, and the top rows below are of the old base.
 Release 1.0 (doc/release.rst) went out from the `slice48j` and `top_5` databases and is not
 signed off.
 
@@ -61,16 +61,16 @@ runs/eco_1_2.rst, runs/top_route_8.rst to runs/top_route_12.rst, runs/top_grid_4
 | top DRC, LVS, routing, equivalence | clean, pass | DRC 0 (258 rules on the deck's 370 sampled windows), LVS, routing and equivalence pass | `top_12` |
 | top clock slew at registers | 60 ps at TT | 49.4 ps worst, 0 of 7,551 pins over | `top_12` |
 | Vt mix | SLVT at most 32% | slice 15.2% of 38,833 cells; engine 13.7% of 354,109 (with `slice50`) | `slice54_slots`; `top_12` (make own-vt-mix-top, a191764) |
-| slice utilization, scan shift | 46% at the start; every chain flushed | 46.2%; slice 4 chains, 8,188 flops, 0 errors, ECO 1 the same; engine 5 chains, 73,050 flops, 0 errors in 16,476 shift cycles; ECO 2 on `slice50_eco1`, 0 errors | `slice54_slots` (make own-utilization, own-scan-shift-slice); `slice54_eco1` (make own-scan-shift-eco1); `top_12`, `slice50_eco2r` |
+| slice utilization, scan shift | 46% at the start; every chain flushed | 46.2%; slice 4 chains, 8,188 flops, 0 errors, ECO 1 the same; engine 5 chains, 73,050 flops, 0 errors in 16,476 shift cycles; ECO 2 4 chains, 8,194 flops, 0 errors | `slice54_slots` (make own-utilization, own-scan-shift-slice); `slice54_eco1` (make own-scan-shift-eco1); `top_12`; `slice54_eco2` (make own-scan-shift-eco2, 9413b84) |
 | power | -- | slice 36.1 mW on the longer workload run (banks from typical-only views); engine 284.8 mW | `slice54_slots`; `top_12` |
 | channels, layers | at most 12 um; slice M1-M5, top to M7, M8-M9 power | 12 um; as required | `top_10`, `slice54_slots` |
 | throughput, latency | one descriptor per cycle, one heap operation every two cycles, in-order within 16 cycles | 1.000 descriptors and 1.000 slice in-order words per cycle, 0.502 heap operations per cycle (lowest of five phases), latency 15 cycles | bench, 73b79b0 |
 | cells and macros | about 208,000 and 80 | 278,922 cells at all levels as sign-off counts them (43,685 placed at the top) and 80 macros | `top_12` sign-off |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% | slice 27 of 30 (90%) and 17 of 20 (85%); coverage passes at both levels | `slice54_slots` sign-off; CI at 3ff2f14 |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | slice 27 of 30 (90%) and 17 of 20 (85%); coverage passes at both levels | `slice54_slots` sign-off; CI at 4c1bd43 |
 | ECO 1 | at most 300 cells added or moved; equivalent; signed off | on `slice54_slots`: 52 added or moved (48 added, 4 moved), 25 resized; setup +11.9 ps at SS, hold +6.7 ps at FF, IR 0.26%; **SIGNOFF PASS**, 29 checks | `slice54_eco1`, run at 40ed857, signed off at c1442ef |
-| ECO 2 | as ECO 1 | on `slice50_eco1`: 156 added or moved for both ECOs, setup +10.0 ps at SS, hold +9.6 ps at FF, **SIGNOFF PASS**; on the new base: not run | `slice50_eco2r`, 3b485ef |
+| ECO 2 | as ECO 1 | on `slice54_eco1`: 140 added or moved for both ECOs (115 added, 25 moved), 205 resized; setup +3.8 ps at SS, hold +5.8 ps at FF, IR 0.26%; **SIGNOFF PASS**, 29 checks | `slice54_eco2`, run at 4c1bd43, signed off at 9413b84 |
 | flat timing (own) | both modes at SS and FF | PASS on `top_12` and `slice50`: setup +1.6 ps at SS, hold +5.7 ps at FF; not run on the new base | scripts/flat_timing.py |
-| CI | about 20 minutes | 942 s on a clean clone with an empty HOME and environment, beside a slice route | 3ff2f14 |
+| CI | about 20 minutes | 767 s on a clean clone with an empty HOME and environment, beside the slice flow's first stages | 4c1bd43 |
 
 ## Status
 
@@ -84,17 +84,19 @@ Closed:
   one repair round met timing, and the recorded sign-off run ends SIGNOFF PASS.
 - ECO 1 on the new base (`slice54_eco1`, runs/eco_slots_54.rst): one repair round met timing,
   and the recorded sign-off run ends SIGNOFF PASS.
+- ECO 2 on the new base (`slice54_eco2`, on `slice54_eco1`, runs/eco_slots_54.rst): four repair
+  rounds met timing, the recorded sign-off run ends SIGNOFF PASS, and its scan shift passes.
 - ECO 1 and ECO 2 on `slice50` and the top on `slice50`'s views (runs/eco_1_2.rst,
   runs/top_route_12.rst): each recorded sign-off ends SIGNOFF PASS, and flat timing passes. These
   are of the base before the issue slot change.
-- CI on a clean clone (942 s, commit 3ff2f14).
+- CI on a clean clone (767 s, commit 4c1bd43).
 
 Open (each in signoff/pending with its figure):
 
-- ECO 2 and the top on the new base slice: the ECO 2 stage and the top's flow are to finish
-  and be signed off again, then the own scripts (scan shift of the ECOs and of the engine, Vt mix
-  and clock insertion of the top, flat timing). The scripts and figures of the earlier revisions
-  stay as recorded at the commits above.
+- The top on the new base slice's views: its flow (run `top_13`) is to finish and be signed off
+  again, then the own scripts that read it (scan shift of the engine, Vt mix and clock insertion
+  of the top, flat timing). The scripts and figures of the earlier revisions stay as recorded at
+  the commits above.
 - Sift compare margin: the own check fails at 32.6 ps at SS against 80 ps on `slice54_slots` (29.2
   ps on `slice50`); the base's repair closed timing but kept no margin there.
 - Slice and top: register insertion and cell counts over the plan's estimates (38,833 cells
@@ -112,7 +114,7 @@ It runs `signoff run --only lock,design,bench`, coverage and the mutation check 
 the four-state reset check, the slice flow through global placement with its stage gates, the
 floorplan and scan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed
 slice and on the top's netlist, and the two ECO copies' bench, all in one parallel make. On a
-clean clone at commit 3ff2f14 it took 942 s on 15 cores, at low priority beside a slice route of eight threads.
+clean clone at commit 4c1bd43 it took 767 s on 15 cores, beside the slice flow's first stages.
 
 Other targets: `make model` (Murphi models, outside CI), `make cases` (bench inputs from the
 reference model), `make port-trace` (port comparison of the survivor edits), `make slice-frozen-final`
