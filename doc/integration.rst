@@ -385,5 +385,13 @@ than 320 ps of slew, and flat timing across the hierarchy passes (setup +1.6 ps 
   passes on it. The slice's Liberty does not model an input's slew either, so the edge at each
   slice pin must stay sharp.
 
+The issue slot change (doc/plan.rst, Changes after freeze) is an ECO on ``slice50``'s routed
+database and gives the current base slice, ``slice54_slots`` (SIGNOFF PASS at commit 73b79b0, and
+again on its rebuild at 4c1bd43); its pins, abstract, clock tree and scan chains are those of
+``slice50``. Both ECOs on it are signed off (``slice54_eco1`` at c1442ef, ``slice54_eco2`` at
+9413b84). The engine on the new slice's views (run ``top_13``) has not finished, so the signed-off
+engine is still ``top_12``, whose slices lack the change and fall to 0.451 heap operations per
+cycle when pops come in bursts (0.502 with it).
+
 ECO 2 adds six scan flops to the slice: the four ``WATERMARK`` bits ahead of ``timeout`` bit 0 in
 its chain, and ``forced_pending`` and ``p1_forced`` ahead of ``held_last`` in its chain.
