@@ -1,0 +1,30 @@
+Top run top_13: the engine on the base slice's views
+====================================================
+
+``top_13`` lays out the top from its synthesis on the views of the base slice with the issue
+slot change (run ``slice54_slots``, rebuilt at commit 4c1bd43, runs/slice_slots_54.rst), by the
+flow of ``top_12`` unchanged, in the working build folder. A first start of the run was lost with
+the machine's build folder; this record is of the second, from an empty folder at commit 4c1bd43.
+
+======================== ============ ======= ================================================
+step                     threads      took    result
+======================== ============ ======= ================================================
+synthesis                4            1 min   --
+floorplan to clock tree  6            15 min  7,921 hold buffers at the clock tree stage
+global and detailed      4            2 h 19  2,518 hold buffers at global route; detailed
+route                                 min     route ends with 0 violations; routed setup
+                                              +29.7 ps and hold -8.1 ps on the flow's
+                                              extraction
+routed repair round 1    6            --      120 hold buffers, 3 cells resized; running
+======================== ============ ======= ================================================
+
+The detailed route ran at four threads beside ECO 2's stage and repair rounds, to keep both
+routers within the machine's memory (about 25 GB and 16 GB as the logs report them).
+
+Open
+----
+
+The repair rounds, the clock pin stage, the finishing steps and the views, the recorded sign-off
+run of ``signoff/tre_top.toml`` and the own scripts that read the top (engine scan shift, Vt mix,
+clock insertion, flat timing) had not run when this was written. ``top_12`` on ``slice50``'s
+views stays the signed-off engine until they pass.

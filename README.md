@@ -34,8 +34,9 @@ and ECO 2 (run `slice54_eco2`, on it) in its recorded run at commit 9413b84. The
 lost before ECO 2 and the top's flow on the new base had finished, and the chain ran again from an
 empty folder at commit 4c1bd43: the base slice and ECO 1 came out with the same figures, and the
 base's sign-off run at 4c1bd43 ends SIGNOFF PASS with the same recorded figures
-(runs/slice_slots_54.rst, Rebuild). The top on the new slice views (run `top_13`) was in its first
-routed repair round, after a detailed route with 0 violations, when this was written, so it is not
+(runs/slice_slots_54.rst, Rebuild). The top on the new slice views (run `top_13`,
+runs/top_route_13.rst) was in its first routed repair round, after a detailed route with 0
+violations, when this was written, so it is not
 signed off on the current base yet, and the top rows below are of the old base.
 Release 1.0 (doc/release.rst) went out from the `slice48j` and `top_5` databases and is not
 signed off.
