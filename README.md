@@ -36,15 +36,16 @@ empty folder at commit 4c1bd43: the base slice and ECO 1 came out with the same 
 base's sign-off run at 4c1bd43 ends SIGNOFF PASS with the same recorded figures
 (runs/slice_slots_54.rst, Rebuild). The top on the new slice views (run `top_13`,
 runs/top_route_13.rst) was in its first routed repair round, after a detailed route with 0
-violations, when this was written, so it is not
-signed off on the current base yet, and the top rows below are of the old base.
+violations, when this was written, so it is not signed off on the current base yet, and the top
+rows below are of the old base.
 Release 1.0 (doc/release.rst) went out from the `slice48j` and `top_5` databases and is not
 signed off.
 
 Slice rows come from the recorded sign-off run of `slice54_slots` (runs/signoff.csv) unless they
 name another run; top rows from the recorded run of `top_12` at ede1510, on the power grid of run
-`top_grid_4` (commit 7f6737a). Records: runs/slice_slots_54.rst, runs/slice_route_50.rst,
-runs/eco_1_2.rst, runs/top_route_8.rst to runs/top_route_12.rst, runs/top_grid_4.rst.
+`top_grid_4` (commit 7f6737a). Records: runs/slice_slots_54.rst, runs/eco_slots_54.rst,
+runs/slice_route_50.rst, runs/eco_1_2.rst, runs/top_route_8.rst to runs/top_route_13.rst,
+runs/top_grid_4.rst.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
