@@ -21,6 +21,13 @@ routed repair round 1    6            --      120 hold buffers, 3 cells resized;
 The detailed route ran at four threads beside ECO 2's stage and repair rounds, to keep both
 routers within the machine's memory (about 25 GB and 16 GB as the logs report them).
 
+Round 1's detailed route, after 48 minutes at six threads (27 GB), reported three register pins
+without an access point (DRT-1231: D of ``u_north_merge.row_queue[1].u_egress.g_entry[0].stored[79]``
+and of ``rows[0].u_row_merge.side_queue[0].u_egress.g_entry[1].stored[24]``, SE of
+``rows[0].u_row_merge.row_egress_word[44]``) and went on routing. Whether the round ends clean, and
+why those pins lost their access beside the round's 120 new hold buffers, was not read before
+this record was written.
+
 Open
 ----
 
