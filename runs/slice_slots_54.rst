@@ -124,3 +124,13 @@ checksum again (``6_final.v``, d9b76c6e), and the base slice's final netlist has
 A sign-off run of ``signoff/tre_slice.toml`` at 4c1bd43 (``--record -j 6``, 16 minutes) on the
 rebuilt database ends **SIGNOFF PASS** with 29 checks passing, and its 18 recorded figures are
 those written at 73b79b0, so runs/signoff.csv did not change.
+
+Rebuild at commit fb53ba2
+-------------------------
+
+The build folder was lost again, and ``make FLOW_CORES=8 slice-views`` ran from an empty one at
+commit fb53ba2 in 3 h 54 min, on a machine slower than the one before. The figures were those
+above round for round, and both final netlists have the checksums given there (MD5 prefixes
+d9b76c6e and 3f1c07e7). A sign-off run of ``signoff/tre_slice.toml`` on this database (-j 4, out
+folder ``build/signoff/s54_slice``, not recorded, 27 minutes) ends **SIGNOFF PASS** with 30
+checks passing, its ``record`` check among them: setup +3.6 ps, hold +8.6 ps, 35 ECO cells.
