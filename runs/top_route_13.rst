@@ -32,9 +32,12 @@ and global route.
 In the second start, round 1's detailed route, after 48 minutes at six threads (27 GB), reported
 three register pins without an access point (DRT-1231: D of ``u_north_merge.row_queue[1].u_egress.g_entry[0].stored[79]``
 and of ``rows[0].u_row_merge.side_queue[0].u_egress.g_entry[1].stored[24]``, SE of
-``rows[0].u_row_merge.row_egress_word[44]``) and went on routing. Whether the round ends clean, and
-why those pins lost their access beside the round's 120 new hold buffers, was not read before
-this record was written.
+``rows[0].u_row_merge.row_egress_word[44]``) and went on routing. In the third start the round's
+detailed route stopped on the same three pins after its second pass (1,465 violations left, 38
+minutes after the round began, 31.5 GB peak), and the round's script routed those cells' nets
+again with the changed nets and started the route anew (flow/scripts/route_changed_nets.tcl,
+detailed route). Why those pins lose their access beside the round's new repeaters and hold
+buffers was not read before this record was written.
 
 Open
 ----
