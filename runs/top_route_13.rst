@@ -19,9 +19,16 @@ global route             4       2 h 19  14      24 min  2,518 hold buffers at g
 detailed route                   min             44 min  0 violations; routed setup +29.7 ps and
                                                          hold -8.1 ps on the flow's extraction;
                                                          peak 29.5 GB in the third start
-routed repair round 1    6       --      14      --      190 repeaters on nets into slice pins
+routed repair round 1    6       --      14      80 min  190 repeaters on nets into slice pins
                                                          (slew), 120 hold buffers, 3 cells
-                                                         resized; 4,759 changed nets to route
+                                                         resized; 4,779 nets routed and 374 others
+                                                         rerouted, 0 violations; after it setup
+                                                         -84.2 ps, hold -1.4 ps, 21 nets over
+                                                         320 ps (third start only)
+routed repair round 2    --      --      14      --      20 repeaters, 20 drivers resized and 1
+                                                         buffered for slew, 20 cells sized for
+                                                         setup, 6 hold buffers; 1,391 changed
+                                                         nets to route
 ======================== ======= ======= ======= ======= ==========================================
 
 The second start's detailed route ran at four threads beside ECO 2's stage and repair rounds, to
@@ -36,13 +43,29 @@ and of ``rows[0].u_row_merge.side_queue[0].u_egress.g_entry[1].stored[24]``, SE 
 detailed route stopped on the same three pins after its second pass (1,465 violations left, 38
 minutes after the round began, 31.5 GB peak), and the round's script routed those cells' nets
 again with the changed nets and started the route anew (flow/scripts/route_changed_nets.tcl,
-detailed route). Why those pins lose their access beside the round's new repeaters and hold
-buffers was not read before this record was written.
+detailed route). The second attempt stopped on the same pins and one more, D of
+``rows[0].u_row_merge.side_queue[0].u_egress.g_entry[2].stored[64]``; the third, the last that the
+script allows, passed its third pass with 1,299 violations and ended with 0, 80 minutes after the
+round began.
+
+What was read of the cause: in the round's placement (the round's script run up to its routing,
+database written aside) the four flops and every cell within 2 um of them keep the places and
+masters they had, and no cell of the round lies there. On the routed database before the round,
+no other net's wire lies on the three D pins (M1 and M2 within the pin's box), and two other
+nets' M2 stubs cross the SE pin. So the pins do not lose their access to a new neighbour, and for
+the D pins not to a neighbour's wire either; why the router's pin access finds none for them
+after the round's ``pin_access`` was not found.
+
+After round 1 setup is -84.2 ps on four scan inputs of slice 0 (``scan_in[3]`` the worst),
+where the round's repeaters and routing changed the nets, hold -1.4 ps at ``u_dispatch``, and
+15 slice input pins and 6 other nets are over 320 ps of slew (up to 846.5 ps on slice 3's
+``dsp_data[27]``). Round 2 sizes the four scan paths to +19.5 ps on its estimates and puts 19
+repeaters on the slow slice inputs; it was routing when this record was written.
 
 Open
 ----
 
-The repair rounds, the clock pin stage, the finishing steps and the views, the recorded sign-off
-run of ``signoff/tre_top.toml`` and the own scripts that read the top (engine scan shift, Vt mix,
-clock insertion, flat timing) had not run when this was written. ``top_12`` on ``slice50``'s
+The repair rounds after round 1, the clock pin stage, the finishing steps and the views, the
+recorded sign-off run of ``signoff/tre_top.toml`` and the own scripts that read the top (engine
+scan shift, Vt mix, clock insertion, flat timing) had not run when this was written. ``top_12`` on ``slice50``'s
 views stays the signed-off engine until they pass.
