@@ -134,6 +134,7 @@ slice54_eco2    9413b84   sign-off          +3.8     --        +5.8      --     
 top_13          4c1bd43   detailed route    +29.7    --        -8.1      --        0      --           top_route_13
 top_13          fb53ba2   detailed route    +29.7    --        -8.1      --        0      --           top_route_13
 top_13          fb53ba2   routed repair     -84.2    --        -1.4      --        0      --           top_route_13
+top_13          fb53ba2   routed repair 2   -151.2   --        +2.6      --        0      --           top_route_13
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========
 
 \* Metal and via rules of the top's grid; the trial slice GDS, streamed from an unplaced floorplan,

@@ -25,10 +25,16 @@ routed repair round 1    6       --      14      80 min  190 repeaters on nets i
                                                          rerouted, 0 violations; after it setup
                                                          -84.2 ps, hold -1.4 ps, 21 nets over
                                                          320 ps (third start only)
-routed repair round 2    --      --      14      --      20 repeaters, 20 drivers resized and 1
+routed repair round 2    --      --      14      48 min  20 repeaters, 20 drivers resized and 1
                                                          buffered for slew, 20 cells sized for
-                                                         setup, 6 hold buffers; 1,391 changed
-                                                         nets to route
+                                                         setup, 6 hold buffers; 1,391 nets routed
+                                                         and 276 others rerouted, 0 violations;
+                                                         after it setup -151.2 ps, hold +2.6 ps,
+                                                         3 nets over 320 ps
+routed repair round 3    --      --      14      --      11 drivers resized for slew, 1
+                                                         repeater, 22 cells sized for setup
+                                                         (-131.7 to -40.0 ps on estimates), 1
+                                                         hold buffer; 315 changed nets to route
 ======================== ======= ======= ======= ======= ==========================================
 
 The second start's detailed route ran at four threads beside ECO 2's stage and repair rounds, to
@@ -60,7 +66,13 @@ After round 1 setup is -84.2 ps on four scan inputs of slice 0 (``scan_in[3]`` t
 where the round's repeaters and routing changed the nets, hold -1.4 ps at ``u_dispatch``, and
 15 slice input pins and 6 other nets are over 320 ps of slew (up to 846.5 ps on slice 3's
 ``dsp_data[27]``). Round 2 sizes the four scan paths to +19.5 ps on its estimates and puts 19
-repeaters on the slow slice inputs; it was routing when this record was written.
+repeaters on the slow slice inputs. Its route passed on the first attempt, and after it setup is
+-151.2 ps: 34 endpoints under the margin, the worst ``slices[3].u_slice/scan_en``, which round 3's
+sizing takes only to -40.0 ps on its estimates. The rounds are moving setup away from closure on
+the scan nets into slices (+29.7, -84.2, -151.2 ps), as the rounds' first form did in run
+``top_6``; which of round 2's slew repairs (drivers resized on the scan nets, repeaters) slowed
+``scan_en`` into slice 3 was not read. Round 3 was routing when this record was written, and the
+flow is not expected to meet setup in the rounds that remain without a change to them.
 
 Open
 ----

@@ -37,9 +37,10 @@ base's sign-off run at 4c1bd43 ends SIGNOFF PASS with the same recorded figures
 (runs/slice_slots_54.rst, Rebuild). The build folder was lost once more, and at commit fb53ba2
 the base slice rebuilt to the same netlists and passed a sign-off run again. The top on the new
 slice views (run `top_13`, runs/top_route_13.rst, third start at fb53ba2) routes with 0
-violations; its first routed repair round ended with setup -84.2 ps and hold -1.4 ps, and its
-second round was running when this was written, so the top is not signed off on the current base
-yet, and the top rows below are of the old base.
+violations, but its routed repair rounds take setup further from closure on the scan nets into
+slices (-84.2 ps after the first round, -151.2 ps after the second, on `scan_en` into slice 3),
+so the top is not signed off on the current base yet, and the top rows below are of the old
+base.
 Release 1.0 (doc/release.rst) went out from the `slice48j` and `top_5` databases and is not
 signed off.
 
@@ -97,8 +98,9 @@ Closed:
 
 Open (each in signoff/pending with its figure):
 
-- The top on the new base slice's views: its flow (run `top_13`, in its second routed repair
-  round) is to finish and be signed off again, then the own scripts that read it (scan shift of the engine, Vt mix and clock insertion
+- The top on the new base slice's views: its flow (run `top_13`) loses setup in its routed
+  repair rounds (-151.2 ps after two) and needs a change to them before it can finish and be
+  signed off again, then the own scripts that read it (scan shift of the engine, Vt mix and clock insertion
   of the top, flat timing). The scripts and figures of the earlier revisions stay as recorded at
   the commits above.
 - Sift compare margin: the own check fails at 32.6 ps at SS against 80 ps on `slice54_slots` (29.2
