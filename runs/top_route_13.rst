@@ -70,9 +70,21 @@ repeaters on the slow slice inputs. Its route passed on the first attempt, and a
 -151.2 ps: 34 endpoints under the margin, the worst ``slices[3].u_slice/scan_en``, which round 3's
 sizing takes only to -40.0 ps on its estimates. The rounds are moving setup away from closure on
 the scan nets into slices (+29.7, -84.2, -151.2 ps), as the rounds' first form did in run
-``top_6``; which of round 2's slew repairs (drivers resized on the scan nets, repeaters) slowed
-``scan_en`` into slice 3 was not read. Round 3 was routing when this record was written, and the
-flow is not expected to meet setup in the rounds that remain without a change to them.
+``top_6``.
+
+The worst path after round 2, read on round 2's database with the extraction that round 3 reads
+(SS, ``report_checks`` to ``slices[3].u_slice/scan_en``), shows the cause. The engine's
+``scan_en`` tree runs through BUFx12f and BUFx16f buffers placed by the flow. Round 2's slew step
+found a slow load behind ``place7475``, a BUFx16f that drives one long net, and since the BUFx16f
+has no stronger size, the step put a BUFx4 beside it (``repair_2_slew_026371``,
+flow/scripts/slice_repair.tcl, ``driver_buffer``) to drive the net instead. The BUFx4 drives
+33.0 fF with 83.1 ps of output slew and 374.0 ps at the next buffer's input, and the net adds
+121.7 ps of wire delay: the arrival at the slice pin is 2,346.5 ps against 2,195.3 ps required
+(92 ps of pin uncertainty, 331.3 ps of setup in the slice's Liberty). A buffer beside a driver
+that is already the strongest of its kind makes a long net slower; such a net needs a repeater
+along it, as the rounds give the nets into slice pins. The rounds' slew step was not changed in
+this run. Round 3 was routing when this record was written, and the flow is not expected to meet
+setup in the rounds that remain without that change.
 
 Open
 ----
