@@ -10,6 +10,8 @@ set round $::env(TRE_REPAIR_ROUND)
 # before, keeps the clock tree's sinks where they are, and swaps no pins, since the ECO's scripts
 # name the base cells' input pins that they rewire.
 set eco [expr {[info exists ::env(TRE_REPAIR_ECO)] && $::env(TRE_REPAIR_ECO) == 1}]
+# With TRE_REPAIR_TOP, the rounds repair the top (see PORT REGISTERS).
+set top_level [expr {[info exists ::env(TRE_REPAIR_TOP)] && $::env(TRE_REPAIR_TOP) == 1}]
 if {$round == 1 && !$eco} {
   load_design 5_2_route.odb 5_1_grt.sdc
 } else {
@@ -96,6 +98,26 @@ proc stronger_driver {inst} {
   return 1
 }
 
+# The kit's cells' input pins on a cell's output nets whose slew passes limit_ps, on the parasitics
+# loaded, as odb pins.
+proc slow_loads {inst limit_ps} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+      set slew [get_property [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"] \
+                  slew_max]
+      if {$slew ne "" && $slew > $limit_ps} {
+        lappend pins $load
+      }
+    }
+  }
+  return $pins
+}
+
 # Puts a buffer of four times the smallest drive beside a cell, driving all of its output's loads.
 proc driver_buffer {inst name} {
   set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
@@ -108,9 +130,11 @@ proc driver_buffer {inst name} {
     -buffer_name $name -net_name ${name}_out
 }
 
-# Puts a repeater halfway along a long net into a slice's input pin, on an L from the driver, first
-# along the driver's row and then along the pin's column, and moves the pin onto the repeater's
-# output. Detailed placement takes the repeater to the nearest free site.
+# Puts a repeater halfway along a long net to one of its loads, on an L from the driver, first
+# along the driver's row and then along the load's column, and moves the load onto the repeater's
+# output. Detailed placement takes the repeater to the nearest free site. The resizer inserts it,
+# so that the two nets it changes are estimated from their placement (see PARASITICS); a repeater
+# made with the database's own calls left them without wires in the round's timing.
 proc pin_repeater {block pin name} {
   set net [$pin getNet]
   set driver ""
@@ -136,14 +160,11 @@ proc pin_repeater {block pin name} {
     set x $pin_x
     set y [expr {$driver_y + ($pin_y > $driver_y ? 1 : -1) * ($half - $across)}]
   }
-  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
-  set repeater_net [odb::dbNet_create $block ${name}_out]
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $repeater_net
-  $pin disconnect
-  $pin connect $repeater_net
-  $repeater setLocation [expr {int($x)}] [expr {int($y)}]
-  $repeater setPlacementStatus PLACED
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
+    -load_pins [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] \
+    -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
+    -buffer_name $name -net_name ${name}_out
 }
 
 set ::clock_tree_built 1
@@ -166,6 +187,17 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+# Without a source of estimates, a net that the round makes or changes has no wire at all in the
+# round's timing (EST-0027, "no estimated parasitics"). At the top that hid the wires of the
+# repeaters and hold buffers on long nets into slices: run top_13's first round met hold and kept
+# +29.4 ps of setup on that view, and after its route setup was -84.2 ps at slice 0's scan_in[3],
+# whose hold it had repaired (runs/top_route_13.rst). A repeater put on the worst net of its second
+# round read -24.5 ps there with no wire and -88.0 ps on its placement estimate. So at the top the
+# changed nets are estimated from their placement, at the signal wire's mean resistance and
+# capacitance of flow/scripts/parasitics.tcl, while the others keep their extraction.
+if {$top_level} {
+  est::set_parasitics_src placement
+}
 
 # REPAIR
 # Repair judges a changed net on its new global route. The detailed routes of 2,238 changed nets
@@ -199,7 +231,6 @@ global_route -start_incremental
 # missed hold by 9.7 ps at FF on 32 endpoints, while an earlier form of the rounds for the top,
 # with port register retapping, clock net splitting and setup repair with placement estimates for
 # slew, had left it worse than it found it (run top_6, runs/top_route_6.rst).
-set top_level [expr {[info exists ::env(TRE_REPAIR_TOP)] && $::env(TRE_REPAIR_TOP) == 1}]
 if {!$eco && !$top_level} {
   set port_register_routed 1
   source $::env(TRE_SCRIPTS)/port_register_retap.tcl
@@ -210,20 +241,33 @@ if {!$eco && !$top_level} {
 # reached 369.8 ps at SS against the kit's 320 ps (run slice48i), where its estimate stayed under
 # the repair's margin. A net whose extracted slew passes the limit less 10% gets the smallest
 # size of its driver's function and threshold that drives at least twice as strongly, or else the
-# strongest one. A driver that has no stronger size gets a buffer beside it.
+# strongest one. On the slice, a driver that has no stronger size gets a buffer beside it.
+# At the top such a driver is a BUFx16f on a long net, and a buffer beside it makes the net slower:
+# in run top_13 round 2 put a BUFx4 beside the BUFx16f that drives a long net of the engine's
+# scan_en tree, and the BUFx4 reached the next buffer with 374.0 ps of slew and 121.7 ps of wire,
+# taking setup at slice 3's scan_en pin to -151.2 ps at SS (runs/top_route_13.rst). So at the top
+# each slow load of such a driver gets a repeater halfway along the net, as a slow slice input
+# pin does (see below).
 set slew_limit_ps 320.0
 set slew_target_ps [expr {0.9 * $slew_limit_ps}]
 set resized 0
 set buffered 0
+set load_repeaters 0
 foreach driver [slow_drivers $slew_target_ps $top_level] {
   if {[stronger_driver $driver]} {
     incr resized
+  } elseif {$top_level} {
+    foreach pin [slow_loads $driver $slew_target_ps] {
+      pin_repeater $block $pin repair_${round}_slew_$load_repeaters
+      incr load_repeaters
+    }
   } else {
     driver_buffer $driver repair_${round}_slew_$buffered
     incr buffered
   }
 }
-puts "Drivers of slow routed nets: $resized resized, $buffered buffered"
+puts "Drivers of slow routed nets: $resized resized, $buffered buffered, $load_repeaters loads\
+  given a repeater"
 
 # LONG NETS INTO SLICE PINS
 # In run top_9 the first round met hold and left one endpoint at
