@@ -86,6 +86,33 @@ along it, as the rounds give the nets into slice pins. The rounds' slew step was
 this run. Round 3 was routing when this record was written, and the flow is not expected to meet
 setup in the rounds that remain without that change.
 
+Rounds with estimates for the changed nets (commit 316e185)
+------------------------------------------------------------
+
+Two diagnostic sessions on round 2's database, with the extraction that round 3 reads, put a
+BUFx16f repeater halfway along the net from ``place7475`` to ``place7473`` before any repair. Made
+with the database's own calls, as the rounds made their repeaters, the repeater's output net had
+no wire in the session's timing: the slew at ``place7473/A`` fell from 390.9 ps to 14.4 ps and
+the slack at ``slices[3].u_slice/scan_en`` rose from -151.2 ps to -24.5 ps, with
+``est::set_parasitics_src`` at ``none``, ``placement`` or ``global_routing`` alike, and a repair
+command after it did not estimate the net either. The rounds' logs say the same thing at each
+repair command (EST-0027, "no estimated parasitics. Using wire load models"), and by that message a
+round judged every net that it made or changed, its hold buffers' among them, without wire (the
+hold buffers' nets were not read one by one). Round 1 had hold at
+-23.1 ps on ``slices[0].u_slice/scan_in[3]`` and repaired it on such nets, and after its route
+setup there was -84.2 ps. Inserted by the resizer (``insert_buffer``) with the estimate source at
+``placement``, the same repeater read -88.0 ps, with 64.7 ps of slew at ``place7473/A``, and the
+other nets kept their extracted values (-151.2 ps before the repeater). With the source at
+``global_routing`` the insertion stopped the session (floating point exception in the detailed
+placer's legalization, ``pointOffMacro``).
+
+Commit 316e185 changes the rounds at the top only (flow/scripts/slice_repair.tcl): the estimate
+source is ``placement`` after the extraction is read, the repeaters on nets into slice pins are
+inserted by the resizer, and the slew step gives each slow load of a driver that has no stronger
+size a repeater halfway along the net instead of a buffer beside the driver. The slice's rounds
+take none of these branches, so the slice's stages were not run again. The rounds then ran again
+from the router's own result in the same build folder, at 14 threads.
+
 Open
 ----
 
