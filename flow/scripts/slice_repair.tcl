@@ -273,7 +273,12 @@ puts "Drivers of slow routed nets: $resized resized, $buffered buffered, $load_r
 # In run top_9 the first round met hold and left one endpoint at
 # -13.7 ps at SS, the scan_in[1] net into slice 0, with 234.9 ps of wire after a BUFx16f over about
 # 280 um. A slice input pin under the setup margin whose net has one load more than 100 um from
-# its driver gets a repeater halfway along.
+# its driver, and whose wire takes at least 80 ps on the path, gets a repeater halfway along. An
+# RC wire's delay grows with the square of its length, so a repeater halfway saves about half of
+# it, and a BUFx16f repeater itself takes 22 to 44 ps at SS on these nets: in run top_13 the
+# rounds put such repeaters on the scan_in[1] net into slice 0 at +6.1 ps (241.7 um) and at
+# +4.0 ps (123.1 um), and after the second one setup there was -12.5 ps, with no size left to
+# change on the path (runs/top_route_13.rst).
 # The slice's Liberty does not model the slew at its inputs, so the top's own timing cannot see
 # what a slow edge costs behind the pin. Flat timing on run top_9 found -110.7 ps at SS inside
 # slice 0 behind its scan_in[3] pin, reached with 713.9 ps of slew, where the top's own timing on
@@ -307,10 +312,19 @@ if {$top_level} {
       set far [expr {max($far, abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y))}]
     }
     if {$far < 100 * $micron} continue
+    set points [get_property $path_end points]
+    set wire_ps [expr {[get_property [lindex $points end] arrival] \
+                         - [get_property [lindex $points end-1] arrival]}]
+    if {$wire_ps < 80} {
+      puts [format "Setup %.1f ps at %s, %.1f um from its driver, %.1f ps of wire: no repeater" \
+        [get_property $path_end slack] [get_full_name $endpoint] \
+        [expr {$far / double($micron)}] $wire_ps]
+      continue
+    }
     pin_repeater $block $pin repair_${round}_repeater_$repeaters
-    puts [format "Setup %.1f ps at %s, %.1f um from its driver: repeater repair_%d_repeater_%d" \
-      [get_property $path_end slack] [get_full_name $endpoint] \
-      [expr {$far / double($micron)}] $round $repeaters]
+    puts [format "Setup %.1f ps at %s, %.1f um from its driver, %.1f ps of wire: repeater\
+      repair_%d_repeater_%d" [get_property $path_end slack] [get_full_name $endpoint] \
+      [expr {$far / double($micron)}] $wire_ps $round $repeaters]
     incr repeaters
   }
   set slew_repeaters 0
