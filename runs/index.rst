@@ -135,6 +135,9 @@ top_13          4c1bd43   detailed route    +29.7    --        -8.1      --     
 top_13          fb53ba2   detailed route    +29.7    --        -8.1      --        0      --           top_route_13
 top_13          fb53ba2   routed repair     -84.2    --        -1.4      --        0      --           top_route_13
 top_13          fb53ba2   routed repair 2   -151.2   --        +2.6      --        0      --           top_route_13
+top_13          316e185   routed repair     -16.0    --        +1.2      --        0      --           top_route_13
+top_13          316e185   routed repair 2   +4.0     --        +6.8      --        0      --           top_route_13
+top_13          316e185   routed repair 3   -12.5    --        +6.8      --        0      --           top_route_13
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========
 
 \* Metal and via rules of the top's grid; the trial slice GDS, streamed from an unplaced floorplan,

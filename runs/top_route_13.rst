@@ -83,8 +83,8 @@ flow/scripts/slice_repair.tcl, ``driver_buffer``) to drive the net instead. The 
 (92 ps of pin uncertainty, 331.3 ps of setup in the slice's Liberty). A buffer beside a driver
 that is already the strongest of its kind makes a long net slower; such a net needs a repeater
 along it, as the rounds give the nets into slice pins. The rounds' slew step was not changed in
-this run. Round 3 was routing when this record was written, and the flow is not expected to meet
-setup in the rounds that remain without that change.
+this start. Round 3 was stopped in its route, and the rounds started again with the changes
+below.
 
 Rounds with estimates for the changed nets (commit 316e185)
 ------------------------------------------------------------
@@ -113,10 +113,41 @@ size a repeater halfway along the net instead of a buffer beside the driver. The
 take none of these branches, so the slice's stages were not run again. The rounds then ran again
 from the router's own result in the same build folder, at 14 threads.
 
+===== ================== =============== ======== ============= =========== ==================== =========
+round repeaters          cells resized   hold     changed nets  route       setup, hold after    nets over
+                                         buffers  (routed,      (attempts)  (routed, extracted)  320 ps
+                                                  others)
+===== ================== =============== ======== ============= =========== ==================== =========
+1     190 (slew)         1 slew, 4 setup 93       4,561, 337    3           -16.0 ps, +1.2 ps    24
+2     19 slew, 1 setup,  19 slew, 5      2        999, 282      1           +4.0 ps, +6.8 ps     2
+      1 slow load        setup
+3     1 slew, 2 setup    12 slew, 2      0        358, 91       1           -12.5 ps, +6.8 ps    0
+                         setup
+4     0                  2 slew          --       4 to route    --          stopped in its route --
+===== ================== =============== ======== ============= =========== ==================== =========
+
+Round 1's route stopped on the same pins without access as before and passed on its third
+attempt; each round's detailed route took 32 to 35 minutes at 14 threads and peaked at 30 to
+32 GB. Setup after round 1 is 68 ps better than in the rounds' earlier form, hold stays met from
+round 1 on, and slew is met after round 3, so the estimates for the changed nets did what they
+were meant to.
+
+The -12.5 ps after round 3 is on ``slices[0].u_slice/scan_in[1]``, read on round 3's database
+with the extraction that round 4 reads (SS): from the port, ``wire2647`` and ``wire7512``
+(BUFx16f), then ``repair_2_repeater_026549`` (40.2 ps) and ``repair_3_repeater_026571``
+(26.3 ps), which rounds 2 and 3 put on that net at +6.1 ps (241.7 um from its driver) and at
++4.0 ps (123.1 um), reaching the pin at 1,710.4 ps against 1,698.0 ps required. Every cell on the
+path is already the strongest size at the fastest threshold, so round 4's sizing changed nothing,
+and the round was stopped. A repeater halfway along an RC wire saves about half of the wire's
+delay and costs its own 22 to 44 ps on these nets, so on a net whose wire takes less than about
+80 ps it loses setup. Commit 58852de gives the rounds' setup step that bound: a net into a slice
+pin gets a repeater for setup only where its wire takes at least 80 ps on the path. The rounds
+then started again from the router's own result, at 14 threads.
+
 Open
 ----
 
-The repair rounds after round 1, the clock pin stage, the finishing steps and the views, the
+The rounds at commit 58852de, the clock pin stage, the finishing steps and the views, the
 recorded sign-off run of ``signoff/tre_top.toml`` and the own scripts that read the top (engine
-scan shift, Vt mix, clock insertion, flat timing) had not run when this was written. ``top_12`` on ``slice50``'s
-views stays the signed-off engine until they pass.
+scan shift, Vt mix, clock insertion, flat timing) had not finished when this was written.
+``top_12`` on ``slice50``'s views stays the signed-off engine until they pass.

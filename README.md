@@ -37,10 +37,13 @@ base's sign-off run at 4c1bd43 ends SIGNOFF PASS with the same recorded figures
 (runs/slice_slots_54.rst, Rebuild). The build folder was lost once more, and at commit fb53ba2
 the base slice rebuilt to the same netlists and passed a sign-off run again. The top on the new
 slice views (run `top_13`, runs/top_route_13.rst, third start at fb53ba2) routes with 0
-violations, but its routed repair rounds take setup further from closure on the scan nets into
-slices (-84.2 ps after the first round, -151.2 ps after the second, on `scan_en` into slice 3),
-so the top is not signed off on the current base yet, and the top rows below are of the old
-base.
+violations. Its routed repair rounds first took setup away from closure on the scan nets into
+slices (-151.2 ps after two rounds), because they judged the nets they changed without wire and
+put a weak buffer beside a strong driver of a long net. With those causes removed (commit
+316e185) three rounds met hold and slew and left setup at -12.5 ps on a scan net into slice 0,
+behind two repeaters that cost more than they saved; commit 58852de bounds those repeaters, and
+the rounds run again from the routed database. The top is not signed off on the current base
+yet, and the top rows below are of the old base.
 Release 1.0 (doc/release.rst) went out from the `slice48j` and `top_5` databases and is not
 signed off.
 
@@ -98,11 +101,11 @@ Closed:
 
 Open (each in signoff/pending with its figure):
 
-- The top on the new base slice's views: its flow (run `top_13`) loses setup in its routed
-  repair rounds (-151.2 ps after two) and needs a change to them before it can finish and be
-  signed off again, then the own scripts that read it (scan shift of the engine, Vt mix and clock insertion
-  of the top, flat timing). The scripts and figures of the earlier revisions stay as recorded at
-  the commits above.
+- The top on the new base slice's views: its routed repair rounds (run `top_13`) left setup at
+  -151.2 ps (commit fb53ba2) and then -12.5 ps (316e185) and run again at 58852de; the
+  finishing steps, its sign-off and the own scripts that read it (scan shift of the engine, Vt
+  mix and clock insertion of the top, flat timing) have not run on it yet. The scripts and
+  figures of the earlier revisions stay as recorded at the commits above.
 - Sift compare margin: the own check fails at 32.6 ps at SS against 80 ps on `slice54_slots` (29.2
   ps on `slice50`); the base's repair closed timing but kept no margin there.
 - Slice and top: register insertion and cell counts over the plan's estimates (38,833 cells
