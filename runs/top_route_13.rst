@@ -148,12 +148,14 @@ At commit 58852de round 1 gave round 1's figures above exactly (the same pins wi
 third attempt passing, setup -16.0 ps, hold +1.2 ps, 24 nets over 320 ps), in 105 minutes beside
 a CI run. Round 2's setup step found 120.4 ps of wire on the 241.7 um ``scan_in[1]`` net into
 slice 0 and put its repeater there as before, and made the same changes as round 2 above
-(999 nets to route); its route had not ended when this was written.
+(999 nets to route), and after its route setup is +4.0 ps, hold +6.8 ps and 2 nets are over
+320 ps, as in round 2 above. Round 3, where the bound first applies, had not ended when this was
+written.
 
 Open
 ----
 
-The rounds at commit 58852de from round 2 on, the clock pin stage, the finishing steps and the views, the
+The rounds at commit 58852de from round 3 on, the clock pin stage, the finishing steps and the views, the
 recorded sign-off run of ``signoff/tre_top.toml`` and the own scripts that read the top (engine
 scan shift, Vt mix, clock insertion, flat timing) had not finished when this was written.
 ``top_12`` on ``slice50``'s views stays the signed-off engine until they pass.
