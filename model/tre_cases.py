@@ -1348,7 +1348,37 @@ def aging(flows):
     # Expiry held back by a full egress queue
     for slice_index in range(m.SLICES):
         stalled_expiry(case, slice_index)
+
+    empty_root_expiry(case)
     return case
+
+
+def empty_root_expiry(case, flow=20, timeout=64):
+    """In every slice a root of length 0 expires, with a second resident waiting behind its own hole.
+
+    The pop that follows the expiry delivers an empty word and leaves E where the expiry put it, so only
+    the expiry itself sets the age stamp. The fill of the second hole is sent one scanner pass after the
+    first expiry's deadline and more than 300 cycles before the second resident can age, which takes
+    2 x TIMEOUT - 1 ticks of 12 cycles from the first insert, so it must find that resident still waiting.
+    """
+    first_deadline = (timeout + 1) * AGE_TICK_CYCLES + 2 * case.flows + 16 + 24
+    fill_time = first_deadline + 2 * case.flows + 16 + 24
+    assert fill_time + 300 < (2 * timeout - 1) * 12 - 2 * m.SLICES
+    bases = {}
+    for slice_index in range(m.SLICES):
+        assert not case.model.slices[slice_index].flows[flow].heap
+        case.write(slice_index, 0, m.TIMEOUT, timeout)
+    for slice_index in range(m.SLICES):
+        bases[slice_index] = case.expect(slice_index, flow)
+        attrs = ATTR_MARK_CYCLE if slice_index == m.SLICES - 1 else 0
+        case.seg(slice_index, flow, bases[slice_index] + 100, 0, attrs=attrs)
+        case.seg(slice_index, flow, bases[slice_index] + 200, 100)
+    case.hold(fill_time)
+    for slice_index in range(m.SLICES):
+        case.expire(slice_index, flow)
+        case.seg(slice_index, flow, bases[slice_index] + 100, 100)
+        case.write(slice_index, 0, m.TIMEOUT, 0)
+    case.sync()
 
 
 def stalled_expiry(case, slice_index, timeout=16, traffic=60):
