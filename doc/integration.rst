@@ -389,7 +389,7 @@ The issue slot change (doc/plan.rst, Changes after freeze) is an ECO on ``slice5
 database and gives the current base slice, ``slice54_slots`` (SIGNOFF PASS at commit 73b79b0, and
 again on its rebuild at 4c1bd43); its pins, abstract, clock tree and scan chains are those of
 ``slice50``. Both ECOs on it are signed off (``slice54_eco1`` at c1442ef, ``slice54_eco2`` at
-9413b84). The engine on the new slice's views (run ``top_13``) has not finished, so the signed-off
+9413b84). The engine on the new slice's views (run ``top_13``) is not signed off, so the signed-off
 engine is still ``top_12``, whose slices lack the change and fall to 0.451 heap operations per
 cycle when pops come in bursts (0.502 with it).
 

@@ -149,13 +149,17 @@ third attempt passing, setup -16.0 ps, hold +1.2 ps, 24 nets over 320 ps), in 10
 a CI run. Round 2's setup step found 120.4 ps of wire on the 241.7 um ``scan_in[1]`` net into
 slice 0 and put its repeater there as before, and made the same changes as round 2 above
 (999 nets to route), and after its route setup is +4.0 ps, hold +6.8 ps and 2 nets are over
-320 ps, as in round 2 above. Round 3, where the bound first applies, had not ended when this was
-written.
+320 ps, as in round 2 above. Round 3, where the bound first applies, did not end: the machine's
+build folder was lost during it, and with it the routed database, round 2's result and the base
+slice's views.
 
-Open
-----
+End of the run
+--------------
 
-The rounds at commit 58852de from round 3 on, the clock pin stage, the finishing steps and the views, the
-recorded sign-off run of ``signoff/tre_top.toml`` and the own scripts that read the top (engine
-scan shift, Vt mix, clock insertion, flat timing) had not finished when this was written.
-``top_12`` on ``slice50``'s views stays the signed-off engine until they pass.
+The run ended there. Its best figures are those after round 2 at commit 58852de: setup +4.0 ps
+and hold +6.8 ps on the rounds' extraction, 2 nets over 320 ps, routing with 0 violations. The
+clock pin stage, the finishing steps, the views, a sign-off run of ``signoff/tre_top.toml`` and
+the own scripts that read the top (engine scan shift, Vt mix, clock insertion, flat timing) did
+not run on it. Nothing of the run is left to continue from, so the top on the base slice's views
+is laid out again from an empty folder as a new run. ``top_12`` on ``slice50``'s views is the
+only signed-off engine.

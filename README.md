@@ -22,28 +22,21 @@ it into the base slice in `build/tre_slice`, which sign-off, the top and both cu
 (doc/plan.rst, ECOs). The issue slot change lets the heap take one operation in every step cycle
 when pops come in bursts (0.451 heap operations per cycle before it, 0.502 after).
 
-The base slice (run `slice54_slots`, runs/slice_slots_54.rst) ends **SIGNOFF PASS** in its
-recorded run at commit 73b79b0 (29 checks). Its frozen layout (run `slice54`) gives the final
-netlist of run `slice50` exactly.
+Signed off on the current base slice, each **SIGNOFF PASS** in its recorded run: the base slice
+(`slice54_slots`, runs/slice_slots_54.rst, commit 73b79b0, 29 checks; its frozen layout `slice54`
+gives the final netlist of run `slice50` exactly, and rebuilds from an empty folder give the same
+netlists), ECO 1 (`slice54_eco1`, runs/eco_slots_54.rst, c1442ef) and ECO 2 on it
+(`slice54_eco2`, 9413b84).
 
-ECO 1, ECO 2 and the top were signed off on `slice50`, before the issue slot change: ECO 1
-(`slice50_eco1`) at commit b3c4e0e, ECO 2 (`slice50_eco2r`) at 3b485ef and the top (`top_12`, on
-`slice50`'s views) at ede1510, each **SIGNOFF PASS**. On the new base, ECO 1 (run
-`slice54_eco1`, runs/eco_slots_54.rst) ends **SIGNOFF PASS** in its recorded run at commit c1442ef,
-and ECO 2 (run `slice54_eco2`, on it) in its recorded run at commit 9413b84. The build folder was
-lost before ECO 2 and the top's flow on the new base had finished, and the chain ran again from an
-empty folder at commit 4c1bd43: the base slice and ECO 1 came out with the same figures, and the
-base's sign-off run at 4c1bd43 ends SIGNOFF PASS with the same recorded figures
-(runs/slice_slots_54.rst, Rebuild). The build folder was lost once more, and at commit fb53ba2
-the base slice rebuilt to the same netlists and passed a sign-off run again. The top on the new
-slice views (run `top_13`, runs/top_route_13.rst, third start at fb53ba2) routes with 0
-violations. Its routed repair rounds first took setup away from closure on the scan nets into
-slices (-151.2 ps after two rounds), because they judged the nets they changed without wire and
-put a weak buffer beside a strong driver of a long net. With those causes removed (commit
-316e185) three rounds met hold and slew and left setup at -12.5 ps on a scan net into slice 0,
-behind two repeaters that cost more than they saved; commit 58852de bounds those repeaters, and
-the rounds run again from the routed database. The top is not signed off on the current base
-yet, and the top rows below are of the old base.
+The engine is not signed off with the current slice. The top is signed off only on the views of
+`slice50`, the base before the issue slot change (`top_12`, recorded at ede1510, with ECO 1
+`slice50_eco1` at b3c4e0e and ECO 2 `slice50_eco2r` at 3b485ef), so the only signed-off engine
+takes pops in bursts at 0.451 heap operations per cycle, below the required 0.5. The top on the
+current slice's views (run `top_13`, runs/top_route_13.rst) routed with 0 violations, and its best
+figures, after the second routed repair round at commit 58852de, are setup +4.0 ps, hold +6.8 ps
+and 2 nets over 320 ps of slew. That run ended in its third round, when its routed database was
+lost, and its finishing steps, sign-off and the own scripts that read the top have not run.
+
 Release 1.0 (doc/release.rst) went out from the `slice48j` and `top_5` databases and is not
 signed off.
 
@@ -101,11 +94,11 @@ Closed:
 
 Open (each in signoff/pending with its figure):
 
-- The top on the new base slice's views: its routed repair rounds (run `top_13`) left setup at
-  -151.2 ps (commit fb53ba2) and then -12.5 ps (316e185) and run again at 58852de; the
-  finishing steps, its sign-off and the own scripts that read it (scan shift of the engine, Vt
-  mix and clock insertion of the top, flat timing) have not run on it yet. The scripts and
-  figures of the earlier revisions stay as recorded at the commits above.
+- The engine with the current slice: the top on `slice54_slots`'s views (run `top_13`) reached
+  setup +4.0 ps, hold +6.8 ps and 2 nets over 320 ps after its second routed repair round
+  (commit 58852de) and ended in its third round, when its routed database was lost; its
+  finishing steps, recorded sign-off and the own scripts that read it (scan shift of the engine,
+  Vt mix and clock insertion of the top, flat timing) have not run.
 - Sift compare margin: the own check fails at 32.6 ps at SS against 80 ps on `slice54_slots` (29.2
   ps on `slice50`); the base's repair closed timing but kept no margin there.
 - Slice and top: register insertion and cell counts over the plan's estimates (38,833 cells
