@@ -98,8 +98,11 @@ slice-route: slice-cts
 # $(1) is the work folder's level (build/$(1)), $(2) the make call that runs the flow there, $(3)
 # extra variables: an ECO's rounds (TRE_REPAIR_ECO=1) all start from the stage's own routed
 # database, and $(4) the design's name in the flow's folders (tre_slice unless given).
+# Each round writes the database that the next reads, so rounds that a stop ended go on with
+# REPAIR_FROM=N, the round after the last whole one, as make -o LEVEL-route LEVEL-repair.
+REPAIR_FROM ?= 1
 define repair_rounds
-	set -e; for round in 1 2 3 4 5 6; do \
+	set -e; for round in $$(seq $(REPAIR_FROM) 6); do \
 	  $(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_routed.tcl \
 	    RUN_LOG_NAME_STEM=5_4_extract_$$round TRE_REPAIR_ROUND=$$round $(3); \
 	  $(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_repair.tcl \
