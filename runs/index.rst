@@ -140,6 +140,7 @@ top_13          316e185   routed repair 2   +4.0     --        +6.8      --     
 top_13          316e185   routed repair 3   -12.5    --        +6.8      --        0      --           top_route_13
 top_13          58852de   routed repair     -16.0    --        +1.2      --        0      --           top_route_13
 top_13          58852de   routed repair 2   +4.0     --        +6.8      --        0      --           top_route_13
+top_14          157b1e7   detailed route    +29.7    --        -8.1      --        0      --           top_route_14
 =============== ========= ================= ======== ========= ========= ========= ====== ============ ==========
 
 \* Metal and via rules of the top's grid; the trial slice GDS, streamed from an unplaced floorplan,

@@ -35,7 +35,10 @@ takes pops in bursts at 0.451 heap operations per cycle, below the required 0.5.
 current slice's views (run `top_13`, runs/top_route_13.rst) routed with 0 violations, and its best
 figures, after the second routed repair round at commit 58852de, are setup +4.0 ps, hold +6.8 ps
 and 2 nets over 320 ps of slew. That run ended in its third round, when its routed database was
-lost, and its finishing steps, sign-off and the own scripts that read the top have not run.
+lost. Run `top_14` (runs/top_route_14.rst) lays the top out again from an empty folder by the
+flow of commit 157b1e7 and routed with 0 violations (setup +29.7 ps, hold -8.1 ps before its
+repair rounds, as `top_13`); its rounds, finishing steps, sign-off and the own scripts that read
+the top had not ended when this README was last changed.
 
 Release 1.0 (doc/release.rst) went out from the `slice48j` and `top_5` databases and is not
 signed off.
@@ -43,7 +46,7 @@ signed off.
 Slice rows come from the recorded sign-off run of `slice54_slots` (runs/signoff.csv) unless they
 name another run; top rows from the recorded run of `top_12` at ede1510, on the power grid of run
 `top_grid_4` (commit 7f6737a). Records: runs/slice_slots_54.rst, runs/eco_slots_54.rst,
-runs/slice_route_50.rst, runs/eco_1_2.rst, runs/top_route_8.rst to runs/top_route_13.rst,
+runs/slice_route_50.rst, runs/eco_1_2.rst, runs/top_route_8.rst to runs/top_route_14.rst,
 runs/top_grid_4.rst.
 
 | target | required | measured | run, commit |
@@ -96,9 +99,11 @@ Open (each in signoff/pending with its figure):
 
 - The engine with the current slice: the top on `slice54_slots`'s views (run `top_13`) reached
   setup +4.0 ps, hold +6.8 ps and 2 nets over 320 ps after its second routed repair round
-  (commit 58852de) and ended in its third round, when its routed database was lost; its
-  finishing steps, recorded sign-off and the own scripts that read it (scan shift of the engine,
-  Vt mix and clock insertion of the top, flat timing) have not run.
+  (commit 58852de) and ended in its third round, when its routed database was lost. Run
+  `top_14` lays it out again from an empty folder and routed with 0 violations; its repair
+  rounds, finishing steps, recorded sign-off and the own scripts that read it (scan shift of the
+  engine, Vt mix and clock insertion of the top, flat timing) had not ended when this README was
+  last changed.
 - Sift compare margin: the own check fails at 32.6 ps at SS against 80 ps on `slice54_slots` (29.2
   ps on `slice50`); the base's repair closed timing but kept no margin there.
 - Slice and top: register insertion and cell counts over the plan's estimates (38,833 cells
