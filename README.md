@@ -74,7 +74,7 @@ runs/top_grid_4.rst.
 | ECO 1 | at most 300 cells added or moved; equivalent; signed off | on `slice54_slots`: 52 added or moved (48 added, 4 moved), 25 resized; setup +11.9 ps at SS, hold +6.7 ps at FF, IR 0.26%; **SIGNOFF PASS**, 29 checks | `slice54_eco1`, run at 40ed857, signed off at c1442ef |
 | ECO 2 | as ECO 1 | on `slice54_eco1`: 140 added or moved for both ECOs (115 added, 25 moved), 205 resized; setup +3.8 ps at SS, hold +5.8 ps at FF, IR 0.26%; **SIGNOFF PASS**, 29 checks | `slice54_eco2`, run at 4c1bd43, signed off at 9413b84 |
 | flat timing (own) | both modes at SS and FF | PASS on `top_12` and `slice50`: setup +1.6 ps at SS, hold +5.7 ps at FF; not run on the new base | scripts/flat_timing.py |
-| CI | about 20 minutes | 746 s on a clean clone with an empty HOME and environment | 2935eeb |
+| CI | about 20 minutes | 793 s on a clean clone with an empty HOME and environment, beside a layout run | 30878ff |
 
 ## Status
 
@@ -93,7 +93,7 @@ Closed:
 - ECO 1 and ECO 2 on `slice50` and the top on `slice50`'s views (runs/eco_1_2.rst,
   runs/top_route_12.rst): each recorded sign-off ends SIGNOFF PASS, and flat timing passes. These
   are of the base before the issue slot change.
-- CI on a clean clone (746 s, commit 2935eeb).
+- CI on a clean clone (793 s, commit 30878ff).
 
 Open (each in signoff/pending with its figure):
 
@@ -121,7 +121,7 @@ It runs `signoff run --only lock,design,bench`, coverage and the mutation check 
 the four-state reset check, the slice flow through global placement with its stage gates, the
 floorplan and scan check (`scripts/check_floorplan.py`), and `signoff run --early` on the placed
 slice and on the top's netlist, and the two ECO copies' bench, all in one parallel make. On a
-clean clone at commit 2935eeb it took 746 s on 15 cores.
+clean clone at commit 30878ff it took 793 s on 15 cores, beside a layout run of the top.
 
 Other targets: `make model` (Murphi models, outside CI), `make cases` (bench inputs from the
 reference model), `make port-trace` (port comparison of the survivor edits), `make slice-frozen-final`
